@@ -1,0 +1,31 @@
+include = "signoff/rcc_top.limits.toml"
+design = "designs/rcc_top.json"
+
+[files]
+synth = "build/rcc_top/synth.v"
+odb = "build/rcc_top/final.odb"
+gds = "build/rcc_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "hdr_rx_phy"
+lef = "views/hdr_rx_phy.lef"
+lib = { slow = "views/hdr_rx_phy_ss.lib", fast = "views/hdr_rx_phy_ff.lib" }
+model = ["tb/phy_feed_pkg.sv", "tb/models/hdr_rx_phy_model.sv"]
+
+[[macro]]
+name = "rcc_tile"
+lef = "build/rcc_tile/rcc_tile.lef"
+gds = "build/rcc_tile/final.gds"
+lib = { slow = "build/rcc_tile/rcc_tile_ss.lib", fast = "build/rcc_tile/rcc_tile_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/rcc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rcc_top.shift.sdc"]

@@ -1,0 +1,334 @@
+package rcc_ref_pkg;
+
+  localparam int QPS = 256;
+
+  // event classes
+  localparam int REQ_GAP = 1;
+  localparam int OPSEQ = 2;
+  localparam int RTX_BAD = 3;
+  localparam int ACK_UNSENT = 4;
+  localparam int ACK_READ = 5;
+  localparam int MSN_BAD = 6;
+  localparam int RNR_RETRY = 7;
+  localparam int NAK_FATAL = 8;
+  localparam int TIMEOUT = 9;
+  localparam int MALFORMED = 10;
+
+  // counter numbers, as register address minus 0x10
+  localparam int CNT_HDR0 = 10;
+  localparam int CNT_HDR1 = 11;
+  localparam int CNT_UNTRACKED = 12;
+  localparam int CNT_DUP_REQ = 13;
+  localparam int CNT_DUP_RSP = 14;
+  localparam int CNT_DROP_SOP = 15;
+  localparam int CNT_DROP_CLEAR = 16;
+  localparam int CNT_LOST = 17;
+  localparam int NUM_COUNTERS = 18;
+
+  typedef struct {
+    bit en;
+    bit [4:0] tmo_code;
+    bit [2:0] rnr_limit;
+    bit [2:0] rnr_count;
+    bit rtx_pend;
+    bit in_msg;
+    bit rd_pend;
+    bit tmo_flagged;
+    bit [23:0] npsn;
+    bit [23:0] una;
+    bit [23:0] msn;
+    bit [23:0] rtx_psn;
+    bit [31:0] sent_tick;
+    bit [23:0] rd_psn;
+  } context_t;
+
+  typedef struct {
+    bit dir;
+    int unsigned cls;
+    int unsigned index;
+    bit [23:0] psn;
+    bit [23:0] npsn;
+    bit [7:0] opcode;
+    bit [7:0] syndrome;
+    longint unsigned arrival;
+    bit [31:0] stamp;
+  } record_t;
+
+  // header fields as the extractor sees them
+  typedef struct {
+    bit dir;
+    bit [1:0] lnh;
+    bit [7:0] opcode;
+    bit [23:0] dest_qp;
+    bit [23:0] psn;
+    bit [7:0] syndrome;
+    bit [23:0] msn;
+    bit [31:0] dma_length;
+  } header_t;
+
+  function automatic bit [23:0] psn_add(bit [23:0] a, int unsigned b);
+    return a + b[23:0];
+  endfunction
+
+  function automatic bit ahead(bit [23:0] a, bit [23:0] b);
+    bit [23:0] d;
+    d = a - b;
+    return d != 0 && d < 24'h800000;
+  endfunction
+
+  function automatic bit is_request(bit [7:0] op);
+    return op <= 8'h0C || op == 8'h13 || op == 8'h14 || op == 8'h16 || op == 8'h17;
+  endfunction
+
+  function automatic bit is_response(bit [7:0] op);
+    return op >= 8'h0D && op <= 8'h12;
+  endfunction
+
+  function automatic bit has_aeth(bit [7:0] op);
+    return op == 8'h0D || op == 8'h0F || op == 8'h10 || op == 8'h11 || op == 8'h12;
+  endfunction
+
+  function automatic bit [63:0] lane_value(context_t c, int lane);
+    case (lane)
+      0: return {c.en, c.tmo_code, c.rnr_limit, c.rnr_count, c.rtx_pend, c.in_msg, c.rd_pend, c.tmo_flagged, c.npsn, c.una};
+      1: return {c.msn, c.rtx_psn, 16'h0};
+      default: return {c.sent_tick, c.rd_psn, 8'h0};
+    endcase
+  endfunction
+
+  class tile_model;
+    context_t ctx[QPS];
+    bit [8:0] map[2][256];
+    bit [15:0] qpn_base[2];
+    bit [2:0] pmtu_code;
+    bit [1:0] tmo_shift;
+    longint unsigned counter[NUM_COUNTERS];
+    record_t expected[2][$];
+    record_t timeouts[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      context_t zero;
+      zero = '{default: '0};
+      foreach (ctx[i]) ctx[i] = zero;
+      foreach (map[d, e]) map[d][e] = '0;
+      qpn_base[0] = 0;
+      qpn_base[1] = 0;
+      pmtu_code = 3;
+      tmo_shift = 2;
+      foreach (counter[i]) counter[i] = 0;
+      expected[0].delete();
+      expected[1].delete();
+      timeouts.delete();
+    endfunction
+
+    function void count(int n);
+      if (counter[n] != 64'hFFFF_FFFF) counter[n]++;
+    endfunction
+
+    function void write_lane(int index, int lane, bit [63:0] value);
+      case (lane)
+        0: {ctx[index].en, ctx[index].tmo_code, ctx[index].rnr_limit, ctx[index].rnr_count, ctx[index].rtx_pend,
+            ctx[index].in_msg, ctx[index].rd_pend, ctx[index].tmo_flagged, ctx[index].npsn, ctx[index].una} = value;
+        1: {ctx[index].msn, ctx[index].rtx_psn} = value[63:16];
+        2: {ctx[index].sent_tick, ctx[index].rd_psn} = value[63:8];
+      endcase
+    endfunction
+
+    // register write, as the tile applies it
+    function void write_register(bit [15:0] addr, bit [63:0] value);
+      if (addr == 16'h0001) begin
+        qpn_base[0] = value[15:0];
+        qpn_base[1] = value[31:16];
+      end else if (addr == 16'h0002) begin
+        pmtu_code = value[2:0];
+        tmo_shift = value[9:8];
+      end else if (addr >= 16'h0010 && addr <= 16'h0021) begin
+        counter[addr - 16'h0010] = 0;
+      end else if (addr >= 16'h0100 && addr <= 16'h02FF) begin
+        map[addr[9]][addr[7:0]] = value[8:0];
+      end else if (addr[15] && addr[14:12] <= 2 && addr[11:0] < QPS) begin
+        write_lane(addr[11:0], addr[14:12], value);
+      end
+    endfunction
+
+    // read data, or 1 in bad when the tile answers with an error record
+    function bit [63:0] read_register(bit [15:0] addr, bit [1:0] tile_id, output bit bad);
+      bad = 0;
+      if (addr == 16'h0000) return {38'h0, 10'(QPS), 14'h0, tile_id};
+      if (addr == 16'h0001) return {32'h0, qpn_base[1], qpn_base[0]};
+      if (addr == 16'h0002) return {54'h0, tmo_shift, 5'h0, pmtu_code};
+      if (addr == 16'h0003) return 64'h0;
+      if (addr >= 16'h0010 && addr <= 16'h0021) return {32'h0, counter[addr - 16'h0010][31:0]};
+      if (addr >= 16'h0100 && addr <= 16'h02FF) return {55'h0, map[addr[9]][addr[7:0]]};
+      if (addr[15] && addr[14:12] <= 2 && addr[11:0] < QPS) return lane_value(ctx[addr[11:0]], addr[14:12]);
+      bad = 1;
+      return 64'h0;
+    endfunction
+
+    function void event_record(bit dir, int cls, int index, header_t h, longint unsigned arrival, bit [31:0] stamp);
+      record_t r;
+      r.dir = dir;
+      r.cls = cls;
+      r.index = index;
+      r.psn = h.psn;
+      r.npsn = ctx[index].npsn;
+      r.opcode = h.opcode;
+      r.syndrome = has_aeth(h.opcode) ? h.syndrome : 8'h0;
+      r.arrival = arrival;
+      r.stamp = stamp;
+      count(cls - 1);
+      expected[dir].push_back(r);
+    endfunction
+
+    function int unsigned psn_count(header_t h);
+      int unsigned pmtu;
+      longint unsigned n;
+      if (h.opcode != 8'h0C) return 1;
+      pmtu = 128 << pmtu_code;
+      n = (longint'(h.dma_length) + pmtu - 1) / pmtu;
+      return n == 0 ? 1 : int'(n);
+    endfunction
+
+    // one header at the C stage; arrival is the port cycle of its last header word
+    function void header(header_t h, longint unsigned arrival, bit [31:0] stamp);
+      bit [7:0] low;
+      int index;
+      low = h.dest_qp[7:0];
+      if (h.lnh < 2 || h.opcode[7:5] != 3'b000 || h.dest_qp[23:8] != qpn_base[h.dir] || !map[h.dir][low][8]) begin
+        count(CNT_UNTRACKED);
+        return;
+      end
+      index = map[h.dir][low][7:0];
+      if (is_request(h.opcode)) index = index ^ 1;
+      if (!ctx[index].en) begin
+        count(CNT_UNTRACKED);
+        return;
+      end
+      count(h.dir ? CNT_HDR1 : CNT_HDR0);
+      if (is_request(h.opcode)) request(h, index, arrival, stamp);
+      else if (is_response(h.opcode)) response(h, index, arrival, stamp);
+      else event_record(h.dir, MALFORMED, index, h, arrival, stamp);
+    endfunction
+
+    function void request(header_t h, int index, longint unsigned arrival, bit [31:0] stamp);
+      bit [7:0] op;
+      bit first;
+      bit middle_last;
+      bit completes;
+      op = h.opcode;
+      first = op == 8'h00 || op == 8'h06;
+      middle_last = (op >= 8'h01 && op <= 8'h03) || (op >= 8'h07 && op <= 8'h09) || op == 8'h16;
+      completes = op == 8'h02 || op == 8'h03 || op == 8'h04 || op == 8'h05 || op == 8'h08 || op == 8'h09 ||
+                  op == 8'h0A || op == 8'h0B || op == 8'h0C || op == 8'h13 || op == 8'h14 || op == 8'h16 || op == 8'h17;
+      if (h.psn == ctx[index].npsn || ahead(h.psn, ctx[index].npsn)) begin
+        if (h.psn != ctx[index].npsn) event_record(h.dir, REQ_GAP, index, h, arrival, stamp);
+        if (middle_last != ctx[index].in_msg) event_record(h.dir, OPSEQ, index, h, arrival, stamp);
+        if (ctx[index].una == ctx[index].npsn) begin
+          ctx[index].sent_tick = stamp;
+          ctx[index].tmo_flagged = 0;
+        end
+        if (op == 8'h0C && !ctx[index].rd_pend) begin
+          ctx[index].rd_pend = 1;
+          ctx[index].rd_psn = h.psn;
+        end
+        ctx[index].npsn = psn_add(h.psn, psn_count(h));
+        ctx[index].in_msg = first || (op == 8'h01 || op == 8'h07);
+        if (completes) ctx[index].msn = ctx[index].msn + 1;
+        return;
+      end
+      count(CNT_DUP_REQ);
+      if (ctx[index].rtx_pend) begin
+        if (h.psn != ctx[index].rtx_psn) event_record(h.dir, RTX_BAD, index, h, arrival, stamp);
+        ctx[index].rtx_pend = 0;
+      end
+      ctx[index].tmo_flagged = 0;
+      ctx[index].sent_tick = stamp;
+    endfunction
+
+    function void response(header_t h, int index, longint unsigned arrival, bit [31:0] stamp);
+      bit [23:0] una;
+      bit [23:0] new_una;
+      bit [2:0] kind;
+      una = ctx[index].una;
+      new_una = una;
+      if (h.psn == una - 24'd1) begin
+        count(CNT_DUP_RSP);
+        return;
+      end
+      if (24'(h.psn - una) >= 24'(ctx[index].npsn - una)) begin
+        event_record(h.dir, ACK_UNSENT, index, h, arrival, stamp);
+        return;
+      end
+      kind = h.syndrome[7:5];
+      if (h.opcode == 8'h11) begin
+        if (kind == 3'b000) begin
+          if (ctx[index].rd_pend && (h.psn == ctx[index].rd_psn || ahead(h.psn, ctx[index].rd_psn))) begin
+            event_record(h.dir, ACK_READ, index, h, arrival, stamp);
+            return;
+          end
+          if (ahead(h.msn, ctx[index].msn)) event_record(h.dir, MSN_BAD, index, h, arrival, stamp);
+          new_una = h.psn + 24'd1;
+          ctx[index].rnr_count = 0;
+        end else if (kind == 3'b011 && h.syndrome[4:0] == 0) begin
+          new_una = h.psn;
+          ctx[index].rtx_pend = 1;
+          ctx[index].rtx_psn = h.psn;
+          ctx[index].rnr_count = 0;
+        end else if (kind == 3'b001) begin
+          new_una = h.psn;
+          ctx[index].rtx_pend = 1;
+          ctx[index].rtx_psn = h.psn;
+          if (ctx[index].rnr_limit != 7 && ctx[index].rnr_count == ctx[index].rnr_limit)
+            event_record(h.dir, RNR_RETRY, index, h, arrival, stamp);
+          else
+            ctx[index].rnr_count = ctx[index].rnr_count + 1;
+        end else if (kind == 3'b011) begin
+          event_record(h.dir, NAK_FATAL, index, h, arrival, stamp);
+          new_una = h.psn;
+        end else begin
+          event_record(h.dir, MALFORMED, index, h, arrival, stamp);
+          return;
+        end
+      end else if (h.opcode == 8'h0D || h.opcode == 8'h0E) begin
+        new_una = h.psn;
+      end else begin
+        new_una = h.psn + 24'd1;
+      end
+      ctx[index].una = new_una;
+      if (ctx[index].rd_pend && ahead(new_una, ctx[index].rd_psn)) ctx[index].rd_pend = 0;
+      if (new_una != una && new_una != ctx[index].npsn) begin
+        ctx[index].sent_tick = stamp;
+        ctx[index].tmo_flagged = 0;
+      end
+    endfunction
+
+    // contexts whose timeout is due at this timestamp; flags them as the scanner would
+    function void scan_all(bit [31:0] stamp);
+      int unsigned shift;
+      for (int i = 0; i < QPS; i++) begin
+        shift = ctx[i].tmo_code + tmo_shift;
+        if (ctx[i].en && ctx[i].una != ctx[i].npsn && ctx[i].tmo_code != 0 && !ctx[i].tmo_flagged && shift < 32 &&
+            32'(stamp - ctx[i].sent_tick) >= (32'd1 << shift)) begin
+          record_t r;
+          r.dir = 0;
+          r.cls = TIMEOUT;
+          r.index = i;
+          r.psn = 0;
+          r.npsn = ctx[i].npsn;
+          r.opcode = 0;
+          r.syndrome = 0;
+          r.arrival = 0;
+          r.stamp = stamp;
+          ctx[i].tmo_flagged = 1;
+          count(TIMEOUT - 1);
+          timeouts.push_back(r);
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
