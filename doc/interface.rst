@@ -199,7 +199,7 @@ A header is complete at the word holding its last header byte, or at EOP if that
 #. DestQP[23:8] differs from the direction's QPN base, or the map entry of DestQP[7:0] is invalid: untracked.
 #. Otherwise tracked, with index = map entry. A request (0x00 to 0x0C, 0x13, 0x14, 0x16, 0x17) is checked by the responder rules on context (index XOR 1), a response (0x0D to 0x12) by the requester rules on context (index).
 
-A MALFORMED record carries the fields the header holds, 0 for those it lacks, and the map index only when the entry is valid and the base matches.
+A MALFORMED record carries the fields the header holds, 0 for those it lacks, and the map index only when the entry is valid and the base matches (else 0). Its ``npsn`` field is 0, and the header is counted in neither ``hdr_checked`` nor ``untracked``. It takes a slot like any header.
 
 QP map and connections
 ----------------------
@@ -279,7 +279,7 @@ A request with PSN p consumes N PSNs: 1, or for a READ request (0x0C) max(1, cei
 
 * p == ``npsn`` (new): ``npsn`` := p + N. The opcode order is checked: First (0x00, 0x06) needs ``!in_msg``, Middle and Last (0x01 to 0x03, 0x07 to 0x09, 0x16) need ``in_msg``, Only (0x04, 0x05, 0x0A, 0x0B, 0x17), READ (0x0C) and atomics (0x13, 0x14) need ``!in_msg``; a miss gives OPSEQ. ``in_msg`` := 1 after First or Middle, else 0. ``msn`` += 1 on Last, Only, READ and atomics. If ``una`` == ``npsn`` before the update, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0. A READ with ``!rd_pend`` sets ``rd_pend`` := 1 and ``rd_psn`` := p.
 * p ahead of ``npsn``: REQ_GAP, then the same updates as a new request from p. The opcode order is not checked, because the lost packets make it meaningless.
-* p behind ``npsn`` (duplicate): counted in ``dup_req``, no record unless below. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, and p != ``rtx_psn`` gives RTX_BAD and clears ``rtx_pend``. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
+* p behind ``npsn`` (duplicate): counted in ``dup_req``, no record unless below. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, p ahead of ``rtx_psn`` gives RTX_BAD and clears ``rtx_pend``, and p behind ``rtx_psn`` is an older copy that changes neither. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
 
 Responses (requester rules)
 ---------------------------
@@ -287,6 +287,7 @@ Responses (requester rules)
 For a response with PSN p, let d = (p - ``una``) mod 2^24 and n = (``npsn`` - ``una``) mod 2^24.
 
 * d >= n and ``una`` ahead of p or p == ``una`` - 1: duplicate, counted in ``dup_rsp``, no record, no update.
+* a sequence-error or RNR NAK (0x11, s[7:5] = 011 with s[4:0] = 0, or s[7:5] = 001) with p == ``una`` while ``rtx_pend`` and p == ``rtx_psn``: a repeated NAK, counted in ``dup_rsp``, no record, no update.
 * d >= n otherwise: ACK_UNSENT, no update.
 * d < n: the response is applied by opcode and syndrome s (AETH), MSN m:
 
