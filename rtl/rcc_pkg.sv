@@ -57,6 +57,11 @@ package rcc_pkg;
   localparam logic [3:0] EV_TIMEOUT = 4'd9;
   localparam logic [3:0] EV_MALFORMED = 4'd10;
 
+  // slot kinds
+  localparam logic [1:0] SLOT_HEADER = 2'd0;
+  localparam logic [1:0] SLOT_CONFIG = 2'd1;
+  localparam logic [1:0] SLOT_SCAN = 2'd2;
+
   // record kinds
   localparam logic [3:0] KIND_VIOLATION = 4'd1;
   localparam logic [3:0] KIND_RDATA = 4'd2;
@@ -65,7 +70,7 @@ package rcc_pkg;
   // header record from the extractor
   typedef struct packed {
     logic        malformed;
-    logic        rc;
+    logic        qp_present;
     logic [7:0]  opcode;
     logic [23:0] dest_qp;
     logic [23:0] psn;
@@ -77,9 +82,8 @@ package rcc_pkg;
 
   // a ahead of b, mod 2^24
   function automatic logic psn_ahead(input logic [23:0] a, input logic [23:0] b);
-    logic [23:0] diff;
-    diff = a - b;
-    return (diff != 24'd0) && !diff[23];
+    // the equality runs beside the subtraction rather than after it
+    return (a != b) && (24'(a - b) < 24'h800000);
   endfunction
 
   function automatic logic is_request(input logic [7:0] opcode);

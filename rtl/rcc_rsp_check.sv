@@ -4,8 +4,7 @@ module rcc_rsp_check
   input  ctx_t        context_in,
   input  logic [7:0]  opcode,
   input  logic [23:0] psn,
-  input  logic [31:0] dma_length,
-  input  logic [2:0]  pmtu_code,
+  input  logic [23:0] psn_count,
   input  logic [31:0] timestamp,
   output ctx_t        context_out,
   output logic        event_valid,
@@ -13,51 +12,66 @@ module rcc_rsp_check
   output logic        duplicate
 );
 
-  logic [23:0] read_psns;
-  logic [31:0] length_rounded;
-  logic [23:0] consumed;
-  logic        is_first;
-  logic        is_continue;
-  logic        is_final;
-  logic        needs_in_msg;
-  logic        is_new;
-  logic        is_gap;
-  logic        order_bad;
-
-  // psns taken by a read request
-  always_comb begin
-    length_rounded = dma_length + ((32'd128 << pmtu_code) - 32'd1);
-    read_psns = 24'(length_rounded >> (3'd7 + pmtu_code));
-    if (read_psns == 24'd0) begin
-      read_psns = 24'd1;
-    end
-  end
-
-  assign consumed = (opcode == OP_READ_REQ) ? read_psns : 24'd1;
+  logic is_first;
+  logic is_middle;
+  logic is_last;
+  logic needs_in_msg;
+  logic completes;
+  logic is_new;
+  logic is_gap;
+  logic accepted;
+  logic order_bad;
+  logic idle;
+  logic retry_start;
+  logic retry_bad;
 
   // opcode order
   assign is_first = (opcode == OP_SEND_FIRST) || (opcode == OP_WRITE_FIRST);
-  assign is_continue = (opcode == OP_SEND_MIDDLE) || (opcode == OP_WRITE_MIDDLE);
-  assign needs_in_msg = is_continue || (opcode == OP_SEND_LAST) || (opcode == OP_SEND_LAST_IMM) || (opcode == OP_WRITE_LAST) || (opcode == OP_WRITE_LAST_IMM) || (opcode == OP_SEND_LAST_INV);
-  assign is_final = !is_first && !is_continue;
-  assign order_bad = needs_in_msg ? !context_in.in_msg : context_in.in_msg;
+  assign is_middle = (opcode == OP_SEND_MIDDLE) || (opcode == OP_WRITE_MIDDLE);
+  assign is_last = (opcode == OP_SEND_LAST) || (opcode == OP_SEND_LAST_IMM) || (opcode == OP_WRITE_LAST) || (opcode == OP_WRITE_LAST_IMM) || (opcode == OP_SEND_LAST_INV);
+  assign needs_in_msg = is_middle || is_last;
+  assign completes = !is_first && !is_middle;
+  assign order_bad = (needs_in_msg != context_in.in_msg);
 
+  // psn against npsn
+  assign is_new = (psn == context_in.npsn);
   assign is_gap = psn_ahead(psn, context_in.npsn);
-  assign is_new = (psn == context_in.npsn) || is_gap;
+  assign accepted = is_new || is_gap;
+  assign idle = (context_in.una == context_in.npsn);
+
+  // duplicates while a retransmission is awaited
+  assign retry_start = context_in.rtx_pend && (psn == context_in.rtx_psn);
+  assign retry_bad = context_in.rtx_pend && psn_ahead(psn, context_in.rtx_psn);
+
+  assign duplicate = !accepted;
+
+  always_comb begin
+    event_valid = 1'b0;
+    event_class = EV_REQ_GAP;
+    if (is_gap) begin
+      event_valid = 1'b1;
+    end
+    else if (is_new) begin
+      if (order_bad) begin
+        event_valid = 1'b1;
+        event_class = EV_OPSEQ;
+      end
+    end
+    else if (retry_bad) begin
+      event_valid = 1'b1;
+      event_class = EV_RTX_BAD;
+    end
+  end
 
   always_comb begin
     context_out = context_in;
-    event_valid = 1'b0;
-    event_class = EV_REQ_GAP;
-    duplicate = 1'b0;
-
-    if (is_new) begin
-      context_out.npsn = psn + consumed;
-      context_out.in_msg = is_first || is_continue;
-      if (is_final) begin
+    if (accepted) begin
+      context_out.npsn = psn + psn_count;
+      context_out.in_msg = is_first || is_middle;
+      if (completes) begin
         context_out.msn = context_in.msn + 24'd1;
       end
-      if (context_in.una == context_in.npsn) begin
+      if (idle) begin
         context_out.sent_tick = timestamp;
         context_out.tmo_flagged = 1'b0;
       end
@@ -65,25 +79,12 @@ module rcc_rsp_check
         context_out.rd_pend = 1'b1;
         context_out.rd_psn = psn;
       end
-      if (is_gap) begin
-        event_valid = 1'b1;
-        event_class = EV_REQ_GAP;
-      end
-      else if (order_bad) begin
-        event_valid = 1'b1;
-        event_class = EV_OPSEQ;
-      end
     end
     else begin
-      duplicate = 1'b1;
       context_out.sent_tick = timestamp;
       context_out.tmo_flagged = 1'b0;
-      if (context_in.rtx_pend) begin
+      if (retry_start || retry_bad) begin
         context_out.rtx_pend = 1'b0;
-        if (psn != context_in.rtx_psn) begin
-          event_valid = 1'b1;
-          event_class = EV_RTX_BAD;
-        end
       end
     end
   end
