@@ -253,7 +253,13 @@ Context
      - [39:16]
      - ``rtx_psn``
    * - 1
-     - [15:0]
+     - [15]
+     - ``goback``
+   * - 1
+     - [14]
+     - ``nak_goback``
+   * - 1
+     - [13:0]
      - reserved
    * - 2
      - [63:32]
@@ -277,9 +283,9 @@ Requests (responder rules)
 
 A request with PSN p consumes N PSNs: 1, or for a READ request (0x0C) max(1, ceil(DMA length / PMTU)) mod 2^24, with PMTU = 128 << PMTU code.
 
-* p == ``npsn`` (new): ``npsn`` := p + N. The opcode order is checked: First (0x00, 0x06) needs ``!in_msg``, Middle and Last (0x01 to 0x03, 0x07 to 0x09, 0x16) need ``in_msg``, Only (0x04, 0x05, 0x0A, 0x0B, 0x17), READ (0x0C) and atomics (0x13, 0x14) need ``!in_msg``; a miss gives OPSEQ. ``in_msg`` := 1 after First or Middle, else 0. ``msn`` += 1 on Last, Only, READ and atomics. If ``una`` == ``npsn`` before the update, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0. A READ with ``!rd_pend`` sets ``rd_pend`` := 1 and ``rd_psn`` := p.
+* p == ``npsn`` (new): ``npsn`` := p + N, ``goback`` := 0. The opcode order is checked: First (0x00, 0x06) needs ``!in_msg``, Middle and Last (0x01 to 0x03, 0x07 to 0x09, 0x16) need ``in_msg``, Only (0x04, 0x05, 0x0A, 0x0B, 0x17), READ (0x0C) and atomics (0x13, 0x14) need ``!in_msg``; a miss gives OPSEQ. ``in_msg`` := 1 after First or Middle, else 0. ``msn`` += 1 on Last, Only, READ and atomics. If ``una`` == ``npsn`` before the update, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0. A READ with ``!rd_pend`` sets ``rd_pend`` := 1 and ``rd_psn`` := p.
 * p ahead of ``npsn``: REQ_GAP, then the same updates as a new request from p. The opcode order is not checked, because the lost packets make it meaningless.
-* p behind ``npsn`` (duplicate): counted in ``dup_req``, no record unless below. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, p ahead of ``rtx_psn`` gives RTX_BAD and clears ``rtx_pend``, and p behind ``rtx_psn`` is an older copy that changes neither. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
+* p behind ``npsn`` (duplicate): counted in ``dup_req``, no record unless below, ``goback`` := 1. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, p ahead of ``rtx_psn`` clears ``rtx_pend`` and gives RTX_BAD unless ``nak_goback`` (the requester was already going back when the NAK passed, so its retransmission need not restart at the NAKed PSN), and p behind ``rtx_psn`` is an older copy that changes neither. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
 
 Responses (requester rules)
 ---------------------------
@@ -292,13 +298,13 @@ For a response with PSN p, let d = (p - ``una``) mod 2^24 and n = (``npsn`` - ``
 * d < n: the response is applied by opcode and syndrome s (AETH), MSN m:
 
   - ACK (0x11, s[7:5] = 000): if ``rd_pend`` and p is not behind ``rd_psn``, ACK_READ and no update. Else ``una`` := p + 1, ``rnr_count`` := 0, and MSN_BAD if m is ahead of ``msn`` (``una`` still updated).
-  - sequence-error NAK (0x11, s = 011 00000): ``una`` := p, ``rtx_pend`` := 1, ``rtx_psn`` := p, ``rnr_count`` := 0.
-  - RNR NAK (0x11, s[7:5] = 001): ``una`` := p, ``rtx_pend`` := 1, ``rtx_psn`` := p. If ``rnr_limit`` != 7 and ``rnr_count`` == ``rnr_limit``, RNR_RETRY, else ``rnr_count`` += 1.
+  - sequence-error NAK (0x11, s = 011 00000): ``una`` := p, ``rtx_pend`` := 1, ``rtx_psn`` := p, ``nak_goback`` := ``goback``, ``rnr_count`` := 0.
+  - RNR NAK (0x11, s[7:5] = 001): ``una`` := p, ``rtx_pend`` := 1, ``rtx_psn`` := p, ``nak_goback`` := ``goback``. If ``rnr_limit`` != 7 and ``rnr_count`` == ``rnr_limit``, RNR_RETRY, else ``rnr_count`` += 1.
   - other NAK (0x11, s[7:5] = 011, s[4:0] != 0): NAK_FATAL, ``una`` := p.
   - other syndromes of 0x11: MALFORMED, no update.
   - READ response First or Middle (0x0D, 0x0E): ``una`` := p. Last or Only (0x0F, 0x10) and atomic ACK (0x12): ``una`` := p + 1.
 
-  If ``rd_pend`` and the new ``una`` is ahead of ``rd_psn``, ``rd_pend`` := 0. When ``una`` has advanced (new ``una`` ahead of old) and ``una`` != ``npsn``, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
+  If ``rd_pend`` and the new ``una`` is ahead of ``rd_psn``, ``rd_pend`` := 0. If ``rtx_pend`` and the new ``una`` is ahead of ``rtx_psn``, ``rtx_pend`` := 0, because the retransmission has then been acknowledged. When ``una`` has advanced (new ``una`` ahead of old) and ``una`` != ``npsn``, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
 
 Timeouts
 --------

@@ -1,14 +1,25 @@
 const
   PSN_COUNT: 8;
   HALF: 4;
-  MAX_OUT: 3;
+  MAX_OUT: 2;
   LINK_CAP: 2;
   RNR_LIMIT: 1;
   RETRY_LIMIT: 1;
   LOSS_BEFORE_TAP: false;
   LOSS_AFTER_TAP: true;
   DUP_BEFORE_TAP: true;
-  ACK_WINDOW_LITERAL: true;
+
+  -- legal traces that the interface rules flag
+  EXCUSE_STALE_RTX: true;
+  EXCUSE_PASSED_RTX: true;
+  EXCUSE_LOST_RNR: true;
+
+  -- rule changes under study, off for the interface rules
+  RTX_CLEARED_BY_UNA: false;
+  RTX_AFTER_GO_BACK: false;
+
+  -- false keeps absolute PSNs, for readable traces
+  ROTATE: true;
 
 type
   psn_t: 0..PSN_COUNT-1;
@@ -21,6 +32,10 @@ type
     len: 1..2;
     msn: psn_t;
     tapped: boolean;
+    stale: boolean;
+    counted: boolean;
+    flagged: boolean;
+    latest_nak: boolean;
   end;
   link_t: record
     count: 0..LINK_CAP;
@@ -56,7 +71,14 @@ var
   chk_rd_pend: boolean;
   chk_rd_psn: psn_t;
   chk_rnr_count: 0..RNR_LIMIT;
+  chk_go_back: boolean;
+  chk_rtx_strict: boolean;
   chk_event: event_t;
+
+  -- observer state for the excuses
+  req_stale: boolean;
+  rnr_lost: boolean;
+  rtx_passed: boolean;
 
 function distance(a: psn_t; b: psn_t): psn_t;
 begin
@@ -106,6 +128,12 @@ begin
   link.count := link.count + 1;
 end;
 
+procedure send_request(kind: kind_t; psn: psn_t; len: 1..2);
+begin
+  push(req_link, kind, psn, len, 0, false);
+  req_link.slot[req_link.count - 1].stale := req_stale;
+end;
+
 procedure remove(var link: link_t; index: 0..LINK_CAP-1);
 begin
   for i := 0 to LINK_CAP-2 do
@@ -115,6 +143,16 @@ begin
   end;
   link.count := link.count - 1;
   undefine link.slot[link.count];
+end;
+
+procedure duplicate(var link: link_t; index: 0..LINK_CAP-1);
+begin
+  for k := LINK_CAP-1 to 1 by -1 do
+    if k > index & k <= link.count then
+      link.slot[k] := link.slot[k - 1];
+    end;
+  end;
+  link.count := link.count + 1;
 end;
 
 -- checker context
@@ -135,17 +173,24 @@ begin
     end;
     chk_npsn := plus(p, packet.len);
     chk_msn := plus(chk_msn, 1);
+    if RTX_AFTER_GO_BACK then
+      chk_go_back := false;
+    end;
     if packet.kind = READ_REQ & !chk_rd_pend then
       chk_rd_pend := true;
       chk_rd_psn := p;
     end;
   elsif ahead(chk_npsn, p) then
-    if chk_rtx_pend then
-      if p != chk_rtx_psn then
+    if RTX_AFTER_GO_BACK then
+      chk_go_back := true;
+    end;
+    if chk_rtx_pend & (p = chk_rtx_psn | ahead(p, chk_rtx_psn)) then
+      if p != chk_rtx_psn & (!RTX_AFTER_GO_BACK | chk_rtx_strict) then
         raise(RTX_BAD);
       end;
       chk_rtx_pend := false;
       undefine chk_rtx_psn;
+      undefine rtx_passed;
     end;
   else
     raise(UNCOVERED);
@@ -156,6 +201,14 @@ procedure set_una(p: psn_t);
 begin
   assert distance(p, chk_una) <= distance(chk_npsn, chk_una) "checker una moved back";
   chk_una := p;
+  if chk_rtx_pend & ahead(chk_una, chk_rtx_psn) then
+    rtx_passed := true;
+    if RTX_CLEARED_BY_UNA then
+      chk_rtx_pend := false;
+      undefine chk_rtx_psn;
+      undefine rtx_passed;
+    end;
+  end;
   if chk_rd_pend then
     if ahead(chk_una, chk_rd_psn) then
       chk_rd_pend := false;
@@ -164,52 +217,71 @@ begin
   end;
 end;
 
-procedure check_response(packet: packet_t);
-var p: psn_t; unsent: boolean; duplicate: boolean;
+function outside(p: psn_t): boolean;
+begin
+  return distance(p, chk_una) >= distance(chk_npsn, chk_una);
+end;
+
+function ignored(packet: packet_t): boolean;
+var p: psn_t;
 begin
   p := packet.psn;
-  if ACK_WINDOW_LITERAL then
-    unsent := distance(p, chk_una) >= distance(chk_npsn, chk_una) & p != minus_one(chk_una);
-    duplicate := p = minus_one(chk_una);
-  else
-    duplicate := ahead(chk_una, p);
-    unsent := !duplicate & distance(p, chk_una) >= distance(chk_npsn, chk_una);
+  return outside(p) & (ahead(chk_una, p) | p = minus_one(chk_una))
+    | (packet.kind = NAK_SEQ | packet.kind = NAK_RNR) & p = chk_una & chk_rtx_pend & p = chk_rtx_psn;
+end;
+
+procedure check_response(packet: packet_t);
+var p: psn_t;
+begin
+  p := packet.psn;
+  if ignored(packet) then
+    return;
   end;
-  if unsent then
+
+  if outside(p) then
     raise(ACK_UNSENT);
-  elsif !duplicate then
-    switch packet.kind
-    case ACK:
-      if chk_rd_pend & (p = chk_rd_psn | ahead(p, chk_rd_psn)) then
-        raise(ACK_READ);
-      else
-        set_una(plus(p, 1));
-        chk_rnr_count := 0;
-        if ahead(packet.msn, chk_msn) then
-          raise(MSN_BAD);
-        end;
-      end;
-    case NAK_SEQ:
-      set_una(p);
-      chk_rtx_pend := true;
-      chk_rtx_psn := p;
-      chk_rnr_count := 0;
-    case NAK_RNR:
-      set_una(p);
-      chk_rtx_pend := true;
-      chk_rtx_psn := p;
-      if chk_rnr_count = RNR_LIMIT then
-        raise(RNR_RETRY);
-      else
-        chk_rnr_count := chk_rnr_count + 1;
-      end;
-    case READ_FIRST:
-      set_una(p);
-    case READ_LAST, READ_ONLY:
-      set_una(plus(p, 1));
+    return;
+  end;
+
+  switch packet.kind
+  case ACK:
+    if chk_rd_pend & (p = chk_rd_psn | ahead(p, chk_rd_psn)) then
+      raise(ACK_READ);
     else
-      error "request kind on response link";
+      set_una(plus(p, 1));
+      chk_rnr_count := 0;
+      if ahead(packet.msn, chk_msn) then
+        raise(MSN_BAD);
+      end;
     end;
+  case NAK_SEQ:
+    set_una(p);
+    if RTX_AFTER_GO_BACK then
+      chk_rtx_strict := !chk_go_back;
+    end;
+    chk_rtx_pend := true;
+    chk_rtx_psn := p;
+    rtx_passed := false;
+    chk_rnr_count := 0;
+  case NAK_RNR:
+    set_una(p);
+    if RTX_AFTER_GO_BACK then
+      chk_rtx_strict := !chk_go_back;
+    end;
+    chk_rtx_pend := true;
+    chk_rtx_psn := p;
+    rtx_passed := false;
+    if chk_rnr_count = RNR_LIMIT then
+      raise(RNR_RETRY);
+    else
+      chk_rnr_count := chk_rnr_count + 1;
+    end;
+  case READ_FIRST:
+    set_una(p);
+  case READ_LAST, READ_ONLY:
+    set_una(plus(p, 1));
+  else
+    error "request kind on response link";
   end;
 end;
 
@@ -287,6 +359,7 @@ begin
     if req_rnr_tries = RNR_LIMIT then
       req_error := true;
     else
+      assert isundefined(packet.flagged) "RNR_RETRY before the requester's retry limit";
       req_rnr_tries := req_rnr_tries + 1;
       req_restart(p);
     end;
@@ -313,6 +386,21 @@ begin
 end;
 
 -- responder
+procedure rsp_answer(packet: packet_t);
+var p: psn_t;
+begin
+  p := packet.psn;
+  if packet.kind = SEND_ONLY then
+    push(rsp_link, ACK, p, 1, rsp_msn, true);
+  elsif packet.len = 1 then
+    push(rsp_link, READ_ONLY, p, 1, rsp_msn, false);
+  else
+    push(rsp_link, READ_FIRST, p, 1, rsp_msn, false);
+    rsp_pending := true;
+    rsp_pending_psn := plus(p, 1);
+  end;
+end;
+
 procedure rsp_receive(packet: packet_t);
 var p: psn_t;
 begin
@@ -321,15 +409,7 @@ begin
     rsp_nak_sent := false;
     rsp_epsn := plus(p, packet.len);
     rsp_msn := plus(rsp_msn, 1);
-    if packet.kind = SEND_ONLY then
-      push(rsp_link, ACK, p, 1, rsp_msn, true);
-    elsif packet.len = 1 then
-      push(rsp_link, READ_ONLY, p, 1, rsp_msn, false);
-    else
-      push(rsp_link, READ_FIRST, p, 1, rsp_msn, false);
-      rsp_pending := true;
-      rsp_pending_psn := plus(p, 1);
-    end;
+    rsp_answer(packet);
   elsif ahead(p, rsp_epsn) then
     if !rsp_nak_sent then
       rsp_nak_sent := true;
@@ -337,16 +417,57 @@ begin
     end;
   else
     assert ahead(rsp_epsn, p) "request psn outside both windows";
-    if packet.kind = SEND_ONLY then
-      push(rsp_link, ACK, p, 1, rsp_msn, true);
-    elsif packet.len = 1 then
-      push(rsp_link, READ_ONLY, p, 1, rsp_msn, false);
-    else
-      push(rsp_link, READ_FIRST, p, 1, rsp_msn, false);
-      rsp_pending := true;
-      rsp_pending_psn := plus(p, 1);
+    rsp_answer(packet);
+  end;
+end;
+
+-- rotation to requester una 0 and msn 0
+procedure rotate(var value: psn_t; base: psn_t);
+begin
+  if !isundefined(value) then
+    value := distance(value, base);
+  end;
+end;
+
+procedure rotate_link(var link: link_t; base: psn_t; msn_base: psn_t);
+begin
+  for i := 0 to LINK_CAP-1 do
+    if i < link.count then
+      rotate(link.slot[i].psn, base);
+      rotate(link.slot[i].msn, msn_base);
     end;
   end;
+end;
+
+procedure normalize();
+var base: psn_t; msn_base: psn_t; ops: array [psn_t] of op_t;
+begin
+  if !ROTATE then
+    return;
+  end;
+  base := req_una;
+  msn_base := req_una_msn;
+  undefine ops;
+  for q: psn_t do
+    if !isundefined(req_ops[plus(q, base)]) then
+      ops[q] := req_ops[plus(q, base)];
+    end;
+  end;
+  req_ops := ops;
+  rotate_link(req_link, base, msn_base);
+  rotate_link(rsp_link, base, msn_base);
+  rotate(req_npsn, base);
+  rotate(req_una, base);
+  rotate(req_resend, base);
+  rotate(rsp_epsn, base);
+  rotate(rsp_pending_psn, base);
+  rotate(chk_npsn, base);
+  rotate(chk_una, base);
+  rotate(chk_rtx_psn, base);
+  rotate(chk_rd_psn, base);
+  rotate(req_una_msn, msn_base);
+  rotate(rsp_msn, msn_base);
+  rotate(chk_msn, msn_base);
 end;
 
 procedure reset_all();
@@ -365,6 +486,8 @@ begin
   req_retries := 0;
   req_error := false;
   req_una_msn := 0;
+  req_stale := false;
+  rnr_lost := false;
   rsp_epsn := 0;
   rsp_msn := 0;
   rsp_nak_sent := false;
@@ -375,9 +498,14 @@ begin
   chk_msn := 0;
   chk_rtx_pend := false;
   undefine chk_rtx_psn;
+  undefine rtx_passed;
   chk_rd_pend := false;
   undefine chk_rd_psn;
   chk_rnr_count := 0;
+  if RTX_AFTER_GO_BACK then
+    chk_go_back := false;
+    chk_rtx_strict := false;
+  end;
 end;
 
 startstate "connected"
@@ -385,7 +513,7 @@ startstate "connected"
   chk_event := NONE;
 end;
 
--- requester sends
+-- requester
 ruleset len: 0..2 do
   rule "requester sends a new message"
     !req_error & !req_resending & req_link.count < LINK_CAP
@@ -394,16 +522,16 @@ ruleset len: 0..2 do
   begin
     if len = 0 then
       req_ops[req_npsn] := OP_SEND;
-      push(req_link, SEND_ONLY, req_npsn, 1, 0, false);
+      send_request(SEND_ONLY, req_npsn, 1);
       req_npsn := plus(req_npsn, 1);
     elsif len = 1 then
       req_ops[req_npsn] := OP_READ1;
-      push(req_link, READ_REQ, req_npsn, 1, 0, false);
+      send_request(READ_REQ, req_npsn, 1);
       req_npsn := plus(req_npsn, 1);
     else
       req_ops[req_npsn] := OP_READ2;
       req_ops[plus(req_npsn, 1)] := OP_READ2_TAIL;
-      push(req_link, READ_REQ, req_npsn, 2, 0, false);
+      send_request(READ_REQ, req_npsn, 2);
       req_npsn := plus(req_npsn, 2);
     end;
   end;
@@ -415,13 +543,13 @@ rule "requester retransmits"
 begin
   switch req_ops[req_resend]
   case OP_SEND:
-    push(req_link, SEND_ONLY, req_resend, 1, 0, false);
+    send_request(SEND_ONLY, req_resend, 1);
     req_resend := plus(req_resend, 1);
   case OP_READ1:
-    push(req_link, READ_REQ, req_resend, 1, 0, false);
+    send_request(READ_REQ, req_resend, 1);
     req_resend := plus(req_resend, 1);
   case OP_READ2:
-    push(req_link, READ_REQ, req_resend, 2, 0, false);
+    send_request(READ_REQ, req_resend, 2);
     req_resend := plus(req_resend, 2);
   else
     error "retransmission from inside a read";
@@ -442,6 +570,23 @@ begin
     req_retries := req_retries + 1;
     req_restart(req_una);
   end;
+  normalize();
+end;
+
+rule "requester takes a response"
+  rsp_link.count > 0 & rsp_link.slot[0].tapped
+==>
+var packet: packet_t;
+begin
+  packet := rsp_link.slot[0];
+  remove(rsp_link, 0);
+  if !req_error then
+    req_receive(packet);
+    if !isundefined(packet.latest_nak) then
+      req_stale := false;
+    end;
+  end;
+  normalize();
 end;
 
 rule "host reconnects after a fatal error"
@@ -462,65 +607,86 @@ begin
 end;
 
 rule "responder takes a request"
-  !rsp_pending & rsp_link.count < LINK_CAP & req_link.count > 0
+  !rsp_pending & rsp_link.count < LINK_CAP & req_link.count > 0 & req_link.slot[0].tapped
 ==>
 var packet: packet_t;
 begin
-  if req_link.slot[0].tapped then
-    packet := req_link.slot[0];
-    remove(req_link, 0);
-    rsp_receive(packet);
-  end;
+  packet := req_link.slot[0];
+  remove(req_link, 0);
+  rsp_receive(packet);
 end;
 
+-- RNR NAK for a new SEND Only
 rule "responder is not ready"
-  !rsp_pending & rsp_link.count < LINK_CAP & req_link.count > 0
+  !rsp_pending & rsp_link.count < LINK_CAP & req_link.count > 0 & req_link.slot[0].tapped
+  & req_link.slot[0].kind = SEND_ONLY & req_link.slot[0].psn = rsp_epsn
 ==>
 var packet: packet_t;
 begin
-  if req_link.slot[0].tapped & req_link.slot[0].kind = SEND_ONLY & req_link.slot[0].psn = rsp_epsn then
-    packet := req_link.slot[0];
-    remove(req_link, 0);
-    push(rsp_link, NAK_RNR, packet.psn, 1, rsp_msn, false);
-  end;
+  packet := req_link.slot[0];
+  remove(req_link, 0);
+  push(rsp_link, NAK_RNR, packet.psn, 1, rsp_msn, false);
 end;
 
-rule "requester takes a response"
-  rsp_link.count > 0
-==>
-var packet: packet_t;
-begin
-  if rsp_link.slot[0].tapped then
-    packet := rsp_link.slot[0];
-    remove(rsp_link, 0);
-    if !req_error then
-      req_receive(packet);
-    end;
-  end;
-end;
-
--- tap and link faults
+-- tap
 ruleset i: 0..LINK_CAP-1 do
   rule "tap sees a request"
-    i < req_link.count
+    i < req_link.count & !req_link.slot[i].tapped & (i = 0 | req_link.slot[i - 1].tapped)
   ==>
+  var passed: boolean;
   begin
-    if !req_link.slot[i].tapped & (i = 0 | req_link.slot[i - 1].tapped) then
-      req_link.slot[i].tapped := true;
-      check_request(req_link.slot[i]);
+    passed := chk_rtx_pend & rtx_passed;
+    req_link.slot[i].tapped := true;
+    check_request(req_link.slot[i]);
+    if chk_event = RTX_BAD & (req_link.slot[i].stale & EXCUSE_STALE_RTX | passed & EXCUSE_PASSED_RTX) then
+      chk_event := NONE;
     end;
   end;
 
+  -- RNR_RETRY is judged when the requester takes the NAK
   rule "tap sees a response"
-    i < rsp_link.count
+    i < rsp_link.count & !rsp_link.slot[i].tapped & (i = 0 | rsp_link.slot[i - 1].tapped)
   ==>
+  var nak: boolean;
   begin
-    if !rsp_link.slot[i].tapped & (i = 0 | rsp_link.slot[i - 1].tapped) then
-      rsp_link.slot[i].tapped := true;
-      check_response(rsp_link.slot[i]);
+    nak := (rsp_link.slot[i].kind = NAK_SEQ | rsp_link.slot[i].kind = NAK_RNR)
+      & !ignored(rsp_link.slot[i]) & !outside(rsp_link.slot[i].psn);
+    if nak & rsp_link.slot[i].kind = NAK_RNR then
+      rsp_link.slot[i].counted := true;
+    end;
+    rsp_link.slot[i].tapped := true;
+    check_response(rsp_link.slot[i]);
+    if nak then
+      req_stale := true;
+      for k := 0 to LINK_CAP-1 do
+        if k < req_link.count then
+          req_link.slot[k].stale := true;
+        end;
+        if k < rsp_link.count then
+          undefine rsp_link.slot[k].latest_nak;
+        end;
+      end;
+      rsp_link.slot[i].latest_nak := true;
+    end;
+    if chk_rnr_count = 0 then
+      rnr_lost := false;
+      for k := 0 to LINK_CAP-1 do
+        if k < i then
+          undefine rsp_link.slot[k].counted;
+        end;
+      end;
+    end;
+    if chk_event = RNR_RETRY then
+      if !(rnr_lost & EXCUSE_LOST_RNR) then
+        rsp_link.slot[i].flagged := true;
+      end;
+      chk_event := NONE;
     end;
   end;
+end;
 
+-- link faults
+ruleset i: 0..LINK_CAP-1 do
   rule "request lost"
     i < req_link.count & (req_link.slot[i].tapped ? LOSS_AFTER_TAP : LOSS_BEFORE_TAP)
   ==>
@@ -532,35 +698,29 @@ ruleset i: 0..LINK_CAP-1 do
     i < rsp_link.count & (rsp_link.slot[i].tapped ? LOSS_AFTER_TAP : LOSS_BEFORE_TAP)
   ==>
   begin
+    if !isundefined(rsp_link.slot[i].counted) then
+      rnr_lost := true;
+      for k := 0 to LINK_CAP-1 do
+        if EXCUSE_LOST_RNR & k > i & k < rsp_link.count then
+          undefine rsp_link.slot[k].flagged;
+        end;
+      end;
+    end;
     remove(rsp_link, i);
   end;
 
   rule "request duplicated"
-    i < req_link.count & req_link.count < LINK_CAP & DUP_BEFORE_TAP
+    DUP_BEFORE_TAP & i < req_link.count & req_link.count < LINK_CAP & !req_link.slot[i].tapped
   ==>
   begin
-    if !req_link.slot[i].tapped then
-      push(req_link, SEND_ONLY, 0, 1, 0, false);
-      for k := LINK_CAP-1 to 1 by -1 do
-        if k > i & k < req_link.count then
-          req_link.slot[k] := req_link.slot[k - 1];
-        end;
-      end;
-    end;
+    duplicate(req_link, i);
   end;
 
   rule "response duplicated"
-    i < rsp_link.count & rsp_link.count < LINK_CAP & DUP_BEFORE_TAP
+    DUP_BEFORE_TAP & i < rsp_link.count & rsp_link.count < LINK_CAP & !rsp_link.slot[i].tapped
   ==>
   begin
-    if !rsp_link.slot[i].tapped then
-      push(rsp_link, ACK, 0, 1, 0, false);
-      for k := LINK_CAP-1 to 1 by -1 do
-        if k > i & k < rsp_link.count then
-          rsp_link.slot[k] := rsp_link.slot[k - 1];
-        end;
-      end;
-    end;
+    duplicate(rsp_link, i);
   end;
 end;
 

@@ -1,19 +1,14 @@
 package phy_feed_pkg;
 
-  typedef struct packed {
-    logic         sop;
-    logic         eop;
-    logic [255:0] data;
-  } phy_word_t;
+  // channel words for the next rising edge, set by the bench between edges
+  logic [7:0] feed_valid = '0;
+  logic [7:0] feed_sop = '0;
+  logic [7:0] feed_eop = '0;
+  logic [255:0] feed_data [8];
 
-  phy_word_t channel_queue [8][$];
-
-  function automatic void push_word(int channel, logic sop, logic eop, logic [255:0] data);
-    phy_word_t word;
-    word.sop = sop;
-    word.eop = eop;
-    word.data = data;
-    channel_queue[channel].push_back(word);
-  endfunction
+  // register reads: answer latency in cycles after reg_valid (1 to 8 in contract),
+  // and a count of coming reads to leave unanswered
+  int read_latency = 3;
+  int reads_unanswered = 0;
 
 endpackage

@@ -38,8 +38,10 @@ package rcc_ref_pkg;
     bit [23:0] una;
     bit [23:0] msn;
     bit [23:0] rtx_psn;
+    bit [15:0] reserved1;
     bit [31:0] sent_tick;
     bit [23:0] rd_psn;
+    bit [7:0] reserved2;
   } context_t;
 
   typedef struct {
@@ -54,7 +56,7 @@ package rcc_ref_pkg;
     bit [31:0] stamp;
   } record_t;
 
-  // header fields as the extractor sees them
+  // header fields as sent; words is the packet length in words, 0 for a packet that is not cut short
   typedef struct {
     bit dir;
     bit [1:0] lnh;
@@ -64,6 +66,7 @@ package rcc_ref_pkg;
     bit [7:0] syndrome;
     bit [23:0] msn;
     bit [31:0] dma_length;
+    int unsigned words;
   } header_t;
 
   function automatic bit [23:0] psn_add(bit [23:0] a, int unsigned b);
@@ -88,11 +91,48 @@ package rcc_ref_pkg;
     return op == 8'h0D || op == 8'h0F || op == 8'h10 || op == 8'h11 || op == 8'h12;
   endfunction
 
+  function automatic bit has_reth(bit [7:0] op);
+    return op == 8'h06 || op == 8'h0A || op == 8'h0B || op == 8'h0C;
+  endfunction
+
+  function automatic bit undefined_opcode(bit [7:0] op);
+    return op == 8'h15 || (op >= 8'h18 && op <= 8'h1F);
+  endfunction
+
+  // byte offset of the BTH
+  function automatic int unsigned bth_offset(header_t h);
+    return h.lnh == 3 ? 48 : 8;
+  endfunction
+
+  // header length in bytes, LRH to the last extension header
+  function automatic int unsigned header_bytes(header_t h);
+    int unsigned length;
+    if (h.lnh < 2) return 8;
+    length = bth_offset(h) + 12;
+    if (has_reth(h.opcode)) length += 16;
+    else if (h.opcode == 8'h13 || h.opcode == 8'h14) length += 28;
+    else if (has_aeth(h.opcode)) length += 4;
+    return length;
+  endfunction
+
+  function automatic int unsigned header_words(header_t h);
+    return (header_bytes(h) + 31) / 32;
+  endfunction
+
+  function automatic bit cut_short(header_t h);
+    return h.words != 0 && h.words < header_words(h);
+  endfunction
+
+  // the BTH, and the AETH behind it, lie in one word, so both are present or both absent
+  function automatic bit bth_present(header_t h);
+    return !cut_short(h) || h.words > bth_offset(h) / 32;
+  endfunction
+
   function automatic bit [63:0] lane_value(context_t c, int lane);
     case (lane)
       0: return {c.en, c.tmo_code, c.rnr_limit, c.rnr_count, c.rtx_pend, c.in_msg, c.rd_pend, c.tmo_flagged, c.npsn, c.una};
-      1: return {c.msn, c.rtx_psn, 16'h0};
-      default: return {c.sent_tick, c.rd_psn, 8'h0};
+      1: return {c.msn, c.rtx_psn, c.reserved1};
+      default: return {c.sent_tick, c.rd_psn, c.reserved2};
     endcase
   endfunction
 
@@ -129,12 +169,23 @@ package rcc_ref_pkg;
       if (counter[n] != 64'hFFFF_FFFF) counter[n]++;
     endfunction
 
+    // PARAM values as the checks use them
+    function int unsigned pmtu_bytes();
+      int unsigned code;
+      code = pmtu_code == 0 ? 1 : (pmtu_code > 5 ? 5 : pmtu_code);
+      return 128 << code;
+    endfunction
+
+    function int unsigned shift_used();
+      return tmo_shift == 3 ? 2 : tmo_shift;
+    endfunction
+
     function void write_lane(int index, int lane, bit [63:0] value);
       case (lane)
         0: {ctx[index].en, ctx[index].tmo_code, ctx[index].rnr_limit, ctx[index].rnr_count, ctx[index].rtx_pend,
             ctx[index].in_msg, ctx[index].rd_pend, ctx[index].tmo_flagged, ctx[index].npsn, ctx[index].una} = value;
-        1: {ctx[index].msn, ctx[index].rtx_psn} = value[63:16];
-        2: {ctx[index].sent_tick, ctx[index].rd_psn} = value[63:8];
+        1: {ctx[index].msn, ctx[index].rtx_psn, ctx[index].reserved1} = value;
+        2: {ctx[index].sent_tick, ctx[index].rd_psn, ctx[index].reserved2} = value;
       endcase
     endfunction
 
@@ -184,11 +235,29 @@ package rcc_ref_pkg;
       expected[dir].push_back(r);
     endfunction
 
+    // header-level MALFORMED: fields the header lacks are 0, and so is npsn
+    function void malformed_record(header_t h, bit base_match, longint unsigned arrival, bit [31:0] stamp);
+      record_t r;
+      bit present;
+      present = bth_present(h);
+      r.dir = h.dir;
+      r.cls = MALFORMED;
+      r.index = present && base_match && map[h.dir][h.dest_qp[7:0]][8] ? map[h.dir][h.dest_qp[7:0]][7:0] : 0;
+      r.psn = present ? h.psn : 24'h0;
+      r.npsn = 0;
+      r.opcode = present ? h.opcode : 8'h0;
+      r.syndrome = present && has_aeth(h.opcode) ? h.syndrome : 8'h0;
+      r.arrival = arrival;
+      r.stamp = stamp;
+      count(MALFORMED - 1);
+      expected[h.dir].push_back(r);
+    endfunction
+
     function int unsigned psn_count(header_t h);
       int unsigned pmtu;
       longint unsigned n;
       if (h.opcode != 8'h0C) return 1;
-      pmtu = 128 << pmtu_code;
+      pmtu = pmtu_bytes();
       n = (longint'(h.dma_length) + pmtu - 1) / pmtu;
       return n == 0 ? 1 : int'(n);
     endfunction
@@ -196,9 +265,19 @@ package rcc_ref_pkg;
     // one header at the C stage; arrival is the port cycle of its last header word
     function void header(header_t h, longint unsigned arrival, bit [31:0] stamp);
       bit [7:0] low;
+      bit base_match;
       int index;
       low = h.dest_qp[7:0];
-      if (h.lnh < 2 || h.opcode[7:5] != 3'b000 || h.dest_qp[23:8] != qpn_base[h.dir] || !map[h.dir][low][8]) begin
+      base_match = h.dest_qp[23:8] == qpn_base[h.dir];
+      if (h.lnh < 2 || (bth_present(h) && h.opcode[7:5] != 3'b000)) begin
+        count(CNT_UNTRACKED);
+        return;
+      end
+      if (cut_short(h) || undefined_opcode(h.opcode)) begin
+        malformed_record(h, base_match, arrival, stamp);
+        return;
+      end
+      if (!base_match || !map[h.dir][low][8]) begin
         count(CNT_UNTRACKED);
         return;
       end
@@ -210,8 +289,7 @@ package rcc_ref_pkg;
       end
       count(h.dir ? CNT_HDR1 : CNT_HDR0);
       if (is_request(h.opcode)) request(h, index, arrival, stamp);
-      else if (is_response(h.opcode)) response(h, index, arrival, stamp);
-      else event_record(h.dir, MALFORMED, index, h, arrival, stamp);
+      else response(h, index, arrival, stamp);
     endfunction
 
     function void request(header_t h, int index, longint unsigned arrival, bit [31:0] stamp);
@@ -226,7 +304,7 @@ package rcc_ref_pkg;
                   op == 8'h0A || op == 8'h0B || op == 8'h0C || op == 8'h13 || op == 8'h14 || op == 8'h16 || op == 8'h17;
       if (h.psn == ctx[index].npsn || ahead(h.psn, ctx[index].npsn)) begin
         if (h.psn != ctx[index].npsn) event_record(h.dir, REQ_GAP, index, h, arrival, stamp);
-        if (middle_last != ctx[index].in_msg) event_record(h.dir, OPSEQ, index, h, arrival, stamp);
+        else if (middle_last != ctx[index].in_msg) event_record(h.dir, OPSEQ, index, h, arrival, stamp);
         if (ctx[index].una == ctx[index].npsn) begin
           ctx[index].sent_tick = stamp;
           ctx[index].tmo_flagged = 0;
@@ -240,10 +318,16 @@ package rcc_ref_pkg;
         if (completes) ctx[index].msn = ctx[index].msn + 1;
         return;
       end
+
+      // duplicate; a copy older than the NAKed PSN leaves the retransmission pending
       count(CNT_DUP_REQ);
       if (ctx[index].rtx_pend) begin
-        if (h.psn != ctx[index].rtx_psn) event_record(h.dir, RTX_BAD, index, h, arrival, stamp);
-        ctx[index].rtx_pend = 0;
+        if (h.psn == ctx[index].rtx_psn) begin
+          ctx[index].rtx_pend = 0;
+        end else if (ahead(h.psn, ctx[index].rtx_psn)) begin
+          event_record(h.dir, RTX_BAD, index, h, arrival, stamp);
+          ctx[index].rtx_pend = 0;
+        end
       end
       ctx[index].tmo_flagged = 0;
       ctx[index].sent_tick = stamp;
@@ -252,28 +336,41 @@ package rcc_ref_pkg;
     function void response(header_t h, int index, longint unsigned arrival, bit [31:0] stamp);
       bit [23:0] una;
       bit [23:0] new_una;
+      bit [23:0] distance;
+      bit [23:0] window;
       bit [2:0] kind;
+      bit retry_nak;
       una = ctx[index].una;
       new_una = una;
-      if (h.psn == una - 24'd1) begin
+      distance = h.psn - una;
+      window = ctx[index].npsn - una;
+      kind = h.syndrome[7:5];
+      retry_nak = h.opcode == 8'h11 && (h.syndrome == 8'h60 || kind == 3'b001);
+
+      // duplicates, then a response outside the window
+      if (distance >= window && (ahead(una, h.psn) || h.psn == una - 24'd1)) begin
         count(CNT_DUP_RSP);
         return;
       end
-      if (24'(h.psn - una) >= 24'(ctx[index].npsn - una)) begin
+      if (retry_nak && h.psn == una && ctx[index].rtx_pend && h.psn == ctx[index].rtx_psn) begin
+        count(CNT_DUP_RSP);
+        return;
+      end
+      if (distance >= window) begin
         event_record(h.dir, ACK_UNSENT, index, h, arrival, stamp);
         return;
       end
-      kind = h.syndrome[7:5];
+
       if (h.opcode == 8'h11) begin
         if (kind == 3'b000) begin
-          if (ctx[index].rd_pend && (h.psn == ctx[index].rd_psn || ahead(h.psn, ctx[index].rd_psn))) begin
+          if (ctx[index].rd_pend && !ahead(ctx[index].rd_psn, h.psn)) begin
             event_record(h.dir, ACK_READ, index, h, arrival, stamp);
             return;
           end
           if (ahead(h.msn, ctx[index].msn)) event_record(h.dir, MSN_BAD, index, h, arrival, stamp);
           new_una = h.psn + 24'd1;
           ctx[index].rnr_count = 0;
-        end else if (kind == 3'b011 && h.syndrome[4:0] == 0) begin
+        end else if (h.syndrome == 8'h60) begin
           new_una = h.psn;
           ctx[index].rtx_pend = 1;
           ctx[index].rtx_psn = h.psn;
@@ -300,7 +397,7 @@ package rcc_ref_pkg;
       end
       ctx[index].una = new_una;
       if (ctx[index].rd_pend && ahead(new_una, ctx[index].rd_psn)) ctx[index].rd_pend = 0;
-      if (new_una != una && new_una != ctx[index].npsn) begin
+      if (ahead(new_una, una) && new_una != ctx[index].npsn) begin
         ctx[index].sent_tick = stamp;
         ctx[index].tmo_flagged = 0;
       end
@@ -310,14 +407,14 @@ package rcc_ref_pkg;
     function void scan_all(bit [31:0] stamp);
       int unsigned shift;
       for (int i = 0; i < QPS; i++) begin
-        shift = ctx[i].tmo_code + tmo_shift;
+        shift = ctx[i].tmo_code + shift_used();
         if (ctx[i].en && ctx[i].una != ctx[i].npsn && ctx[i].tmo_code != 0 && !ctx[i].tmo_flagged && shift < 32 &&
             32'(stamp - ctx[i].sent_tick) >= (32'd1 << shift)) begin
           record_t r;
           r.dir = 0;
           r.cls = TIMEOUT;
           r.index = i;
-          r.psn = 0;
+          r.psn = ctx[i].una;
           r.npsn = ctx[i].npsn;
           r.opcode = 0;
           r.syndrome = 0;

@@ -59,11 +59,11 @@ module rcc_tile_tb;
   int unsigned tick_phase = 0;
   int errors = 0;
   int max_latency = 0;
+  int min_latency = 1000;
   bit latency_valid = 0;
   bit allow_drop = 0;
   int dropped_records = 0;
   int lost_flags = 0;
-  int timeouts_seen = 0;
   record_t timeout_records[$];
   bit in_reset = 0;
   bit ignore_records = 1;
@@ -71,8 +71,8 @@ module rcc_tile_tb;
   typedef struct {
     bit [15:0] addr;
     bit [63:0] data;
+    bit [63:0] mask;
     bit bad;
-    bit check;
   } read_t;
   read_t reads[$];
   bit [63:0] last_read;
@@ -92,8 +92,10 @@ module rcc_tile_tb;
   int jumps_requested = 0;
   int jumps_done = 0;
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // every input of the tile changes at the falling edge, away from the edge that samples it
+  always @(negedge clk) begin
     if (loads_requested != loads_done) begin
       loads_done <= loads_requested;
       tick_phase <= 0;
@@ -117,7 +119,7 @@ module rcc_tile_tb;
 
   task automatic fail(string reason);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle, reason);
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, reason);
   endtask
 
   // record monitor
@@ -131,18 +133,25 @@ module rcc_tile_tb;
 
   always @(posedge clk) begin
     if (in_reset && !ignore_records && evt_valid) fail("evt_valid during reset");
+    if (in_reset && !ignore_records && cfg_ready) fail("cfg_ready during reset");
+    if (in_reset && !ignore_records && cfg_clearing !== 1'b1) fail("cfg_clearing low during reset");
     if (evt_valid && evt_ready && !ignore_records && !in_reset) begin
       if (evt_data[127:124] == 4'd1) begin
         bit dir;
         dir = evt_data[120];
         if (evt_data[121]) lost_flags++;
-        else if (!allow_drop) ;
         if (evt_data[121] && !allow_drop) fail("lost flag without a drop");
         if (evt_data[119:116] == 4'(TIMEOUT)) begin
           record_t t;
+          t.dir = evt_data[120];
           t.index = evt_data[115:107];
+          t.psn = evt_data[106:83];
           t.npsn = evt_data[82:59];
+          t.opcode = evt_data[58:51];
+          t.syndrome = evt_data[50:43];
           t.stamp = evt_data[31:0];
+          if (t.dir != 0 || t.opcode != 0 || t.syndrome != 0 || evt_data[42:32] != 0)
+            fail($sformatf("timeout record fields %h", evt_data));
           timeout_records.push_back(t);
         end else begin
           bit matched;
@@ -157,6 +166,7 @@ module rcc_tile_tb;
               latency = int'(cycle - r.arrival);
               if (latency_valid) begin
                 if (latency > max_latency) max_latency = latency;
+                if (latency < min_latency) min_latency = latency;
                 if (latency > 10) fail($sformatf("latency %0d cycles, class %0d", latency, r.cls));
               end
               if (!allow_drop) foreach (model.expected[!dir][i])
@@ -181,7 +191,7 @@ module rcc_tile_tb;
           reads_answered++;
           last_read = evt_data[63:0];
           if (evt_data[127:124] != (q.bad ? 4'd3 : 4'd2) || evt_data[123:122] != tile_id || evt_data[121:120] != 0 ||
-              evt_data[119:104] != q.addr || evt_data[103:64] != 0 || (q.check && evt_data[63:0] != q.data))
+              evt_data[119:104] != q.addr || evt_data[103:64] != 0 || ((evt_data[63:0] ^ q.data) & q.mask) != 0)
             fail($sformatf("read %h answered %h, expected %h", q.addr, evt_data, q.data));
         end
       end else begin
@@ -190,42 +200,57 @@ module rcc_tile_tb;
     end
   end
 
-  // configuration
-  task automatic cfg_access(bit write, bit [15:0] addr, bit [63:0] data);
+  // configuration; an access waiting when the tile enters reset is withdrawn
+  task automatic cfg_access(bit write, bit [15:0] addr, bit [63:0] data, output bit taken);
     cfg_valid <= 1;
     cfg_write <= write;
     cfg_addr <= addr;
     cfg_wdata <= data;
-    do @(posedge clk); while (!cfg_ready);
+    do @(posedge clk); while (!cfg_ready && !in_reset);
+    taken = cfg_ready && !in_reset;
+    @(negedge clk);
     cfg_valid <= 0;
   endtask
 
   task automatic write_reg(bit [15:0] addr, bit [63:0] data);
-    cfg_access(1, addr, data);
-    model.write_register(addr, data);
+    bit taken;
+    cfg_access(1, addr, data, taken);
+    if (taken) model.write_register(addr, data);
   endtask
 
-  task automatic read_reg(bit [15:0] addr, bit check = 1);
+  task automatic read_reg(bit [15:0] addr, bit [63:0] mask = '1);
     read_t q;
+    bit taken;
     q.addr = addr;
     q.data = model.read_register(addr, tile_id, q.bad);
-    q.check = check;
+    q.mask = mask;
     reads.push_back(q);
-    cfg_access(0, addr, 0);
+    cfg_access(0, addr, 0, taken);
+  endtask
+
+  task automatic read_expect(bit [15:0] addr, bit [63:0] data);
+    read_t q;
+    bit taken;
+    q.addr = addr;
+    q.data = data;
+    q.mask = '1;
+    q.bad = 0;
+    reads.push_back(q);
+    cfg_access(0, addr, 0, taken);
   endtask
 
   task automatic wait_reads();
     int n;
     n = 0;
     while (reads.size() > 0 && n < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       n++;
     end
     if (reads.size() > 0) fail("register read not answered");
   endtask
 
   task automatic idle(int n);
-    repeat (n) @(posedge clk);
+    repeat (n) @(negedge clk);
   endtask
 
   // packets
@@ -243,6 +268,7 @@ module rcc_tile_tb;
     h.syndrome = 0;
     h.msn = 0;
     h.dma_length = 0;
+    h.words = 0;
     return h;
   endfunction
 
@@ -251,12 +277,12 @@ module rcc_tile_tb;
     logic [255:0] words [4];
     int base;
     int length;
-    int header_words;
     int total;
+    int last;
     for (int w = 0; w < 4; w++) words[w] = {8{$urandom}};
     put_byte(words, 0, 8'h10);
     put_byte(words, 1, {4'h0, 2'b00, h.lnh});
-    base = h.lnh == 3 ? 48 : 8;
+    base = bth_offset(h);
     put_byte(words, base, h.opcode);
     put_byte(words, base + 1, 8'h00);
     put_byte(words, base + 2, 8'hFF);
@@ -270,28 +296,29 @@ module rcc_tile_tb;
     put_byte(words, base + 10, h.psn[15:8]);
     put_byte(words, base + 11, h.psn[7:0]);
     length = base + 12;
-    if (h.opcode == 8'h06 || h.opcode == 8'h0A || h.opcode == 8'h0B || h.opcode == 8'h0C) begin
+    if (has_reth(h.opcode)) begin
       for (int i = 0; i < 4; i++) put_byte(words, length + 12 + i, h.dma_length[31 - 8 * i -: 8]);
-      length += 16;
-    end else if (h.opcode == 8'h13 || h.opcode == 8'h14) begin
-      length += 28;
     end else if (has_aeth(h.opcode)) begin
       put_byte(words, length, h.syndrome);
       put_byte(words, length + 1, h.msn[23:16]);
       put_byte(words, length + 2, h.msn[15:8]);
       put_byte(words, length + 3, h.msn[7:0]);
-      length += 4;
     end
-    if (h.lnh < 2) length = 8;
-    header_words = (length + 31) / 32;
-    total = header_words + payload_words;
+    if (cut_short(h)) begin
+      total = h.words;
+      last = total - 1;
+    end else begin
+      h.words = 0;
+      total = header_words(h) + payload_words;
+      last = header_words(h) - 1;
+    end
     for (int w = 0; w < total; w++) begin
       rx_valid[h.dir] <= 1;
       rx_sop[h.dir] <= w == 0;
       rx_eop[h.dir] <= w == total - 1;
       rx_data[h.dir] <= words[w > 3 ? 3 : w];
-      if (w == header_words - 1 && tracked_model) model.header(h, cycle + 1, timestamp);
-      @(posedge clk);
+      if (w == last && tracked_model) model.header(h, cycle, timestamp);
+      @(negedge clk);
       rx_valid[h.dir] <= 0;
       rx_sop[h.dir] <= 0;
       rx_eop[h.dir] <= 0;
@@ -339,6 +366,32 @@ module rcc_tile_tb;
     return make_header(dir, opcode, dest, psn);
   endfunction
 
+  // directed packets, each followed by a gap that keeps the slot order plain
+  task automatic send_request(int c, bit [7:0] opcode, bit [23:0] psn, bit [31:0] dma_length = 0);
+    header_t h;
+    h = packet_for(c, 1, opcode, psn);
+    h.dma_length = dma_length;
+    send(h);
+    idle(6);
+  endtask
+
+  task automatic send_response(int c, bit [7:0] opcode, bit [23:0] psn, bit [7:0] syndrome = 8'h1F, int msn_ahead = 0);
+    header_t h;
+    h = packet_for(c, 0, opcode, psn);
+    h.syndrome = syndrome;
+    h.msn = model.ctx[c].msn + 24'(msn_ahead);
+    send(h);
+    idle(6);
+  endtask
+
+  // bench state of a context taken over from the model after directed packets
+  function automatic void resync(int c);
+    next_psn[c] = model.ctx[c].npsn;
+    acked[c] = model.ctx[c].una;
+    msn_sent[c] = model.ctx[c].msn;
+    in_message[c] = model.ctx[c].in_msg;
+  endfunction
+
   task automatic configure_basic();
     write_reg(16'h0001, {32'h0, base1, base0});
   endtask
@@ -351,9 +404,9 @@ module rcc_tile_tb;
     ignore_records = 0;
     idle(4);
     rst_n <= 1;
-    @(posedge clk);
+    @(negedge clk);
     in_reset = 0;
-    while (cfg_clearing !== 1'b0) @(posedge clk);
+    while (cfg_clearing !== 1'b0) @(negedge clk);
   endtask
 
   // random traffic on one stream, given its direction slot; returns the header
@@ -392,7 +445,7 @@ module rcc_tile_tb;
 
   // per direction stream of packets, one SOP every two cycles, direction 1 one cycle late
   task automatic traffic(bit dir, int packets, int violation_pct, int untracked_pct, int pairs, int gap = 0);
-    if (dir) @(posedge clk);
+    if (dir) @(negedge clk);
     for (int n = 0; n < packets; n++) begin
       header_t h;
       int c;
@@ -437,6 +490,20 @@ module rcc_tile_tb;
       fail($sformatf("%0d records of direction %0d never seen", model.expected[d].size(), d));
     if (model.timeouts.size() != timeout_records.size())
       fail($sformatf("%0d timeouts seen, %0d expected", timeout_records.size(), model.timeouts.size()));
+    foreach (model.timeouts[i]) begin
+      bit found;
+      found = 0;
+      foreach (timeout_records[j])
+        if (timeout_records[j].index == model.timeouts[i].index && timeout_records[j].npsn == model.timeouts[i].npsn &&
+            timeout_records[j].psn == model.timeouts[i].psn)
+          found = 1;
+      if (!found) fail($sformatf("timeout of context %0d not seen", model.timeouts[i].index));
+    end
+  endtask
+
+  task automatic no_events();
+    for (int i = 0; i < 10; i++)
+      if (model.counter[i] != 0) fail($sformatf("%0d events of class %0d on legal traffic", model.counter[i], i + 1));
   endtask
 
   task automatic start();
@@ -489,8 +556,7 @@ module rcc_tile_tb;
   endtask
 
   task automatic run_reset_mid_traffic();
-    int during_clear;
-    int clear_cycles;
+    header_t h;
     start();
     for (int k = 0; k < 8; k++) setup_pair(k, 8'(k + 1), 8'(k + 9));
     latency_valid = 1;
@@ -498,37 +564,117 @@ module rcc_tile_tb;
       traffic(0, 200, 10, 5, 8);
       traffic(1, 200, 10, 5, 8);
       begin
+        // configuration load on unused entries, cut off by the reset
+        int n;
+        n = 0;
+        while (!in_reset) begin
+          write_reg(16'h01F0 | 16'(n % 8), {55'h0, 1'b1, 8'(n)});
+          read_reg(16'h01F0 | 16'(n % 8));
+          write_reg(16'hA0F0 | 16'(n % 8), {32'(n), 24'(n * 3), 8'h0});
+          read_reg(16'hA0F0 | 16'(n % 8));
+          read_reg(16'h0001);
+          n++;
+        end
+      end
+      begin
         idle(150);
         rst_n <= 0;
         idle(2);
         in_reset = 1;
-        ignore_records = 0;
+        reads.delete();
       end
     join
     model.reset();
+    reads.delete();
     latency_valid = 0;
     idle(5);
-    if (cfg_ready !== 1'b0 || evt_valid !== 1'b0) fail("cfg_ready or evt_valid high in reset");
 
-    // release with a context write and a header in the first cycle
+    // a packet whose SOP comes in reset is ignored to its end
+    h = packet_for(0, 1, 8'h0C, 24'h0);
+    h.lnh = 3;
+    h.dir = 1;
+    fork
+      send(h, 1, 0);
+      begin
+        @(negedge clk);
+        rst_n <= 1;
+        @(negedge clk);
+        in_reset = 0;
+      end
+    join
+    idle(2);
+    if (cfg_clearing !== 1'b1) fail("cfg_clearing low right after reset");
+    while (cfg_clearing !== 1'b0) @(negedge clk);
+
+    // every register back at its reset value
+    read_reg(16'h0000);
+    read_reg(16'h0001);
+    read_reg(16'h0002);
+    read_reg(16'h0003);
+    for (int i = 0; i < NUM_COUNTERS; i++) read_reg(16'h0010 + i);
+    for (int i = 0; i < 8; i++) begin
+      read_reg(16'h0100 | 16'(i + 9));
+      read_reg(16'h0200 | 16'(i + 1));
+      read_reg(16'h01F0 | 16'(i));
+      read_reg(16'h8000 | 16'(2 * i));
+      read_reg(16'h9000 | 16'(2 * i + 1));
+      read_reg(16'hA0F0 | 16'(i));
+    end
+    wait_reads();
+
+    configure_basic();
+    for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 40), 8'(k + 50));
+    latency_valid = 1;
+    fork
+      traffic(0, 200, 10, 5, 4);
+      traffic(1, 200, 10, 5, 4);
+    join
+    finish_checks();
+  endtask
+
+  task automatic run_first_cycle_after_reset();
+    int during_clear;
+    int clear_cycles;
+    bit [63:0] lane;
+    start();
+
+    // outstanding requests with a timeout code, all cleared by the reset
+    for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 1), 8'(k + 9), 5'd5);
+    for (int c = 0; c < 8; c += 2) begin
+      send_request(c, 8'h04, next_psn[c]);
+      next_psn[c]++;
+    end
+    idle(20);
+    finish_checks();
+
+    rst_n <= 0;
+    idle(2);
+    in_reset = 1;
+    model.reset();
+    idle(6);
+
+    // map write, register read, context write and headers from the first cycle after reset
     rst_n <= 1;
-    @(posedge clk);
+    @(negedge clk);
     in_reset = 0;
-    cfg_valid <= 1;
-    cfg_write <= 1;
-    cfg_addr <= 16'h9005;
-    cfg_wdata <= 64'h1234_5600_0000_0000;
-    model.write_register(16'h9005, 64'h1234_5600_0000_0000);
+    during_clear = 0;
+    lane = {1'b0, 5'd1, 3'd7, 3'd0, 4'd0, 24'h000123, 24'h000100};
     fork
       begin
-        do @(posedge clk); while (!cfg_ready);
-        cfg_valid <= 0;
+        write_reg(16'h0105, {55'h0, 1'b1, 8'h33});
+        read_expect(16'h0003, 64'h1);
+        write_reg(16'h8003, lane);
+        write_reg(16'h9003, 64'hABCD_EF01_2345_0000);
+        write_reg(16'h0206, {55'h0, 1'b1, 8'h44});
       end
       begin
-        send(make_header(0, 8'h04, 24'h0, 24'h0), 0, 0);
-        during_clear = 1;
+        send(make_header(0, 8'h04, {base0, 8'h05}, 24'h0), 0, 0);
+        during_clear++;
+        idle(1);
+        send(make_header(1, 8'h11, 24'h0, 24'h0), 0, 0);
+        during_clear++;
         idle(20);
-        repeat (10) begin
+        repeat (8) begin
           send(make_header(1, 8'h11, 24'h0, 24'h0), 0, 0);
           during_clear++;
           idle(3);
@@ -537,21 +683,27 @@ module rcc_tile_tb;
     join
     clear_cycles = 0;
     while (cfg_clearing === 1'b1 && clear_cycles < 300) begin
-      @(posedge clk);
+      @(negedge clk);
       clear_cycles++;
     end
     if (clear_cycles >= 300) fail("clear never ends");
     model.counter[CNT_DROP_CLEAR] = during_clear;
     read_reg(16'h0003);
-    read_reg(16'h9005);
-    read_reg(16'h0001);
+    read_reg(16'h0105);
+    read_reg(16'h0206);
+    read_reg(16'h8003);
+    read_reg(16'h9003);
+    read_reg(16'hA003);
+    for (int c = 0; c < 8; c++) read_reg(16'h8000 | 16'(c));
     wait_reads();
+
+    // the tile checks normally afterwards
     configure_basic();
     for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 40), 8'(k + 50));
     latency_valid = 1;
     fork
-      traffic(0, 200, 10, 5, 4);
-      traffic(1, 200, 10, 5, 4);
+      traffic(0, 100, 10, 5, 4);
+      traffic(1, 100, 10, 5, 4);
     join
     finish_checks();
   endtask
@@ -569,16 +721,238 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
+  // legal retransmission traces that a simple rule set flags
+  task automatic rnr_nak_duplicated(int c);
+    bit [23:0] p;
+    p = next_psn[c];
+    send_request(c, 8'h04, p);
+    send_response(c, 8'h11, p, 8'h21);
+    send_response(c, 8'h11, p, 8'h21);
+    send_request(c, 8'h04, p);
+    send_response(c, 8'h11, p, 8'h21);
+    send_request(c, 8'h04, p);
+    send_response(c, 8'h11, p, 8'h1F);
+    resync(c);
+  endtask
+
+  task automatic read_executed_twice(int c);
+    bit [23:0] p;
+    p = next_psn[c];
+    send_request(c, 8'h0C, p, 32'd2048);
+    send_response(c, 8'h0D, p);
+    send_request(c, 8'h0C, p, 32'd2048);
+    send_response(c, 8'h0F, p + 1);
+    send_response(c, 8'h0D, p);
+    send_response(c, 8'h0F, p + 1);
+    resync(c);
+  endtask
+
   task automatic run_bidirectional();
     start();
     setup_pair(0, 8'h21, 8'h43);
+    setup_pair(1, 8'h22, 8'h44, 5'd0, 3'd2);
+    setup_pair(2, 8'h23, 8'h45);
     latency_valid = 1;
     fork
       traffic(0, 600, 0, 0, 1);
       traffic(1, 600, 0, 0, 1);
     join
+    idle(10);
+    rnr_nak_duplicated(2);
+    rnr_nak_duplicated(3);
+    read_executed_twice(4);
+    read_executed_twice(5);
     finish_checks();
-    foreach (model.counter[i]) if (i < 10 && model.counter[i] != 0) fail("event in clean bidirectional traffic");
+    no_events();
+  endtask
+
+  task automatic run_checks();
+    header_t h;
+    int c;
+    bit [23:0] p;
+    bit [15:0] bad_addresses [9] = '{16'h0004, 16'h0022, 16'h00FF, 16'h0300, 16'h8100, 16'h9100, 16'hB000, 16'hC005, 16'hFFFF};
+    start();
+    setup_pair(0, 8'h11, 8'h22, 5'd0, 3'd2);
+    setup_pair(1, 8'h33, 8'h44);
+    setup_pair(2, 8'h55, 8'h66);
+    setup_pair(3, 8'h77, 8'h88, 5'd29);
+    latency_valid = 1;
+
+    // retries, repeated NAKs and the retransmission start
+    c = 0;
+    p = next_psn[c];
+    for (int i = 0; i < 4; i++) send_request(c, 8'h04, p + 24'(i));
+    send_response(c, 8'h11, p + 1, 8'h21);
+    send_response(c, 8'h11, p + 1, 8'h21);
+    send_request(c, 8'h04, p + 1);
+    send_response(c, 8'h11, p + 1, 8'h21);
+    send_request(c, 8'h04, p);
+    send_request(c, 8'h04, p + 1);
+    send_response(c, 8'h11, p + 1, 8'h21);
+    send_request(c, 8'h04, p + 2);
+    send_response(c, 8'h11, p + 2, 8'h60);
+    send_response(c, 8'h11, p + 2, 8'h60);
+    send_response(c, 8'h11, p + 3, 8'h63);
+    send_response(c, 8'h11, p + 3);
+    send_response(c, 8'h11, p + 3);
+    send_response(c, 8'h11, p + 2);
+    send_response(c, 8'h11, p + 9);
+
+    // syndrome, MSN, sequence and read checks
+    send_request(c, 8'h04, p + 4);
+    send_response(c, 8'h11, p + 4, 8'h40);
+    send_response(c, 8'h11, p + 4, 8'h1F, 2);
+    send_request(c, 8'h01, p + 8);
+    send_request(c, 8'h02, p + 9);
+    send_request(c, 8'h01, p + 10);
+    send_request(c, 8'h04, p + 11);
+    send_request(c, 8'h0C, p + 12, 32'd100);
+    send_response(c, 8'h11, p + 12);
+    send_response(c, 8'h10, p + 12);
+    resync(c);
+
+    // a copy of a later READ passing the tap after the NAK cannot be told from a wrong retransmission
+    c = 2;
+    p = next_psn[c];
+    send_request(c, 8'h0C, p, 32'd2048);
+    send_request(c, 8'h0C, p + 2, 32'd2048);
+    send_response(c, 8'h11, p, 8'h60);
+    send_request(c, 8'h0C, p + 2, 32'd2048);
+    send_request(c, 8'h0C, p, 32'd2048);
+    send_request(c, 8'h0C, p + 2, 32'd2048);
+    send_response(c, 8'h0D, p);
+    send_response(c, 8'h0F, p + 1);
+    send_response(c, 8'h0D, p + 2);
+    send_response(c, 8'h0E, p + 3);
+    send_response(c, 8'h0F, p + 3);
+    resync(c);
+
+    // PMTU codes 7 and 0 act as 5 and 1, TMO_SHIFT 3 as 2
+    c = 4;
+    p = next_psn[c];
+    write_reg(16'h0002, {54'h0, 2'd3, 5'h0, 3'd7});
+    idle(4);
+    send_request(c, 8'h0C, p, 32'd9000);
+    write_reg(16'h0002, {54'h0, 2'd3, 5'h0, 3'd0});
+    idle(4);
+    send_request(c, 8'h0C, p + 3, 32'd600);
+    send_request(c, 8'h0C, p + 6, 32'd0);
+    send_request(c, 8'h04, p + 7);
+    read_reg(16'h0002);
+    read_reg(16'h8000 | 16'(c), 64'hFFFF_FFFF_FFFF_FFFF);
+    send_response(c, 8'h0F, p + 2);
+    send_response(c, 8'h11, p + 7);
+    resync(c);
+
+    // timeout at code 29, due only with the shift taken as 2
+    c = 6;
+    send_request(c, 8'h04, next_psn[c]);
+    next_psn[c]++;
+    jumps_requested++;
+    idle(400);
+    model.scan_all(timestamp - 10);
+    send_response(c, 8'h11, next_psn[c] - 1);
+    write_reg(16'h0002, {54'h0, 2'd2, 5'h0, 3'd3});
+    idle(4);
+    resync(c);
+
+    // MALFORMED headers, decided before the map
+    send(packet_for(4, 1, 8'h15, 24'h123456));
+    idle(4);
+    send(make_header(0, 8'h1A, {16'h7777, 8'h66}, 24'h000042));
+    idle(4);
+    send(make_header(1, 8'h18, {base1, 8'hEE}, 24'h000043));
+    idle(4);
+    h = packet_for(4, 1, 8'h04, 24'h000044);
+    h.lnh = 3;
+    h.words = 1;
+    send(h);
+    idle(4);
+    h = packet_for(4, 1, 8'h0C, 24'h000045);
+    h.words = 1;
+    send(h);
+    idle(4);
+    h = packet_for(5, 0, 8'h11, 24'h000046);
+    h.lnh = 3;
+    h.words = 1;
+    send(h);
+    idle(4);
+    h = packet_for(4, 1, 8'h13, 24'h000047);
+    h.lnh = 3;
+    h.words = 2;
+    send(h);
+    idle(4);
+
+    // untracked headers
+    write_reg(16'h01F0, {55'h0, 1'b1, 8'd201});
+    idle(4);
+    h = packet_for(2, 1, 8'h04, next_psn[2]);
+    h.lnh = 0;
+    send(h);
+    idle(2);
+    h.lnh = 1;
+    send(h, 2);
+    idle(2);
+    h = packet_for(2, 1, 8'h64, next_psn[2]);
+    send(h);
+    idle(2);
+    h = packet_for(2, 0, 8'h11, next_psn[2] - 1);
+    h.dest_qp[23:8] = 16'h5555;
+    send(h);
+    idle(2);
+    send(make_header(1, 8'h11, {base1, 8'hEE}, 24'h0));
+    idle(2);
+    send(make_header(0, 8'h04, {base0, 8'hF0}, 24'h0));
+    idle(2);
+    h = packet_for(2, 1, 8'h04, next_psn[2]);
+    h.lnh = 3;
+    send(h);
+    next_psn[2]++;
+    msn_sent[2]++;
+    idle(6);
+
+    // SOP rule: an SOP in the cycle after an accepted SOP is dropped with its words
+    c = 2;
+    repeat (6) begin
+      h = packet_for(c, 1, 8'h04, next_psn[c]);
+      next_psn[c]++;
+      send(h);
+      h = packet_for(c, 1, 8'h04, next_psn[c] + 7);
+      send(h, $urandom % 3, 0);
+      model.count(CNT_DROP_SOP);
+      idle(3);
+      h = packet_for(c, 0, 8'h11, next_psn[c] - 1);
+      h.msn = model.ctx[c].msn;
+      send(h);
+      idle(4);
+    end
+
+    // reserved lane bits are stored as written
+    write_reg(16'h9000 | 16'(9), 64'h0000_0000_0000_ABCD);
+    write_reg(16'hA000 | 16'(9), 64'h0000_0000_0000_005A);
+    read_reg(16'h9000 | 16'(9));
+    read_reg(16'hA000 | 16'(9));
+
+    // bad addresses: reads answer with an error, writes are ignored
+    write_reg(16'h0000, 64'hFFFF);
+    write_reg(16'h0003, 64'h1);
+    write_reg(16'h0005, 64'h1234);
+    write_reg(16'h0300, 64'h1FF);
+    write_reg(16'hB000, 64'h1);
+    write_reg(16'h8100, 64'h1);
+    foreach (bad_addresses[i]) read_reg(bad_addresses[i]);
+    read_reg(16'h0000);
+    read_reg(16'h0002);
+    read_reg(16'h8000);
+    read_reg(16'h80FF);
+    wait_reads();
+
+    // counter write clears
+    write_reg(16'h001D, 0);
+    finish_checks();
+    for (int i = 0; i < 10; i++)
+      if (model.counter[i] == 0) fail($sformatf("class %0d never raised", i + 1));
+    if (model.timeouts.size() != 1) fail("the timeout case gave no timeout");
   endtask
 
   task automatic run_backpressure();
@@ -617,7 +991,7 @@ module rcc_tile_tb;
         traffic(1, 400, 30, 5, 6);
       join
       forever begin
-        @(posedge clk);
+        @(negedge clk);
         evt_ready <= !evt_ready;
       end
     join_any
@@ -626,35 +1000,10 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
-  task automatic run_read_during_burst();
-    start();
-    for (int k = 0; k < 6; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
-    latency_valid = 1;
-    fork
-      traffic(0, 400, 12, 0, 6);
-      traffic(1, 400, 12, 0, 6);
-      repeat (40) begin
-        read_reg(16'h0001);
-        idle(5);
-      end
-    join
-    wait_reads();
-
-    // two reads back to back
-    read_reg(16'h0002);
-    read_reg(16'h0000);
-    wait_reads();
-    if (reads_answered < 42) fail("reads lost");
-    finish_checks();
-  endtask
-
-  task automatic run_long_headers();
+  // three-word headers followed at once by one-word packets fill the queue wait of two
+  task automatic long_headers();
     header_t h;
-    start();
-    for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
-    latency_valid = 1;
     repeat (30) begin
-      // three-word header then a one-word packet on the same direction
       h = packet_for(0, 1, 8'h0C, next_psn[0]);
       h.lnh = 3;
       h.dma_length = 32'd3000;
@@ -680,10 +1029,79 @@ module rcc_tile_tb;
       idle(9);
       in_message[0] = 0;
     end
+  endtask
+
+  task automatic run_read_during_burst();
+    start();
+    for (int k = 0; k < 6; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
+    latency_valid = 1;
+    fork
+      traffic(0, 400, 12, 0, 6);
+      traffic(1, 400, 12, 0, 6);
+      repeat (40) begin
+        read_reg(16'h0001);
+        idle(5);
+      end
+    join
+    wait_reads();
+    fork
+      traffic(0, 100, 40, 0, 6);
+      traffic(1, 100, 40, 0, 6);
+      repeat (20) begin
+        read_reg(16'h8000 | 16'($urandom % 12), 64'h0);
+        idle(7);
+      end
+    join
+    wait_reads();
+    if (reads_answered < 60) fail("reads lost");
+    idle(20);
+    long_headers();
     finish_checks();
   endtask
 
-  task automatic run_timeout();
+  task automatic run_back_to_back_reads();
+    bit [63:0] lane;
+    longint unsigned third_taken;
+    longint unsigned fourth_taken;
+    longint unsigned released;
+    start();
+    for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
+    evt_ready <= 0;
+
+    // six violations, fewer than the FIFO holds
+    for (int c = 0; c < 6; c++) begin
+      send_request(c, 8'h04, next_psn[c] + 4);
+      next_psn[c] += 5;
+    end
+    idle(10);
+
+    // two context reads back to back; the second waits at the head with one write behind it
+    lane = {1'b0, 5'd0, 3'd7, 3'd0, 4'd0, 24'h000777, 24'h000777};
+    fork
+      begin
+        read_reg(16'h8000 | 16'(3));
+        read_reg(16'h8000 | 16'(9));
+        write_reg(16'h8000 | 16'(9), lane);
+        third_taken = cycle;
+        write_reg(16'h02F1, {55'h0, 1'b1, 8'h09});
+        fourth_taken = cycle;
+      end
+      begin
+        idle(60);
+        released = cycle;
+        evt_ready <= 1;
+      end
+    join
+    if (third_taken >= released) fail("no room behind a read that waits for the response buffer");
+    if (fourth_taken <= released) fail("an access was taken past a full skid buffer");
+    read_reg(16'h8000 | 16'(9));
+    read_reg(16'h02F1);
+    wait_reads();
+    if (reads_answered != 4) fail($sformatf("%0d reads answered, 4 expected", reads_answered));
+    finish_checks();
+  endtask
+
+  task automatic run_timeout_wrap();
     header_t h;
     tick_div = 16;
     load_value = 32'hFFFF_FFC0;
@@ -695,97 +1113,22 @@ module rcc_tile_tb;
     setup_pair(3, 8'h07, 8'h08, 5'd29);
     setup_pair(4, 8'h09, 8'h0A, 5'd31);
     for (int c = 0; c < 10; c += 2) begin
-      while (tick_phase > 2) @(posedge clk);
+      while (tick_phase > 2) @(negedge clk);
       h = packet_for(c, 1, 8'h04, next_psn[c]);
       next_psn[c]++;
       send(h);
+      idle(1);
     end
     for (int round = 0; round < 6; round++) begin
       idle(700);
       model.scan_all(timestamp - 40);
       if (round == 2) begin
-        while (tick_phase > 2) @(posedge clk);
+        while (tick_phase > 2) @(negedge clk);
         h = packet_for(0, 1, 8'h04, next_psn[0] - 1);
         send(h);
       end
       if (round == 3) jumps_requested++;
     end
-    finish_checks();
-    foreach (model.timeouts[i]) begin
-      bit found;
-      found = 0;
-      foreach (timeout_records[j])
-        if (timeout_records[j].index == model.timeouts[i].index && timeout_records[j].npsn == model.timeouts[i].npsn)
-          found = 1;
-      if (!found) fail($sformatf("timeout of context %0d not seen", model.timeouts[i].index));
-    end
-  endtask
-
-  task automatic run_rnr_and_nak();
-    header_t h;
-    start();
-    setup_pair(0, 8'h11, 8'h22, 5'd0, 3'd2);
-    setup_pair(1, 8'h33, 8'h44, 5'd0, 3'd7);
-    latency_valid = 1;
-    for (int c = 0; c < 4; c += 2) begin
-      repeat (6) begin
-        send(packet_for(c, 1, 8'h04, next_psn[c]));
-        next_psn[c]++;
-        msn_sent[c]++;
-        idle(1);
-      end
-      idle(8);
-      repeat (4) begin
-        h = packet_for(c, 0, 8'h11, acked[c] + 1);
-        h.syndrome = 8'h21;
-        h.msn = msn_sent[c];
-        send(h);
-        idle(8);
-        send(packet_for(c, 1, 8'h04, acked[c] + 1));
-        idle(8);
-      end
-      h = packet_for(c, 0, 8'h11, acked[c] + 2);
-      h.syndrome = 8'h60;
-      send(h);
-      idle(8);
-      send(packet_for(c, 1, 8'h04, acked[c] + 3));
-      idle(8);
-      h.syndrome = 8'h63;
-      send(h);
-      idle(8);
-      h = packet_for(c, 0, 8'h11, next_psn[c] - 1);
-      h.msn = msn_sent[c];
-      send(h);
-      idle(8);
-    end
-
-    // counter write clears
-    write_reg(16'h001D, 0);
-    finish_checks();
-  endtask
-
-  task automatic run_sop_rule();
-    header_t h;
-    start();
-    setup_pair(0, 8'h51, 8'h52);
-    latency_valid = 1;
-    repeat (20) begin
-      h = packet_for(0, 1, 8'h04, next_psn[0]);
-      next_psn[0]++;
-      send(h);
-
-      // second sop one cycle later is dropped
-      h = packet_for(0, 1, 8'h04, next_psn[0] + 7);
-      send(h, $urandom % 2, 0);
-      model.count(CNT_DROP_SOP);
-      idle(3);
-      h = packet_for(0, 0, 8'h11, next_psn[0] - 1);
-      send(h);
-      idle(4);
-    end
-    read_reg(16'h0005);
-    read_reg(16'hB000);
-    wait_reads();
     finish_checks();
   endtask
 
@@ -796,22 +1139,25 @@ module rcc_tile_tb;
       rx_eop[d] = 0;
       rx_data[d] = 0;
     end
-    @(posedge clk);
+    @(negedge clk);
     case (test_name)
       "workload": run_workload();
-      "reset_mid_traffic": run_reset_mid_traffic();
       "connections_unrelated_qpn": run_connections();
       "bidirectional": run_bidirectional();
+      "checks": run_checks();
+      "timeout_wrap": run_timeout_wrap();
+      "reset_mid_traffic": run_reset_mid_traffic();
+      "first_cycle_after_reset": run_first_cycle_after_reset();
       "evt_backpressure": run_backpressure();
       "ready_toggle": run_ready_toggle();
       "read_during_burst": run_read_during_burst();
-      "long_headers": run_long_headers();
-      "timeout": run_timeout();
-      "rnr_and_nak": run_rnr_and_nak();
-      "sop_rule": run_sop_rule();
+      "back_to_back_reads": run_back_to_back_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (latency_valid) $display("FIGURE header_latency_cycles %0d", max_latency);
+    if (latency_valid && min_latency <= max_latency) begin
+      $display("latency %0d to %0d cycles", min_latency, max_latency);
+      $display("FIGURE header_latency_cycles %0d", max_latency);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

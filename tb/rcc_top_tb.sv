@@ -1,24 +1,24 @@
 `timescale 1ns/1ps
 
 module rcc_top_tb;
-  import rcc_top_feed_pkg::*;
+  import phy_feed_pkg::*;
 
-  real    period_ns = 1.176;
-  string  test = "workload";
+  real period_ns = 1.176;
+  string test = "workload";
   longint cycle = 0;
-  int     errors = 0;
+  int errors = 0;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         rst_n_next = 1'b0;
-  logic         host_cfg_valid = 1'b0;
-  logic         host_cfg_last = 1'b0;
-  logic [63:0]  host_cfg_data = '0;
-  logic         host_cfg_ready;
-  logic         host_evt_valid;
-  logic         host_evt_ready = 1'b1;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_n_next = 1'b0;
+  logic host_cfg_valid = 1'b0;
+  logic host_cfg_last = 1'b0;
+  logic [63:0] host_cfg_data = '0;
+  logic host_cfg_ready;
+  logic host_evt_valid;
+  logic host_evt_ready = 1'b1;
   logic [127:0] host_evt_data;
-  logic [15:0]  scan_out;
+  logic [15:0] scan_out;
 
   rcc_top dut (
     .clk            (clk),
@@ -35,6 +35,10 @@ module rcc_top_tb;
     .scan_out       (scan_out)
   );
 
+  localparam logic [31:0] TOP_ID = 32'h0100_0004;
+  localparam int TOP = 4;
+  localparam int PHY = 5;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -44,28 +48,34 @@ module rcc_top_tb;
 
   function automatic void check_fail(string text);
     errors++;
-    if (errors <= 30)
+    if (errors <= 40)
       $display("check failed at cycle %0d: %s", cycle, text);
   endfunction
 
   // watchdog
   always @(posedge clk)
-    if (cycle > 200000) begin
+    if (cycle > 120000) begin
       $display("watchdog expired");
       $display("BENCH FAIL");
       $finish;
     end
 
-  // configuration driver
+  // reset and configuration driver; a reset empties the host's queue
   logic [64:0] cfg_fifo [$];
-  bit          cfg_taken = 0;
+  bit cfg_taken = 0;
+  int resets = 0;
 
   always @(posedge clk)
-    if (host_cfg_valid && host_cfg_ready)
+    if (rst_n && host_cfg_valid && host_cfg_ready)
       cfg_taken = 1;
 
   always @(negedge clk) begin
     logic [64:0] word;
+    if (rst_n && !rst_n_next) begin
+      resets++;
+      cfg_fifo.delete();
+      host_cfg_valid = 1'b0;
+    end
     rst_n = rst_n_next;
     if (cfg_taken)
       host_cfg_valid = 1'b0;
@@ -78,20 +88,52 @@ module rcc_top_tb;
     end
   end
 
+  // host_evt_ready: 0 high, 1 toggling, 2 random
+  int ready_mode = 0;
+
+  always @(negedge clk)
+    case (ready_mode)
+      1: host_evt_ready = !host_evt_ready;
+      2: host_evt_ready = $urandom % 2;
+      default: host_evt_ready = 1'b1;
+    endcase
+
   // records
   typedef struct {
-    logic [3:0]  kind;
-    logic [1:0]  tile;
-    logic [1:0]  source;
+    logic [3:0] kind;
+    logic [1:0] tile;
+    logic [1:0] source;
     logic [15:0] addr;
     logic [63:0] data;
   } response_t;
 
-  response_t   responses [$];
-  logic [127:0] violations [$];
+  response_t responses [$];
+  logic [127:32] expected [8][$];
+  logic [127:32] stale [8][$];
 
-  always @(posedge clk)
-    if (host_evt_valid && host_evt_ready) begin
+  function automatic void violation(logic [127:0] d);
+    int ch;
+    ch = 2 * int'(d[123:122]) + int'(d[120]);
+    if (d[121])
+      check_fail($sformatf("record with the lost flag %h", d));
+    if (stale[ch].size() != 0 && d[127:32] == stale[ch][0]) begin
+      void'(stale[ch].pop_front());
+      return;
+    end
+    stale[ch].delete();
+    if (expected[ch].size() != 0 && d[127:32] == expected[ch][0])
+      void'(expected[ch].pop_front());
+    else
+      check_fail($sformatf("unexpected record %h, %0d expected on channel %0d", d, expected[ch].size(), ch));
+  endfunction
+
+  // outputs are judged only once a reset has acted, and not while rst_n is low
+  bit watching = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      watching <= 1;
+    if (watching && rst_n && host_evt_valid && host_evt_ready) begin
       response_t r;
       r.kind = host_evt_data[127:124];
       r.tile = host_evt_data[123:122];
@@ -99,21 +141,30 @@ module rcc_top_tb;
       r.addr = host_evt_data[119:104];
       r.data = host_evt_data[63:0];
       if (r.kind == 4'd1)
-        violations.push_back(host_evt_data);
-      else if (r.kind == 4'd2 || r.kind == 4'd3)
+        violation(host_evt_data);
+      else if (r.kind == 4'd2 || r.kind == 4'd3) begin
+        if (host_evt_data[103:64] != 0 || (r.kind == 4'd3 && r.data != 0) || (r.source != 0 && r.tile != 0))
+          check_fail($sformatf("response fields %h", host_evt_data));
         responses.push_back(r);
-      else
+      end else
         check_fail($sformatf("record of kind %0d", r.kind));
     end
+  end
 
+  // host packets
   task automatic cfg_write(input int target, input logic [15:0] addr, input logic [63:0] data);
     cfg_fifo.push_back({1'b0, 4'd1, 3'(target), 41'd0, addr});
     cfg_fifo.push_back({1'b1, data});
   endtask
 
+  // a read waits for its own answer; a reset abandons it with kind 0
   task automatic cfg_read(input int target, input logic [15:0] addr, output response_t r);
-    longint start = cycle;
-    logic [1:0] source = target < 4 ? 2'd0 : (target == 4 ? 2'd1 : 2'd2);
+    longint start;
+    int epoch;
+    logic [1:0] source;
+    start = cycle;
+    epoch = resets;
+    source = target < 4 ? 2'd0 : (target == TOP ? 2'd1 : 2'd2);
     cfg_fifo.push_back({1'b1, 4'd2, 3'(target), 41'd0, addr});
     forever begin
       @(negedge clk);
@@ -124,6 +175,10 @@ module rcc_top_tb;
           responses.delete(i);
           return;
         end
+      if (resets != epoch) begin
+        r.kind = 4'd0;
+        return;
+      end
       if (cycle - start > 3000) begin
         check_fail($sformatf("no answer to read of target %0d address %h", target, addr));
         r.kind = 4'd0;
@@ -134,25 +189,57 @@ module rcc_top_tb;
 
   task automatic expect_read(input int target, input logic [15:0] addr, input logic [63:0] value);
     response_t r;
+    int epoch;
+    epoch = resets;
     cfg_read(target, addr, r);
+    if (resets != epoch)
+      return;
     if (r.kind != 4'd2 || r.data != value)
       check_fail($sformatf("read of target %0d address %h gave kind %0d data %h, expected %h",
                            target, addr, r.kind, r.data, value));
   endtask
 
-  // packet feed
-  bit [3:0]     traffic_tiles = '0;
-  longint       headers_fed [8];
-  longint       first_sop [8];
-  longint       last_sop [8];
-  logic [23:0]  psn [8];
+  task automatic expect_error(input int target, input logic [15:0] addr);
+    response_t r;
+    cfg_read(target, addr, r);
+    if (r.kind != 4'd3)
+      check_fail($sformatf("read of target %0d address %h gave kind %0d, expected an error", target, addr, r.kind));
+  endtask
 
-  function automatic logic [255:0] request_word(int tile, int direction, logic [23:0] number);
+  task automatic idle(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // wait until the host queue is empty and the last word taken
+  task automatic cfg_drain();
+    while (cfg_fifo.size() != 0 || host_cfg_valid) @(negedge clk);
+  endtask
+
+  // packet feed; mode 0 off, 1 two-word packets back to back, 2 one-word packets with idle gaps
+  int feed_mode [8];
+  int gap_pct [8];
+  int feed_hold [8];
+  bit feed_open [8];
+  logic [23:0] psn [8];
+  longint headers_fed [8];
+  longint gaps_fed [8];
+  longint first_sop [8];
+  longint last_sop [8];
+
+  function automatic logic [15:0] qpn_base(int tile, int direction);
+    return 16'h3C00 + 16'(tile * 257 + direction * 4096);
+  endfunction
+
+  function automatic int context_of(int ch);
+    return 2 * (ch / 2) + 2 * (ch % 2);
+  endfunction
+
+  function automatic logic [255:0] request_word(int ch, logic [23:0] number);
     logic [255:0] word = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     word[255-8*1 -: 8] = 8'h02;
     word[255-8*8 -: 8] = 8'h04;
     word[255-8*12 -: 8] = 8'h00;
-    word[255-8*13 -: 24] = {16'h3C00 + 16'(tile * 257 + direction * 4096), 8'(2 * tile + 1)};
+    word[255-8*13 -: 24] = {qpn_base(ch / 2, ch % 2), 8'(ch / 2 * 2 + 1)};
     word[255-8*17 -: 24] = number;
     return word;
   endfunction
@@ -162,50 +249,101 @@ module rcc_top_tb;
       feed_valid[ch] = 1'b0;
       feed_sop[ch] = 1'b0;
       feed_eop[ch] = 1'b0;
-      if (traffic_tiles[ch / 2]) begin
-        feed_valid[ch] = 1'b1;
-        if (cycle[0]) begin
+      if (feed_hold[ch] > 0) begin
+        feed_hold[ch]--;
+        if (feed_open[ch]) begin
+          feed_valid[ch] = 1'b1;
           feed_eop[ch] = 1'b1;
           feed_data[ch] = {8{$urandom}};
-        end else begin
-          feed_sop[ch] = 1'b1;
-          feed_data[ch] = request_word(ch / 2, ch % 2, psn[ch]);
-          psn[ch] = psn[ch] + 24'd1;
-          if (headers_fed[ch] == 0)
-            first_sop[ch] = cycle;
-          last_sop[ch] = cycle;
-          headers_fed[ch]++;
+          feed_open[ch] = 0;
         end
+      end else if (feed_mode[ch] != 0) begin
+        logic [23:0] number;
+        number = psn[ch];
+        if ($urandom % 100 < gap_pct[ch]) begin
+          number = psn[ch] + 24'd3;
+          expected[ch].push_back({4'd1, 2'(ch / 2), 1'b0, 1'(ch % 2), 4'd1, 9'(context_of(ch)), number, psn[ch],
+                                  8'h04, 8'h00, 11'd0});
+          gaps_fed[ch]++;
+        end
+        psn[ch] = number + 24'd1;
+        feed_valid[ch] = 1'b1;
+        feed_sop[ch] = 1'b1;
+        feed_eop[ch] = feed_mode[ch] == 2;
+        feed_open[ch] = feed_mode[ch] == 1;
+        feed_data[ch] = request_word(ch, number);
+        feed_hold[ch] = feed_mode[ch] == 1 ? 1 : 1 + $urandom % 4;
+        if (headers_fed[ch] == 0)
+          first_sop[ch] = cycle;
+        last_sop[ch] = cycle;
+        headers_fed[ch]++;
       end
     end
   end
 
-  // tile setup: one tracked context per direction
-  task automatic configure_tile(int tile);
-    response_t r;
-    cfg_write(tile, 16'h0001, {32'd0, 16'h3C00 + 16'(tile * 257 + 4096), 16'h3C00 + 16'(tile * 257)});
-    cfg_write(tile, 16'h0100 + 16'(2 * tile + 1), 64'h100 | 64'(2 * tile + 1));
-    cfg_write(tile, 16'h0200 + 16'(2 * tile + 1), 64'h100 | 64'(2 * tile + 3));
-    do cfg_read(tile, 16'h0003, r); while (r.kind == 4'd2 && r.data[0]);
-    for (int direction = 0; direction < 2; direction++) begin
-      int context_index = (2 * tile + 1 + 2 * direction) ^ 1;
-      cfg_write(tile, 16'h9000 | 16'(context_index), 64'd0);
-      cfg_write(tile, 16'hA000 | 16'(context_index), 64'd0);
-      cfg_write(tile, 16'h8000 | 16'(context_index),
-                (64'd1 << 63) | (64'd7 << 55) | (64'(psn[2 * tile + direction]) << 24) | 64'(psn[2 * tile + direction]));
+  task automatic feed_tile(int tile, int mode, int pct);
+    for (int d = 0; d < 2; d++) begin
+      feed_mode[2 * tile + d] = mode;
+      gap_pct[2 * tile + d] = pct;
     end
   endtask
 
-  task automatic bring_up();
-    rst_n_next = 1'b0;
-    repeat (10) @(negedge clk);
-    rst_n_next = 1'b1;
-    cfg_write(4, 16'h0002, 64'd1);
-    for (int tile = 0; tile < 4; tile++)
-      configure_tile(tile);
-    expect_read(4, 16'h0005, 64'd0);
+  // records of a tile that is reset may stop at any point
+  function automatic void forget_tile(int tile);
+    for (int d = 0; d < 2; d++) begin
+      int ch;
+      ch = 2 * tile + d;
+      foreach (expected[ch][i]) stale[ch].push_back(expected[ch][i]);
+      expected[ch].delete();
+    end
+  endfunction
+
+  // tile setup: one tracked context per direction, written after the clear
+  task automatic wait_clear(int tile);
+    response_t r;
+    int polls;
+    polls = 0;
+    do begin
+      cfg_read(tile, 16'h0003, r);
+      polls++;
+    end while (r.kind == 4'd2 && r.data[0] && polls < 100);
+    if (r.kind != 4'd2 || r.data[0])
+      check_fail($sformatf("tile %0d still clearing", tile));
   endtask
 
+  task automatic configure_tile(int tile);
+    cfg_write(tile, 16'h0001, {32'd0, qpn_base(tile, 1), qpn_base(tile, 0)});
+    cfg_write(tile, 16'h0100 + 16'(2 * tile + 1), 64'h100 | 64'(2 * tile + 1));
+    cfg_write(tile, 16'h0200 + 16'(2 * tile + 1), 64'h100 | 64'(2 * tile + 3));
+    wait_clear(tile);
+    for (int d = 0; d < 2; d++) begin
+      int ch;
+      logic [63:0] lane;
+      ch = 2 * tile + d;
+      lane = (64'd1 << 63) | (64'd7 << 55) | (64'(psn[ch]) << 24) | 64'(psn[ch]);
+      cfg_write(tile, 16'h9000 | 16'(context_of(ch)), 64'd0);
+      cfg_write(tile, 16'hA000 | 16'(context_of(ch)), 64'd0);
+      cfg_write(tile, 16'h8000 | 16'(context_of(ch)), lane);
+      expect_read(tile, 16'h8000 | 16'(context_of(ch)), lane);
+      headers_fed[ch] = 0;
+      gaps_fed[ch] = 0;
+    end
+  endtask
+
+  task automatic top_reset(int cycles);
+    rst_n_next = 1'b0;
+    idle(cycles);
+    rst_n_next = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    top_reset(10);
+    for (int tile = 0; tile < 4; tile++)
+      configure_tile(tile);
+    expect_read(TOP, 16'h0005, 64'd0);
+  endtask
+
+  // hdr_checked against the headers fed, and the rate of the slowest channel
   task automatic check_headers(input bit report_rate);
     real lowest = 1.0e9;
     response_t r;
@@ -219,68 +357,337 @@ module rcc_top_tb;
           lowest = rate;
       end
     end
+    for (int tile = 0; tile < 4; tile++) begin
+      expect_read(tile, 16'h0010, 64'(gaps_fed[2 * tile] + gaps_fed[2 * tile + 1]));
+      expect_read(tile, 16'h001C, 64'd0);
+      expect_read(tile, 16'h001D, 64'd0);
+      expect_read(tile, 16'h001F, 64'd0);
+      expect_read(tile, 16'h0021, 64'd0);
+    end
     if (report_rate)
       $display("FIGURE header_rate_mps %0.1f", lowest);
   endtask
 
-  task automatic run_traffic(input bit [3:0] tiles, input int cycles);
-    traffic_tiles = tiles;
-    repeat (cycles) @(negedge clk);
-    traffic_tiles = '0;
-    repeat (60) @(negedge clk);
+  task automatic stop_traffic();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 0, 0);
+    idle(80);
+  endtask
+
+  task automatic check_top_counters(int bad, int discarded, int errors_made);
+    expect_read(TOP, 16'h0004, 64'(bad));
+    expect_read(TOP, 16'h0005, 64'(discarded));
+    expect_read(TOP, 16'h0006, 64'(errors_made));
+  endtask
+
+  // tests
+  task automatic run_workload();
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 0);
+    idle(3000);
+    stop_traffic();
+    check_headers(1);
+  endtask
+
+  task automatic run_single_word_gaps();
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 2, 0);
+    idle(2500);
+    stop_traffic();
+    check_headers(0);
+  endtask
+
+  task automatic run_bad_packets();
+    response_t r;
+    bring_up();
+    cfg_write(TOP, 16'h0002, 64'd77);
+    cfg_fifo.push_back({1'b0, 4'd2, 3'd4, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b1, 64'd0});
+    cfg_fifo.push_back({1'b1, 4'd1, 3'd4, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b0, 4'd1, 3'd4, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b0, 64'd55});
+    cfg_fifo.push_back({1'b1, 64'd66});
+    cfg_fifo.push_back({1'b1, 4'd0, 3'd4, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b1, 4'd3, 3'd4, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b1, 4'd2, 3'd6, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b0, 4'd1, 3'd7, 41'd0, 16'h0002});
+    cfg_fifo.push_back({1'b1, 64'd88});
+    expect_read(TOP, 16'h0002, 64'd77);
+    expect_read(TOP, 16'h0004, 64'd7);
+
+    // bad top and PHY addresses, and a tile's own error answer
+    cfg_write(TOP, 16'h0007, 64'd1);
+    cfg_write(TOP, 16'h0000, 64'd0);
+    cfg_write(PHY, 16'h0105, 64'd9);
+    expect_error(TOP, 16'h0007);
+    expect_error(TOP, 16'h0010);
+    expect_error(TOP, 16'hFFFF);
+    expect_error(PHY, 16'h0100);
+    expect_error(PHY, 16'h8005);
+    expect_read(TOP, 16'h0000, 64'(TOP_ID));
+    expect_read(PHY, 16'h0005, 64'd0);
+    cfg_read(1, 16'h0004, r);
+    if (r.kind != 4'd3 || r.source != 2'd0 || r.tile != 2'd1)
+      check_fail("tile read of an unused address gave no error record from the tile");
+    expect_read(TOP, 16'h0006, 64'd5);
+    cfg_read(TOP, 16'h0005, r);
+    $display("DISCARDED after writes to unused top and PHY addresses: %0d", r.data);
+
+    // counters clear on a write
+    cfg_write(TOP, 16'h0004, 64'd0);
+    cfg_write(TOP, 16'h0006, 64'd0);
+    check_top_counters(0, int'(r.data), 0);
+  endtask
+
+  task automatic run_reset_mid_traffic();
+    response_t r;
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    cfg_write(TOP, 16'h0002, 64'd100);
+    cfg_write(PHY, 16'h0021, 64'h1234);
+    idle(300);
+
+    // reset with reads and traffic in flight
+    fork
+      begin
+        int epoch;
+        epoch = resets;
+        for (int n = 0; n < 40 && resets == epoch; n++)
+          cfg_read(n % 2 ? 0 : TOP, n % 2 ? 16'h001A : 16'h0003, r);
+      end
+      begin
+        idle(60);
+        rst_n_next = 1'b0;
+        idle(2);
+        stop_traffic();
+        for (int tile = 0; tile < 4; tile++)
+          forget_tile(tile);
+      end
+    join
+    for (int n = 0; n < 6; n++) begin
+      if (host_cfg_ready || host_evt_valid)
+        check_fail("host port active in reset");
+      idle(1);
+    end
+    responses.delete();
+
+    // accesses waiting from the first cycle after the reset ends
+    cfg_write(0, 16'h0140, 64'h1AA);
+    fork
+      begin
+        expect_read(TOP, 16'h0002, 64'd3482);
+        expect_read(TOP, 16'h0001, 64'd0);
+        expect_read(PHY, 16'h0021, 64'd0);
+        expect_read(0, 16'h0140, 64'h1AA);
+      end
+      begin
+        @(negedge clk);
+        rst_n_next = 1'b1;
+      end
+    join
+    for (int tile = 0; tile < 4; tile++)
+      configure_tile(tile);
+    check_top_counters(0, 0, 0);
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(600);
+    stop_traffic();
+    check_headers(0);
+  endtask
+
+  task automatic run_first_cycle_after_reset();
+    logic [63:0] lane;
+    bring_up();
+    lane = 64'h1234_5600_0000_0000;
+
+    // top reset: the decoder completes context accesses until it has seen the clear end
+    rst_n_next = 1'b0;
+    idle(8);
+    cfg_write(0, 16'h9028, lane);
+    cfg_write(0, 16'h0150, 64'h1AA);
+    fork
+      begin
+        expect_read(TOP, 16'h0002, 64'd3482);
+        expect_error(1, 16'h8004);
+      end
+      begin
+        @(negedge clk);
+        rst_n_next = 1'b1;
+      end
+    join
+    wait_clear(0);
+    wait_clear(1);
+    expect_read(0, 16'h0150, 64'h1AA);
+    expect_read(0, 16'h9028, 64'd0);
+    check_top_counters(0, 1, 1);
+
+    // soft reset of tile 1, then accesses right behind the release
+    cfg_write(TOP, 16'h0001, 64'h2);
+    idle(20);
+    cfg_write(TOP, 16'h0001, 64'h0);
+    cfg_write(1, 16'h9011, lane);
+    cfg_write(1, 16'h0233, 64'h1BB);
+    expect_error(1, 16'h8011);
+    wait_clear(1);
+    expect_read(1, 16'h0233, 64'h1BB);
+    expect_read(1, 16'h9011, 64'd0);
+    check_top_counters(0, 2, 2);
+
+    // the shortest soft reset, set and cleared by packets back to back, with a context write right behind
+    cfg_write(TOP, 16'h0001, 64'h8);
+    cfg_write(TOP, 16'h0001, 64'h0);
+    cfg_write(3, 16'h9012, lane);
+    wait_clear(3);
+    expect_read(3, 16'h9012, 64'd0);
+    check_top_counters(0, 3, 2);
+
+    // both tiles check normally afterwards
+    for (int tile = 0; tile < 4; tile++)
+      configure_tile(tile);
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(500);
+    stop_traffic();
+    check_headers(0);
+  endtask
+
+  task automatic run_soft_reset();
+    response_t r;
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(400);
+
+    // tile 2 into reset in mid-traffic
+    cfg_write(TOP, 16'h0001, 64'h4);
+    feed_tile(2, 0, 0);
+    forget_tile(2);
+    cfg_write(2, 16'h0150, 64'h1CC);
+    expect_error(2, 16'h0000);
+    expect_read(TOP, 16'h0001, 64'h4);
+    expect_read(0, 16'h0001, {32'd0, qpn_base(0, 1), qpn_base(0, 0)});
+    idle(200);
+
+    // release; context accesses during the clear are completed by the decoder, a map write is performed
+    cfg_write(TOP, 16'h0001, 64'h0);
+    cfg_write(2, 16'h8004, 64'hFFFF_FFFF_FFFF_FFFF);
+    cfg_write(2, 16'h0151, 64'h1DD);
+    expect_error(2, 16'hA004);
+    wait_clear(2);
+    expect_read(2, 16'h0151, 64'h1DD);
+    expect_read(2, 16'h0150, 64'h0);
+    expect_read(2, 16'h8004, 64'h0);
+    expect_read(2, 16'h001A, 64'h0);
+    check_top_counters(0, 2, 2);
+
+    // tile 2 back in service while the others run on
+    configure_tile(2);
+    feed_tile(2, 1, 5);
+    idle(600);
+    stop_traffic();
+    check_headers(0);
+  endtask
+
+  task automatic run_phy_reads();
+    logic [31:0] phy_regs [256];
+    response_t r;
+    logic [31:0] last_time;
+    foreach (phy_regs[i]) phy_regs[i] = '0;
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 4);
+    ready_mode = 2;
+    last_time = 0;
+    for (int n = 0; n < 40; n++) begin
+      logic [7:0] addr;
+      addr = 8'($urandom);
+      read_latency = 1 + $urandom % 8;
+      if (n % 2 == 0) begin
+        phy_regs[addr] = $urandom;
+        cfg_write(PHY, 16'(addr), {32'hFFFF_FFFF, phy_regs[addr]});
+      end
+      expect_read(PHY, 16'(addr), 64'(phy_regs[addr]));
+      expect_read(TOP, 16'h0000, 64'(TOP_ID));
+      cfg_read(TOP, 16'h0003, r);
+      if (r.kind != 4'd2 || r.data[31:0] < last_time)
+        check_fail("TIME read failed or went back");
+      last_time = r.data[31:0];
+    end
+
+    // one read never answered, one answered after the decoder gave up
+    reads_unanswered = 1;
+    expect_error(PHY, 16'h0044);
+    read_latency = 40;
+    expect_error(PHY, 16'h0045);
+    idle(60);
+    read_latency = 3;
+    phy_regs[8'h46] = 32'hCAFE_0046;
+    cfg_write(PHY, 16'h0046, 64'(phy_regs[8'h46]));
+    expect_read(PHY, 16'h0046, 64'(phy_regs[8'h46]));
+    stop_traffic();
+    ready_mode = 0;
+    idle(50);
+    if (responses.size() != 0)
+      check_fail($sformatf("%0d answers nobody asked for", responses.size()));
+    check_top_counters(0, 0, 2);
+    check_headers(0);
+  endtask
+
+  task automatic run_ready_toggle();
+    response_t r;
+    int longest;
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 4);
+    ready_mode = 1;
+    longest = 0;
+    for (int n = 0; n < 80; n++) begin
+      longint sent;
+      sent = cycle;
+      expect_read(TOP, 16'h0002, 64'd3482);
+      if (int'(cycle - sent) > longest)
+        longest = int'(cycle - sent);
+    end
+    stop_traffic();
+    ready_mode = 0;
+    $display("longest top read under load %0d cycles", longest);
+    if (longest > 200)
+      check_fail("decoder records starved at the merger");
+    check_headers(0);
   endtask
 
   initial begin
-    response_t r;
     void'($value$plusargs("test=%s", test));
     for (int ch = 0; ch < 8; ch++) begin
       psn[ch] = 24'hFFFF00 + 24'(ch * 16);
       headers_fed[ch] = 0;
+      gaps_fed[ch] = 0;
+      feed_mode[ch] = 0;
+      gap_pct[ch] = 0;
+      feed_hold[ch] = 0;
+      feed_open[ch] = 0;
+      feed_data[ch] = '0;
     end
-    bring_up();
 
     case (test)
-      "workload": begin
-        run_traffic(4'hF, 2000);
-        check_headers(1);
-      end
-
-      "bad_packet": begin
-        cfg_fifo.push_back({1'b0, 4'd2, 3'd4, 41'd0, 16'h0002});
-        cfg_fifo.push_back({1'b1, 64'd0});
-        cfg_fifo.push_back({1'b1, 4'd1, 3'd4, 41'd0, 16'h0002});
-        cfg_fifo.push_back({1'b0, 4'd1, 3'd4, 41'd0, 16'h0002});
-        cfg_fifo.push_back({1'b0, 64'd55});
-        cfg_fifo.push_back({1'b1, 64'd77});
-        cfg_fifo.push_back({1'b1, 4'd0, 3'd4, 41'd0, 16'h0002});
-        expect_read(4, 16'h0002, 64'd1);
-        expect_read(4, 16'h0004, 64'd4);
-        cfg_read(1, 16'h0004, r);
-        if (r.kind != 4'd3)
-          check_fail("tile read of an unused address gave no error record");
-      end
-
-      "top_reset": begin
-        traffic_tiles = 4'hF;
-        repeat (200) @(negedge clk);
-        rst_n_next = 1'b0;
-        repeat (4) @(negedge clk);
-        traffic_tiles = '0;
-        repeat (12) @(negedge clk);
-        if (host_cfg_ready || host_evt_valid)
-          check_fail("port active in reset");
-        cfg_fifo.push_back({1'b1, 4'd2, 3'd4, 41'd0, 16'h0002});
-        rst_n_next = 1'b1;
-        expect_read(4, 16'h0002, 64'd3482);
-      end
-
-      default:
-        check_fail({"unknown test ", test});
+      "workload": run_workload();
+      "single_word_gaps": run_single_word_gaps();
+      "bad_packets": run_bad_packets();
+      "reset_mid_traffic": run_reset_mid_traffic();
+      "first_cycle_after_reset": run_first_cycle_after_reset();
+      "soft_reset": run_soft_reset();
+      "phy_reads": run_phy_reads();
+      "ready_toggle": run_ready_toggle();
+      default: check_fail({"unknown test ", test});
     endcase
 
-    repeat (100) @(negedge clk);
-    if (violations.size() != 0)
-      check_fail($sformatf("%0d unexpected violation records", violations.size()));
+    idle(100);
+    for (int ch = 0; ch < 8; ch++)
+      if (expected[ch].size() != 0)
+        check_fail($sformatf("%0d records of channel %0d never seen", expected[ch].size(), ch));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1,12 +1,12 @@
 module hdr_rx_phy (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        reg_valid,
-  input  logic        reg_write,
-  input  logic [7:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic        reg_rvalid,
-  output logic [31:0] reg_rdata,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [7:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_rvalid,
+  output logic [31:0]  reg_rdata,
   output logic         ch0_valid,
   output logic         ch0_sop,
   output logic         ch0_eop,
@@ -43,73 +43,92 @@ module hdr_rx_phy (
 
   import phy_feed_pkg::*;
 
+  typedef struct {
+    longint unsigned due;
+    logic [31:0] data;
+  } answer_t;
+
   logic [31:0] registers [256];
-  logic [1:0]  read_pending;
-  logic [7:0]  read_addr [2];
-  logic [7:0]  word_valid;
-  phy_word_t   word [8];
+  answer_t answers [$];
+  longint unsigned cycle;
+  logic [7:0] valid;
+  logic [7:0] sop;
+  logic [7:0] eop;
+  logic [255:0] data [8];
 
-  // register file
-  always_ff @(posedge clk) begin
+  // register file; a read is answered read_latency cycles after its reg_valid
+  always @(posedge clk) begin
+    reg_rvalid <= 1'b0;
+    reg_rdata <= '0;
     if (!rst_n) begin
-      read_pending <= 2'b00;
-      reg_rvalid <= 1'b0;
-      reg_rdata <= '0;
-      for (int i = 0; i < 256; i++) registers[i] <= {24'h0, 8'(i)} ^ 32'h5a5a_0000;
+      cycle <= 0;
+      answers.delete();
+      for (int i = 0; i < 256; i++) registers[i] <= '0;
     end else begin
+      cycle <= cycle + 1;
       if (reg_valid && reg_write) registers[reg_addr] <= reg_wdata;
-      read_pending <= {read_pending[0], reg_valid && !reg_write};
-      read_addr[0] <= reg_addr;
-      read_addr[1] <= read_addr[0];
-      reg_rvalid <= read_pending[1];
-      reg_rdata <= read_pending[1] ? registers[read_addr[1]] : '0;
-    end
-  end
-
-  // channel words from the bench queues
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      if (!rst_n || channel_queue[n].size() == 0) begin
-        word_valid[n] <= 1'b0;
-        word[n] <= '0;
-      end else begin
-        word_valid[n] <= 1'b1;
-        word[n] <= channel_queue[n].pop_front();
+      if (reg_valid && !reg_write) begin
+        if (reads_unanswered > 0) begin
+          reads_unanswered = reads_unanswered - 1;
+        end else begin
+          answer_t a;
+          int at;
+          a.due = cycle + longint'(read_latency < 1 ? 1 : read_latency);
+          a.data = registers[reg_addr];
+          at = answers.size();
+          while (at > 0 && answers[at - 1].due > a.due) at--;
+          answers.insert(at, a);
+        end
+      end
+      if (answers.size() > 0 && answers[0].due <= cycle + 1) begin
+        reg_rvalid <= 1'b1;
+        reg_rdata <= answers[0].data;
+        void'(answers.pop_front());
       end
     end
   end
 
-  assign ch0_valid = word_valid[0];
-  assign ch0_sop = word[0].sop;
-  assign ch0_eop = word[0].eop;
-  assign ch0_data = word[0].data;
-  assign ch1_valid = word_valid[1];
-  assign ch1_sop = word[1].sop;
-  assign ch1_eop = word[1].eop;
-  assign ch1_data = word[1].data;
-  assign ch2_valid = word_valid[2];
-  assign ch2_sop = word[2].sop;
-  assign ch2_eop = word[2].eop;
-  assign ch2_data = word[2].data;
-  assign ch3_valid = word_valid[3];
-  assign ch3_sop = word[3].sop;
-  assign ch3_eop = word[3].eop;
-  assign ch3_data = word[3].data;
-  assign ch4_valid = word_valid[4];
-  assign ch4_sop = word[4].sop;
-  assign ch4_eop = word[4].eop;
-  assign ch4_data = word[4].data;
-  assign ch5_valid = word_valid[5];
-  assign ch5_sop = word[5].sop;
-  assign ch5_eop = word[5].eop;
-  assign ch5_data = word[5].data;
-  assign ch6_valid = word_valid[6];
-  assign ch6_sop = word[6].sop;
-  assign ch6_eop = word[6].eop;
-  assign ch6_data = word[6].data;
-  assign ch7_valid = word_valid[7];
-  assign ch7_sop = word[7].sop;
-  assign ch7_eop = word[7].eop;
-  assign ch7_data = word[7].data;
+  // channel words from the bench package, low in reset
+  always @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      valid[n] <= rst_n && feed_valid[n];
+      sop[n] <= rst_n && feed_valid[n] && feed_sop[n];
+      eop[n] <= rst_n && feed_valid[n] && feed_eop[n];
+      if (rst_n && feed_valid[n]) data[n] <= feed_data[n];
+    end
+  end
+
+  assign ch0_valid = valid[0];
+  assign ch0_sop = sop[0];
+  assign ch0_eop = eop[0];
+  assign ch0_data = data[0];
+  assign ch1_valid = valid[1];
+  assign ch1_sop = sop[1];
+  assign ch1_eop = eop[1];
+  assign ch1_data = data[1];
+  assign ch2_valid = valid[2];
+  assign ch2_sop = sop[2];
+  assign ch2_eop = eop[2];
+  assign ch2_data = data[2];
+  assign ch3_valid = valid[3];
+  assign ch3_sop = sop[3];
+  assign ch3_eop = eop[3];
+  assign ch3_data = data[3];
+  assign ch4_valid = valid[4];
+  assign ch4_sop = sop[4];
+  assign ch4_eop = eop[4];
+  assign ch4_data = data[4];
+  assign ch5_valid = valid[5];
+  assign ch5_sop = sop[5];
+  assign ch5_eop = eop[5];
+  assign ch5_data = data[5];
+  assign ch6_valid = valid[6];
+  assign ch6_sop = sop[6];
+  assign ch6_eop = eop[6];
+  assign ch6_data = data[6];
+  assign ch7_valid = valid[7];
+  assign ch7_sop = sop[7];
+  assign ch7_eop = eop[7];
+  assign ch7_data = data[7];
 
 endmodule
