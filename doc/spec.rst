@@ -281,6 +281,6 @@ Stated limits
 * A read accepted by a tile before its soft reset is set may go unanswered, so the host waits for a tile's read answers before resetting it.
 * The latency bound holds while ``evt_ready`` is high and at most one read response is sent inside one run of back-to-back records.
 * An RNR NAK lost after the tap is counted although the requester never saw it, so RNR_RETRY can come early by one for each such loss. No rule at the tap can see the loss.
-* A request copied by the link after a NAK has passed the tap looks like a retransmission that skips the NAKed PSN and gives RTX_BAD. A link that copies packets is outside the RC rules.
+* A request copy from the link that reaches the tap after a NAK looks like a retransmission that skips the NAKed PSN and gives RTX_BAD. A link that copies packets is outside the RC rules.
 * A packet ended by an accepted SOP without its EOP is abandoned. If its header was incomplete, it is discarded without a count.
 * Headers that the extractor finds untracked (LNH 0 or 1, opcode bits [7:5] not 000) during the clear are counted as untracked, not in ``drop_clear``.

@@ -7,10 +7,7 @@ CFLAGS := -O2 -mcx16
 all: $(BUILD)/rc_messages.log $(BUILD)/ctx_pipeline.log
 all: $(BUILD)/ctx_pipeline_no_r_w.fail $(BUILD)/ctx_pipeline_no_r_w2.fail
 all: $(BUILD)/ctx_pipeline_no_c_w.fail $(BUILD)/ctx_pipeline_w2_first.fail
-all: $(BUILD)/rc_messages_stale_rtx.fail $(BUILD)/rc_messages_passed_rtx.fail
-all: $(BUILD)/rc_messages_lost_rnr.fail
-
-proposed: $(BUILD)/rc_messages_proposed.log
+all: $(BUILD)/rc_messages_lost_rnr.fail $(BUILD)/rc_messages_copied_request.fail
 
 # a variant is a copy of a model with the named constants inverted
 invert = mkdir -p $(BUILD) && \
@@ -29,22 +26,17 @@ $(BUILD)/ctx_pipeline_no_c_w.m: ctx_pipeline.m
 	$(call invert,FORWARD_C_FROM_W)
 $(BUILD)/ctx_pipeline_w2_first.m: ctx_pipeline.m
 	$(call invert,W_BEFORE_W2)
-$(BUILD)/rc_messages_stale_rtx.m: rc_messages.m
-	$(call invert,EXCUSE_STALE_RTX)
-$(BUILD)/rc_messages_passed_rtx.m: rc_messages.m
-	$(call invert,EXCUSE_PASSED_RTX)
 $(BUILD)/rc_messages_lost_rnr.m: rc_messages.m
 	$(call invert,EXCUSE_LOST_RNR)
-$(BUILD)/rc_messages_proposed.m: rc_messages.m
-	$(call invert,DUP_BEFORE_TAP EXCUSE_STALE_RTX EXCUSE_PASSED_RTX RTX_CLEARED_BY_UNA RTX_AFTER_GO_BACK)
+$(BUILD)/rc_messages_copied_request.m: rc_messages.m
+	$(call invert,EXCUSE_COPIED_REQUEST)
 
 $(BUILD)/ctx_pipeline_no_r_w.fail: EXPECT = slot sees the sequential context
 $(BUILD)/ctx_pipeline_no_r_w2.fail: EXPECT = slot sees undefined macro data
 $(BUILD)/ctx_pipeline_no_c_w.fail: EXPECT = slot sees the sequential context
 $(BUILD)/ctx_pipeline_w2_first.fail: EXPECT = slot sees the sequential context
-$(BUILD)/rc_messages_stale_rtx.fail: EXPECT = chk_event:RTX_BAD
-$(BUILD)/rc_messages_passed_rtx.fail: EXPECT = chk_event:RTX_BAD
 $(BUILD)/rc_messages_lost_rnr.fail: EXPECT = RNR_RETRY before the requester's retry limit
+$(BUILD)/rc_messages_copied_request.fail: EXPECT = chk_event:RTX_BAD
 
 # verifier
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -70,4 +62,4 @@ $(BUILD)/%.fail: $(BUILD)/%.bin
 	mv $@.tmp $@
 
 .SECONDARY:
-.PHONY: all proposed
+.PHONY: all

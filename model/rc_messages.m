@@ -10,13 +10,8 @@ const
   DUP_BEFORE_TAP: true;
 
   -- legal traces that the interface rules flag
-  EXCUSE_STALE_RTX: true;
-  EXCUSE_PASSED_RTX: true;
   EXCUSE_LOST_RNR: true;
-
-  -- rule changes under study, off for the interface rules
-  RTX_CLEARED_BY_UNA: false;
-  RTX_AFTER_GO_BACK: false;
+  EXCUSE_COPIED_REQUEST: true;
 
   -- false keeps absolute PSNs, for readable traces
   ROTATE: true;
@@ -32,10 +27,9 @@ type
     len: 1..2;
     msn: psn_t;
     tapped: boolean;
-    stale: boolean;
+    copy: boolean;
     counted: boolean;
     flagged: boolean;
-    latest_nak: boolean;
   end;
   link_t: record
     count: 0..LINK_CAP;
@@ -71,14 +65,12 @@ var
   chk_rd_pend: boolean;
   chk_rd_psn: psn_t;
   chk_rnr_count: 0..RNR_LIMIT;
-  chk_go_back: boolean;
-  chk_rtx_strict: boolean;
+  chk_goback: boolean;
+  chk_nak_goback: boolean;
   chk_event: event_t;
 
   -- observer state for the excuses
-  req_stale: boolean;
   rnr_lost: boolean;
-  rtx_passed: boolean;
 
 function distance(a: psn_t; b: psn_t): psn_t;
 begin
@@ -131,7 +123,6 @@ end;
 procedure send_request(kind: kind_t; psn: psn_t; len: 1..2);
 begin
   push(req_link, kind, psn, len, 0, false);
-  req_link.slot[req_link.count - 1].stale := req_stale;
 end;
 
 procedure remove(var link: link_t; index: 0..LINK_CAP-1);
@@ -163,6 +154,13 @@ begin
   end;
 end;
 
+procedure clear_rtx();
+begin
+  chk_rtx_pend := false;
+  undefine chk_rtx_psn;
+  undefine chk_nak_goback;
+end;
+
 procedure check_request(packet: packet_t);
 var p: psn_t;
 begin
@@ -173,24 +171,18 @@ begin
     end;
     chk_npsn := plus(p, packet.len);
     chk_msn := plus(chk_msn, 1);
-    if RTX_AFTER_GO_BACK then
-      chk_go_back := false;
-    end;
+    chk_goback := false;
     if packet.kind = READ_REQ & !chk_rd_pend then
       chk_rd_pend := true;
       chk_rd_psn := p;
     end;
   elsif ahead(chk_npsn, p) then
-    if RTX_AFTER_GO_BACK then
-      chk_go_back := true;
-    end;
+    chk_goback := true;
     if chk_rtx_pend & (p = chk_rtx_psn | ahead(p, chk_rtx_psn)) then
-      if p != chk_rtx_psn & (!RTX_AFTER_GO_BACK | chk_rtx_strict) then
+      if p != chk_rtx_psn & !chk_nak_goback then
         raise(RTX_BAD);
       end;
-      chk_rtx_pend := false;
-      undefine chk_rtx_psn;
-      undefine rtx_passed;
+      clear_rtx();
     end;
   else
     raise(UNCOVERED);
@@ -202,12 +194,7 @@ begin
   assert distance(p, chk_una) <= distance(chk_npsn, chk_una) "checker una moved back";
   chk_una := p;
   if chk_rtx_pend & ahead(chk_una, chk_rtx_psn) then
-    rtx_passed := true;
-    if RTX_CLEARED_BY_UNA then
-      chk_rtx_pend := false;
-      undefine chk_rtx_psn;
-      undefine rtx_passed;
-    end;
+    clear_rtx();
   end;
   if chk_rd_pend then
     if ahead(chk_una, chk_rd_psn) then
@@ -256,21 +243,15 @@ begin
     end;
   case NAK_SEQ:
     set_una(p);
-    if RTX_AFTER_GO_BACK then
-      chk_rtx_strict := !chk_go_back;
-    end;
     chk_rtx_pend := true;
     chk_rtx_psn := p;
-    rtx_passed := false;
+    chk_nak_goback := chk_goback;
     chk_rnr_count := 0;
   case NAK_RNR:
     set_una(p);
-    if RTX_AFTER_GO_BACK then
-      chk_rtx_strict := !chk_go_back;
-    end;
     chk_rtx_pend := true;
     chk_rtx_psn := p;
-    rtx_passed := false;
+    chk_nak_goback := chk_goback;
     if chk_rnr_count = RNR_LIMIT then
       raise(RNR_RETRY);
     else
@@ -486,7 +467,6 @@ begin
   req_retries := 0;
   req_error := false;
   req_una_msn := 0;
-  req_stale := false;
   rnr_lost := false;
   rsp_epsn := 0;
   rsp_msn := 0;
@@ -496,16 +476,11 @@ begin
   chk_npsn := 0;
   chk_una := 0;
   chk_msn := 0;
-  chk_rtx_pend := false;
-  undefine chk_rtx_psn;
-  undefine rtx_passed;
+  clear_rtx();
   chk_rd_pend := false;
   undefine chk_rd_psn;
   chk_rnr_count := 0;
-  if RTX_AFTER_GO_BACK then
-    chk_go_back := false;
-    chk_rtx_strict := false;
-  end;
+  chk_goback := false;
 end;
 
 startstate "connected"
@@ -582,9 +557,6 @@ begin
   remove(rsp_link, 0);
   if !req_error then
     req_receive(packet);
-    if !isundefined(packet.latest_nak) then
-      req_stale := false;
-    end;
   end;
   normalize();
 end;
@@ -633,41 +605,25 @@ ruleset i: 0..LINK_CAP-1 do
   rule "tap sees a request"
     i < req_link.count & !req_link.slot[i].tapped & (i = 0 | req_link.slot[i - 1].tapped)
   ==>
-  var passed: boolean;
   begin
-    passed := chk_rtx_pend & rtx_passed;
     req_link.slot[i].tapped := true;
     check_request(req_link.slot[i]);
-    if chk_event = RTX_BAD & (req_link.slot[i].stale & EXCUSE_STALE_RTX | passed & EXCUSE_PASSED_RTX) then
+    if chk_event = RTX_BAD & !isundefined(req_link.slot[i].copy) & EXCUSE_COPIED_REQUEST then
       chk_event := NONE;
     end;
+    undefine req_link.slot[i].copy;
   end;
 
   -- RNR_RETRY is judged when the requester takes the NAK
   rule "tap sees a response"
     i < rsp_link.count & !rsp_link.slot[i].tapped & (i = 0 | rsp_link.slot[i - 1].tapped)
   ==>
-  var nak: boolean;
   begin
-    nak := (rsp_link.slot[i].kind = NAK_SEQ | rsp_link.slot[i].kind = NAK_RNR)
-      & !ignored(rsp_link.slot[i]) & !outside(rsp_link.slot[i].psn);
-    if nak & rsp_link.slot[i].kind = NAK_RNR then
+    if rsp_link.slot[i].kind = NAK_RNR & !ignored(rsp_link.slot[i]) & !outside(rsp_link.slot[i].psn) then
       rsp_link.slot[i].counted := true;
     end;
     rsp_link.slot[i].tapped := true;
     check_response(rsp_link.slot[i]);
-    if nak then
-      req_stale := true;
-      for k := 0 to LINK_CAP-1 do
-        if k < req_link.count then
-          req_link.slot[k].stale := true;
-        end;
-        if k < rsp_link.count then
-          undefine rsp_link.slot[k].latest_nak;
-        end;
-      end;
-      rsp_link.slot[i].latest_nak := true;
-    end;
     if chk_rnr_count = 0 then
       rnr_lost := false;
       for k := 0 to LINK_CAP-1 do
@@ -714,6 +670,7 @@ ruleset i: 0..LINK_CAP-1 do
   ==>
   begin
     duplicate(req_link, i);
+    req_link.slot[i + 1].copy := true;
   end;
 
   rule "response duplicated"
