@@ -23,36 +23,70 @@ orfs = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/build/
 # tile
 synth-tile:
 	$(call orfs,rcc_tile) synth
+	cp $(TILE)/results/asap7/rcc_tile/base/1_2_yosys.v $(TILE)/synth.v
 
+TILE_MACRO_LIBS = MACRO_LIBS_SLOW=$(LIBS)/fakeregfile_128x64.lib MACRO_LIBS_FAST=$(LIBS)/fakeregfile_128x64.lib
+TILE_SDC = SDC=flow/rcc_tile.func.sdc
+
+# the shift mode is judged by signoff alone, since OpenSTA stops the clock at a gate whose SE is held at 1
 floorplan-tile: synth-tile
 	SYNTH_ODB=$(TILE)/results/asap7/rcc_tile/base/1_synth.odb STAGE_OUT=$(TILE)/floorplan.odb \
 		$(OPENROAD) flow/scripts/tile_floorplan.tcl
+	STAGE_IN=$(TILE)/floorplan.odb $(OPENROAD) flow/scripts/check_macros.tcl
 	STAGE_IN=$(TILE)/floorplan.odb STAGE_OUT=$(TILE)/pins.odb $(OPENROAD) flow/scripts/tile_pins.tcl
 	STAGE_IN=$(TILE)/pins.odb STAGE_OUT=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/tile_pdn.tcl
+	STAGE_IN=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/check_supplies.tcl
 	STAGE_IN=$(TILE)/pdn.odb STAGE_OUT=$(TILE)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
+	STAGE_IN=$(TILE)/scan.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/check_constraints.tcl
 
 place-tile: floorplan-tile
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/scan.odb STAGE_OUT=$(TILE)/place.odb \
-		MACRO_LIBS_SLOW=$(LIBS)/fakeregfile_128x64.lib MACRO_LIBS_FAST=$(LIBS)/fakeregfile_128x64.lib \
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/scan.odb STAGE_OUT=$(TILE)/place.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
 		$(OPENROAD) flow/scripts/tile_place.tcl
+	STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_macros.tcl
+	STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_supplies.tcl
 
 check-floorplan:
 	$(OPENROAD) -python flow/scripts/check_floorplan.py --settings flow/rcc_tile/config.mk \
 		--floorplan $(TILE)/floorplan.odb --placed $(TILE)/place.odb
 
 # top
-synth-top:
+.PHONY: tile-views place-top check-top-floorplan check-top-floorplan-case
+TILE_VIEWS = $(TILE)/views
+
+# the top reads the placed tile through these views, written one corner a session
+tile-views: $(TILE)/place.odb
+	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=ss $(OPENROAD) flow/scripts/top_tile_views.tcl
+	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=tt $(OPENROAD) flow/scripts/top_tile_views.tcl
+	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=ff $(OPENROAD) flow/scripts/top_tile_views.tcl
+
+synth-top: tile-views
 	$(call orfs,rcc_top) synth
+	cp $(TOP)/results/asap7/rcc_top/base/1_2_yosys.v $(TOP)/synth.v
 
 floorplan-top: synth-top
 	SYNTH_ODB=$(TOP)/results/asap7/rcc_top/base/1_synth.odb STAGE_OUT=$(TOP)/floorplan.odb \
 		$(OPENROAD) flow/scripts/top_floorplan.tcl
 	STAGE_IN=$(TOP)/floorplan.odb STAGE_OUT=$(TOP)/pins.odb $(OPENROAD) flow/scripts/top_pins.tcl
+	STAGE_IN=$(TOP)/pins.odb STAGE_OUT=$(TOP)/pdn.odb $(OPENROAD) flow/scripts/top_pdn.tcl
+	STAGE_IN=$(TOP)/pdn.odb STAGE_OUT=$(TOP)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
+
+place-top: floorplan-top
+	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/scan.odb STAGE_OUT=$(TOP)/place.odb \
+		MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
+		MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
+		$(OPENROAD) flow/scripts/top_place.tcl
+
+check-top-floorplan:
+	$(OPENROAD) -python flow/scripts/check_top_floorplan.py --odb $(TOP)/place.odb
+
+# the check must refuse each damaged copy of the placed top
+check-top-floorplan-case:
+	OPENROAD="$(OPENROAD)" TOP=$(TOP) sh tests/cases/top_floorplan_damaged.sh
 
 
 # models
 model:
-	if [ -f model/Makefile ]; then $(MAKE) -C model; fi
+	$(MAKE) -C model
 
 # continuous integration
 ci: place-tile check-floorplan check-floorplan-case
@@ -66,6 +100,7 @@ pictures:
 	echo 'read_db $(TILE)/place.odb; write_def $(TILE)/place.def' | $(OPENROAD)
 	klayout -zz -r flow/scripts/picture.py -rd def=$(TILE)/place.def -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd out=runs/rcc_tile_place.png
 
-# the check must refuse a tile configured to route on M7
+# the checks must refuse damaged copies of the tile's settings, constraints and layout
 check-floorplan-case:
-	! $(OPENROAD) -python flow/scripts/check_floorplan.py --settings tests/cases/rcc_tile_config_m7.mk
+	sh tests/cases/floorplan_damaged.sh
+	$(TILE_SDC) $(TILE_MACRO_LIBS) sh tests/cases/flow_guards.sh

@@ -16,11 +16,24 @@
     "rtl/rcc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rcc_tile_tb",
-    "files": ["tb/rcc_ref_pkg.sv", "tb/rcc_tile_tb.sv"],
+    "files": [
+      "tb/rcc_ref_pkg.sv",
+      "tb/rcc_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
@@ -40,9 +53,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rcc_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rcc_tile/config.mk", "sdc": ["flow/rcc_tile.func.sdc", "flow/rcc_tile.shift.sdc"]},
-  "goal": {"figure": "bench_header_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rcc_tile/config.mk",
+    "sdc": [
+      "flow/rcc_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

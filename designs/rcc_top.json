@@ -22,11 +22,23 @@
     "rtl/rcc_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rcc_top_tb",
-    "files": ["tb/rcc_top_tb.sv"],
+    "files": [
+      "tb/rcc_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
@@ -43,9 +55,24 @@
   },
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["hdr_rx_phy", "rcc_tile", "fakeregfile_128x64"],
+  "macros": [
+    "hdr_rx_phy",
+    "rcc_tile",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rcc_top/config.mk", "sdc": ["flow/rcc_top.func.sdc", "flow/rcc_top.shift.sdc"]},
-  "goal": {"figure": "bench_header_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rcc_top/config.mk",
+    "sdc": [
+      "flow/rcc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load at the spine
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # derates
@@ -31,6 +31,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set outside [at_mean_arrival clk]
 
 proc budget {ports outside half} {
+  if {![llength [get_ports $ports]]} {
+    error "no port matches $ports"
+  }
   set inputs [get_ports -quiet -filter "direction == input" $ports]
   set outputs [get_ports -quiet -filter "direction == output" $ports]
   if {[llength $inputs]} {

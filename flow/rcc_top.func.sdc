@@ -13,8 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan held off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
+# record kinds stop at 3, so each tile ties the top two bits of evt_data and its view gives them no arc
+set_case_analysis 0 [get_pins {u_tile_*/evt_data[126] u_tile_*/evt_data[127]}]
+
 # drive and load at the host
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # derates
@@ -34,9 +37,11 @@ set_output_delay {*}$outside -max 590.0 $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # scan data
-set_input_delay {*}$outside -max 3000.0 [get_ports scan_in*]
+# with scan_en low the chains carry no data, so their ports get a token 100 ps outside
+# the tiles' scan outputs reach scan_out without a top register
+set_input_delay {*}$outside -max 100.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3000.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # asynchronous reset

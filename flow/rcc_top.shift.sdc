@@ -13,8 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
 
+# record kinds stop at 3, so each tile ties the top two bits of evt_data and its view gives them no arc
+set_case_analysis 0 [get_pins {u_tile_*/evt_data[126] u_tile_*/evt_data[127]}]
+
 # drive and load at the host
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # derates

@@ -13,14 +13,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hdr_rx_phy"
 lef = "views/hdr_rx_phy.lef"
-lib = { slow = "views/hdr_rx_phy_ss.lib", fast = "views/hdr_rx_phy_ff.lib" }
+lib = { slow = "views/hdr_rx_phy_ss.lib", fast = "views/hdr_rx_phy_ff.lib", typical = "views/hdr_rx_phy_tt.lib" }
 model = ["tb/phy_feed_pkg.sv", "tb/models/hdr_rx_phy_model.sv"]
 
 [[macro]]
 name = "rcc_tile"
-lef = "build/rcc_tile/rcc_tile.lef"
+lef = "build/rcc_tile/views/rcc_tile.lef"
 gds = "build/rcc_tile/final.gds"
-lib = { slow = "build/rcc_tile/rcc_tile_ss.lib", fast = "build/rcc_tile/rcc_tile_ff.lib" }
+lib = { slow = "build/rcc_tile/views/rcc_tile_ss.lib", fast = "build/rcc_tile/views/rcc_tile_ff.lib", typical = "build/rcc_tile/views/rcc_tile_tt.lib" }
 
 [[mode]]
 name = "func"
@@ -29,3 +29,11 @@ sdc = ["flow/rcc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/rcc_top.shift.sdc"]
+
+# ports outside the host and scan budgets of their mode: clk, rst_n, scan ports in func, host ports in shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

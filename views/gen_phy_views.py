@@ -24,6 +24,9 @@ CORNERS = {
                clk_to_q=420.0, setup=450.0, hold=90.0, slew_scale=1.0),
     "ff": dict(name="PVT_0P77V_0C", voltage=0.77, temperature=0,
                clk_to_q=80.0, setup=230.0, hold=50.0, slew_scale=0.55),
+    # not given by the SerDes team: the mean of the slow and fast figures, for typical power and timing only
+    "tt": dict(name="PVT_0P7V_25C", voltage=0.70, temperature=25,
+               clk_to_q=250.0, setup=340.0, hold=70.0, slew_scale=0.75),
 }
 
 

@@ -5,7 +5,8 @@ export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# the file list is the design description's, so that synthesis and sign-off read the same RTL
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_DIR)/designs/rcc_tile.json))
 export SDC_FILE = $(PROJECT_DIR)/flow/rcc_tile.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
@@ -21,6 +22,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 
 # corners for repair
 export CORNERS = slow fast

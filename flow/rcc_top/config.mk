@@ -14,9 +14,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # hardened tile and PHY
 export ADDITIONAL_LEFS = $(TILE_RESULTS)/rcc_tile.lef \
                          $(PROJECT_DIR)/views/hdr_rx_phy.lef
-export ADDITIONAL_LIBS = $(TILE_RESULTS)/rcc_tile_slow.lib \
+export ADDITIONAL_LIBS = $(TILE_RESULTS)/rcc_tile_ss.lib \
                          $(PROJECT_DIR)/views/hdr_rx_phy_ss.lib
-export FAST_MACRO_LIBS = $(TILE_RESULTS)/rcc_tile_fast.lib \
+export FAST_MACRO_LIBS = $(TILE_RESULTS)/rcc_tile_ff.lib \
                          $(PROJECT_DIR)/views/hdr_rx_phy_ff.lib
 export GDS_ALLOW_EMPTY = fake.* hdr_rx_phy
 
@@ -27,6 +27,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 
 # corners for repair
 export CORNERS = slow fast

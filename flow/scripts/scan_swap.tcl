@@ -33,6 +33,21 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates from synthesis have their test enable tied low
+set released 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL"} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} continue
+    $test_enable disconnect
+  }
+  $test_enable connect $enable
+  incr released
+}
+
 # no plain flop may stay
 set plain 0
 foreach inst [$block getInsts] {
@@ -41,7 +56,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-puts "scan: $swapped flops swapped to SDFH, $plain left"
+puts "scan: $swapped flops swapped to SDFH, $plain left, $released clock gates moved to scan_en"
 if {$plain} {
   error "$plain flops have no scan twin"
 }

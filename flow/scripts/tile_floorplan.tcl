@@ -32,9 +32,12 @@ set core_width [expr {ceil($netlist_area / $utilization / $core_height / $site_w
 puts [format "floorplan: %.0f um2 of cells and macros, core %.3f x %.3f um, utilization %.1f%%" \
   $netlist_area $core_width $core_height [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
 
+# one row of margin north and south keeps the edge rails and their vias inside the die
+set die_margin $row_height
+set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area [list 0 0 $core_width $die_height] \
+  -core_area [list 0 $die_margin $core_width [expr {$core_height + $die_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # macro column
@@ -42,14 +45,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set ranked {}
 foreach inst $macros {
   set name [$inst getName]
-  if {![regexp {bank\D*(\d+)} $name -> bank] || ![regexp {lane\D*(\d+)} $name -> lane]} {
+  if {![regexp {_b(\d+)_l(\d+)} $name -> bank lane]} {
     error "no bank and lane index in macro name $name"
   }
   lappend ranked [list [expr {$lane * 2 + $bank}] $name]
 }
 set slot 0
 foreach entry [lsort -integer -index 0 $ranked] {
-  set y [expr {$core_height - $edge_margin - $macro_height - $slot * ($macro_height + $macro_gap)}]
+  set y [expr {$die_margin + $core_height - $edge_margin - $macro_height - $slot * ($macro_height + $macro_gap)}]
   set y [expr {floor($y / $row_height) * $row_height}]
   place_macro -macro_name [lindex $entry 1] -location [list 0 $y] -orientation MY
   puts "macro [lindex $entry 1] at y $y"
@@ -59,9 +62,14 @@ foreach entry [lsort -integer -index 0 $ranked] {
 # keep-out east of the column
 # a hard blockage keeps cells off the macro pins, a soft one leaves room for the hold buffers on their inputs
 set column_east [expr {$macro_width + 0.540}]
-set blockage [odb::dbBlockage_create $block 0 0 [expr {round($column_east * $dbu)}] [expr {round($core_height * $dbu)}]]
+set blockage [odb::dbBlockage_create $block 0 0 [expr {round($column_east * $dbu)}] [expr {round($die_height * $dbu)}]]
 set soft [odb::dbBlockage_create $block [expr {round($column_east * $dbu)}] 0 \
-  [expr {round(($column_east + 2.160) * $dbu)}] [expr {round($core_height * $dbu)}]]
+  [expr {round(($column_east + 2.160) * $dbu)}] [expr {round($die_height * $dbu)}]]
 $soft setSoft
+
+# macros fixed
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
 
 write_db $::env(STAGE_OUT)

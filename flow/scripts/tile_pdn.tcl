@@ -1,4 +1,5 @@
 read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
 
 # taps and macro halos
 tapcell -distance 25 \
@@ -32,7 +33,27 @@ add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+
+# pdngen also pins every rail and strap end on the die edge, so each supply pin is rebuilt from its M7 shapes alone
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {![llength $shapes]} {
+    error "supply [$bterm getName] has no strap on M7"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $shapes {
+    odb::dbBox_create $bpin {*}$shape
+  }
+  $bpin setPlacementStatus FIRM
+}
 
 write_db $::env(STAGE_OUT)

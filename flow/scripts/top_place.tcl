@@ -1,0 +1,133 @@
+read_db $::env(STAGE_IN)
+source $::env(PROJECT_DIR)/flow/scripts/liberty.tcl
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# constraints
+# any warning while the SDC is read, such as a name that matches nothing, stops the flow
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(PROJECT_DIR)/flow/rcc_top.func.sdc} message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$failed} {
+  error "read_sdc: $message"
+}
+if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_log line]} {
+  error "read_sdc: $line"
+}
+
+# wire models
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# first stations under their phy pins
+# the placer's fence regions diverge on this band (GPL-0305), so the stations are dealt into the band's
+# top rows in pin order and held there through global placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set phy [$block findInst u_phy]
+set band_top [expr {[[$phy getBBox] yMin] - round(5.0 * $dbu)}]
+set band_rows 24
+set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
+  expr {[[$row getBBox] yMax] <= $band_top ? [list [[$row getBBox] yMin] $row] : [continue]}
+}]]
+set rows [lrange $rows 0 [expr {$band_rows - 1}]]
+set site [[[lindex $rows 0 1] getSite] getWidth]
+# the framing flops have their reset gate between them and the phy, so the search goes one cell back
+proc phy_pin_x {inst phy depth} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $phy} {
+        return [[$other getBBox] xCenter]
+      }
+      if {$depth > 0 && [$other isOutputSignal]} {
+        set x [phy_pin_x [$other getInst] $phy [expr {$depth - 1}]]
+        if {$x ne ""} {
+          return $x
+        }
+      }
+    }
+  }
+  return ""
+}
+set stations {}
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_bus\\?\[\d\\?\]\.u_s1\.} [$inst getName]]} continue
+  set target [phy_pin_x $inst $phy 1]
+  if {$target eq ""} {
+    error "station cell [$inst getName] is not fed by the phy"
+  }
+  lappend stations [list $target $inst]
+}
+set next_free [lrepeat $band_rows 0]
+set index 0
+foreach entry [lsort -integer -index 0 $stations] {
+  lassign $entry target inst
+  set slot [expr {$index % $band_rows}]
+  lassign [lindex $rows $slot] y row
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max($target - $width / 2, [lindex $next_free $slot])}]
+  set x [expr {($x + $site - 1) / $site * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lset next_free $slot [expr {$x + $width}]
+  incr index
+}
+puts "station band: $index cells in $band_rows rows"
+
+# global placement
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+foreach entry $stations {
+  [lindex $entry 1] setPlacementStatus PLACED
+}
+write_db $::env(BUILD_DIR)/global_place.odb
+
+# scan chains through the tiles
+source $::env(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
+write_db $::env(BUILD_DIR)/scan_stitch.odb
+
+# every endpoint constrained, checked once the chains are in
+if {![check_setup -verbose]} {
+  error "check_setup found unconstrained or unclocked paths"
+}
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+# supplies of the added cells
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "$floating supply pins are on no net after repair"
+}
+
+# slack and size
+estimate_parasitics -placement
+puts [format "place: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min]]
+report_design_area
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $reports/place_paths_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/place_hold_fast.txt
+sta::redirect_file_begin $reports/place_cells.txt
+report_cell_usage
+sta::redirect_file_end
+write_db $::env(STAGE_OUT)

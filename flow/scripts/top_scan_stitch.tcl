@@ -1,0 +1,101 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {10.0 * $dbu}]
+set tiles {u_tile_nw u_tile_ne u_tile_sw u_tile_se}
+set tile_chains 4
+set clock [[$block findBTerm clk] getNet]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+# the top flops are halved by height, then each half by x, so that every tile's four chains get
+# an equal share of them, the north tiles the northern half
+set all {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend all [list [$box xMin] [$box yMax] $inst]
+}
+set all [lsort -integer -decreasing -index 1 $all]
+set half [expr {[llength $all] / 2}]
+set flops {}
+foreach {north_south members} [list 0 [lrange $all 0 [expr {$half - 1}]] 2 [lrange $all $half end]] {
+  set members [lsort -integer -index 0 $members]
+  set middle [expr {[llength $members] / 2}]
+  set index 0
+  foreach entry $members {
+    lassign $entry x y inst
+    set tile [expr {$north_south + ($index < $middle ? 0 : 1)}]
+    lappend flops [list $tile [expr {int(($y - 1) / $band)}] $x $inst]
+    incr index
+  }
+}
+
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set stitched 0
+for {set k 0} {$k < [llength $tiles]} {incr k} {
+  set tile [$block findInst [lindex $tiles $k]]
+
+  # snake through horizontal bands, north to south
+  set walk {}
+  set members [lsearch -all -inline -index 0 -integer $flops $k]
+  foreach row [lsort -integer -decreasing -unique [lmap entry $members {lindex $entry 1}]] {
+    set band_members [lsort -integer -index 2 [lsearch -all -inline -index 1 -integer $members $row]]
+    if {$row % 2} {
+      set band_members [lreverse $band_members]
+    }
+    lappend walk {*}$band_members
+  }
+  set length [expr {int(ceil([llength $walk] / double($tile_chains)))}]
+
+  for {set c 0} {$c < $tile_chains} {incr c} {
+    set chain [expr {$tile_chains * $k + $c}]
+    set source [$block findBTerm "scan_in\[$chain\]"]
+    set tile_in [$tile findITerm "scan_in\[$c\]"]
+    set tile_out [$tile findITerm "scan_out\[$c\]"]
+    set net [$source getNet]
+    $tile_in disconnect
+
+    # top segment
+    foreach entry [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]] {
+      set flop [lindex $entry 3]
+      [$flop findITerm SI] connect $net
+      set net [net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
+      incr stitched
+    }
+
+    # a latch open while clk is low ends the segment, so the tile's first flop sees top data change
+    # only after the falling edge
+    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    [$lockup findITerm D] connect $net
+    [$lockup findITerm CLK] connect $clock
+    set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$lockup findITerm Q] connect $net
+    $tile_in connect $net
+    set pin [$tile_in getBBox]
+    $lockup setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $lockup setPlacementStatus PLACED
+
+    # the tile's chain leaves on the top's scan_out, whose constant driver goes
+    set sink [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$sink getNet]
+    $sink disconnect
+    $sink connect [net_of $block $tile_out "tile_scan_out_$chain"]
+    if {$tie ne "NULL" && [$tie getBTermCount] == 0 && [$tie getITermCount] == 1} {
+      set driver [lindex [$tie getITerms] 0]
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $tie
+    }
+    puts "scan chain $chain: [llength [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]] top flops, then [$tile getName] chain $c"
+  }
+}
+if {$stitched != [llength $flops]} {
+  error "stitched $stitched of [llength $flops] top flops"
+}
