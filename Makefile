@@ -49,6 +49,31 @@ check-floorplan:
 	$(OPENROAD) -python flow/scripts/check_floorplan.py --settings flow/rcc_tile/config.mk \
 		--floorplan $(TILE)/floorplan.odb --placed $(TILE)/place.odb
 
+# tile, clock tree to layout
+.PHONY: cts-tile route-tile final-tile signoff-tile
+TILE_RESULTS = $(TILE)/results/asap7/rcc_tile/base
+
+cts-tile: $(TILE)/place.odb
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/place.odb STAGE_OUT=$(TILE)/cts.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/tile_cts.tcl
+
+route-tile: $(TILE)/cts.odb
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/tile_route.tcl
+
+# the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
+final-tile: $(TILE)/route.odb
+	mkdir -p $(TILE_RESULTS)
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
+		NETLIST_OUT=$(TILE)/final.v $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/tile_finish.tcl
+	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_macros.tcl
+	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+	$(call orfs,rcc_tile) do-gds
+	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+
+signoff-tile:
+	signoff run signoff/rcc_tile.toml
+
 # top
 .PHONY: tile-views place-top check-top-floorplan check-top-floorplan-case
 TILE_VIEWS = $(TILE)/views
@@ -89,16 +114,19 @@ model:
 	$(MAKE) -C model
 
 # continuous integration
-ci: place-tile check-floorplan check-floorplan-case
+ci: place-tile check-floorplan check-floorplan-case place-top check-top-floorplan check-top-floorplan-case
 	signoff run signoff/rcc_tile.toml --only lock,design,bench --out build/signoff/ci_tile
 	signoff run signoff/rcc_top.toml --only lock,design,bench --out build/signoff/ci_top
 	signoff run signoff/rcc_tile.toml --early $(TILE)/place.odb
+	signoff run signoff/rcc_top.toml --early $(TOP)/place.odb
 
 # layout picture
 pictures:
 	mkdir -p runs
-	echo 'read_db $(TILE)/place.odb; write_def $(TILE)/place.def' | $(OPENROAD)
-	klayout -zz -r flow/scripts/picture.py -rd def=$(TILE)/place.def -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd out=runs/rcc_tile_place.png
+	STAGE_IN=$(TILE)/place.odb PICTURE_BOXES=$(TILE)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TILE)/picture.txt -rd width=300 -rd height=1000 -rd out=runs/rcc_tile_place.png
+	STAGE_IN=$(TOP)/place.odb PICTURE_BOXES=$(TOP)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TOP)/picture.txt -rd width=400 -rd height=1000 -rd out=runs/rcc_top_place.png
 
 # the checks must refuse damaged copies of the tile's settings, constraints and layout
 check-floorplan-case:

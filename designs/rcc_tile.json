@@ -35,7 +35,16 @@
       "tb/rcc_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/goback_overtaken_by_nak.trace",
+      "tests/cases/goback_rules.trace",
+      "tests/cases/link_copy_after_nak.trace",
+      "tests/cases/lost_rnr_nak.trace",
+      "tests/cases/read_executed_twice.trace",
+      "tests/cases/retries_and_syndromes.trace",
+      "tests/cases/rnr_nak_duplicated.trace",
+      "tests/cases/una_past_rtx_psn.trace"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",

@@ -32,7 +32,7 @@ The plan was reviewed against the requirements for ordinary operation, limits an
      - A context write accepted right after reset is overwritten by the clear, and the scanner reads uncleared contexts.
      - high
      - no configuration context slot or scanner slot during the clear; headers counted as dropped
-     - tile ``test=first_cycle_after_reset``; four-state reset simulation
+     - tile ``test=first_cycle_after_reset`` (clear length and context accesses held to its end); four-state reset simulation
    * - R5
      - A violation burst on both directions fills the record FIFO and leaves no room for a register read answer.
      - high
@@ -82,17 +82,17 @@ The plan was reviewed against the requirements for ordinary operation, limits an
      - A second read is accepted while the first one's answer is still in the pipeline, both answers need the one response buffer, and one is lost.
      - high
      - the buffer is reserved when a read is accepted and released when its answer leaves on ``evt_``
-     - tile ``test=back_to_back_reads``
+     - tile ``test=back_to_back_reads`` (acceptance in consecutive cycles, answer order against the records)
    * - R15
      - The decoder cannot tell that a released tile is still clearing, so a context write 20 cycles after release is either discarded or applied late.
      - high
      - registered ``cfg_clearing`` tile output; the decoder completes context accesses while clearing and all accesses in soft reset
-     - top ``test=soft_reset``, top ``test=first_cycle_after_reset``
+     - top ``test=soft_reset`` (context write 20 cycles after release, map write and status read in the same window), top ``test=first_cycle_after_reset``
    * - R16
      - A 32-bit count of cycles wraps after 5.05 s, so a timeout of code 21 (8.59 s) is never flagged.
      - high
      - time stamp counts ticks of ``TICK_DIV`` cycles (about 4.096 us), ``sent_tick`` in ticks, wrap after about 17,592 s
-     - tile ``test=timeout_wrap``
+     - tile ``test=timeout_wrap`` (flag tick exact across the wrap and at 2^31 after a jump)
 
 Test plan
 =========
@@ -108,23 +108,23 @@ The tile bench (``rcc_tile``) runs:
    * - ``test=connections_unrelated_qpn``
      - two connections with unrelated QPNs, ACKs, NAKs and read responses against the model
    * - ``test=bidirectional``
-     - RC requests in both directions on one connection, no event expected
+     - RC requests in both directions on one connection, then the legal retransmission cases on both ends (RNR NAK passing twice, READ executed twice, go-back overtaken by a NAK, una moving past the NAKed PSN), no event expected
    * - ``test=checks``
-     - every violation class, duplicates, untracked and cut-short headers, SOP rule, bad register addresses
+     - every violation class, duplicates, the go-back rules read back from lane 1, the two stated limits (a link copy after a NAK gives RTX_BAD, a lost RNR NAK brings RNR_RETRY one early), untracked and cut-short headers, SOP rule, bad register addresses
    * - ``test=timeout_wrap``
-     - time stamp crossing 2^32 with an outstanding request at a long code, codes beyond the wrap never flagged
+     - ticks longer than a scanner round, so every timeout is checked for the exact tick: requests sent just below 2^32 and flagged across the wrap, a restart by a go-back copy, a 2^31 threshold met by a jump of 2^31 and one met 4 ticks after it, codes beyond the wrap never flagged; then two timeouts in one tick whose records move apart by one cycle for each configuration context access between their scanner visits
    * - ``test=reset_mid_traffic``
      - tile ``rst_n`` during traffic on both directions and configuration
    * - ``test=first_cycle_after_reset``
-     - context write, map write and header in the first cycle after reset ends
+     - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before
    * - ``test=evt_backpressure``
      - ``evt_ready`` low through a violation burst, lost flag and counter, a read answered
    * - ``test=ready_toggle``
      - back-to-back records with ``evt_ready`` toggling every cycle
    * - ``test=read_during_burst``
-     - register and context reads during traffic, latency figure
+     - register reads, and context reads of all three lanes during traffic, each checked against the model's lane after some slot between its acceptance and its answer; latency figure
    * - ``test=back_to_back_reads``
-     - two context reads accepted back to back while records hold the output
+     - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
    * - ``test=workload``
      - one-word headers on both directions at one SOP every two cycles, ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
@@ -141,7 +141,7 @@ The top bench (``rcc_top``) runs:
    * - ``test=first_cycle_after_reset``
      - a host access in the first cycle after top reset and after a soft reset ends
    * - ``test=soft_reset``
-     - soft reset of one tile in mid-traffic, a write and a read to it in reset, release, a context write during its clear, a map write during its clear, the other tiles checked throughout
+     - soft reset of one tile in mid-traffic, a write and a read to it in reset, release, a context write taken 20 cycles after the release and discarded (``DISCARDED``), a map write and a ``STATUS`` read in the same window performed by the tile, a context read during the clear answered with an error, the other tiles checked throughout
    * - ``test=phy_reads``
      - PHY and top reads under tile event load with ``host_evt_ready`` toggling, a PHY read that is never answered
    * - ``test=ready_toggle``

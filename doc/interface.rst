@@ -483,7 +483,7 @@ Registers are 64 bits, unused bits read 0 and writes to them are ignored.
      - ``lost_records``
    * - 0x0100 to 0x01FF
      - RW
-     - direction 0 map entry DestQP[7:0]: [8] valid, [7:0] index; reset invalid
+     - direction 0 map entry DestQP[7:0]: [8] valid, [7:0] index; reset invalid; an invalid entry reads as 0
    * - 0x0200 to 0x02FF
      - RW
      - direction 1 map

@@ -52,13 +52,13 @@ Units
      - registers the port word, follows words 0 to 2 of a packet, extracts LRH, GRH, BTH, AETH, RETH and AtomicETH into a header record with a malformed flag, applies the SOP rule, two-entry record queue
    * - QP map (x2)
      - ``rcc_qp_map``
-     - 256 entries of valid and 8-bit index in flops per direction, read in the I stage
+     - 256 entries of valid and 8-bit index in flops per direction, one read port, used by the I stage in its own direction's cycles and by configuration reads in the other direction's; synthesis puts each row's index bits behind a clock gate
    * - slot scheduler
      - ``rcc_slot_sched``
      - even cycles to direction 0, odd cycles to direction 1; an idle slot goes to a configuration context access, else to the timeout scanner
    * - context pipeline
      - ``rcc_ctx_pipe``
-     - read-modify-write of the 192-bit context in two banks of three lane macros (bank = index bit 7), W and W2 forward registers
+     - read-modify-write of the 192-bit context in QPS / 128 banks of three lane macros (bank = index bits above 6, two banks at 256 QPs), W and W2 forward registers
    * - requester checker
      - ``rcc_req_check``
      - responses against the requester state
@@ -202,14 +202,14 @@ Channels 2k and 2k+1 of the PHY feed link k (``rx0_`` and ``rx1_`` of tile k).
 Floorplan
 =========
 
-The figures in this section are first estimates. They are set again from the first synthesis and the first congestion map.
+The first estimates below were set again from the first synthesis and placement of each level (runs: First placement of the tile, rcc_top synthesis to placement). The congestion map of the first global route may set them once more.
 
 Tile
 ----
 
 The tile is portrait and is drawn as the west tile. The east tiles are its MY mirror. The six macros (8.36 x 33.6 um) form one column flush with the outer edge, in orientation MY so that their pins face the spine, with banks 0 and 1 alternating down the column by lane so that each lane's bank mux is local. The checkers and the context pipeline sit against the macro pins, the extractors against the receive ports, the event unit and configuration at the south end. Ports are on the spine-facing edge, north to south: ``rx0_``, ``rx1_``, ``clk``, ``timestamp``, ``cfg_``, ``evt_``, ``scan_``.
 
-The column sets the height: 6 x 33.6 = 201.6 um plus gaps and edge margins of about 8 um, about 210 um. The width follows from the starting utilization of 56% (standard cells and macros over the core). The macros take 6 x 281 = 1,685 um2. The 26,000-cell estimate plus the QP maps (2 x 256 x 9 = 4,608 SDFH flops at 0.36 um2 and their read multiplexers) comes to about 5,700 um2 of cells. (1,685 + 5,700) / 0.56 = 13,200 um2, and over 210 um that is about 63 um.
+The column sets the height: 6 x 33.6 = 201.6 um plus gaps and edge margins of about 8 um, about 210 um. The width follows from the starting utilization of 56% (standard cells and macros over the core). The macros take 6 x 281 = 1,685 um2. The 26,000-cell estimate plus the QP maps (2 x 256 x 9 = 4,608 SDFH flops at 0.36 um2 and their read multiplexers) comes to about 5,700 um2 of cells. (1,685 + 5,700) / 0.56 = 13,200 um2, and over 210 um that is about 63 um. The first synthesis gave 5,059 um2 of standard cells (the QP maps with one clock gate per row and a single read port), so (1,685 + 5,059) / 0.56 = 12,047 um2 and the core is 57.1 x 210.9 um.
 
 Top
 ---
@@ -237,7 +237,7 @@ Top
    * - total
      - about 505
 
-The width is two tiles and the spine, 2 x 63 + 78 = 204 um, about 205 um with edge margin. The PHY (160 x 45 um) is centered on the north edge with a 5 um cell-free halo and no top-level signal over it on M1 to M7. The S1 stations sit under their own pins in the band. The tiles form two mirrored pairs, west (NW over SW) and east (NE over SE), with plain channels of at most 8 um between them. The event merger, configuration decoder and host ports are at the spine's south end.
+The width is two tiles and the spine. With the estimated tile it was 2 x 63 + 78 = 204 um. With the synthesized tile the die is 192.3 x 501.9 um, with a spine of 78.0 um and a channel of 2.4 um between north and south tiles. The PHY (160 x 45 um) is centered on the north edge with a 5 um cell-free halo and no top-level signal over it on M1 to M7. The S1 stations sit under their own pins in the band. The tiles form two mirrored pairs, west (NW over SW) and east (NE over SE), with plain channels of at most 8 um between them. The event merger, configuration decoder and host ports are at the spine's south end.
 
 The spine width follows from its load at the north tiles, where it carries the south pair's receive buses (1,036 bits), the north pair's before they turn in (1,036), the north pair's configuration and event ports (2 x 213) and the time stamp (32), about 2,500 signals on the vertical layers M3, M5 and M7. Those offer 27.8 + 20.8 + 15.6 = 64.2 tracks per um. Using half of them, with the rest left to the S2 stations' pin access, supply vias and the turns into the tiles, gives 2,500 / 32 = 78 um.
 

@@ -2,14 +2,13 @@ module rcc_ctx_pipe
   import rcc_pkg::*;
 #(
   parameter  int QPS = 256,
-  localparam int INDEX_BITS = $clog2(QPS),
-  localparam int ROW_BITS = INDEX_BITS - 1
+  localparam int INDEX_BITS = $clog2(QPS)
 ) (
   input  logic                  clk,
   input  logic                  reset,
 
   input  logic                  clear_write,
-  input  logic [ROW_BITS-1:0]   clear_row,
+  input  logic [6:0]            clear_row,
 
   input  logic                  slot_valid,
   input  logic                  slot_dir,
@@ -44,20 +43,14 @@ module rcc_ctx_pipe
   output logic [63:0]           cfg_rdata
 );
 
-  localparam int TOP = INDEX_BITS - 1;
+  localparam int BANKS = QPS / 128;
+  localparam int BANK_BITS = (BANKS > 1) ? $clog2(BANKS) : 1;
 
-  // context macros, lane L of bank B
-  logic                  read_enable0;
-  logic                  read_enable1;
+  // context macros, bank B holds indexes 128B to 128B + 127
+  logic [BANKS-1:0]      read_enable;
   logic [6:0]            read_address;
-  logic [63:0]           read_data_b0_l0;
-  logic [63:0]           read_data_b0_l1;
-  logic [63:0]           read_data_b0_l2;
-  logic [63:0]           read_data_b1_l0;
-  logic [63:0]           read_data_b1_l1;
-  logic [63:0]           read_data_b1_l2;
-  logic                  write_enable0;
-  logic                  write_enable1;
+  ctx_t [BANKS-1:0]      read_context;
+  logic [BANKS-1:0]      write_enable;
   logic [6:0]            write_address;
   ctx_t                  write_context;
 
@@ -92,6 +85,7 @@ module rcc_ctx_pipe
   logic                  r_cfg_write;
   logic [1:0]            r_cfg_lane;
   logic [63:0]           r_cfg_wdata;
+  logic [BANK_BITS-1:0]  r_bank;
   ctx_t                  bank_context;
   ctx_t                  r_context;
   logic                  take_w;
@@ -184,9 +178,11 @@ module rcc_ctx_pipe
   end
 
   // macro read
-  assign read_enable0 = slot_reads && !slot_index[TOP];
-  assign read_enable1 = slot_reads && slot_index[TOP];
-  assign read_address = 7'(slot_index[ROW_BITS-1:0]);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
+    assign read_enable[bank] = slot_reads && ((slot_index >> 7) == INDEX_BITS'(bank));
+  end
+
+  assign read_address = slot_index[6:0];
 
   // I to R
   always_ff @(posedge clk) begin
@@ -230,7 +226,8 @@ module rcc_ctx_pipe
   assign r_reads = r_tracked || r_config || r_scan;
 
   // bank select, then forward from W, else from W2
-  assign bank_context = r_index[TOP] ? {read_data_b1_l0, read_data_b1_l1, read_data_b1_l2} : {read_data_b0_l0, read_data_b0_l1, read_data_b0_l2};
+  assign r_bank = BANK_BITS'(r_index >> 7);
+  assign bank_context = read_context[r_bank];
   assign take_w = w_write && (w_index == r_index);
   assign take_w2 = w2_write && (w2_index == r_index);
 
@@ -443,7 +440,8 @@ module rcc_ctx_pipe
       w2_context <= w_context;
       w2_index <= w_index;
     end
-    if (event_next) begin
+    // record fields load on every slot that can give a record, to keep the check result off their enables
+    if (c_tracked || c_malformed || c_scan) begin
       w_dir <= c_dir && !c_scan;
       w_class <= class_next;
       w_record_index <= (c_malformed && !c_mapped) ? '0 : c_index;
@@ -461,69 +459,138 @@ module rcc_ctx_pipe
   assign record = {KIND_VIOLATION, 2'd0, 1'b0, w_dir, w_class, 9'(w_record_index), w_psn, w_npsn, w_opcode, w_syndrome, 11'd0, w_timestamp};
 
   // macro write, zeros while the clear runs
-  assign write_enable0 = clear_write || (w_write && !w_index[TOP]);
-  assign write_enable1 = clear_write || (w_write && w_index[TOP]);
-  assign write_address = clear_write ? 7'(clear_row) : 7'(w_index[ROW_BITS-1:0]);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    assign write_enable[bank] = clear_write || (w_write && ((w_index >> 7) == INDEX_BITS'(bank)));
+  end
+
+  assign write_address = clear_write ? clear_row : w_index[6:0];
   assign write_context = clear_write ? '0 : w_context;
 
+  // lane L of bank B
   rcc_ctx_ram u_ram_b0_l0 (
     .clk           (clk),
-    .read_enable   (read_enable0),
+    .read_enable   (read_enable[0]),
     .read_address  (read_address),
-    .read_data     (read_data_b0_l0),
-    .write_enable  (write_enable0),
+    .read_data     (read_context[0][191:128]),
+    .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_context[191:128])
   );
 
   rcc_ctx_ram u_ram_b0_l1 (
     .clk           (clk),
-    .read_enable   (read_enable0),
+    .read_enable   (read_enable[0]),
     .read_address  (read_address),
-    .read_data     (read_data_b0_l1),
-    .write_enable  (write_enable0),
+    .read_data     (read_context[0][127:64]),
+    .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_context[127:64])
   );
 
   rcc_ctx_ram u_ram_b0_l2 (
     .clk           (clk),
-    .read_enable   (read_enable0),
+    .read_enable   (read_enable[0]),
     .read_address  (read_address),
-    .read_data     (read_data_b0_l2),
-    .write_enable  (write_enable0),
+    .read_data     (read_context[0][63:0]),
+    .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_context[63:0])
   );
 
-  rcc_ctx_ram u_ram_b1_l0 (
-    .clk           (clk),
-    .read_enable   (read_enable1),
-    .read_address  (read_address),
-    .read_data     (read_data_b1_l0),
-    .write_enable  (write_enable1),
-    .write_address (write_address),
-    .write_data    (write_context[191:128])
-  );
+  if (BANKS > 1) begin : g_bank1
+    rcc_ctx_ram u_ram_b1_l0 (
+      .clk           (clk),
+      .read_enable   (read_enable[1]),
+      .read_address  (read_address),
+      .read_data     (read_context[1][191:128]),
+      .write_enable  (write_enable[1]),
+      .write_address (write_address),
+      .write_data    (write_context[191:128])
+    );
 
-  rcc_ctx_ram u_ram_b1_l1 (
-    .clk           (clk),
-    .read_enable   (read_enable1),
-    .read_address  (read_address),
-    .read_data     (read_data_b1_l1),
-    .write_enable  (write_enable1),
-    .write_address (write_address),
-    .write_data    (write_context[127:64])
-  );
+    rcc_ctx_ram u_ram_b1_l1 (
+      .clk           (clk),
+      .read_enable   (read_enable[1]),
+      .read_address  (read_address),
+      .read_data     (read_context[1][127:64]),
+      .write_enable  (write_enable[1]),
+      .write_address (write_address),
+      .write_data    (write_context[127:64])
+    );
 
-  rcc_ctx_ram u_ram_b1_l2 (
-    .clk           (clk),
-    .read_enable   (read_enable1),
-    .read_address  (read_address),
-    .read_data     (read_data_b1_l2),
-    .write_enable  (write_enable1),
-    .write_address (write_address),
-    .write_data    (write_context[63:0])
-  );
+    rcc_ctx_ram u_ram_b1_l2 (
+      .clk           (clk),
+      .read_enable   (read_enable[1]),
+      .read_address  (read_address),
+      .read_data     (read_context[1][63:0]),
+      .write_enable  (write_enable[1]),
+      .write_address (write_address),
+      .write_data    (write_context[63:0])
+    );
+  end
+
+  if (BANKS > 2) begin : g_bank2
+    rcc_ctx_ram u_ram_b2_l0 (
+      .clk           (clk),
+      .read_enable   (read_enable[2]),
+      .read_address  (read_address),
+      .read_data     (read_context[2][191:128]),
+      .write_enable  (write_enable[2]),
+      .write_address (write_address),
+      .write_data    (write_context[191:128])
+    );
+
+    rcc_ctx_ram u_ram_b2_l1 (
+      .clk           (clk),
+      .read_enable   (read_enable[2]),
+      .read_address  (read_address),
+      .read_data     (read_context[2][127:64]),
+      .write_enable  (write_enable[2]),
+      .write_address (write_address),
+      .write_data    (write_context[127:64])
+    );
+
+    rcc_ctx_ram u_ram_b2_l2 (
+      .clk           (clk),
+      .read_enable   (read_enable[2]),
+      .read_address  (read_address),
+      .read_data     (read_context[2][63:0]),
+      .write_enable  (write_enable[2]),
+      .write_address (write_address),
+      .write_data    (write_context[63:0])
+    );
+  end
+
+  if (BANKS > 3) begin : g_bank3
+    rcc_ctx_ram u_ram_b3_l0 (
+      .clk           (clk),
+      .read_enable   (read_enable[3]),
+      .read_address  (read_address),
+      .read_data     (read_context[3][191:128]),
+      .write_enable  (write_enable[3]),
+      .write_address (write_address),
+      .write_data    (write_context[191:128])
+    );
+
+    rcc_ctx_ram u_ram_b3_l1 (
+      .clk           (clk),
+      .read_enable   (read_enable[3]),
+      .read_address  (read_address),
+      .read_data     (read_context[3][127:64]),
+      .write_enable  (write_enable[3]),
+      .write_address (write_address),
+      .write_data    (write_context[127:64])
+    );
+
+    rcc_ctx_ram u_ram_b3_l2 (
+      .clk           (clk),
+      .read_enable   (read_enable[3]),
+      .read_address  (read_address),
+      .read_data     (read_context[3][63:0]),
+      .write_enable  (write_enable[3]),
+      .write_address (write_address),
+      .write_data    (write_context[63:0])
+    );
+  end
 
 endmodule

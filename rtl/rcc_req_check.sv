@@ -34,6 +34,7 @@ module rcc_req_check
   logic        msn_ahead;
   logic        rnr_exhausted;
   logic        read_done;
+  logic        retry_done;
   logic        una_advanced;
 
   logic        stale;
@@ -69,6 +70,7 @@ module rcc_req_check
   // both candidates for the new una are compared and the opcode picks a result, which keeps the
   // opcode decode out of the incrementer's carry and the incrementer out of the context compares
   assign read_done = completes ? psn_ahead(psn_next, context_in.rd_psn) : psn_ahead(psn, context_in.rd_psn);
+  assign retry_done = completes ? psn_ahead(psn_next, context_in.rtx_psn) : psn_ahead(psn, context_in.rtx_psn);
   assign una_advanced = completes ? psn_ahead(psn_next, context_in.una) && (psn_next != context_in.npsn) : psn_ahead(psn, context_in.una) && (psn != context_in.npsn);
 
   // outcome
@@ -122,6 +124,10 @@ module rcc_req_check
       if (is_retry_nak) begin
         context_out.rtx_pend = 1'b1;
         context_out.rtx_psn = psn;
+        context_out.nak_goback = context_in.goback;
+      end
+      else if (retry_done) begin
+        context_out.rtx_pend = 1'b0;
       end
       if (read_done) begin
         context_out.rd_pend = 1'b0;

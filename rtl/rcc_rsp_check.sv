@@ -23,6 +23,7 @@ module rcc_rsp_check
   logic order_bad;
   logic idle;
   logic retry_start;
+  logic retry_ahead;
   logic retry_bad;
 
   // opcode order
@@ -41,7 +42,9 @@ module rcc_rsp_check
 
   // duplicates while a retransmission is awaited
   assign retry_start = context_in.rtx_pend && (psn == context_in.rtx_psn);
-  assign retry_bad = context_in.rtx_pend && psn_ahead(psn, context_in.rtx_psn);
+  assign retry_ahead = context_in.rtx_pend && psn_ahead(psn, context_in.rtx_psn);
+  // a requester that was already going back when the NAK passed may resume beyond the NAKed psn
+  assign retry_bad = retry_ahead && !context_in.nak_goback;
 
   assign duplicate = !accepted;
 
@@ -65,6 +68,7 @@ module rcc_rsp_check
 
   always_comb begin
     context_out = context_in;
+    context_out.goback = !accepted;
     if (accepted) begin
       context_out.npsn = psn + psn_count;
       context_out.in_msg = is_first || is_middle;
@@ -83,7 +87,7 @@ module rcc_rsp_check
     else begin
       context_out.sent_tick = timestamp;
       context_out.tmo_flagged = 1'b0;
-      if (retry_start || retry_bad) begin
+      if (retry_start || retry_ahead) begin
         context_out.rtx_pend = 1'b0;
       end
     end

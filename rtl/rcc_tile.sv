@@ -30,9 +30,9 @@ module rcc_tile
   input  logic         evt_ready,
   output logic [127:0] evt_data,
 
+  input  logic         scan_en,
   // chains are stitched at scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         scan_en,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
@@ -57,13 +57,15 @@ module rcc_tile
   logic                  count_drop_sop1;
   logic                  count_drop_clear0;
   logic                  count_drop_clear1;
-  logic [INDEX_BITS:0]   map_lookup0;
-  logic [INDEX_BITS:0]   map_lookup1;
+  logic [7:0]            map_read_address0;
+  logic [7:0]            map_read_address1;
+  logic [INDEX_BITS:0]   map_rdata0;
+  logic [INDEX_BITS:0]   map_rdata1;
 
   // configuration
   logic                  clearing;
   logic                  clear_write;
-  logic [INDEX_BITS-2:0] clear_row;
+  logic [6:0]            clear_row;
   logic [15:0]           qpn_base0;
   logic [15:0]           qpn_base1;
   logic [2:0]            pmtu_code;
@@ -72,8 +74,6 @@ module rcc_tile
   logic                  map_write1;
   logic [7:0]            map_address;
   logic [INDEX_BITS:0]   map_wdata;
-  logic [INDEX_BITS:0]   map_rdata0;
-  logic [INDEX_BITS:0]   map_rdata1;
   logic [4:0]            counter_select;
   logic                  counter_clear;
   logic [31:0]           counter_value;
@@ -148,32 +148,32 @@ module rcc_tile
     .count_drop_clear (count_drop_clear1)
   );
 
+  // one read port per map: the lookup in its own direction's slot, the configuration read in the other
+  assign map_read_address0 = slot_dir ? map_address : head0.dest_qp[7:0];
+  assign map_read_address1 = slot_dir ? head1.dest_qp[7:0] : map_address;
+
   rcc_qp_map #(
     .QPS (QPS)
   ) u_map0 (
-    .clk            (clk),
-    .reset          (reset),
-    .write_enable   (map_write0),
-    .write_address  (map_address),
-    .write_data     (map_wdata),
-    .read_address   (map_address),
-    .read_data      (map_rdata0),
-    .lookup_address (head0.dest_qp[7:0]),
-    .lookup_data    (map_lookup0)
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (map_write0),
+    .write_address (map_address),
+    .write_data    (map_wdata),
+    .read_address  (map_read_address0),
+    .read_data     (map_rdata0)
   );
 
   rcc_qp_map #(
     .QPS (QPS)
   ) u_map1 (
-    .clk            (clk),
-    .reset          (reset),
-    .write_enable   (map_write1),
-    .write_address  (map_address),
-    .write_data     (map_wdata),
-    .read_address   (map_address),
-    .read_data      (map_rdata1),
-    .lookup_address (head1.dest_qp[7:0]),
-    .lookup_data    (map_lookup1)
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (map_write1),
+    .write_address (map_address),
+    .write_data    (map_wdata),
+    .read_address  (map_read_address1),
+    .read_data     (map_rdata1)
   );
 
   // slots
@@ -194,7 +194,7 @@ module rcc_tile
   );
 
   assign slot_hdr = slot_dir ? head1 : head0;
-  assign slot_map = slot_dir ? map_lookup1 : map_lookup0;
+  assign slot_map = slot_dir ? map_rdata1 : map_rdata0;
 
   // context pipeline
   rcc_ctx_pipe #(
@@ -281,6 +281,7 @@ module rcc_tile
     .qpn_base1        (qpn_base1),
     .pmtu_code        (pmtu_code),
     .tmo_shift        (tmo_shift),
+    .slot_dir         (slot_dir),
     .map_write0       (map_write0),
     .map_write1       (map_write1),
     .map_address      (map_address),

@@ -14,13 +14,14 @@ module rcc_tile_cfg #(
   output logic                   cfg_clearing,
   output logic                   clearing,
   output logic                   clear_write,
-  output logic [$clog2(QPS)-2:0] clear_row,
+  output logic [6:0]             clear_row,
 
   output logic [15:0]            qpn_base0,
   output logic [15:0]            qpn_base1,
   output logic [2:0]             pmtu_code,
   output logic [1:0]             tmo_shift,
 
+  input  logic                   slot_dir,
   output logic                   map_write0,
   output logic                   map_write1,
   output logic [7:0]             map_address,
@@ -139,12 +140,15 @@ module rcc_tile_cfg #(
 
   // access execution
   logic response_busy;
+  logic map_free;
   logic perform_write;
   logic register_read;
 
   assign ctx_request = head_valid & is_context & !clearing & (head_write | !response_busy);
   assign perform_write = head_valid & head_write & !is_context;
-  assign register_read = head_valid & !head_write & !is_context & !response_busy;
+  // a map's one read port belongs to the lookup in its own direction's slot
+  assign map_free = !(is_map0 & !slot_dir) & !(is_map1 & slot_dir);
+  assign register_read = head_valid & !head_write & !is_context & !response_busy & map_free;
   assign skid_pop = (ctx_request & ctx_grant) | perform_write | register_read;
 
   assign ctx_write = head_write;
@@ -205,7 +209,7 @@ module rcc_tile_cfg #(
     tmo_shift = (shift_stored == 2'd3) ? 2'd2 : shift_stored;
   end
 
-  // clear sequencer, one row of both banks per cycle after reset
+  // clear sequencer, one row of every bank per cycle after reset
   always_ff @(posedge clk) begin
     if (reset) begin
       clearing <= 1'b1;

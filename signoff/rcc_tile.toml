@@ -17,3 +17,21 @@ sdc = ["flow/rcc_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/rcc_tile.shift.sdc"]
+
+# the tile's own budget: half the period each side of a port, counted from the mean clock arrival,
+# one set for all four placements
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

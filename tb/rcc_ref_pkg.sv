@@ -38,7 +38,9 @@ package rcc_ref_pkg;
     bit [23:0] una;
     bit [23:0] msn;
     bit [23:0] rtx_psn;
-    bit [15:0] reserved1;
+    bit goback;
+    bit nak_goback;
+    bit [13:0] reserved1;
     bit [31:0] sent_tick;
     bit [23:0] rd_psn;
     bit [7:0] reserved2;
@@ -131,7 +133,7 @@ package rcc_ref_pkg;
   function automatic bit [63:0] lane_value(context_t c, int lane);
     case (lane)
       0: return {c.en, c.tmo_code, c.rnr_limit, c.rnr_count, c.rtx_pend, c.in_msg, c.rd_pend, c.tmo_flagged, c.npsn, c.una};
-      1: return {c.msn, c.rtx_psn, c.reserved1};
+      1: return {c.msn, c.rtx_psn, c.goback, c.nak_goback, c.reserved1};
       default: return {c.sent_tick, c.rd_psn, c.reserved2};
     endcase
   endfunction
@@ -184,7 +186,7 @@ package rcc_ref_pkg;
       case (lane)
         0: {ctx[index].en, ctx[index].tmo_code, ctx[index].rnr_limit, ctx[index].rnr_count, ctx[index].rtx_pend,
             ctx[index].in_msg, ctx[index].rd_pend, ctx[index].tmo_flagged, ctx[index].npsn, ctx[index].una} = value;
-        1: {ctx[index].msn, ctx[index].rtx_psn, ctx[index].reserved1} = value;
+        1: {ctx[index].msn, ctx[index].rtx_psn, ctx[index].goback, ctx[index].nak_goback, ctx[index].reserved1} = value;
         2: {ctx[index].sent_tick, ctx[index].rd_psn, ctx[index].reserved2} = value;
       endcase
     endfunction
@@ -214,7 +216,7 @@ package rcc_ref_pkg;
       if (addr == 16'h0002) return {54'h0, tmo_shift, 5'h0, pmtu_code};
       if (addr == 16'h0003) return 64'h0;
       if (addr >= 16'h0010 && addr <= 16'h0021) return {32'h0, counter[addr - 16'h0010][31:0]};
-      if (addr >= 16'h0100 && addr <= 16'h02FF) return {55'h0, map[addr[9]][addr[7:0]]};
+      if (addr >= 16'h0100 && addr <= 16'h02FF) return map[addr[9]][addr[7:0]][8] ? {55'h0, map[addr[9]][addr[7:0]]} : 64'h0;
       if (addr[15] && addr[14:12] <= 2 && addr[11:0] < QPS) return lane_value(ctx[addr[11:0]], addr[14:12]);
       bad = 1;
       return 64'h0;
@@ -314,21 +316,24 @@ package rcc_ref_pkg;
           ctx[index].rd_psn = h.psn;
         end
         ctx[index].npsn = psn_add(h.psn, psn_count(h));
+        ctx[index].goback = 0;
         ctx[index].in_msg = first || (op == 8'h01 || op == 8'h07);
         if (completes) ctx[index].msn = ctx[index].msn + 1;
         return;
       end
 
-      // duplicate; a copy older than the NAKed PSN leaves the retransmission pending
+      // duplicate; a copy older than the NAKed PSN leaves the retransmission pending, and a go-back
+      // already under way when the NAK passed may resume beyond the NAKed PSN
       count(CNT_DUP_REQ);
       if (ctx[index].rtx_pend) begin
         if (h.psn == ctx[index].rtx_psn) begin
           ctx[index].rtx_pend = 0;
         end else if (ahead(h.psn, ctx[index].rtx_psn)) begin
-          event_record(h.dir, RTX_BAD, index, h, arrival, stamp);
+          if (!ctx[index].nak_goback) event_record(h.dir, RTX_BAD, index, h, arrival, stamp);
           ctx[index].rtx_pend = 0;
         end
       end
+      ctx[index].goback = 1;
       ctx[index].tmo_flagged = 0;
       ctx[index].sent_tick = stamp;
     endfunction
@@ -374,11 +379,13 @@ package rcc_ref_pkg;
           new_una = h.psn;
           ctx[index].rtx_pend = 1;
           ctx[index].rtx_psn = h.psn;
+          ctx[index].nak_goback = ctx[index].goback;
           ctx[index].rnr_count = 0;
         end else if (kind == 3'b001) begin
           new_una = h.psn;
           ctx[index].rtx_pend = 1;
           ctx[index].rtx_psn = h.psn;
+          ctx[index].nak_goback = ctx[index].goback;
           if (ctx[index].rnr_limit != 7 && ctx[index].rnr_count == ctx[index].rnr_limit)
             event_record(h.dir, RNR_RETRY, index, h, arrival, stamp);
           else
@@ -397,6 +404,7 @@ package rcc_ref_pkg;
       end
       ctx[index].una = new_una;
       if (ctx[index].rd_pend && ahead(new_una, ctx[index].rd_psn)) ctx[index].rd_pend = 0;
+      if (ctx[index].rtx_pend && ahead(new_una, ctx[index].rtx_psn)) ctx[index].rtx_pend = 0;
       if (ahead(new_una, una) && new_una != ctx[index].npsn) begin
         ctx[index].sent_tick = stamp;
         ctx[index].tmo_flagged = 0;
@@ -425,6 +433,205 @@ package rcc_ref_pkg;
           timeouts.push_back(r);
         end
       end
+    endfunction
+  endclass
+
+  function automatic header_t make_header(bit dir, bit [7:0] opcode, bit [23:0] dest_qp, bit [23:0] psn);
+    header_t h;
+    h.dir = dir;
+    h.lnh = 2;
+    h.opcode = opcode;
+    h.dest_qp = dest_qp;
+    h.psn = psn;
+    h.syndrome = 0;
+    h.msn = 0;
+    h.dma_length = 0;
+    h.words = 0;
+    return h;
+  endfunction
+
+  function automatic void put_byte(ref logic [255:0] words [4], input int b, input bit [7:0] v);
+    words[b / 32][255 - 8 * (b % 32) -: 8] = v;
+  endfunction
+
+  // the first four words of a packet, random where the header has no field
+  function automatic void packet_words(header_t h, ref logic [255:0] words [4]);
+    int base;
+    int length;
+    for (int w = 0; w < 4; w++) words[w] = {8{$urandom}};
+    put_byte(words, 0, 8'h10);
+    put_byte(words, 1, {4'h0, 2'b00, h.lnh});
+    base = bth_offset(h);
+    put_byte(words, base, h.opcode);
+    put_byte(words, base + 1, 8'h00);
+    put_byte(words, base + 2, 8'hFF);
+    put_byte(words, base + 3, 8'hFF);
+    put_byte(words, base + 4, 8'h00);
+    put_byte(words, base + 5, h.dest_qp[23:16]);
+    put_byte(words, base + 6, h.dest_qp[15:8]);
+    put_byte(words, base + 7, h.dest_qp[7:0]);
+    put_byte(words, base + 8, 8'h00);
+    put_byte(words, base + 9, h.psn[23:16]);
+    put_byte(words, base + 10, h.psn[15:8]);
+    put_byte(words, base + 11, h.psn[7:0]);
+    length = base + 12;
+    if (has_reth(h.opcode)) begin
+      for (int i = 0; i < 4; i++) put_byte(words, length + 12 + i, h.dma_length[31 - 8 * i -: 8]);
+    end else if (has_aeth(h.opcode)) begin
+      put_byte(words, length, h.syndrome);
+      put_byte(words, length + 1, h.msn[23:16]);
+      put_byte(words, length + 2, h.msn[15:8]);
+      put_byte(words, length + 3, h.msn[7:0]);
+    end
+  endfunction
+
+  // request streams of the connections of one tile, as a traffic source sees them. Pair k has contexts 2k
+  // (end a, requests on direction 0) and 2k+1 (end b). A response covers only requests whose last header
+  // word came 3 or more cycles before its own, and packets of one context on opposite directions keep
+  // 3 cycles apart, so that slot order is arrival order.
+  typedef struct {
+    longint unsigned at;
+    bit [23:0] psn;
+    bit [23:0] msn;
+  } sent_t;
+
+  class connections;
+    localparam longint unsigned SENDING = 1000000;
+    tile_model model;
+    bit [23:0] qpn_a [QPS / 2];
+    bit [23:0] qpn_b [QPS / 2];
+    bit [23:0] next_psn [QPS];
+    bit [23:0] acked [QPS];
+    bit [23:0] msn_sent [QPS];
+    bit in_message [QPS];
+    sent_t unsettled [QPS][$];
+    bit [23:0] settled_psn [QPS];
+    bit [23:0] settled_msn [QPS];
+    longint unsigned last_response [QPS];
+    // READs, read responses, GRH headers and MALFORMED headers besides SEND and ACK
+    bit rich = 0;
+
+    function new(tile_model m);
+      model = m;
+    endfunction
+
+    function void pair(int k, bit [23:0] dest_a, bit [23:0] dest_b);
+      qpn_a[k] = dest_a;
+      qpn_b[k] = dest_b;
+      for (int e = 0; e < 2; e++) begin
+        int c;
+        bit [23:0] start;
+        c = 2 * k + e;
+        start = 24'($urandom) | 24'hFFFF00 & {24{e[0]}};
+        next_psn[c] = start;
+        acked[c] = start;
+        msn_sent[c] = 0;
+        in_message[c] = 0;
+        unsettled[c].delete();
+        last_response[c] = 0;
+      end
+    endfunction
+
+    // destination of a packet of context c: requests go to the peer, responses to the owner
+    function header_t packet_for(int c, bit request, bit [7:0] opcode, bit [23:0] psn);
+      int k;
+      bit dir;
+      k = c / 2;
+      dir = c[0] ^ !request;
+      return make_header(dir, opcode, dir ? qpn_a[k] : qpn_b[k], psn);
+    endfunction
+
+    // stream state taken over from the model after directed packets
+    function void resync(int c);
+      next_psn[c] = model.ctx[c].npsn;
+      acked[c] = model.ctx[c].una;
+      msn_sent[c] = model.ctx[c].msn;
+      in_message[c] = model.ctx[c].in_msg;
+      unsettled[c].delete();
+    endfunction
+
+    function void settle(int c, longint unsigned now);
+      while (unsettled[c].size() > 0 && unsettled[c][0].at + 3 <= now) begin
+        settled_psn[c] = unsettled[c][0].psn;
+        settled_msn[c] = unsettled[c][0].msn;
+        void'(unsettled[c].pop_front());
+      end
+      if (unsettled[c].size() == 0) begin
+        settled_psn[c] = next_psn[c];
+        settled_msn[c] = msn_sent[c];
+      end
+    endfunction
+
+    // the port cycle of the last header word, once the packet of next_packet has been sent
+    function void arrived(int c, bit request, longint unsigned at);
+      if (request) unsettled[c][$].at = at;
+      else last_response[c] = at;
+    endfunction
+
+    function bit clear_to_send(int c, bit request, longint unsigned now);
+      settle(c, now);
+      if (request) return last_response[c] + 3 <= now;
+      return unsettled[c].size() == 0;
+    endfunction
+
+    // the next packet of context c; violation 1 to 3 for requests (gap, order, duplicate) and 4 to 6 for
+    // responses (unsent, reserved syndrome, MSN ahead)
+    function header_t next_packet(int c, bit request, int violation, longint unsigned now);
+      header_t h;
+      bit [7:0] op;
+      if (request) begin
+        int psns;
+        psns = 1;
+        if (violation == 1) next_psn[c] += 3;
+        if (in_message[c]) op = ($urandom % 2) ? 8'h01 : 8'h02;
+        else op = ($urandom % 2) ? 8'h04 : 8'h00;
+        if (violation == 2) op = in_message[c] ? 8'h04 : 8'h01;
+        if (rich && !in_message[c] && violation == 0 && $urandom % 8 == 0) op = 8'h0C;
+        h = packet_for(c, 1, op, violation == 3 ? next_psn[c] - 1 : next_psn[c]);
+        if (op == 8'h0C) begin
+          h.dma_length = $urandom % 3000;
+          psns = model.psn_count(h);
+        end
+        if (violation != 3) begin
+          next_psn[c] += 24'(psns);
+          in_message[c] = op == 8'h00 || op == 8'h01;
+          if (op == 8'h02 || op == 8'h04 || op == 8'h0C) msn_sent[c]++;
+        end
+        settle(c, now);
+        unsettled[c].push_back('{now + SENDING, next_psn[c], msn_sent[c]});
+      end else begin
+        bit [23:0] outstanding;
+        settle(c, now);
+        last_response[c] = now + SENDING;
+        outstanding = settled_psn[c] - acked[c];
+        if (outstanding >= 24'h800000) outstanding = 0;
+        h = packet_for(c, 0, (rich && $urandom % 6 == 0) ? 8'h10 : 8'h11, 0);
+        h.syndrome = {3'b000, 5'($urandom)};
+        if (violation == 4) h.psn = next_psn[c] + 5;
+        else if (violation == 5) begin
+          bit [2:0] reserved [5] = '{3'b010, 3'b100, 3'b101, 3'b110, 3'b111};
+          h.opcode = 8'h11;
+          h.syndrome = {reserved[$urandom % 5], 5'($urandom)};
+          h.psn = acked[c];
+        end else if (outstanding == 0) h.psn = acked[c] - 1;
+        else begin
+          h.psn = acked[c] + 24'($urandom % outstanding);
+          acked[c] = h.psn + 1;
+        end
+        h.msn = settled_msn[c];
+        if (violation == 6) begin
+          h.opcode = 8'h11;
+          h.msn = msn_sent[c] + 2;
+        end
+      end
+
+      // GRH and MALFORMED headers: cut short at one word, or an undefined opcode
+      if (rich && $urandom % 5 == 0) h.lnh = 3;
+      if (rich && $urandom % 40 == 0) begin
+        if ($urandom % 2) h.opcode = ($urandom % 2) ? 8'h15 : 8'h18 + 8'($urandom % 8);
+        else if (header_words(h) > 1) h.words = 1;
+      end
+      return h;
     endfunction
   endclass
 

@@ -62,6 +62,10 @@ module rcc_tile_tb;
   int min_latency = 1000;
   bit latency_valid = 0;
   bit allow_drop = 0;
+  bit exact_timeouts = 0;
+  int word_gap_pct = 0;
+  longint unsigned last_arrival [2];
+  int last_words [2];
   int dropped_records = 0;
   int lost_flags = 0;
   record_t timeout_records[$];
@@ -73,10 +77,67 @@ module rcc_tile_tb;
     bit [63:0] data;
     bit [63:0] mask;
     bit bad;
+    bit window;
+    bit exact;
+    int id;
+    longint unsigned taken;
   } read_t;
+  int read_id = 0;
+
+  // lanes of contexts 0 to 15 after each header, by the port cycle of its last header word
+  typedef struct {
+    longint unsigned arrival;
+    bit [63:0] lane [3];
+  } snapshot_t;
+  snapshot_t history [16][$];
+  bit keep_history = 0;
+
+  function automatic void note_history(longint unsigned arrival);
+    for (int c = 0; c < 16; c++) begin
+      snapshot_t n;
+      n.arrival = arrival;
+      for (int l = 0; l < 3; l++) n.lane[l] = lane_value(model.ctx[c], l);
+      if (history[c].size() == 0 || history[c][$].lane != n.lane) history[c].push_back(n);
+    end
+  endfunction
+
+  // sent_tick is taken at the R stage, a few ticks after the model's port cycle
+  function automatic bit lane_equal(int lane, bit [63:0] seen, bit [63:0] model_lane);
+    if (lane != 2) return seen == model_lane;
+    return seen[31:0] == model_lane[31:0] && 32'(seen[63:32] - model_lane[63:32]) <= 12;
+  endfunction
+
+  // a read returns the lane after every slot before its own. Headers whose last word came 6 cycles before
+  // the read was taken are surely in, and those up to 7 cycles before its answer may be. In exact mode only
+  // direction 0 carries headers and no record waits, so the read's slot is 2 cycles before its answer and
+  // a header's slot 3 or 4 cycles after its last word, on the other phase.
+  function automatic bit window_match(read_t q, bit [63:0] seen, longint unsigned answered);
+    int c;
+    int lane;
+    int base;
+    longint unsigned slot;
+    c = q.addr[7:0];
+    lane = q.addr[13:12];
+    base = 0;
+    if (q.exact) begin
+      slot = answered - 2;
+      foreach (history[c][i])
+        if (history[c][i].arrival + (((history[c][i].arrival + slot) % 2 == 0) ? 3 : 4) < slot) base = i;
+      return lane_equal(lane, seen, history[c][base].lane[lane]);
+    end
+    foreach (history[c][i]) if (history[c][i].arrival + 6 <= q.taken) base = i;
+    for (int i = base; i < history[c].size(); i++) begin
+      if (i > base && history[c][i].arrival + 7 > answered) break;
+      if (lane_equal(lane, seen, history[c][i].lane[lane])) return 1;
+    end
+    return 0;
+  endfunction
   read_t reads[$];
   bit [63:0] last_read;
   int reads_answered = 0;
+  longint unsigned last_taken;
+  bit log_transfers = 0;
+  int transfers[$];
 
   // clock and time base
   initial begin
@@ -111,6 +172,15 @@ module rcc_tile_tb;
     end
   end
 
+  // with ticks longer than a scanner round, every due context is flagged in the tick it falls due
+  bit [31:0] scanned = 0;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (exact_timeouts && timestamp != scanned) model.scan_all(timestamp);
+    scanned = timestamp;
+  end
+
   initial begin
     #(period_ns * 200000.0);
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
@@ -136,6 +206,7 @@ module rcc_tile_tb;
     if (in_reset && !ignore_records && cfg_ready) fail("cfg_ready during reset");
     if (in_reset && !ignore_records && cfg_clearing !== 1'b1) fail("cfg_clearing low during reset");
     if (evt_valid && evt_ready && !ignore_records && !in_reset) begin
+      if (log_transfers) transfers.push_back(int'(evt_data[127:124]));
       if (evt_data[127:124] == 4'd1) begin
         bit dir;
         dir = evt_data[120];
@@ -150,6 +221,7 @@ module rcc_tile_tb;
           t.opcode = evt_data[58:51];
           t.syndrome = evt_data[50:43];
           t.stamp = evt_data[31:0];
+          t.arrival = cycle;
           if (t.dir != 0 || t.opcode != 0 || t.syndrome != 0 || evt_data[42:32] != 0)
             fail($sformatf("timeout record fields %h", evt_data));
           timeout_records.push_back(t);
@@ -180,7 +252,10 @@ module rcc_tile_tb;
             end
           end
           if (!matched)
-            fail($sformatf("unexpected record %h (expected %0d in direction %0d)", evt_data, model.expected[dir].size(), dir));
+            fail($sformatf("unexpected record %h, %0d expected in direction %0d%s", evt_data, model.expected[dir].size(), dir,
+                           model.expected[dir].size() == 0 ? "" :
+                           $sformatf(", first class %0d context %0d psn %h npsn %h", model.expected[dir][0].cls,
+                                     model.expected[dir][0].index, model.expected[dir][0].psn, model.expected[dir][0].npsn)));
         end
       end else if (evt_data[127:124] == 4'd2 || evt_data[127:124] == 4'd3) begin
         read_t q;
@@ -191,7 +266,8 @@ module rcc_tile_tb;
           reads_answered++;
           last_read = evt_data[63:0];
           if (evt_data[127:124] != (q.bad ? 4'd3 : 4'd2) || evt_data[123:122] != tile_id || evt_data[121:120] != 0 ||
-              evt_data[119:104] != q.addr || evt_data[103:64] != 0 || ((evt_data[63:0] ^ q.data) & q.mask) != 0)
+              evt_data[119:104] != q.addr || evt_data[103:64] != 0 ||
+              (q.window ? !window_match(q, evt_data[63:0], cycle) : ((evt_data[63:0] ^ q.data) & q.mask) != 0))
             fail($sformatf("read %h answered %h, expected %h", q.addr, evt_data, q.data));
         end
       end else begin
@@ -208,6 +284,7 @@ module rcc_tile_tb;
     cfg_wdata <= data;
     do @(posedge clk); while (!cfg_ready && !in_reset);
     taken = cfg_ready && !in_reset;
+    last_taken = cycle;
     @(negedge clk);
     cfg_valid <= 0;
   endtask
@@ -226,6 +303,21 @@ module rcc_tile_tb;
     q.mask = mask;
     reads.push_back(q);
     cfg_access(0, addr, 0, taken);
+  endtask
+
+  // context read under traffic, judged against the lane history
+  task automatic read_window(bit [15:0] addr, bit exact = 0);
+    read_t q;
+    bit taken;
+    q.addr = addr;
+    q.mask = '1;
+    q.bad = 0;
+    q.window = 1;
+    q.exact = exact;
+    q.id = ++read_id;
+    reads.push_back(q);
+    cfg_access(0, addr, 0, taken);
+    foreach (reads[i]) if (reads[i].id == q.id) reads[i].taken = last_taken;
   endtask
 
   task automatic read_expect(bit [15:0] addr, bit [63:0] data);
@@ -254,56 +346,12 @@ module rcc_tile_tb;
   endtask
 
   // packets
-  function automatic void put_byte(ref logic [255:0] words [4], input int b, input bit [7:0] v);
-    words[b / 32][255 - 8 * (b % 32) -: 8] = v;
-  endfunction
-
-  function automatic header_t make_header(bit dir, bit [7:0] opcode, bit [23:0] dest_qp, bit [23:0] psn);
-    header_t h;
-    h.dir = dir;
-    h.lnh = 2;
-    h.opcode = opcode;
-    h.dest_qp = dest_qp;
-    h.psn = psn;
-    h.syndrome = 0;
-    h.msn = 0;
-    h.dma_length = 0;
-    h.words = 0;
-    return h;
-  endfunction
-
   // drives one packet from the current cycle; returns when its last word is on the port
   task automatic send(header_t h, int payload_words = 0, bit tracked_model = 1);
     logic [255:0] words [4];
-    int base;
-    int length;
     int total;
     int last;
-    for (int w = 0; w < 4; w++) words[w] = {8{$urandom}};
-    put_byte(words, 0, 8'h10);
-    put_byte(words, 1, {4'h0, 2'b00, h.lnh});
-    base = bth_offset(h);
-    put_byte(words, base, h.opcode);
-    put_byte(words, base + 1, 8'h00);
-    put_byte(words, base + 2, 8'hFF);
-    put_byte(words, base + 3, 8'hFF);
-    put_byte(words, base + 4, 8'h00);
-    put_byte(words, base + 5, h.dest_qp[23:16]);
-    put_byte(words, base + 6, h.dest_qp[15:8]);
-    put_byte(words, base + 7, h.dest_qp[7:0]);
-    put_byte(words, base + 8, 8'h00);
-    put_byte(words, base + 9, h.psn[23:16]);
-    put_byte(words, base + 10, h.psn[15:8]);
-    put_byte(words, base + 11, h.psn[7:0]);
-    length = base + 12;
-    if (has_reth(h.opcode)) begin
-      for (int i = 0; i < 4; i++) put_byte(words, length + 12 + i, h.dma_length[31 - 8 * i -: 8]);
-    end else if (has_aeth(h.opcode)) begin
-      put_byte(words, length, h.syndrome);
-      put_byte(words, length + 1, h.msn[23:16]);
-      put_byte(words, length + 2, h.msn[15:8]);
-      put_byte(words, length + 3, h.msn[7:0]);
-    end
+    packet_words(h, words);
     if (cut_short(h)) begin
       total = h.words;
       last = total - 1;
@@ -312,64 +360,54 @@ module rcc_tile_tb;
       total = header_words(h) + payload_words;
       last = header_words(h) - 1;
     end
+    last_words[h.dir] = total;
     for (int w = 0; w < total; w++) begin
       rx_valid[h.dir] <= 1;
       rx_sop[h.dir] <= w == 0;
       rx_eop[h.dir] <= w == total - 1;
       rx_data[h.dir] <= words[w > 3 ? 3 : w];
-      if (w == last && tracked_model) model.header(h, cycle, timestamp);
+      if (w == last && tracked_model) begin
+        model.header(h, cycle, timestamp);
+        last_arrival[h.dir] = cycle;
+        if (keep_history) note_history(cycle);
+      end
       @(negedge clk);
       rx_valid[h.dir] <= 0;
       rx_sop[h.dir] <= 0;
       rx_eop[h.dir] <= 0;
+
+      // idle cycles inside a packet carry noise that must be ignored
+      if (w < total - 1 && $urandom % 100 < word_gap_pct) begin
+        rx_sop[h.dir] <= 1'($urandom);
+        rx_eop[h.dir] <= 1'($urandom);
+        rx_data[h.dir] <= {8{$urandom}};
+        @(negedge clk);
+        rx_sop[h.dir] <= 0;
+        rx_eop[h.dir] <= 0;
+      end
     end
   endtask
 
   // connections: pair k has contexts 2k (end a, sends on direction 0) and 2k+1 (end b)
-  bit [23:0] qpn_a [64];
-  bit [23:0] qpn_b [64];
-  bit [23:0] next_psn [256];
-  bit [23:0] acked [256];
-  bit [23:0] msn_sent [256];
-  bit in_message [256];
+  connections conn = new(model);
   bit [15:0] base0 = 16'h0012;
   bit [15:0] base1 = 16'h3400;
 
   task automatic setup_pair(int k, bit [7:0] low_a, bit [7:0] low_b, bit [4:0] tmo = 0, bit [2:0] rnr = 7);
-    bit [23:0] start;
-    qpn_a[k] = {base1, low_a};
-    qpn_b[k] = {base0, low_b};
+    conn.pair(k, {base1, low_a}, {base0, low_b});
     write_reg(16'h0100 | low_b, {55'h0, 1'b1, 8'(2 * k + 1)});
     write_reg(16'h0200 | low_a, {55'h0, 1'b1, 8'(2 * k)});
-    for (int e = 0; e < 2; e++) begin
-      int c;
-      c = 2 * k + e;
-      start = 24'($urandom) | 24'hFFFF00 & {24{e[0]}};
-      next_psn[c] = start;
-      acked[c] = start;
-      msn_sent[c] = 0;
-      in_message[c] = 0;
+    for (int c = 2 * k; c < 2 * k + 2; c++) begin
       write_reg(16'h9000 | c, 64'h0);
       write_reg(16'hA000 | c, 64'h0);
-      write_reg(16'h8000 | c, {1'b1, tmo, rnr, 3'd0, 4'd0, start, start});
+      write_reg(16'h8000 | c, {1'b1, tmo, rnr, 3'd0, 4'd0, conn.next_psn[c], conn.next_psn[c]});
     end
   endtask
-
-  // destination of a packet of context c: requests go to the peer, responses to the owner
-  function automatic header_t packet_for(int c, bit request, bit [7:0] opcode, bit [23:0] psn);
-    int k;
-    bit dir;
-    bit [23:0] dest;
-    k = c / 2;
-    dir = c[0] ^ !request;
-    dest = dir ? qpn_a[k] : qpn_b[k];
-    return make_header(dir, opcode, dest, psn);
-  endfunction
 
   // directed packets, each followed by a gap that keeps the slot order plain
   task automatic send_request(int c, bit [7:0] opcode, bit [23:0] psn, bit [31:0] dma_length = 0);
     header_t h;
-    h = packet_for(c, 1, opcode, psn);
+    h = conn.packet_for(c, 1, opcode, psn);
     h.dma_length = dma_length;
     send(h);
     idle(6);
@@ -377,20 +415,12 @@ module rcc_tile_tb;
 
   task automatic send_response(int c, bit [7:0] opcode, bit [23:0] psn, bit [7:0] syndrome = 8'h1F, int msn_ahead = 0);
     header_t h;
-    h = packet_for(c, 0, opcode, psn);
+    h = conn.packet_for(c, 0, opcode, psn);
     h.syndrome = syndrome;
     h.msn = model.ctx[c].msn + 24'(msn_ahead);
     send(h);
     idle(6);
   endtask
-
-  // bench state of a context taken over from the model after directed packets
-  function automatic void resync(int c);
-    next_psn[c] = model.ctx[c].npsn;
-    acked[c] = model.ctx[c].una;
-    msn_sent[c] = model.ctx[c].msn;
-    in_message[c] = model.ctx[c].in_msg;
-  endfunction
 
   task automatic configure_basic();
     write_reg(16'h0001, {32'h0, base1, base0});
@@ -409,42 +439,8 @@ module rcc_tile_tb;
     while (cfg_clearing !== 1'b0) @(negedge clk);
   endtask
 
-  // random traffic on one stream, given its direction slot; returns the header
-  function automatic header_t next_packet(int c, bit request, int violation);
-    header_t h;
-    bit [7:0] op;
-    if (request) begin
-      if (violation == 1) next_psn[c] += 3;
-      if (in_message[c]) op = ($urandom % 2) ? 8'h01 : 8'h02;
-      else op = ($urandom % 2) ? 8'h04 : 8'h00;
-      if (violation == 2) op = in_message[c] ? 8'h04 : 8'h01;
-      h = packet_for(c, 1, op, violation == 3 ? next_psn[c] - 1 : next_psn[c]);
-      if (violation != 3) begin
-        next_psn[c]++;
-        in_message[c] = op == 8'h00 || op == 8'h01;
-        if (op == 8'h02 || op == 8'h04) msn_sent[c]++;
-      end
-    end else begin
-      bit [23:0] outstanding;
-      outstanding = next_psn[c] - acked[c];
-      h = packet_for(c, 0, 8'h11, 0);
-      if (violation == 4) h.psn = next_psn[c] + 5;
-      else if (violation == 5) begin
-        h.syndrome = 8'h40;
-        h.psn = acked[c];
-      end else if (outstanding == 0) h.psn = acked[c] - 1;
-      else begin
-        h.psn = acked[c] + 24'($urandom % outstanding);
-        acked[c] = h.psn + 1;
-      end
-      h.msn = msn_sent[c];
-      if (violation == 6) h.msn = msn_sent[c] + 2;
-    end
-    return h;
-  endfunction
-
   // per direction stream of packets, one SOP every two cycles, direction 1 one cycle late
-  task automatic traffic(bit dir, int packets, int violation_pct, int untracked_pct, int pairs, int gap = 0);
+  task automatic traffic(bit dir, int packets, int violation_pct, int untracked_pct, int pairs, int gap = 0, int first_pair = 0);
     if (dir) @(negedge clk);
     for (int n = 0; n < packets; n++) begin
       header_t h;
@@ -453,32 +449,45 @@ module rcc_tile_tb;
       int v;
       int p;
       int payload;
-      p = $urandom % pairs;
-      request = $urandom % 2;
-      c = 2 * p + (request ? dir : !dir);
+      bit clear;
+      clear = 0;
+      for (int attempt = 0; attempt < 4 && !clear; attempt++) begin
+        p = first_pair + $urandom % pairs;
+        request = $urandom % 2;
+        c = 2 * p + (request ? dir : !dir);
+        clear = conn.clear_to_send(c, request, cycle);
+      end
       v = ($urandom % 100 < violation_pct) ? 1 + $urandom % 6 : 0;
       if (v >= 4 && request) v = v - 3;
       if (v >= 1 && v <= 3 && !request) v = v + 3;
-      if ($urandom % 100 < untracked_pct) begin
-        h = packet_for(c, request, request ? 8'h04 : 8'h11, 24'($urandom));
+      if (!clear || $urandom % 100 < untracked_pct) begin
+        clear = 0;
+        h = conn.packet_for(c, request, request ? 8'h04 : 8'h11, 24'($urandom));
         case ($urandom % 3)
           0: h.lnh = 0;
           1: h.opcode = 8'h64;
           default: h.dest_qp[23:8] = 16'h7777;
         endcase
       end else begin
-        h = next_packet(c, request, v);
+        h = conn.next_packet(c, request, v, cycle);
       end
       payload = $urandom % 2;
       send(h, payload);
-      if (payload == 0) idle(1);
+      if (clear) conn.arrived(c, request, last_arrival[dir]);
+      if (last_words[dir] == 1) idle(1);
       if (gap > 0) idle(gap);
     end
   endtask
 
-  // counters against the model
+  // counters against the model, then cleared by a write and read back
+  longint unsigned final_counter [NUM_COUNTERS];
+
   task automatic check_counters();
     idle(20);
+    for (int i = 0; i < NUM_COUNTERS; i++) read_reg(16'h0010 + i);
+    wait_reads();
+    final_counter = model.counter;
+    for (int i = 0; i < NUM_COUNTERS; i++) write_reg(16'h0010 + i, 64'h0);
     for (int i = 0; i < NUM_COUNTERS; i++) read_reg(16'h0010 + i);
     wait_reads();
   endtask
@@ -490,20 +499,27 @@ module rcc_tile_tb;
       fail($sformatf("%0d records of direction %0d never seen", model.expected[d].size(), d));
     if (model.timeouts.size() != timeout_records.size())
       fail($sformatf("%0d timeouts seen, %0d expected", timeout_records.size(), model.timeouts.size()));
-    foreach (model.timeouts[i]) begin
-      bit found;
-      found = 0;
-      foreach (timeout_records[j])
-        if (timeout_records[j].index == model.timeouts[i].index && timeout_records[j].npsn == model.timeouts[i].npsn &&
-            timeout_records[j].psn == model.timeouts[i].psn)
-          found = 1;
-      if (!found) fail($sformatf("timeout of context %0d not seen", model.timeouts[i].index));
+    begin
+      bit used [$];
+      foreach (timeout_records[j]) used.push_back(0);
+      foreach (model.timeouts[i]) begin
+        bit found;
+        found = 0;
+        foreach (timeout_records[j])
+          if (!found && !used[j] && timeout_records[j].index == model.timeouts[i].index &&
+              timeout_records[j].npsn == model.timeouts[i].npsn && timeout_records[j].psn == model.timeouts[i].psn &&
+              (!exact_timeouts || timeout_records[j].stamp == model.timeouts[i].stamp)) begin
+            found = 1;
+            used[j] = 1;
+          end
+        if (!found) fail($sformatf("timeout of context %0d at tick %h not seen", model.timeouts[i].index, model.timeouts[i].stamp));
+      end
     end
   endtask
 
   task automatic no_events();
     for (int i = 0; i < 10; i++)
-      if (model.counter[i] != 0) fail($sformatf("%0d events of class %0d on legal traffic", model.counter[i], i + 1));
+      if (final_counter[i] != 0) fail($sformatf("%0d events of class %0d on legal traffic", final_counter[i], i + 1));
   endtask
 
   task automatic start();
@@ -525,11 +541,11 @@ module rcc_tile_tb;
     bit [63:0] checked [2];
     real rate;
     start();
-    for (int k = 0; k < 24; k++) setup_pair(k, 8'(k * 7 + 3), 8'(k * 5 + 1));
+    for (int k = 0; k < 24; k++) setup_pair(52 + k, 8'(k * 7 + 3), 8'(k * 5 + 1));
     latency_valid = 1;
     fork
-      traffic(0, 1000, 4, 10, 24);
-      traffic(1, 1000, 4, 10, 24);
+      traffic(0, 1000, 4, 10, 24, 0, 52);
+      traffic(1, 1000, 4, 10, 24, 0, 52);
     join
     idle(30);
 
@@ -539,8 +555,8 @@ module rcc_tile_tb;
     idle(4);
     begin_cycle = cycle;
     fork
-      traffic(0, 2000, 2, 0, 24);
-      traffic(1, 2000, 2, 0, 24);
+      traffic(0, 2000, 2, 0, 24, 0, 52);
+      traffic(1, 2000, 2, 0, 24, 0, 52);
     join
     end_cycle = cycle;
     idle(30);
@@ -560,6 +576,7 @@ module rcc_tile_tb;
     start();
     for (int k = 0; k < 8; k++) setup_pair(k, 8'(k + 1), 8'(k + 9));
     latency_valid = 1;
+    conn.rich = 1;
     fork
       traffic(0, 200, 10, 5, 8);
       traffic(1, 200, 10, 5, 8);
@@ -590,7 +607,7 @@ module rcc_tile_tb;
     idle(5);
 
     // a packet whose SOP comes in reset is ignored to its end
-    h = packet_for(0, 1, 8'h0C, 24'h0);
+    h = conn.packet_for(0, 1, 8'h0C, 24'h0);
     h.lnh = 3;
     h.dir = 1;
     fork
@@ -622,6 +639,14 @@ module rcc_tile_tb;
     end
     wait_reads();
 
+    // every map entry from reset, then two patterns that move each bit both ways
+    for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < 512; e++) write_reg(16'h0100 + 16'(e), 64'((e * 37 + 101) ^ (round ? 'h1FF : 0)) & 64'h1FF);
+      for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
+    end
+    wait_reads();
+
     configure_basic();
     for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 40), 8'(k + 50));
     latency_valid = 1;
@@ -633,6 +658,8 @@ module rcc_tile_tb;
   endtask
 
   task automatic run_first_cycle_after_reset();
+    longint unsigned released;
+    int answered;
     int during_clear;
     int clear_cycles;
     bit [63:0] lane;
@@ -641,8 +668,8 @@ module rcc_tile_tb;
     // outstanding requests with a timeout code, all cleared by the reset
     for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 1), 8'(k + 9), 5'd5);
     for (int c = 0; c < 8; c += 2) begin
-      send_request(c, 8'h04, next_psn[c]);
-      next_psn[c]++;
+      send_request(c, 8'h04, conn.next_psn[c]);
+      conn.next_psn[c]++;
     end
     idle(20);
     finish_checks();
@@ -653,8 +680,10 @@ module rcc_tile_tb;
     model.reset();
     idle(6);
 
-    // map write, register read, context write and headers from the first cycle after reset
+    // map write, register read, context write and read, and headers from the first cycle after reset
     rst_n <= 1;
+    released = cycle;
+    answered = reads_answered;
     @(negedge clk);
     in_reset = 0;
     during_clear = 0;
@@ -664,8 +693,16 @@ module rcc_tile_tb;
         write_reg(16'h0105, {55'h0, 1'b1, 8'h33});
         read_expect(16'h0003, 64'h1);
         write_reg(16'h8003, lane);
+        read_reg(16'h8003);
         write_reg(16'h9003, 64'hABCD_EF01_2345_0000);
         write_reg(16'h0206, {55'h0, 1'b1, 8'h44});
+      end
+
+      // the port register and 128 rows, and no context access answered before the end
+      begin
+        while (cfg_clearing !== 1'b0 && cycle < released + 300) @(negedge clk);
+        if (cycle - released != 129) fail($sformatf("cfg_clearing fell %0d cycles after rst_n, 129 expected", cycle - released));
+        if (reads_answered != answered + 1) fail($sformatf("%0d reads answered during the clear, 1 expected", reads_answered - answered));
       end
       begin
         send(make_header(0, 8'h04, {base0, 8'h05}, 24'h0), 0, 0);
@@ -714,6 +751,8 @@ module rcc_tile_tb;
     setup_pair(1, 8'hA5, 8'h04);
     setup_pair(2, 8'h37, 8'h12);
     latency_valid = 1;
+    word_gap_pct = 25;
+    conn.rich = 1;
     fork
       traffic(0, 400, 8, 0, 3);
       traffic(1, 400, 8, 0, 3);
@@ -721,30 +760,87 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
-  // legal retransmission traces that a simple rule set flags
-  task automatic rnr_nak_duplicated(int c);
+  // cases of tests/cases: requests, responses and lane reads on context c, PSNs counted from its next PSN
+  string class_names [10] = '{"REQ_GAP", "OPSEQ", "RTX_BAD", "ACK_UNSENT", "ACK_READ", "MSN_BAD", "RNR_RETRY",
+                              "NAK_FATAL", "TIMEOUT", "MALFORMED"};
+
+  function automatic void split(string line, ref string words [$]);
+    string word;
+    word = "";
+    words.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == 8'h20 || line[i] == 8'h09 || line[i] == 8'h0A || line[i] == 8'h0D) begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(line[i])};
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
+  endfunction
+
+  task automatic run_case(string name, int c);
+    int file;
+    string line;
+    string words [$];
     bit [23:0] p;
-    p = next_psn[c];
-    send_request(c, 8'h04, p);
-    send_response(c, 8'h11, p, 8'h21);
-    send_response(c, 8'h11, p, 8'h21);
-    send_request(c, 8'h04, p);
-    send_response(c, 8'h11, p, 8'h21);
-    send_request(c, 8'h04, p);
-    send_response(c, 8'h11, p, 8'h1F);
-    resync(c);
+    bit [63:0] lane;
+    bit [7:0] syndrome;
+    int msn_ahead;
+    longint unsigned counted [10];
+    int expected [10];
+    p = conn.next_psn[c];
+    foreach (counted[i]) counted[i] = model.counter[i];
+    foreach (expected[i]) expected[i] = 0;
+    file = $fopen({"tests/cases/", name, ".trace"}, "r");
+    if (file == 0) begin
+      fail({"no case file for ", name});
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      split(line, words);
+      if (words.size() == 0 || words[0][0] == 8'h23) continue;
+      case (words[0])
+        "expect":
+          for (int i = 1; i + 1 < words.size(); i += 2) begin
+            bit known;
+            known = 0;
+            foreach (class_names[k]) if (class_names[k] == words[i]) begin
+              expected[k] = words[i + 1].atoi();
+              known = 1;
+            end
+            if (!known) fail({name, ": unknown class ", words[i]});
+          end
+        "rnr_limit": begin
+          lane = lane_value(model.ctx[c], 0);
+          lane[57:55] = 3'(words[1].atoi());
+          write_reg(16'h8000 | 16'(c), lane);
+        end
+        "request":
+          send_request(c, 8'(words[1].atohex()), p + 24'(words[2].atoi()), words.size() > 3 ? 32'(words[3].atoi()) : 32'd0);
+        "response": begin
+          syndrome = words.size() > 3 ? 8'(words[3].atohex()) : 8'h1F;
+          msn_ahead = words.size() > 4 ? words[4].substr(4, words[4].len() - 1).atoi() : 0;
+          send_response(c, 8'(words[1].atohex()), p + 24'(words[2].atoi()), syndrome, msn_ahead);
+        end
+        "read": begin
+          read_reg(16'h8000 | 16'(words[1].atoi() << 12) | 16'(c));
+          wait_reads();
+        end
+        default:
+          fail({name, ": unknown step ", words[0]});
+      endcase
+    end
+    $fclose(file);
+    wait_reads();
+    conn.resync(c);
+    for (int i = 0; i < 10; i++)
+      if (model.counter[i] - counted[i] != longint'(expected[i]))
+        fail($sformatf("%s: %0d events of class %s, %0d expected", name, model.counter[i] - counted[i], class_names[i], expected[i]));
   endtask
 
-  task automatic read_executed_twice(int c);
-    bit [23:0] p;
-    p = next_psn[c];
-    send_request(c, 8'h0C, p, 32'd2048);
-    send_response(c, 8'h0D, p);
-    send_request(c, 8'h0C, p, 32'd2048);
-    send_response(c, 8'h0F, p + 1);
-    send_response(c, 8'h0D, p);
-    send_response(c, 8'h0F, p + 1);
-    resync(c);
+  task automatic run_cases(string names [$], int contexts [$]);
+    foreach (names[i]) run_case(names[i], contexts[i]);
   endtask
 
   task automatic run_bidirectional();
@@ -752,16 +848,17 @@ module rcc_tile_tb;
     setup_pair(0, 8'h21, 8'h43);
     setup_pair(1, 8'h22, 8'h44, 5'd0, 3'd2);
     setup_pair(2, 8'h23, 8'h45);
+    setup_pair(3, 8'h24, 8'h46);
+    setup_pair(4, 8'h25, 8'h47);
     latency_valid = 1;
     fork
       traffic(0, 600, 0, 0, 1);
       traffic(1, 600, 0, 0, 1);
     join
     idle(10);
-    rnr_nak_duplicated(2);
-    rnr_nak_duplicated(3);
-    read_executed_twice(4);
-    read_executed_twice(5);
+    run_cases('{"rnr_nak_duplicated", "rnr_nak_duplicated", "read_executed_twice", "read_executed_twice",
+                "goback_overtaken_by_nak", "goback_overtaken_by_nak", "una_past_rtx_psn", "una_past_rtx_psn"},
+              '{2, 3, 4, 5, 6, 7, 8, 9});
     finish_checks();
     no_events();
   endtask
@@ -772,64 +869,23 @@ module rcc_tile_tb;
     bit [23:0] p;
     bit [15:0] bad_addresses [9] = '{16'h0004, 16'h0022, 16'h00FF, 16'h0300, 16'h8100, 16'h9100, 16'hB000, 16'hC005, 16'hFFFF};
     start();
-    setup_pair(0, 8'h11, 8'h22, 5'd0, 3'd2);
+    setup_pair(0, 8'h11, 8'h22);
     setup_pair(1, 8'h33, 8'h44);
     setup_pair(2, 8'h55, 8'h66);
     setup_pair(3, 8'h77, 8'h88, 5'd29);
+    setup_pair(4, 8'h99, 8'hAA);
+    setup_pair(5, 8'hBB, 8'hCC);
+    setup_pair(6, 8'hDD, 8'hD0);
+    setup_pair(7, 8'hD1, 8'hD2);
     latency_valid = 1;
+    word_gap_pct = 30;
 
-    // retries, repeated NAKs and the retransmission start
-    c = 0;
-    p = next_psn[c];
-    for (int i = 0; i < 4; i++) send_request(c, 8'h04, p + 24'(i));
-    send_response(c, 8'h11, p + 1, 8'h21);
-    send_response(c, 8'h11, p + 1, 8'h21);
-    send_request(c, 8'h04, p + 1);
-    send_response(c, 8'h11, p + 1, 8'h21);
-    send_request(c, 8'h04, p);
-    send_request(c, 8'h04, p + 1);
-    send_response(c, 8'h11, p + 1, 8'h21);
-    send_request(c, 8'h04, p + 2);
-    send_response(c, 8'h11, p + 2, 8'h60);
-    send_response(c, 8'h11, p + 2, 8'h60);
-    send_response(c, 8'h11, p + 3, 8'h63);
-    send_response(c, 8'h11, p + 3);
-    send_response(c, 8'h11, p + 3);
-    send_response(c, 8'h11, p + 2);
-    send_response(c, 8'h11, p + 9);
-
-    // syndrome, MSN, sequence and read checks
-    send_request(c, 8'h04, p + 4);
-    send_response(c, 8'h11, p + 4, 8'h40);
-    send_response(c, 8'h11, p + 4, 8'h1F, 2);
-    send_request(c, 8'h01, p + 8);
-    send_request(c, 8'h02, p + 9);
-    send_request(c, 8'h01, p + 10);
-    send_request(c, 8'h04, p + 11);
-    send_request(c, 8'h0C, p + 12, 32'd100);
-    send_response(c, 8'h11, p + 12);
-    send_response(c, 8'h10, p + 12);
-    resync(c);
-
-    // a copy of a later READ passing the tap after the NAK cannot be told from a wrong retransmission
-    c = 2;
-    p = next_psn[c];
-    send_request(c, 8'h0C, p, 32'd2048);
-    send_request(c, 8'h0C, p + 2, 32'd2048);
-    send_response(c, 8'h11, p, 8'h60);
-    send_request(c, 8'h0C, p + 2, 32'd2048);
-    send_request(c, 8'h0C, p, 32'd2048);
-    send_request(c, 8'h0C, p + 2, 32'd2048);
-    send_response(c, 8'h0D, p);
-    send_response(c, 8'h0F, p + 1);
-    send_response(c, 8'h0D, p + 2);
-    send_response(c, 8'h0E, p + 3);
-    send_response(c, 8'h0F, p + 3);
-    resync(c);
+    run_cases('{"retries_and_syndromes", "link_copy_after_nak", "lost_rnr_nak", "goback_rules", "rtx_pend_kept",
+                "wide_window_nak"}, '{0, 2, 8, 10, 12, 14});
 
     // PMTU codes 7 and 0 act as 5 and 1, TMO_SHIFT 3 as 2
     c = 4;
-    p = next_psn[c];
+    p = conn.next_psn[c];
     write_reg(16'h0002, {54'h0, 2'd3, 5'h0, 3'd7});
     idle(4);
     send_request(c, 8'h0C, p, 32'd9000);
@@ -842,42 +898,42 @@ module rcc_tile_tb;
     read_reg(16'h8000 | 16'(c), 64'hFFFF_FFFF_FFFF_FFFF);
     send_response(c, 8'h0F, p + 2);
     send_response(c, 8'h11, p + 7);
-    resync(c);
+    conn.resync(c);
 
     // timeout at code 29, due only with the shift taken as 2
     c = 6;
-    send_request(c, 8'h04, next_psn[c]);
-    next_psn[c]++;
+    send_request(c, 8'h04, conn.next_psn[c]);
+    conn.next_psn[c]++;
     jumps_requested++;
     idle(400);
     model.scan_all(timestamp - 10);
-    send_response(c, 8'h11, next_psn[c] - 1);
+    send_response(c, 8'h11, conn.next_psn[c] - 1);
     write_reg(16'h0002, {54'h0, 2'd2, 5'h0, 3'd3});
     idle(4);
-    resync(c);
+    conn.resync(c);
 
     // MALFORMED headers, decided before the map
-    send(packet_for(4, 1, 8'h15, 24'h123456));
+    send(conn.packet_for(4, 1, 8'h15, 24'h123456));
     idle(4);
     send(make_header(0, 8'h1A, {16'h7777, 8'h66}, 24'h000042));
     idle(4);
     send(make_header(1, 8'h18, {base1, 8'hEE}, 24'h000043));
     idle(4);
-    h = packet_for(4, 1, 8'h04, 24'h000044);
+    h = conn.packet_for(4, 1, 8'h04, 24'h000044);
     h.lnh = 3;
     h.words = 1;
     send(h);
     idle(4);
-    h = packet_for(4, 1, 8'h0C, 24'h000045);
+    h = conn.packet_for(4, 1, 8'h0C, 24'h000045);
     h.words = 1;
     send(h);
     idle(4);
-    h = packet_for(5, 0, 8'h11, 24'h000046);
+    h = conn.packet_for(5, 0, 8'h11, 24'h000046);
     h.lnh = 3;
     h.words = 1;
     send(h);
     idle(4);
-    h = packet_for(4, 1, 8'h13, 24'h000047);
+    h = conn.packet_for(4, 1, 8'h13, 24'h000047);
     h.lnh = 3;
     h.words = 2;
     send(h);
@@ -886,17 +942,17 @@ module rcc_tile_tb;
     // untracked headers
     write_reg(16'h01F0, {55'h0, 1'b1, 8'd201});
     idle(4);
-    h = packet_for(2, 1, 8'h04, next_psn[2]);
+    h = conn.packet_for(2, 1, 8'h04, conn.next_psn[2]);
     h.lnh = 0;
     send(h);
     idle(2);
     h.lnh = 1;
     send(h, 2);
     idle(2);
-    h = packet_for(2, 1, 8'h64, next_psn[2]);
+    h = conn.packet_for(2, 1, 8'h64, conn.next_psn[2]);
     send(h);
     idle(2);
-    h = packet_for(2, 0, 8'h11, next_psn[2] - 1);
+    h = conn.packet_for(2, 0, 8'h11, conn.next_psn[2] - 1);
     h.dest_qp[23:8] = 16'h5555;
     send(h);
     idle(2);
@@ -904,24 +960,24 @@ module rcc_tile_tb;
     idle(2);
     send(make_header(0, 8'h04, {base0, 8'hF0}, 24'h0));
     idle(2);
-    h = packet_for(2, 1, 8'h04, next_psn[2]);
+    h = conn.packet_for(2, 1, 8'h04, conn.next_psn[2]);
     h.lnh = 3;
     send(h);
-    next_psn[2]++;
-    msn_sent[2]++;
+    conn.next_psn[2]++;
+    conn.msn_sent[2]++;
     idle(6);
 
     // SOP rule: an SOP in the cycle after an accepted SOP is dropped with its words
     c = 2;
     repeat (6) begin
-      h = packet_for(c, 1, 8'h04, next_psn[c]);
-      next_psn[c]++;
+      h = conn.packet_for(c, 1, 8'h04, conn.next_psn[c]);
+      conn.next_psn[c]++;
       send(h);
-      h = packet_for(c, 1, 8'h04, next_psn[c] + 7);
+      h = conn.packet_for(c, 1, 8'h04, conn.next_psn[c] + 7);
       send(h, $urandom % 3, 0);
       model.count(CNT_DROP_SOP);
       idle(3);
-      h = packet_for(c, 0, 8'h11, next_psn[c] - 1);
+      h = conn.packet_for(c, 0, 8'h11, conn.next_psn[c] - 1);
       h.msn = model.ctx[c].msn;
       send(h);
       idle(4);
@@ -951,7 +1007,7 @@ module rcc_tile_tb;
     write_reg(16'h001D, 0);
     finish_checks();
     for (int i = 0; i < 10; i++)
-      if (model.counter[i] == 0) fail($sformatf("class %0d never raised", i + 1));
+      if (final_counter[i] == 0) fail($sformatf("class %0d never raised", i + 1));
     if (model.timeouts.size() != 1) fail("the timeout case gave no timeout");
   endtask
 
@@ -984,11 +1040,13 @@ module rcc_tile_tb;
 
   task automatic run_ready_toggle();
     start();
-    for (int k = 0; k < 6; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
+    for (int k = 0; k < 6; k++) setup_pair(62 + k, 8'(k + 1), 8'(k + 100));
+    word_gap_pct = 20;
+    conn.rich = 1;
     fork
       fork
-        traffic(0, 400, 30, 5, 6);
-        traffic(1, 400, 30, 5, 6);
+        traffic(0, 400, 30, 5, 6, 0, 62);
+        traffic(1, 400, 30, 5, 6, 0, 62);
       join
       forever begin
         @(negedge clk);
@@ -1000,41 +1058,42 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
-  // three-word headers followed at once by one-word packets fill the queue wait of two
-  task automatic long_headers();
+  // three-word headers followed at once by one-word packets fill the queue wait of two, on direction e
+  task automatic long_headers(int e);
     header_t h;
-    repeat (30) begin
-      h = packet_for(0, 1, 8'h0C, next_psn[0]);
+    conn.resync(e);
+    conn.resync(2 + e);
+    repeat (15) begin
+      h = conn.packet_for(e, 1, 8'h0C, conn.next_psn[e]);
       h.lnh = 3;
       h.dma_length = 32'd3000;
-      next_psn[0] += 3;
-      msn_sent[0]++;
+      conn.next_psn[e] += 3;
       send(h);
-      h = packet_for(0, 1, ($urandom % 2) ? 8'h04 : 8'h01, next_psn[0] + (($urandom % 3 == 0) ? 2 : 0));
-      next_psn[0] = h.psn + 1;
-      in_message[0] = h.opcode == 8'h01;
+      h = conn.packet_for(e, 1, ($urandom % 2) ? 8'h04 : 8'h01, conn.next_psn[e] + (($urandom % 3 == 0) ? 2 : 0));
+      conn.next_psn[e] = h.psn + 1;
       send(h);
       idle(1);
-      h = packet_for(0, 1, 8'h13, next_psn[0]);
+      h = conn.packet_for(e, 1, 8'h13, conn.next_psn[e]);
       h.lnh = 3;
-      next_psn[0]++;
+      conn.next_psn[e]++;
       send(h);
-      h = packet_for(2, 1, 8'h04, next_psn[2]);
-      next_psn[2]++;
+      h = conn.packet_for(2 + e, 1, 8'h04, conn.next_psn[2 + e]);
+      conn.next_psn[2 + e]++;
       send(h);
       idle(6);
-      h = packet_for(0, 0, ($urandom % 2) ? 8'h10 : 8'h11, next_psn[0] - 1);
+      h = conn.packet_for(e, 0, ($urandom % 2) ? 8'h10 : 8'h11, conn.next_psn[e] - 1);
       idle(1);
       send(h);
       idle(9);
-      in_message[0] = 0;
     end
+    conn.resync(e);
   endtask
 
   task automatic run_read_during_burst();
     start();
     for (int k = 0; k < 6; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
     latency_valid = 1;
+    conn.rich = 1;
     fork
       traffic(0, 400, 12, 0, 6);
       traffic(1, 400, 12, 0, 6);
@@ -1044,90 +1103,184 @@ module rcc_tile_tb;
       end
     join
     wait_reads();
+    keep_history = 1;
+    note_history(0);
     fork
       traffic(0, 100, 40, 0, 6);
       traffic(1, 100, 40, 0, 6);
-      repeat (20) begin
-        read_reg(16'h8000 | 16'($urandom % 12), 64'h0);
-        idle(7);
+      repeat (30) begin
+        read_window(16'h8000 | 16'(($urandom % 3) << 12) | 16'($urandom % 12));
+        idle(5);
       end
     join
     wait_reads();
-    if (reads_answered < 60) fail("reads lost");
+
+    // reads in the idle slots of direction 1, each right behind a header slot on the same context
+    conn.resync(0);
+    history[0].delete();
+    note_history(cycle);
+    fork
+      for (int n = 0; n < 120; n++) begin
+        send(conn.packet_for(0, 1, conn.in_message[0] ? 8'h02 : 8'h04, conn.next_psn[0]));
+        conn.next_psn[0]++;
+        conn.msn_sent[0]++;
+        conn.in_message[0] = 0;
+        idle(n == 60 ? 2 : 1);
+      end
+      begin
+        idle(8);
+        repeat (30) begin
+          read_window(16'h8000 | 16'(($urandom % 3) << 12), 1);
+          idle($urandom % 4);
+        end
+      end
+    join
+    wait_reads();
+    keep_history = 0;
+    if (reads_answered != 100) fail($sformatf("%0d reads answered, 100 expected", reads_answered));
     idle(20);
-    long_headers();
+    for (int e = 0; e < 2; e++) long_headers(e);
     finish_checks();
   endtask
 
   task automatic run_back_to_back_reads();
     bit [63:0] lane;
-    longint unsigned third_taken;
-    longint unsigned fourth_taken;
+    longint unsigned taken [4];
     longint unsigned released;
+    int order [$];
     start();
     for (int k = 0; k < 4; k++) setup_pair(k, 8'(k + 1), 8'(k + 100));
     evt_ready <= 0;
 
     // six violations, fewer than the FIFO holds
     for (int c = 0; c < 6; c++) begin
-      send_request(c, 8'h04, next_psn[c] + 4);
-      next_psn[c] += 5;
+      send_request(c, 8'h04, conn.next_psn[c] + 4);
+      conn.next_psn[c] += 5;
     end
     idle(10);
 
-    // two context reads back to back; the second waits at the head with one write behind it
+    // two context reads accepted in consecutive cycles while the records hold the output; the second
+    // waits at the head for the response buffer with a write behind it, and the next access is refused
     lane = {1'b0, 5'd0, 3'd7, 3'd0, 4'd0, 24'h000777, 24'h000777};
     fork
       begin
         read_reg(16'h8000 | 16'(3));
-        read_reg(16'h8000 | 16'(9));
-        write_reg(16'h8000 | 16'(9), lane);
-        third_taken = cycle;
+        taken[0] = last_taken;
+        read_reg(16'h9000 | 16'(9));
+        taken[1] = last_taken;
+        write_reg(16'h9000 | 16'(9), lane);
+        taken[2] = last_taken;
         write_reg(16'h02F1, {55'h0, 1'b1, 8'h09});
-        fourth_taken = cycle;
+        taken[3] = last_taken;
       end
       begin
         idle(60);
         released = cycle;
+        log_transfers = 1;
         evt_ready <= 1;
       end
     join
-    if (third_taken >= released) fail("no room behind a read that waits for the response buffer");
-    if (fourth_taken <= released) fail("an access was taken past a full skid buffer");
-    read_reg(16'h8000 | 16'(9));
+    if (taken[1] != taken[0] + 1) fail($sformatf("reads taken in cycles %0d and %0d, not back to back", taken[0], taken[1]));
+    if (taken[2] >= released) fail("no room behind a read that waits for the response buffer");
+    if (taken[3] <= released) fail("an access was taken past a full skid buffer");
+    wait_reads();
+    idle(20);
+
+    // the first answer has waited 16 cycles, so it follows the record in the output stage, and the second
+    // waits for the five records behind
+    order = '{1, 2, 1, 1, 1, 1, 1, 2};
+    if (transfers != order) fail($sformatf("transfers after the release %p, expected %p", transfers, order));
+    log_transfers = 0;
+    read_reg(16'h9000 | 16'(9));
     read_reg(16'h02F1);
     wait_reads();
     if (reads_answered != 4) fail($sformatf("%0d reads answered, 4 expected", reads_answered));
     finish_checks();
   endtask
 
+  task automatic wait_ticks(int n);
+    bit [31:0] from;
+    from = timestamp;
+    while (32'(timestamp - from) < n) @(negedge clk);
+  endtask
+
+  // an outstanding context written directly, with its timeout code and sent_tick
+  task automatic due_context(int c, bit [4:0] code, bit [31:0] sent);
+    write_reg(16'hA000 | 16'(c), {sent, 32'h0});
+    write_reg(16'h9000 | 16'(c), 64'h0);
+    write_reg(16'h8000 | 16'(c), {1'b1, code, 3'd7, 3'd0, 4'd0, 24'h000101, 24'h000100});
+  endtask
+
   task automatic run_timeout_wrap();
     header_t h;
-    tick_div = 16;
-    load_value = 32'hFFFF_FFC0;
+    bit [31:0] now;
+    int first;
+    int second;
+    int distance;
+
+    // a tick is longer than a scanner round, so a timeout is flagged in exactly the tick it falls due
+    tick_div = 300;
+    load_value = 32'hFFFF_FFF0;
     start();
+    exact_timeouts = 1;
     write_reg(16'h0002, {54'h0, 2'd1, 5'h0, 3'd3});
     setup_pair(0, 8'h01, 8'h02, 5'd3);
     setup_pair(1, 8'h03, 8'h04, 5'd5);
     setup_pair(2, 8'h05, 8'h06, 5'd0);
-    setup_pair(3, 8'h07, 8'h08, 5'd29);
+    setup_pair(3, 8'h07, 8'h08, 5'd30);
     setup_pair(4, 8'h09, 8'h0A, 5'd31);
+    setup_pair(5, 8'h0B, 8'h0C, 5'd30);
+
+    // requests sent just below 2^32, so 16 and 64 ticks later lie beyond the wrap
+    while (tick_phase > 200) @(negedge clk);
     for (int c = 0; c < 10; c += 2) begin
-      while (tick_phase > 2) @(negedge clk);
-      h = packet_for(c, 1, 8'h04, next_psn[c]);
-      next_psn[c]++;
+      h = conn.packet_for(c, 1, 8'h04, conn.next_psn[c]);
+      conn.next_psn[c]++;
       send(h);
       idle(1);
     end
-    for (int round = 0; round < 6; round++) begin
-      idle(700);
-      model.scan_all(timestamp - 40);
-      if (round == 2) begin
-        while (tick_phase > 2) @(negedge clk);
-        h = packet_for(0, 1, 8'h04, next_psn[0] - 1);
-        send(h);
-      end
-      if (round == 3) jumps_requested++;
+    if (timestamp[31:4] != 28'hFFFF_FFF) fail($sformatf("requests sent at tick %h", timestamp));
+    wait_ticks(20);
+
+    // a go-back copy restarts the timer of code 3
+    while (tick_phase > 200) @(negedge clk);
+    send(conn.packet_for(0, 1, 8'h04, conn.next_psn[0] - 1));
+    wait_ticks(70);
+
+    // after a jump of 2^31 the code 30 request is due at once, and a context set 2^31 - 4 ticks back falls due 4 ticks on
+    jumps_requested++;
+    wait_ticks(2);
+    while (tick_phase > 200) @(negedge clk);
+    now = timestamp;
+    due_context(10, 5'd30, now + 32'd4 - 32'h8000_0000);
+    wait_ticks(8);
+    jumps_requested++;
+    wait_ticks(3);
+    finish_checks();
+    if (model.timeouts.size() != 5) fail($sformatf("%0d timeouts in the wrap case, 5 expected", model.timeouts.size()));
+
+    // the scanner waits behind configuration slots: with two contexts due in one tick, every context access
+    // between their visits moves the second record back by exactly one cycle
+    timeout_records.delete();
+    model.timeouts.delete();
+    while (tick_phase > 200) @(negedge clk);
+    now = timestamp;
+    due_context(20, 5'd1, now - 32'd3);
+    due_context(148, 5'd1, now - 32'd3);
+    while (timestamp == now) @(negedge clk);
+    if (timeout_records.size() != 0) fail("timeout before the tick it falls due");
+    while (timeout_records.size() == 0 && timestamp - now < 3) @(negedge clk);
+    for (int c = 200; c < 224; c++) write_reg(16'hA000 | 16'(c), {32'(c), 32'h0});
+    while (timeout_records.size() < 2 && timestamp - now < 4) @(negedge clk);
+    if (timeout_records.size() != 2) begin
+      fail($sformatf("%0d timeouts in the slot case, 2 expected", timeout_records.size()));
+    end else begin
+      distance = int'(timeout_records[1].index) - int'(timeout_records[0].index);
+      if (distance < 0) distance += 256;
+      if (timeout_records[1].arrival - timeout_records[0].arrival != longint'(distance + 24))
+        fail($sformatf("scanner records %0d cycles apart for contexts %0d and %0d, expected %0d",
+                       timeout_records[1].arrival - timeout_records[0].arrival, timeout_records[0].index,
+                       timeout_records[1].index, distance + 24));
     end
     finish_checks();
   endtask

@@ -556,6 +556,7 @@ module rcc_top_tb;
 
   task automatic run_soft_reset();
     response_t r;
+    longint released;
     bring_up();
     for (int tile = 0; tile < 4; tile++)
       feed_tile(tile, 1, 5);
@@ -571,10 +572,18 @@ module rcc_top_tb;
     expect_read(0, 16'h0001, {32'd0, qpn_base(0, 1), qpn_base(0, 0)});
     idle(200);
 
-    // release; context accesses during the clear are completed by the decoder, a map write is performed
+    // release; a context write taken 20 cycles later finds the tile clearing and is discarded by the
+    // decoder, while a map write and a status read in the same window are performed by the tile
     cfg_write(TOP, 16'h0001, 64'h0);
+    cfg_drain();
+    released = cycle;
+    idle(17);
     cfg_write(2, 16'h8004, 64'hFFFF_FFFF_FFFF_FFFF);
+    cfg_drain();
+    if (cycle - released != 20) check_fail($sformatf("context write taken %0d cycles after the release", cycle - released));
     cfg_write(2, 16'h0151, 64'h1DD);
+    expect_read(2, 16'h0003, 64'h1);
+    expect_read(TOP, 16'h0005, 64'd2);
     expect_error(2, 16'hA004);
     wait_clear(2);
     expect_read(2, 16'h0151, 64'h1DD);

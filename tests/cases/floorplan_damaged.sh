@@ -5,6 +5,7 @@ work=build/rcc_tile/damaged
 openroad="openroad -exit -no_init"
 check="flow/scripts/check_floorplan.py"
 status=0
+passed=0
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -14,12 +15,13 @@ expect_fail() {
     shift 2
     if $openroad -python $check "$@" > "$work/$name.log" 2>&1; then
         echo "FAIL: check passed on $name"
-        status=1
+        status=$((status + 1))
     elif ! grep -q "$expected" "$work/$name.log"; then
         echo "FAIL: check failed on $name without '$expected'"
-        status=1
+        status=$((status + 1))
     else
         echo "ok: check failed on $name"
+        passed=$((passed + 1))
     fi
 }
 
@@ -48,9 +50,10 @@ for damage in macro_r0:floorplan:"not MY" macro_order:floorplan:"by lane and ban
     fi
     if ! $openroad -python tests/cases/damage_layout.py "$kind" "$source" "$work/$kind.odb" > "$work/$kind.damage.log" 2>&1; then
         echo "FAIL: could not damage $source with $kind"
-        status=1
+        status=$((status + 1))
         continue
     fi
     expect_fail "$kind" "$expected" --settings flow/rcc_tile/config.mk --floorplan "$floorplan" --placed "$placed"
 done
-exit $status
+echo "$passed passed, $status failed"
+[ "$status" -eq 0 ]

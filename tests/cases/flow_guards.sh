@@ -5,6 +5,7 @@ set -u
 work=build/rcc_tile/guards
 openroad="openroad -exit -no_init"
 status=0
+passed=0
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -15,19 +16,20 @@ expect_fail() {
     shift 3
     if env "$@" $openroad "flow/scripts/$script" > "$work/$name.log" 2>&1; then
         echo "FAIL: $script passed on $name"
-        status=1
+        status=$((status + 1))
     elif ! grep -q "$expected" "$work/$name.log"; then
         echo "FAIL: $script failed on $name without '$expected'"
-        status=1
+        status=$((status + 1))
     else
         echo "ok: $script failed on $name"
+        passed=$((passed + 1))
     fi
 }
 
 damage() {
     if ! $openroad -python tests/cases/damage_layout.py "$1" "$2" "$work/$1.odb" > "$work/$1.damage.log" 2>&1; then
         echo "FAIL: could not damage $2 with $1"
-        status=1
+        status=$((status + 1))
     fi
 }
 
@@ -46,4 +48,5 @@ damage macro_r0 build/rcc_tile/place.odb
 expect_fail macro_r0 "not MY" check_macros.tcl STAGE_IN="$work/macro_r0.odb"
 damage supply_open build/rcc_tile/pdn.odb
 expect_fail supply_open "supply pins on no net" check_supplies.tcl STAGE_IN="$work/supply_open.odb"
-exit $status
+echo "$passed passed, $status failed"
+[ "$status" -eq 0 ]

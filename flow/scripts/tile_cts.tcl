@@ -1,0 +1,154 @@
+read_db $::env(STAGE_IN)
+source $::env(PROJECT_DIR)/flow/scripts/liberty.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# constraints, ideal clock
+source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+
+# wire models
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# context macros off the tree
+# the tree builder would give the macros a tree of their own, clocked well ahead of the flops,
+# so their clock pins wait off the net and join the register tree once it is built
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+if {![llength $macro_pins]} {
+  error "no macro clock pin found"
+}
+puts "cts: [llength $macro_pins] macro clock pins set aside"
+
+# register tree
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -dont_use_dummy_load
+
+# a leaf net is driven by a tree buffer, clocks registers, and reaches the root through buffers alone
+proc ungated_leaf {net root} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} { return 0 }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {!$registers} { return 0 }
+  set hops 0
+  while {[$net getName] ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [incr hops] > 30} {
+      return 0
+    }
+    set net [[$driver getInst] findITerm A]
+    set net [$net getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+
+# macros beside the nearest ungated leaf
+# each macro gets a leaf buffer of its own on the parent of the nearest register leaf, so that its pins
+# neither load nor stretch that leaf's wire and see the same number of stages as the flops
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  if {[ungated_leaf $net clk]} {
+    lappend leaves $net
+  }
+}
+if {![llength $leaves]} {
+  error "the tree has no ungated leaf net"
+}
+set macros {}
+foreach pair $macro_pins {
+  dict lappend macros [[lindex $pair 0] getInst] [lindex $pair 0]
+}
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+dict for {inst iterms} $macros {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s beside %s" [$inst getName] [$buffer getName] [[[$best getFirstOutput] getInst] getName]]
+  incr index
+}
+
+# legalize the tree
+estimate_parasitics -placement
+detailed_placement
+global_connect
+
+# constraints again on the built tree
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+estimate_parasitics -placement
+puts [format "cts: before repair setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min]]
+
+# scan enable tree
+# scan_en is held by case analysis in both modes, so repair_design would leave its 9,000 loads on the port
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# the port budgets count from the mean arrival, so every register clocked late of it needs hold buffers
+# on its inputs, more than the default share of buffers allows
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# tree and slack
+estimate_parasitics -placement
+puts [format "cts: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps TNS %.1f ps at fast" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+report_design_area
+write_db $::env(STAGE_OUT)
+
+source $::env(PROJECT_DIR)/flow/scripts/tile_clock_report.tcl
+clock_report cts $reports
+report_cts -out_file $reports/cts_tree.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $reports/cts_paths_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/cts_hold_fast.txt

@@ -1,0 +1,65 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at the slow corner (setup) and the fast corner (hold), in ps, from the stage named. Area is standard cells and macros, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - Tile synthesis settings on a trial unit
+     - synthesis (``rcc_cfg_decode``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 301 um2
+   * - Tile stage scripts on a stand-in tile
+     - placement (stand-in)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - not recorded
+   * - First placement of the tile, run 1
+     - placement
+     - +13.5
+     - 0
+     - -2.7
+     - not routed
+     - not run
+     - 8,817 um2, 58%
+   * - First placement of the tile, run 2
+     - placement
+     - -9.3
+     - -29.3
+     - -2.7
+     - not routed
+     - not run
+     - 8,861 um2, 58%
+   * - First placement of the tile, run 3
+     - placement
+     - +6.6
+     - 0
+     - -2.7
+     - not routed
+     - not run
+     - 7,196 um2, 62%
+   * - rcc_top: synthesis to placement
+     - placement (top, on the run 1 tile)
+     - +7.0
+     - 0
+     - +8.8
+     - not routed
+     - not run
+     - 65%
