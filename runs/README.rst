@@ -55,7 +55,7 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not routed
      - not run
      - 7,196 um2, 62%
-   * - rcc_top: synthesis to placement
+   * - Top synthesis to placement, run 1
      - placement (top, on the run 1 tile)
      - +7.0
      - 0
@@ -63,3 +63,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not routed
      - not run
      - 65%
+   * - First placement of the tile, run 4
+     - placement
+     - -1.8
+     - -3.6
+     - -2.7
+     - not routed
+     - not run
+     - 7,385 um2, 61%
+   * - Top synthesis to placement, run 2
+     - placement (top, on the run 4 tile)
+     - +4.1
+     - 0
+     - +8.2
+     - not routed
+     - not run
+     - 59,481 um2, 62%

@@ -38,8 +38,15 @@ Runs
      - +6.6 / 0
      - -2.7
      - 7,196 um2, 62%
+   * - 4
+     - map index bits without reset, gated by synthesis; go-back rule; QPS / 128 banks
+     - 34,908
+     - 57.13 x 210.87
+     - -1.8 / -3.6
+     - -2.7
+     - 7,385 um2, 61%
 
-In every run the floorplan came out at 56.0% (standard cells and macros of the synthesized netlist over the core), the six macros were legal and flush west in MY, the grid was connected, all flops were swapped for ``SDFH`` and the four chains held 2,192, 2,192, 2,192 and 2,190 flops. ``check_setup`` was clean on the stitched netlist and the floorplan check passed. Run 3 is the one the repository builds now.
+In every run the floorplan came out at 56.0% (standard cells and macros of the synthesized netlist over the core), the six macros were legal and flush west in MY, the grid was connected, all flops were swapped for ``SDFH`` and the four chains held 2,192, 2,192, 2,192 and 2,190 flops. ``check_setup`` was clean on the stitched netlist and the floorplan check passed. 
 
 Cell count against the estimate
 ===============================
@@ -115,3 +122,8 @@ Not checked
 ===========
 
 No clock tree was built and no route was run, so there is no overflow, DRC or IR figure, and the slack has no clock latency in it. Hold was neither repaired nor judged beyond the -2.7 ps on receive inputs at ideal clocks. The shift mode was judged only by the early sign-off run, since OpenSTA does not time registers behind a clock gate whose ``SE`` is held at 1.
+
+Run 4
+=====
+
+Run 3's map put one ``rcc_clock_gate`` in every row. That gave 512 gated clocks per tile, and Verilator then took 45 minutes to build the tile bench. Run 4 writes the rows as plain enable flops with no reset on the index bits, and synthesis inserts the 512 row gates itself (544 clock gates in all). Only the valid bits keep a reset, and an invalid entry reads as 0. The go-back rule, the second pipeline bank under a generate block (``u_pipe.g_bank1.u_ram_b1_l<L>``) and a record register that no longer loads on the check result went in with it. Placed, the tile has 35,687 instances: 6 macros, 1,953 taps and 33,728 standard cells, of which 8,766 flops and 2,049 repair buffers. The worst paths miss by 1.8 ps at SS with ideal clocks, within the 60 ps allowed before the clock tree. ``signoff run signoff/rcc_tile.toml --early build/rcc_tile/place.odb`` passes lock, placement, exceptions, constrained and sdc with the tile's port budget (588 ps each side) in its configuration. The run took 5 minutes 16 seconds at 8 threads from RTL.
