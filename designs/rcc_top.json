@@ -37,6 +37,7 @@
   "bench": {
     "top": "rcc_top_tb",
     "files": [
+      "tb/rcc_ref_pkg.sv",
       "tb/rcc_top_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,8 @@
       "+test=phy_reads",
       "+test=ready_toggle",
       "+test=single_word_gaps",
-      "+test=bad_packets"
+      "+test=bad_packets",
+      "+test=tile_checks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -605,24 +605,47 @@ package rcc_ref_pkg;
         last_response[c] = now + SENDING;
         outstanding = settled_psn[c] - acked[c];
         if (outstanding >= 24'h800000) outstanding = 0;
-        h = packet_for(c, 0, (rich && $urandom % 6 == 0) ? 8'h10 : 8'h11, 0);
+        h = packet_for(c, 0, 8'h11, 0);
         h.syndrome = {3'b000, 5'($urandom)};
         if (violation == 4) h.psn = next_psn[c] + 5;
         else if (violation == 5) begin
           bit [2:0] reserved [5] = '{3'b010, 3'b100, 3'b101, 3'b110, 3'b111};
-          h.opcode = 8'h11;
           h.syndrome = {reserved[$urandom % 5], 5'($urandom)};
           h.psn = acked[c];
         end else if (outstanding == 0) h.psn = acked[c] - 1;
         else begin
-          h.psn = acked[c] + 24'($urandom % outstanding);
-          acked[c] = h.psn + 1;
+          // besides ACKs: READ response Only and First, and NAKs at una (sequence error, RNR, fatal)
+          case (rich ? $urandom % 12 : 11)
+            0: begin
+              h.opcode = 8'h10;
+              h.psn = acked[c] + 24'($urandom % outstanding);
+              acked[c] = h.psn + 1;
+            end
+            1: begin
+              h.opcode = 8'h0D;
+              h.psn = acked[c] + 24'($urandom % outstanding);
+              acked[c] = h.psn;
+            end
+            2: begin
+              h.syndrome = 8'h60;
+              h.psn = acked[c];
+            end
+            3: begin
+              h.syndrome = {3'b001, 5'($urandom)};
+              h.psn = acked[c];
+            end
+            4: begin
+              h.syndrome = {3'b011, 5'(1 + $urandom % 31)};
+              h.psn = acked[c];
+            end
+            default: begin
+              h.psn = acked[c] + 24'($urandom % outstanding);
+              acked[c] = h.psn + 1;
+            end
+          endcase
         end
         h.msn = settled_msn[c];
-        if (violation == 6) begin
-          h.opcode = 8'h11;
-          h.msn = msn_sent[c] + 2;
-        end
+        if (violation == 6) h.msn = msn_sent[c] + 2;
       end
 
       // GRH and MALFORMED headers: cut short at one word, or an undefined opcode

@@ -109,7 +109,7 @@ module rcc_tile_tb;
 
   // a read returns the lane after every slot before its own. Headers whose last word came 6 cycles before
   // the read was taken are surely in, and those up to 7 cycles before its answer may be. In exact mode only
-  // direction 0 carries headers and no record waits, so the read's slot is 2 cycles before its answer and
+  // direction 0 carries headers and no record waits, so the read's slot is 3 cycles before its answer and
   // a header's slot 3 or 4 cycles after its last word, on the other phase.
   function automatic bit window_match(read_t q, bit [63:0] seen, longint unsigned answered);
     int c;
@@ -120,7 +120,7 @@ module rcc_tile_tb;
     lane = q.addr[13:12];
     base = 0;
     if (q.exact) begin
-      slot = answered - 2;
+      slot = answered - 3;
       foreach (history[c][i])
         if (history[c][i].arrival + (((history[c][i].arrival + slot) % 2 == 0) ? 3 : 4) < slot) base = i;
       return lane_equal(lane, seen, history[c][base].lane[lane]);
@@ -639,10 +639,15 @@ module rcc_tile_tb;
     end
     wait_reads();
 
-    // every map entry from reset, then two patterns that move each bit both ways
+    // every map entry from reset, then all ones, valid with index 0, and a pattern written upwards and then
+    // downwards, so that a row that takes another row's write ends wrong in one of the two
     for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
-    for (int round = 0; round < 2; round++) begin
-      for (int e = 0; e < 512; e++) write_reg(16'h0100 + 16'(e), 64'((e * 37 + 101) ^ (round ? 'h1FF : 0)) & 64'h1FF);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 512; n++) begin
+        int e;
+        e = round == 3 ? 511 - n : n;
+        write_reg(16'h0100 + 16'(e), round == 0 ? 64'h1FF : (round == 1 ? 64'h100 : 64'((e * 37 + 101) & 'h1FF)));
+      end
       for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
     end
     wait_reads();
@@ -1258,6 +1263,18 @@ module rcc_tile_tb;
     wait_ticks(3);
     finish_checks();
     if (model.timeouts.size() != 5) fail($sformatf("%0d timeouts in the wrap case, 5 expected", model.timeouts.size()));
+
+    // every threshold exponent from 2 to 31: a context set 2^e - 4 ticks back falls due 4 ticks on, and
+    // exponent 32 never
+    timeout_records.delete();
+    model.timeouts.delete();
+    while (tick_phase > 100) @(negedge clk);
+    now = timestamp;
+    for (int code = 1; code < 32; code++)
+      due_context(30 + code, 5'(code), now + 32'd4 - (code < 31 ? 32'd1 << (code + 1) : 32'h8000_0000));
+    wait_ticks(8);
+    finish_checks();
+    if (model.timeouts.size() != 30) fail($sformatf("%0d timeouts in the threshold sweep, 30 expected", model.timeouts.size()));
 
     // the scanner waits behind configuration slots: with two contexts due in one tick, every context access
     // between their visits moves the second record back by exactly one cycle

@@ -2,6 +2,7 @@
 
 module rcc_top_tb;
   import phy_feed_pkg::*;
+  import rcc_ref_pkg::*;
 
   real period_ns = 1.176;
   string test = "workload";
@@ -111,11 +112,40 @@ module rcc_top_tb;
   logic [127:32] expected [8][$];
   logic [127:32] stale [8][$];
 
+  // tiles whose channels carry streams of the reference model
+  tile_model model [4];
+  connections conn [4];
+  bit checked [4];
+  logic [127:0] timeouts_seen [4][$];
+
+  function automatic void model_violation(int tile, logic [127:0] d);
+    bit dir;
+    record_t r;
+    dir = d[120];
+    if (d[119:116] == 4'(TIMEOUT)) begin
+      timeouts_seen[tile].push_back(d);
+      return;
+    end
+    if (model[tile].expected[dir].size() == 0) begin
+      check_fail($sformatf("unexpected record %h, none expected from tile %0d", d, tile));
+      return;
+    end
+    r = model[tile].expected[dir].pop_front();
+    if (d[119:116] != r.cls[3:0] || d[115:107] != 9'(r.index) || d[106:83] != r.psn || d[82:59] != r.npsn ||
+        d[58:51] != r.opcode || d[50:43] != r.syndrome || d[42:32] != 0)
+      check_fail($sformatf("record %h of tile %0d, expected class %0d context %0d psn %h npsn %h", d, tile, r.cls, r.index,
+                           r.psn, r.npsn));
+  endfunction
+
   function automatic void violation(logic [127:0] d);
     int ch;
     ch = 2 * int'(d[123:122]) + int'(d[120]);
     if (d[121])
       check_fail($sformatf("record with the lost flag %h", d));
+    if (checked[d[123:122]]) begin
+      model_violation(int'(d[123:122]), d);
+      return;
+    end
     if (stale[ch].size() != 0 && d[127:32] == stale[ch][0]) begin
       void'(stale[ch].pop_front());
       return;
@@ -246,6 +276,7 @@ module rcc_top_tb;
 
   always @(negedge clk) begin
     for (int ch = 0; ch < 8; ch++) begin
+      if (checked[ch / 2]) continue;
       feed_valid[ch] = 1'b0;
       feed_sop[ch] = 1'b0;
       feed_eop[ch] = 1'b0;
@@ -668,6 +699,263 @@ module rcc_top_tb;
     check_headers(0);
   endtask
 
+
+  // model-checked traffic, driven straight onto the PHY feed of the tile's two channels
+  longint unsigned arrival [8];
+  int words_sent [8];
+
+  task automatic model_write(int tile, logic [15:0] addr, logic [63:0] data);
+    cfg_write(tile, addr, data);
+    model[tile].write_register(addr, data);
+  endtask
+
+  task automatic feed_packet(int tile, header_t h, int payload, bit tracked = 1);
+    logic [255:0] words [4];
+    int ch;
+    int total;
+    int last;
+    ch = 2 * tile + h.dir;
+    packet_words(h, words);
+    if (cut_short(h)) begin
+      total = h.words;
+      last = total - 1;
+    end else begin
+      h.words = 0;
+      total = header_words(h) + payload;
+      last = header_words(h) - 1;
+    end
+    words_sent[ch] = total;
+    for (int w = 0; w < total; w++) begin
+      feed_valid[ch] = 1'b1;
+      feed_sop[ch] = w == 0;
+      feed_eop[ch] = w == total - 1;
+      feed_data[ch] = words[w > 3 ? 3 : w];
+      if (w == last && tracked) begin
+        model[tile].header(h, cycle, 32'(cycle));
+        arrival[ch] = cycle;
+      end
+      @(negedge clk);
+      feed_valid[ch] = 1'b0;
+      feed_sop[ch] = 1'b0;
+      feed_eop[ch] = 1'b0;
+      if (w < total - 1 && $urandom % 5 == 0) @(negedge clk);
+    end
+  endtask
+
+  // one direction of a tile, one SOP every two cycles at most; an SOP right behind a one-word packet is dropped
+  task automatic model_traffic(int tile, bit dir, int packets, int violation_pct, int pairs);
+    if (dir) @(negedge clk);
+    for (int n = 0; n < packets; n++) begin
+      header_t h;
+      int c;
+      int v;
+      bit request;
+      bit clear;
+      int ch;
+      ch = 2 * tile + dir;
+      clear = 0;
+      for (int attempt = 0; attempt < 4 && !clear; attempt++) begin
+        request = $urandom % 2;
+        c = 2 * int'($urandom % pairs) + (request ? dir : !dir);
+        clear = conn[tile].clear_to_send(c, request, cycle);
+      end
+      v = ($urandom % 100 < violation_pct) ? 1 + $urandom % 6 : 0;
+      if (v >= 4 && request) v = v - 3;
+      if (v >= 1 && v <= 3 && !request) v = v + 3;
+      if (!clear || $urandom % 100 < 3) begin
+        clear = 0;
+        h = conn[tile].packet_for(c, request, request ? 8'h04 : 8'h11, 24'($urandom));
+        case ($urandom % 3)
+          0: h.lnh = 0;
+          1: h.opcode = 8'h64;
+          default: h.dest_qp[23:8] = 16'h7777;
+        endcase
+      end else begin
+        h = conn[tile].next_packet(c, request, v, cycle);
+      end
+      feed_packet(tile, h, $urandom % 2);
+      if (clear) conn[tile].arrived(c, request, arrival[ch]);
+      if (words_sent[ch] == 1) begin
+        if ($urandom % 30 == 0) begin
+          feed_packet(tile, conn[tile].packet_for(int'(dir), 1, 8'h04, 24'($urandom)), $urandom % 2, 0);
+          model[tile].count(CNT_DROP_SOP);
+        end
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // bulk register reads of several tiles, answered in order per tile
+  typedef struct {
+    logic [15:0] addr;
+    logic [63:0] value;
+    logic [63:0] mask;
+  } queued_t;
+  queued_t queued [4][$];
+  logic [31:0] sent_tick_seen [4][256];
+
+  task automatic queue_read(int tile, logic [15:0] addr, logic [63:0] value, logic [63:0] mask = '1);
+    queued_t q;
+    q.addr = addr;
+    q.value = value;
+    q.mask = mask;
+    queued[tile].push_back(q);
+    cfg_fifo.push_back({1'b1, 4'd2, 3'(tile), 41'd0, addr});
+  endtask
+
+  task automatic collect_reads();
+    longint start;
+    start = cycle;
+    while ((queued[0].size() + queued[1].size() + queued[2].size() + queued[3].size()) != 0 && cycle - start < 40000) begin
+      @(negedge clk);
+      while (responses.size() != 0) begin
+        response_t r;
+        r = responses.pop_front();
+        if (r.source != 0 || queued[r.tile].size() == 0) begin
+          check_fail($sformatf("answer from source %0d tile %0d address %h not asked for", r.source, r.tile, r.addr));
+        end else begin
+          queued_t q;
+          q = queued[r.tile].pop_front();
+          if (q.addr[15:12] == 4'hA) sent_tick_seen[r.tile][q.addr[7:0]] = r.data[63:32];
+          if (r.kind != 4'd2 || r.addr != q.addr || ((r.data ^ q.value) & q.mask) != 0)
+            check_fail($sformatf("tile %0d read %h gave kind %0d address %h data %h, expected %h", r.tile, q.addr, r.kind,
+                                 r.addr, r.data, q.value));
+        end
+      end
+    end
+    for (int tile = 0; tile < 4; tile++)
+      if (queued[tile].size() != 0) check_fail($sformatf("%0d reads of tile %0d not answered", queued[tile].size(), tile));
+  endtask
+
+  // sent_tick counts the top's ticks, which the model does not follow
+  task automatic model_reads(int tile, logic [15:0] addr);
+    bit bad;
+    queue_read(tile, addr, model[tile].read_register(addr, 2'(tile), bad), addr[15:12] == 4'hA ? 64'hFFFF_FFFF : '1);
+  endtask
+
+  task automatic run_tile_checks();
+    longint unsigned violations;
+    top_reset(10);
+    for (int tile = 0; tile < 4; tile++) wait_clear(tile);
+    for (int tile = 0; tile < 4; tile++) begin
+      model[tile] = new();
+      conn[tile] = new(model[tile]);
+      conn[tile].rich = 1;
+    end
+
+    // every map entry of every tile from reset, then all ones, valid with index 0, and a pattern written
+    // upwards and then downwards
+    for (int e = 0; e < 512; e++) for (int tile = 0; tile < 4; tile++) model_reads(tile, 16'h0100 + 16'(e));
+    collect_reads();
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 512; n++)
+        for (int tile = 0; tile < 4; tile++) begin
+          int e;
+          e = round == 3 ? 511 - n : n;
+          model_write(tile, 16'h0100 + 16'(e), round == 0 ? 64'h1FF : (round == 1 ? 64'h100 : 64'((e * 37 + tile * 11 + 101) & 'h1FF)));
+        end
+      for (int e = 0; e < 512; e++) for (int tile = 0; tile < 4; tile++) model_reads(tile, 16'h0100 + 16'(e));
+      collect_reads();
+    end
+
+    // registers and counters from reset, then connections on pairs 0 to 5 of each tile
+    cfg_write(TOP, 16'h0002, 64'd1);
+    for (int tile = 0; tile < 4; tile++)
+      for (int i = 0; i < NUM_COUNTERS; i++) model_reads(tile, 16'h0010 + 16'(i));
+    collect_reads();
+    for (int tile = 0; tile < 4; tile++) begin
+      model_write(tile, 16'h0001, {32'd0, qpn_base(tile, 1), qpn_base(tile, 0)});
+      model_write(tile, 16'h0002, 64'h0202);
+      for (int i = 0; i < NUM_COUNTERS; i++) model_write(tile, 16'h0010 + 16'(i), 64'd0);
+      for (int k = 0; k < 6; k++) begin
+        logic [7:0] low_a;
+        logic [7:0] low_b;
+        low_a = 8'(k * 41 + tile);
+        low_b = 8'(k * 23 + 7);
+        conn[tile].pair(k, {qpn_base(tile, 1), low_a}, {qpn_base(tile, 0), low_b});
+        model_write(tile, 16'h0100 | 16'(low_b), 64'h100 | 64'(2 * k + 1));
+        model_write(tile, 16'h0200 | 16'(low_a), 64'h100 | 64'(2 * k));
+        for (int c = 2 * k; c < 2 * k + 2; c++) begin
+          model_write(tile, 16'h9000 | 16'(c), 64'd0);
+          model_write(tile, 16'hA000 | 16'(c), 64'd0);
+          model_write(tile, 16'h8000 | 16'(c), {1'b1, 5'd0, 3'(c % 8), 3'd0, 4'd0, conn[tile].next_psn[c], conn[tile].next_psn[c]});
+        end
+      end
+      for (int addr = 0; addr < 4; addr++) model_reads(tile, 16'(addr));
+    end
+    collect_reads();
+    for (int tile = 0; tile < 4; tile++) checked[tile] = 1;
+
+    fork
+      model_traffic(0, 0, 400, 10, 6);
+      model_traffic(0, 1, 400, 10, 6);
+      model_traffic(1, 0, 400, 10, 6);
+      model_traffic(1, 1, 400, 10, 6);
+      model_traffic(2, 0, 400, 10, 6);
+      model_traffic(2, 1, 400, 10, 6);
+      model_traffic(3, 0, 400, 10, 6);
+      model_traffic(3, 1, 400, 10, 6);
+    join
+    idle(100);
+
+    // timeouts: outstanding contexts get code 6 (256 ticks of one cycle) or 20, and only the first are flagged
+    for (int tile = 0; tile < 4; tile++)
+      for (int c = 0; c < 12; c++) begin
+        logic [63:0] lane;
+        lane = lane_value(model[tile].ctx[c], 0);
+        lane[62:58] = (c % 3 == 0) ? 5'd20 : 5'd6;
+        model_write(tile, 16'h8000 | 16'(c), lane);
+      end
+    cfg_drain();
+    idle(800);
+    for (int tile = 0; tile < 4; tile++) model[tile].scan_all(32'(cycle));
+    idle(600);
+    for (int tile = 0; tile < 4; tile++) begin
+      foreach (model[tile].timeouts[i]) begin
+        bit found;
+        found = 0;
+        foreach (timeouts_seen[tile][j])
+          if (!found && timeouts_seen[tile][j][115:107] == 9'(model[tile].timeouts[i].index) &&
+              timeouts_seen[tile][j][106:83] == model[tile].timeouts[i].psn && timeouts_seen[tile][j][82:59] == model[tile].timeouts[i].npsn) begin
+            found = 1;
+            timeouts_seen[tile].delete(j);
+          end
+        if (!found) check_fail($sformatf("timeout of tile %0d context %0d not seen", tile, model[tile].timeouts[i].index));
+      end
+      if (timeouts_seen[tile].size() != 0) check_fail($sformatf("%0d timeouts of tile %0d not expected", timeouts_seen[tile].size(), tile));
+      for (int d = 0; d < 2; d++)
+        if (model[tile].expected[d].size() != 0)
+          check_fail($sformatf("%0d records of tile %0d direction %0d never seen", model[tile].expected[d].size(), tile, d));
+      violations = 0;
+      for (int i = 0; i < 10; i++) violations += model[tile].counter[i];
+      $display("tile %0d: %0d headers checked, %0d violations of which %0d timeouts, %0d SOPs dropped", tile,
+               model[tile].counter[CNT_HDR0] + model[tile].counter[CNT_HDR1], violations, model[tile].counter[TIMEOUT - 1],
+               model[tile].counter[CNT_DROP_SOP]);
+      for (int i = 0; i < NUM_COUNTERS; i++) model_reads(tile, 16'h0010 + 16'(i));
+      for (int c = 0; c < 12; c++) for (int lane = 0; lane < 3; lane++) model_reads(tile, 16'h8000 | 16'(lane << 12) | 16'(c));
+    end
+    collect_reads();
+
+    // the top's time stamp runs a fixed distance behind the bench's cycle count, so every sent_tick that
+    // traffic has set lies that distance from the model's, give or take the queue and slot phase
+    for (int tile = 0; tile < 4; tile++) begin
+      int lowest;
+      int highest;
+      lowest = 1 << 30;
+      highest = -(1 << 30);
+      for (int c = 0; c < 12; c++)
+        if (model[tile].ctx[c].sent_tick != 0) begin
+          int distance;
+          distance = int'(sent_tick_seen[tile][c] - model[tile].ctx[c].sent_tick);
+          if (distance < lowest) lowest = distance;
+          if (distance > highest) highest = distance;
+        end
+      $display("tile %0d: sent_tick %0d to %0d ticks from the model's", tile, lowest, highest);
+      if (highest - lowest > 3)
+        check_fail($sformatf("sent_tick of tile %0d lies %0d to %0d ticks from the model's", tile, lowest, highest));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     for (int ch = 0; ch < 8; ch++) begin
@@ -690,6 +978,7 @@ module rcc_top_tb;
       "soft_reset": run_soft_reset();
       "phy_reads": run_phy_reads();
       "ready_toggle": run_ready_toggle();
+      "tile_checks": run_tile_checks();
       default: check_fail({"unknown test ", test});
     endcase
 
