@@ -58,12 +58,14 @@ cts-tile: $(TILE)/place.odb
 		$(OPENROAD) flow/scripts/tile_cts.tcl
 
 route-tile: $(TILE)/cts.odb
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_route.tcl
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/tile_global_route.tcl
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/tile_detail_route.tcl
 
 # the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
 final-tile: $(TILE)/route.odb
-	mkdir -p $(TILE_RESULTS)
+	mkdir -p $(TILE_RESULTS) $(TILE)/logs/asap7/rcc_tile/base
 	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
 		NETLIST_OUT=$(TILE)/final.v $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/tile_finish.tcl
 	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_macros.tcl
@@ -115,7 +117,7 @@ model:
 
 # continuous integration
 ci: place-tile check-floorplan check-floorplan-case place-top check-top-floorplan check-top-floorplan-case
-	signoff run signoff/rcc_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+	signoff run signoff/rcc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
 	signoff run signoff/rcc_top.toml --only lock,design,bench --out build/signoff/ci_top
 	signoff run signoff/rcc_tile.toml --early $(TILE)/place.odb
 	signoff run signoff/rcc_top.toml --early $(TOP)/place.odb

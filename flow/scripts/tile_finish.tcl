@@ -10,8 +10,12 @@ source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # fill
-# plain fillers only, since decap cells dropped in after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers of each threshold flavour, since decap cells dropped in after routing can break spacing to the wires
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -36,12 +36,5 @@ puts [format "route: global after repair, setup WNS %.1f ps TNS %.1f ps at slow,
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
 report_design_area
 write_guides $::env(BUILD_DIR)/route.guide
-write_db $::env(BUILD_DIR)/global_route.odb
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
 write_db $::env(STAGE_OUT)
+
