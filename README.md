@@ -49,7 +49,7 @@ Open work, listed in signoff/pending: clock trees and the PHY clock window, rout
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level. `.ci/run` installs what it needs and calls it with 8 threads.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI; its misses are listed in signoff/pending. `.ci/run` installs what it needs and calls it with 8 threads.
 
 ## Tools
 
