@@ -79,3 +79,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not routed
      - not run
      - 59,481 um2, 62%
+   * - Clock tree, routing and layout of the tile
+     - detailed route (running)
+     - -0.4
+     - -0.4
+     - -0.3
+     - 0
+     - 21,977 (iteration 0)
+     - 8,665 um2, 72%

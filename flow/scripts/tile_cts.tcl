@@ -131,8 +131,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# the port budgets count from the mean arrival, so every register clocked late of it needs hold buffers
-# on its inputs, more than the default share of buffers allows
+# the gated map rows are clocked up to 150 ps apart from the free branch, and the scan and data paths
+# between them need more hold buffers than the default share allows
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose

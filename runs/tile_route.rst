@@ -1,0 +1,109 @@
+==========================================
+Clock tree, routing and layout of the tile
+==========================================
+
+The placed tile of run 4 (``build/rcc_tile/place.odb``, 32,086 standard cells, six ``fakeregfile_128x64`` macros) was taken through clock tree synthesis and global routing by ``make cts-tile route-tile NUM_CORES=8``, and detailed routing was started. Fill, GDS and sign-off (``make final-tile``, ``signoff run signoff/rcc_tile.toml``) wait for the detailed route. Each stage reads the constraints again with ``::clock_tree_built`` set, so port delays count from the mean register arrival, and judges setup at the slow corner and hold at the fast corner with both corners loaded.
+
+Clock tree
+==========
+
+The tree is built for the registers and clock gates alone. The twelve macro clock pins (``rclk``, ``wclk``) are taken off ``clk`` before ``clock_tree_synthesis`` and hung afterwards on one ``BUFx8`` a macro, driven by the parent net of the nearest leaf that reaches the root through buffers only, so that no macro is clocked through a gate. Clock wires are estimated on M5.
+
+A first version connected the macro pins straight to that leaf net. The leaf then drove up to 30 um of extra wire, its flops were clocked 63 ps late, and hold repair stopped at the buffer limit (RSZ-0060) with 7,580 buffers and -13 ps left. With a buffer of their own for the macros, hold before repair went from -97.9 to -49.0 ps.
+
+``scan_en`` is held by case analysis in both modes, so ``repair_design`` left its 9,311 loads on the port (GRT-0281 at the first global route). The tree step now lifts the case analysis around ``repair_design``, which buffers it with 851 cells.
+
+.. list-table:: Clock tree, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - insertion delay at port registers (ps)
+     - 334.8 to 358.6
+     - 188.0 to 204.8
+   * - mean at port registers (ps)
+     - 347.7
+     - 196.6
+   * - skew at port registers (ps)
+     - 23.8
+     - 16.7
+   * - insertion delay, all registers (ps)
+     - 311.5 to 464.8
+     - 175.7 to 260.5
+   * - skew, all registers (ps)
+     - 153.3
+     - 84.9
+
+The tree run aborted in its own report after ``cts.odb`` had been written: reading the start of an output path crashed OpenSTA (an assertion in ``Path::prevArc``). The report now reads each output register's latency from its own data input, and the figures above come from it, run on the saved ``cts.odb``.
+
+Port registers are the registers at the end of an input path or the start of an output path, clock gates left out. The spread over all registers comes from the 544 gated branches (``u_map0`` and ``u_map1`` rows), which the tree builder balances coarsely against the free branch. It costs 7,094 hold buffers at a margin of 5 ps, for which the buffer limit of ``repair_timing`` was raised to 40%.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at slow (ps)
+     - hold WNS / TNS at fast (ps)
+     - cells
+     - area, utilization
+   * - placement (run 4)
+     - -1.8 / -3.6
+     - -2.7 (ideal clock)
+     - 32,086 and 1,953 taps
+     - 7,385 um2, 61%
+   * - tree, before repair
+     - -46.1 / -528.7
+     - -49.0
+     - 
+     - 
+   * - tree, after repair
+     - +2.0 / 0
+     - +4.2 / 0
+     - 43,879 and 1,953 taps
+     - 8,605 um2, 71%
+   * - global route, before repair
+     - -117.2 / -4,169.8
+     - -11.9
+     - 
+     - 
+   * - global route, after repair
+     - -0.4 / -0.4
+     - -0.3 / -0.3
+     - 
+     - 8,665 um2, 72%
+
+Global routing on M2 to M6 (adjustment 0.25) ended with no overflow (38.6% of the resources used), with 352,115 um of wire before repair. Setup at the global routes lost 119 ps against the tree's placement estimate, on the macros' read address and enable (``u_ram_b1_l0`` ``raddr_in[3]``), and repair took it back to -0.4 ps by sizing 110 cells.
+
+Detailed routing
+================
+
+The first attempt stopped at once, since ``detailed_route`` no longer takes ``-bottom_routing_layer`` (DRT-0509). The route step was then split in two scripts, global and detailed, and the detailed half was started on the saved ``global_route.odb`` with the same command as the target's second line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time (8 threads)
+   * - 0
+     - 21,977
+     - 26 min
+   * - 1
+     - 12,254 at 70% done (still running)
+     - over 26 min
+
+After iteration 0 the markers were mostly on M2 and M3: end-of-line keep-out (4,317 on M2), spacing (4,088 on M3), shorts (1,752 on M2, 1,876 on M3). M6 carried only 2,764 um of the 289,460 um routed, so a lower adjustment on M5 and M6 could move wire off M3 in a later run.
+
+Sign-off
+========
+
+Not run yet. It needs ``final.odb`` and ``final.gds``.
+
+Not checked
+===========
+
+No extracted timing, DRC count, antenna, IR drop or power figure exists yet. The tree figures are placement estimates with clock wires on M5. The shift mode was not timed by the flow. The tile views for the top are still written from ``place.odb``, since the ``tile-views`` target reads that file by name.
