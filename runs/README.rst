@@ -15,6 +15,14 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - overflow
      - DRC
      - area
+   * - Context loop synthesized alone at SS
+     - synthesis (``rcc_ctx_pipe`` with the checkers)
+     - +382 (loop 618 ps arrival)
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
    * - Tile synthesis settings on a trial unit
      - synthesis (``rcc_cfg_decode``)
      - not timed

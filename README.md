@@ -8,7 +8,7 @@ The picture is the placed top of commit 5881e34 (`make pictures`): macros in blu
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size and placed on their designed floorplans. No clock tree, routing, GDS or full `signoff run` has been made yet, so the timing figures below are placement estimates with ideal clocks and no parasitics, and the SRAM timing rests on the kit's typical-only view with a 10% derate (an estimate).
+Not signed off. Both levels are synthesized at full size and placed on their designed floorplans. The tile also has its first clock tree and global route (runs/tile_route.rst: setup -0.4 ps at SS, hold -0.3 ps at FF, no overflow, 7,094 hold buffers), but no detailed route, GDS or full `signoff run` has been made yet at either level, so the timing figures below are placement estimates with ideal clocks and no parasitics, and the SRAM timing rests on the kit's typical-only view with a 10% derate (an estimate).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Open work, listed in signoff/pending: clock trees and the PHY clock window, rout
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI; its misses are listed in signoff/pending. `.ci/run` installs what it needs and calls it with 8 threads.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI; its misses are listed in signoff/pending. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
 
 ## Tools
 
