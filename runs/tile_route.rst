@@ -2,7 +2,7 @@
 Clock tree, routing and layout of the tile
 ==========================================
 
-The placed tile of run 4 (``build/rcc_tile/place.odb``, 32,086 standard cells, six ``fakeregfile_128x64`` macros) was taken through clock tree synthesis and global routing by ``make cts-tile route-tile NUM_CORES=8``, and detailed routing was started. Fill, GDS and sign-off (``make final-tile``, ``signoff run signoff/rcc_tile.toml``) wait for the detailed route. Each stage reads the constraints again with ``::clock_tree_built`` set, so port delays count from the mean register arrival, and judges setup at the slow corner and hold at the fast corner with both corners loaded.
+The placed tile of run 4 (``build/rcc_tile/place.odb``, 32,086 standard cells, six ``fakeregfile_128x64`` macros) was taken through clock tree synthesis and global routing by ``make cts-tile route-tile NUM_CORES=8``, and detailed routing was started. It was stopped unfinished, in its second iteration, so fill, GDS and sign-off (``make final-tile``, ``signoff run signoff/rcc_tile.toml``) were not run. Each stage reads the constraints again with ``::clock_tree_built`` set, so port delays count from the mean register arrival, and judges setup at the slow corner and hold at the fast corner with both corners loaded.
 
 Clock tree
 ==========
@@ -93,7 +93,7 @@ The first attempt stopped at once, since ``detailed_route`` no longer takes ``-b
      - 21,977
      - 26 min
    * - 1
-     - 12,254 at 70% done (still running)
+     - 12,254 at 70% done, then stopped
      - over 26 min
 
 After iteration 0 the markers were mostly on M2 and M3: end-of-line keep-out (4,317 on M2), spacing (4,088 on M3), shorts (1,752 on M2, 1,876 on M3). M6 carried only 2,764 um of the 289,460 um routed, so a lower adjustment on M5 and M6 could move wire off M3 in a later run.
@@ -107,3 +107,5 @@ Not checked
 ===========
 
 No extracted timing, DRC count, antenna, IR drop or power figure exists yet. The tree figures are placement estimates with clock wires on M5. The shift mode was not timed by the flow. The tile views for the top are still written from ``place.odb``, since the ``tile-views`` target reads that file by name.
+
+The run was stopped at 70% of iteration 1, so it gives no figure of a finished route. Before the next attempt the cause of the 72% utilization should go: the 7,094 hold buffers follow from 153 ps of skew between the 544 gated map branches and the free branch, which the tree builder balances only coarsely.
