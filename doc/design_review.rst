@@ -97,7 +97,7 @@ The plan was reviewed against the requirements for ordinary operation, limits an
 Test plan
 =========
 
-The tile bench (``rcc_tile``) runs:
+The tile bench (``rcc_tile``) runs the following. Random traffic on a connection keeps packets of one context on opposite directions 3 cycles apart, so that the model may apply headers in arrival order, and a response acknowledges only requests that arrived 3 or more cycles before it. Where marked, it also carries READ requests, READ responses First and Only, sequence-error, RNR and fatal NAKs at una, GRH headers, cut-short headers, undefined opcodes and idle cycles with noise inside packets. Every run ends by reading all counters against the model, clearing each by a write and reading it back as 0. The retransmission cases are trace files among the test cases, each stating the events it expects.
 
 .. list-table::
    :header-rows: 1
@@ -106,27 +106,27 @@ The tile bench (``rcc_tile``) runs:
    * - run
      - content
    * - ``test=connections_unrelated_qpn``
-     - two connections with unrelated QPNs, ACKs, NAKs and read responses against the model
+     - three connections with unrelated QPNs, marked traffic against the model
    * - ``test=bidirectional``
      - RC requests in both directions on one connection, then the legal retransmission cases on both ends (RNR NAK passing twice, READ executed twice, go-back overtaken by a NAK, una moving past the NAKed PSN), no event expected
    * - ``test=checks``
-     - every violation class, duplicates, the go-back rules read back from lane 1, the two stated limits (a link copy after a NAK gives RTX_BAD, a lost RNR NAK brings RNR_RETRY one early), untracked and cut-short headers, SOP rule, bad register addresses
+     - every violation class, duplicates, the go-back rules read back from lane 1, ``rtx_pend`` kept by responses that leave una at the NAKed PSN, a NAK at una with more than 2^23 PSNs outstanding, the two stated limits (a link copy after a NAK gives RTX_BAD, a lost RNR NAK brings RNR_RETRY one early), untracked and cut-short headers, SOP rule, bad register addresses
    * - ``test=timeout_wrap``
-     - ticks longer than a scanner round, so every timeout is checked for the exact tick: requests sent just below 2^32 and flagged across the wrap, a restart by a go-back copy, a 2^31 threshold met by a jump of 2^31 and one met 4 ticks after it, codes beyond the wrap never flagged; then two timeouts in one tick whose records move apart by one cycle for each configuration context access between their scanner visits
+     - ticks longer than a scanner round, so every timeout is checked for the exact tick: requests sent just below 2^32 and flagged across the wrap, a restart by a go-back copy, a 2^31 threshold met by a jump of 2^31 and one met 4 ticks after it, every threshold exponent from 2 to 31 met 4 ticks after its context is written and exponent 32 never; then two timeouts in one tick whose records move apart by one cycle for each configuration context access between their scanner visits
    * - ``test=reset_mid_traffic``
-     - tile ``rst_n`` during traffic on both directions and configuration
+     - tile ``rst_n`` during marked traffic on both directions and configuration; every register at its reset value, and all 512 map entries read from reset, then after writing all ones, valid with index 0, and a pattern upwards and downwards
    * - ``test=first_cycle_after_reset``
      - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before
    * - ``test=evt_backpressure``
      - ``evt_ready`` low through a violation burst, lost flag and counter, a read answered
    * - ``test=ready_toggle``
-     - back-to-back records with ``evt_ready`` toggling every cycle
+     - back-to-back records of marked traffic on contexts 124 to 135 (both banks) with ``evt_ready`` toggling every cycle
    * - ``test=read_during_burst``
-     - register reads, and context reads of all three lanes during traffic, each checked against the model's lane after some slot between its acceptance and its answer; latency figure
+     - register reads, and context reads of all three lanes during marked traffic, each checked against the model's lane after some slot between its acceptance and its answer; then reads in the idle slots right behind headers on the same context, checked for the exact slot; three-word headers followed at once by one-word packets on both directions; latency figure
    * - ``test=back_to_back_reads``
      - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
    * - ``test=workload``
-     - one-word headers on both directions at one SOP every two cycles, ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
+     - one-word headers on both directions at one SOP every two cycles on contexts 104 to 151 (both banks), ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
 The top bench (``rcc_top``) runs:
 
@@ -152,5 +152,7 @@ The top bench (``rcc_top``) runs:
      - bad op, target and length, bad top and PHY addresses, ``BAD_PACKET`` and ``ERRORS``
    * - ``test=workload``
      - sustained traffic on all links, ``FIGURE header_rate_mps`` from the tiles' counters, activity for power
+   * - ``test=tile_checks``
+     - every map entry of every tile from reset, then after all ones, valid with index 0, and a pattern written upwards and downwards; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
 
 Besides the benches, project scripts run the four-state reset simulation, the scan shift simulation through every chain, the PHY view test and the flat timing check.

@@ -586,7 +586,13 @@ package rcc_ref_pkg;
         if (in_message[c]) op = ($urandom % 2) ? 8'h01 : 8'h02;
         else op = ($urandom % 2) ? 8'h04 : 8'h00;
         if (violation == 2) op = in_message[c] ? 8'h04 : 8'h01;
-        if (rich && !in_message[c] && violation == 0 && $urandom % 8 == 0) op = 8'h0C;
+        if (rich && !in_message[c] && violation == 0) begin
+          case ($urandom % 8)
+            0, 1: op = 8'h0C;
+            2: op = ($urandom % 2) ? 8'h13 : 8'h14;
+            default: ;
+          endcase
+        end
         h = packet_for(c, 1, op, violation == 3 ? next_psn[c] - 1 : next_psn[c]);
         if (op == 8'h0C) begin
           h.dma_length = $urandom % 3000;
@@ -595,7 +601,7 @@ package rcc_ref_pkg;
         if (violation != 3) begin
           next_psn[c] += 24'(psns);
           in_message[c] = op == 8'h00 || op == 8'h01;
-          if (op == 8'h02 || op == 8'h04 || op == 8'h0C) msn_sent[c]++;
+          if (op == 8'h02 || op == 8'h04 || op == 8'h0C || op == 8'h13 || op == 8'h14) msn_sent[c]++;
         end
         settle(c, now);
         unsettled[c].push_back('{now + SENDING, next_psn[c], msn_sent[c]});

@@ -782,6 +782,9 @@ module rcc_top_tb;
         end
         @(negedge clk);
       end
+
+      // four tiles share one output, so the record rate of each is kept below a quarter
+      if ($urandom % 2) @(negedge clk);
     end
   endtask
 
@@ -835,6 +838,7 @@ module rcc_top_tb;
 
   task automatic run_tile_checks();
     longint unsigned violations;
+    response_t r;
     top_reset(10);
     for (int tile = 0; tile < 4; tile++) wait_clear(tile);
     for (int tile = 0; tile < 4; tile++) begin
@@ -887,14 +891,14 @@ module rcc_top_tb;
     for (int tile = 0; tile < 4; tile++) checked[tile] = 1;
 
     fork
-      model_traffic(0, 0, 400, 10, 6);
-      model_traffic(0, 1, 400, 10, 6);
-      model_traffic(1, 0, 400, 10, 6);
-      model_traffic(1, 1, 400, 10, 6);
-      model_traffic(2, 0, 400, 10, 6);
-      model_traffic(2, 1, 400, 10, 6);
-      model_traffic(3, 0, 400, 10, 6);
-      model_traffic(3, 1, 400, 10, 6);
+      model_traffic(0, 0, 400, 6, 6);
+      model_traffic(0, 1, 400, 6, 6);
+      model_traffic(1, 0, 400, 6, 6);
+      model_traffic(1, 1, 400, 6, 6);
+      model_traffic(2, 0, 400, 6, 6);
+      model_traffic(2, 1, 400, 6, 6);
+      model_traffic(3, 0, 400, 6, 6);
+      model_traffic(3, 1, 400, 6, 6);
     join
     idle(100);
 
@@ -953,6 +957,38 @@ module rcc_top_tb;
       $display("tile %0d: sent_tick %0d to %0d ticks from the model's", tile, lowest, highest);
       if (highest - lowest > 3)
         check_fail($sformatf("sent_tick of tile %0d lies %0d to %0d ticks from the model's", tile, lowest, highest));
+    end
+
+    // every threshold exponent from 2 to 31 in every tile, one falling due in each tick, with ticks longer
+    // than a scanner round so that each timeout carries exactly sent_tick + 2^e; exponent 32 never. The
+    // short codes go first, because their sent_tick must not lie ahead of the time stamp when written.
+    cfg_write(TOP, 16'h0002, 64'd300);
+    for (int tile = 0; tile < 4; tile++) model_write(tile, 16'h0002, 64'h0102);
+    cfg_drain();
+    idle(20);
+    cfg_read(TOP, 16'h0003, r);
+    for (int code = 1; code < 32; code++)
+      for (int tile = 0; tile < 4; tile++) begin
+        model_write(tile, 16'hA000 | 16'(20 + code), {32'(r.data) + 32'(2 + code) - (code < 31 ? 32'd1 << (code + 1) : 32'h8000_0000), 32'd0});
+        model_write(tile, 16'h9000 | 16'(20 + code), 64'd0);
+        model_write(tile, 16'h8000 | 16'(20 + code), {1'b1, 5'(code), 3'd7, 3'd0, 4'd0, 24'h000101, 24'h000100});
+      end
+    idle(13000);
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int code = 1; code < 31; code++) begin
+        int seen;
+        seen = 0;
+        foreach (timeouts_seen[tile][j])
+          if (timeouts_seen[tile][j][115:107] == 9'(20 + code)) begin
+            seen++;
+            if (timeouts_seen[tile][j][31:0] != 32'(r.data) + 32'(2 + code))
+              check_fail($sformatf("tile %0d flagged code %0d at tick %h, due at %h", tile, code, timeouts_seen[tile][j][31:0],
+                                   32'(r.data) + 32'(2 + code)));
+          end
+        if (seen != 1) check_fail($sformatf("tile %0d flagged code %0d %0d times", tile, code, seen));
+      end
+      if (timeouts_seen[tile].size() != 30)
+        check_fail($sformatf("%0d timeouts of tile %0d in the threshold sweep, 30 expected", timeouts_seen[tile].size(), tile));
     end
   endtask
 

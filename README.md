@@ -24,7 +24,7 @@ Not signed off. Both levels are synthesized at full size and placed on their des
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them, the rest 21,000) and 14,742 at the top. After placement repair the top has 20,745, because about 4,400 buffers carry the first spine stations' outputs to the south tiles. The corrected planned size is therefore about 156,000 placed standard cells with 24 SRAMs.
 
-Open work, listed in signoff/pending: clock trees and the PHY clock window, routing, GDS, the full sign-off run at both levels, flat timing across both levels, IR drop, LVS, scan shift simulation, the four-state reset simulation and the remaining mutant survivors.
+Open work, listed in signoff/pending: the top's clock tree and the PHY clock window, routing, GDS, the full sign-off run at both levels, flat timing across both levels, IR drop, LVS, scan shift simulation, the four-state reset simulation and coverage in CI. Two mutants survive: at the tile, check_response stuck at 1 in the pipeline's write enable (it only rewrites an unchanged context), and at the top, una bit 8 in una_advanced (it shows only when one response moves una by 2^23 - 256 PSNs or more); each needs a sharper test.
 
 ## Layout of the repository
 
@@ -49,7 +49,7 @@ Open work, listed in signoff/pending: clock trees and the PHY clock window, rout
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI; its misses are listed in signoff/pending. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI (`signoff run signoff/rcc_top.toml --only mutants`); on the RTL of commit 5881e34 with the benches of the next landing it caught 29 of 30 drawn mutants and 20 of 20 in control logic. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
 
 ## Tools
 
