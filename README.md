@@ -49,7 +49,7 @@ Open work, listed in signoff/pending: the top's clock tree and the PHY clock win
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI (`signoff run signoff/rcc_top.toml --only mutants`); on the RTL of commit 5881e34 with the benches of the next landing it caught 29 of 30 drawn mutants and 20 of 20 in control logic. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI (`signoff run signoff/rcc_top.toml --only mutants`); on the RTL of commit 5881e34 with the benches of commit 983cfe0 it caught 29 of 30 drawn mutants and 20 of 20 in control logic. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
 
 ## Tools
 
