@@ -14,6 +14,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 -include flow/phy.mk
 
+# own checks and later stages, each in its own fragment
+-include flow/top_layout.mk flow/gatesim.mk flow/targets.mk flow/flat.mk
+
 # the platform overwrites DONT_USE_CELLS, so it is given on the command line
 orfs = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/build/$(1) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -80,11 +83,17 @@ signoff-tile:
 .PHONY: tile-views place-top check-top-floorplan check-top-floorplan-case
 TILE_VIEWS = $(TILE)/views
 
-# the top reads the placed tile through these views, written one corner a session
-tile-views: $(TILE)/place.odb
-	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=ss $(OPENROAD) flow/scripts/top_tile_views.tcl
-	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=tt $(OPENROAD) flow/scripts/top_tile_views.tcl
-	STAGE_IN=$(TILE)/place.odb VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=ff $(OPENROAD) flow/scripts/top_tile_views.tcl
+# the top reads the tile through these views, written one corner a session
+# CI places the top on the placed tile's views; a release run writes them from the routed tile and its parasitics
+TILE_VIEW_STAGE = final
+tile_view = STAGE_IN=$(TILE)/$(TILE_VIEW_STAGE).odb VIEW_SPEF=$(if $(filter final,$(TILE_VIEW_STAGE)),$(TILE)/final.spef) \
+	VIEW_CELL=rcc_tile VIEWS_DIR=$(TILE_VIEWS) VIEW_MACRO_LIBS=$(LIBS)/fakeregfile_128x64.lib VIEW_CORNER=$(1) \
+	$(OPENROAD) flow/scripts/block_views.tcl
+
+tile-views:
+	$(call tile_view,ss)
+	$(call tile_view,tt)
+	$(call tile_view,ff)
 
 synth-top: tile-views
 	$(call orfs,rcc_top) synth
@@ -116,6 +125,7 @@ model:
 	$(MAKE) -C model
 
 # continuous integration
+ci: TILE_VIEW_STAGE = place
 ci: place-tile check-floorplan check-floorplan-case place-top check-top-floorplan check-top-floorplan-case
 	signoff run signoff/rcc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
 	signoff run signoff/rcc_top.toml --only lock,design,bench --out build/signoff/ci_top

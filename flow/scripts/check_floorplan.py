@@ -32,24 +32,15 @@ if not (args.floorplan and args.placed):
     sys.exit("both --floorplan and --placed are needed")
 
 import odb
-
-
-def load(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    if db.getChip() is None:
-        sys.exit(f"no design in {path}")
-    return db.getChip().getBlock()
-
+from layout_targets import core_utilization, load, starting_utilization, utilization_tolerance
 
 # starting utilization and shape
 block = load(args.floorplan)
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
-used = sum(i.getMaster().getArea() for i in block.getInsts())
-utilization = 100.0 * used / (core.dx() * core.dy())
-if abs(utilization - 56.0) > 1.0:
-    faults.append(f"starting utilization {utilization:.1f}%, not 56% within a point")
+utilization = core_utilization(block, block.getInsts())
+if abs(utilization - starting_utilization) > utilization_tolerance:
+    faults.append(f"starting utilization {utilization:.1f}%, not {starting_utilization:g}% within {utilization_tolerance:g} point")
 height = core.dy() / dbu
 if not 205.0 <= height <= 215.0:
     faults.append(f"core height {height:.2f} um, not about 210 um")

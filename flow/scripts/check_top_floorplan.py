@@ -3,27 +3,21 @@ import re
 import sys
 
 import odb
+from layout_targets import channel_limit, halo_intruders, load, overlaps, phy_halo_box, phy_pin_field, phy_pin_layers, tile_channels
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 args = parser.parse_args()
 faults = []
 
-db = odb.dbDatabase.create()
-odb.read_db(db, args.odb)
-if db.getChip() is None:
-    sys.exit(f"no design in {args.odb}")
-block = db.getChip().getBlock()
+block = load(args.odb)
+db = block.getDb()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 
 
 def um(value):
     return value / dbu
-
-
-def overlaps(a, b):
-    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
 def covered(boxes, x1, y1, x2, y2):
@@ -56,9 +50,8 @@ if phy.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
     faults.append(f"phy placement is {phy.getPlacementStatus()}")
 
 # phy halo, clear of cells and rows
-halo = round(5.0 * dbu)
-halo_box = odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax())
-intruders = [i.getName() for i in block.getInsts() if not i.getMaster().isBlock() and overlaps(i.getBBox(), halo_box)]
+halo_box = phy_halo_box(block)
+intruders = halo_intruders(block, halo_box)
 if intruders:
     faults.append(f"{len(intruders)} cells in the phy halo, such as {intruders[0]}")
 rows = [r.getName() for r in block.getRows() if overlaps(r.getBBox(), halo_box)]
@@ -73,10 +66,10 @@ obstructions = {}
 for obstruction in block.getObstructions():
     layer = obstruction.getBBox().getTechLayer().getName()
     obstructions.setdefault(layer, []).append(obstruction.getBBox())
-pin_field = round(0.7 * dbu)
+pin_field = round(phy_pin_field * dbu)
 for number in range(1, 8):
     layer = f"M{number}"
-    bottom = box.yMin() + (pin_field if layer in ("M5", "M7") else 0)
+    bottom = box.yMin() + (pin_field if layer in phy_pin_layers else 0)
     if not covered(obstructions.get(layer, []), box.xMin(), bottom, box.xMax(), box.yMax()):
         faults.append(f"no {layer} obstruction over the phy")
 
@@ -128,10 +121,9 @@ for name in ("u_tile_nw", "u_tile_sw"):
 for name in ("u_tile_ne", "u_tile_se"):
     if tiles[name].xMax() != die.xMax():
         faults.append(f"{name} not on the east edge")
-for north, south in (("u_tile_nw", "u_tile_sw"), ("u_tile_ne", "u_tile_se")):
-    channel = um(tiles[north].yMin() - tiles[south].yMax())
-    if not 0.0 < channel <= 8.0:
-        faults.append(f"channel of {channel:.3f} um between {north} and {south}, not up to 8 um")
+for north, south, channel in tile_channels(block):
+    if not 0.0 < channel <= channel_limit:
+        faults.append(f"channel of {channel:.3f} um between {north} and {south}, not up to {channel_limit:g} um")
     if tiles[north].xMin() != tiles[south].xMin():
         faults.append(f"{north} and {south} are not aligned")
 if tiles["u_tile_nw"].yMin() != tiles["u_tile_ne"].yMin() or tiles["u_tile_sw"].yMin() != tiles["u_tile_se"].yMin():
@@ -139,7 +131,7 @@ if tiles["u_tile_nw"].yMin() != tiles["u_tile_ne"].yMin() or tiles["u_tile_sw"].
 spine = um(tiles["u_tile_ne"].xMin() - tiles["u_tile_nw"].xMax())
 if not 78.0 <= spine <= 79.0:
     faults.append(f"spine {spine:.3f} um wide, not 78 um")
-band = um(box.yMin() - halo - tiles["u_tile_nw"].yMax())
+band = um(halo_box.yMin() - tiles["u_tile_nw"].yMax())
 if band < 20.0:
     faults.append(f"station band {band:.3f} um tall, under 20 um")
 

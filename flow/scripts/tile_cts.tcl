@@ -131,9 +131,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# the gated map rows are clocked up to 150 ps apart from the free branch, and the scan and data paths
-# between them need more hold buffers than the default share allows
+# hold on the scan hops
+# a scan input needs about 50 ps more than a neighbour's clock-to-output at the fast corner, so nearly every
+# short hop needs delay; the delay cells, which the platform bars elsewhere, give it with one cell a hop
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_connect

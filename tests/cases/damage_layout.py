@@ -48,6 +48,14 @@ elif args.kind == "macro_overlap":
 elif args.kind == "supply_open":
     cell = next(i for i in block.getInsts() if i.getMaster().getName().startswith("NAND2"))
     cell.findITerm("VSS").disconnect()
+elif args.kind == "thin_floorplan":
+    cells = [i for i in block.getInsts() if i.getMaster().getType() == "CORE"]
+    for cell in cells[::4]:
+        odb.dbInst_destroy(cell)
+elif args.kind == "slvt_swap":
+    cells = [i for i in block.getInsts() if i.getMaster().getName().endswith(("_ASAP7_75t_R", "_ASAP7_75t_L"))]
+    for cell in cells[: len(cells) // 3]:
+        cell.swapMaster(db.findMaster(cell.getMaster().getName().rsplit("_", 1)[0] + "_SL"))
 else:
     sys.exit(f"unknown damage {args.kind}")
 

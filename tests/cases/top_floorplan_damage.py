@@ -16,6 +16,32 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 phy = block.findInst("u_phy").getBBox()
 
+
+def route(net, layer, points, via=None):
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(db.getTech().findLayer(layer), "ROUTED")
+    for point in points:
+        if point == "via":
+            encoder.addTechVia(db.getTech().findVia(via))
+        else:
+            encoder.addPoint(*point)
+    encoder.end()
+
+
+# a wire onto a phy output pin on M5, inside the pin field
+def pin_wire():
+    pin = block.findInst("u_phy").findITerm("ch0_sop")
+    box = pin.getBBox()
+    x = (box.xMin() + box.xMax()) // 2
+    route(pin.getNet(), "M5", [(x, box.yMin() - 3 * dbu), (x, box.yMin() + round(0.25 * dbu))])
+
+
+def unrouted_net():
+    return next(n for n in block.getNets() if n.getSigType() == "SIGNAL" and n.getWire() is None)
+
+
 # macros are placed firm, which forbids moving them
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -59,6 +85,16 @@ elif args.damage == "lockup":
             iterm.disconnect()
             iterm.connect(source)
     odb.dbInst.destroy(latch)
+elif args.damage == "pin_wire":
+    pin_wire()
+elif args.damage == "wire_over":
+    pin_wire()
+    x, y = phy.xMin() + 20 * dbu, (phy.yMin() + phy.yMax()) // 2
+    route(unrouted_net(), "M3", [(x, y - 5 * dbu), (x, y), "via", (x + 10 * dbu, y)], "VIA34")
+elif args.damage == "special_over":
+    pin_wire()
+    swire = odb.dbSWire.create(unrouted_net(), "ROUTED")
+    odb.dbSBox.create(swire, db.getTech().findVia("VIA12"), phy.xMin() + 40 * dbu, (phy.yMin() + phy.yMax()) // 2, "STRIPE")
 else:
     sys.exit(f"unknown damage {args.damage}")
 

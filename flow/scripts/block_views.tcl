@@ -1,4 +1,5 @@
 read_db $::env(STAGE_IN)
+set cell $::env(VIEW_CELL)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 file mkdir $views
@@ -16,17 +17,25 @@ foreach vt $::env(ASAP7_USE_VT) {
     read_liberty $file
   }
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach file $::env(VIEW_MACRO_LIBS) {
+  read_liberty $file
+}
 
 # the clock alone, with no driving cell, derate or case analysis
-# a driving cell on clk would be counted into every arc, the top applies its own derates to the view,
+# a driving cell on clk would be counted into every arc, the next level applies its own derates to the view,
 # and a free scan_en lets one view serve both modes
 create_clock -name clk -period 1176.0 [get_ports clk]
 
+# a routed block gives its arcs through the built tree and the extracted wires
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name rcc_tile_$corner -cell_name rcc_tile $views/rcc_tile_$corner.lib
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set_propagated_clock [get_clocks clk]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/rcc_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }
