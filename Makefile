@@ -53,7 +53,7 @@ check-floorplan:
 		--floorplan $(TILE)/floorplan.odb --placed $(TILE)/place.odb
 
 # tile, clock tree to layout
-.PHONY: cts-tile route-tile final-tile signoff-tile
+.PHONY: cts-tile route-tile eco-tile final-tile
 TILE_RESULTS = $(TILE)/results/asap7/rcc_tile/base
 
 cts-tile: $(TILE)/place.odb
@@ -66,18 +66,20 @@ route-tile: $(TILE)/cts.odb
 	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
 		$(OPENROAD) flow/scripts/tile_detail_route.tcl
 
+# last violations on the routed wires
+eco-tile: $(TILE)/route.odb
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/tile_eco.tcl
+
 # the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
-final-tile: $(TILE)/route.odb
+final-tile: $(TILE)/eco.odb
 	mkdir -p $(TILE_RESULTS) $(TILE)/logs/asap7/rcc_tile/base
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
+	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/eco.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
 		NETLIST_OUT=$(TILE)/final.v $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/tile_finish.tcl
 	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_macros.tcl
 	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
 	$(call orfs,rcc_tile) do-gds
 	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
-
-signoff-tile:
-	signoff run signoff/rcc_tile.toml
 
 # top
 .PHONY: tile-views place-top check-top-floorplan check-top-floorplan-case
@@ -125,10 +127,22 @@ model:
 	$(MAKE) -C model
 
 # continuous integration
-ci: TILE_VIEW_STAGE = place
-ci: place-tile check-floorplan check-floorplan-case place-top check-top-floorplan check-top-floorplan-case
-	signoff run signoff/rcc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
-	signoff run signoff/rcc_top.toml --only lock,design,bench --out build/signoff/ci_top
+# the function checks run beside the flow, which keeps the whole within about 15 minutes
+CI_OUT = build/signoff
+ci:
+	mkdir -p $(CI_OUT)
+	status=0; \
+	signoff run signoff/rcc_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile \
+		> $(CI_OUT)/ci_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_top \
+		> $(CI_OUT)/ci_top.log 2>&1 & top=$$!; \
+	$(MAKE) TILE_VIEW_STAGE=place place-tile check-floorplan check-floorplan-case \
+		place-top check-top-floorplan check-top-floorplan-case || status=1; \
+	wait $$tile || status=1; \
+	cat $(CI_OUT)/ci_tile.log; \
+	wait $$top || status=1; \
+	cat $(CI_OUT)/ci_top.log; \
+	test $$status = 0
 	signoff run signoff/rcc_tile.toml --early $(TILE)/place.odb
 	signoff run signoff/rcc_top.toml --early $(TOP)/place.odb
 
@@ -144,3 +158,19 @@ pictures:
 check-floorplan-case:
 	sh tests/cases/floorplan_damaged.sh
 	$(TILE_SDC) $(TILE_MACRO_LIBS) sh tests/cases/flow_guards.sh
+
+# release: every level from a clean checkout to GDS, the sign-off command and the own checks
+# each step runs even when one before it failed, and the target fails at the end if any did
+.PHONY: signoff all handoff
+SIGNOFF_OUT = build/signoff
+
+signoff:
+	status=0; \
+	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views || status=1; \
+	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \
+	$(MAKE) place-top cts-top route-top final-top || status=1; \
+	signoff run signoff/rcc_top.toml --out $(SIGNOFF_OUT)/rcc_top || status=1; \
+	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets; do \
+		$(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -43,7 +43,9 @@
       "tests/cases/read_executed_twice.trace",
       "tests/cases/retries_and_syndromes.trace",
       "tests/cases/rnr_nak_duplicated.trace",
-      "tests/cases/una_past_rtx_psn.trace"
+      "tests/cases/rtx_pend_kept.trace",
+      "tests/cases/una_past_rtx_psn.trace",
+      "tests/cases/wide_window_nak.trace"
     ],
     "seconds": 20,
     "plusargs": [

@@ -52,7 +52,8 @@
       "+test=ready_toggle",
       "+test=single_word_gaps",
       "+test=bad_packets",
-      "+test=tile_checks"
+      "+test=tile_checks",
+      "+test=wide_windows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -748,6 +748,22 @@ module rcc_tile_tb;
       traffic(1, 100, 10, 5, 4);
     join
     finish_checks();
+
+    // every lane of every context written and an ACK inside every window as the last header, then a second
+    // reset. Every lane must read 0 after the clear, so a context held in the pipeline at the reset must not
+    // be written back when the clear ends.
+    for (int c = 0; c < QPS; c++) begin
+      write_reg(16'hA000 | 16'(c), {32'hFFFF_0000 | 32'(c), 24'(c), 8'hA5});
+      write_reg(16'h9000 | 16'(c), {24'(c), 24'h000100, 16'hC000});
+      write_reg(16'h8000 | 16'(c), {1'b0, 5'd1, 3'd7, 3'd0, 4'd0, 24'h400100, 24'h000100});
+    end
+    send(make_header(1, 8'h11, {16'h7777, 8'h00}, 24'h000200));
+    idle(20);
+    reset_tile();
+    for (int c = 0; c < QPS; c++)
+      for (int lane = 0; lane < 3; lane++) read_reg(16'h8000 | 16'(lane << 12) | 16'(c));
+    wait_reads();
+    finish_checks();
   endtask
 
   task automatic run_connections();
@@ -873,6 +889,10 @@ module rcc_tile_tb;
     int c;
     bit [23:0] p;
     bit [15:0] bad_addresses [9] = '{16'h0004, 16'h0022, 16'h00FF, 16'h0300, 16'h8100, 16'h9100, 16'hB000, 16'hC005, 16'hFFFF};
+    bit [23:0] wide_una [8] = '{24'h000100, 24'h000100, 24'hF3C1FF, 24'h5A5B00, 24'h000100, 24'hFFFF00, 24'h000100, 24'h000000};
+    bit [23:0] wide_npsn [8] = '{24'h800100, 24'h800100, 24'h73C1FF, 24'hDA5B00, 24'h0000FF, 24'hFFFEFF, 24'h0000FF, 24'h800000};
+    bit [7:0] wide_opcode [8] = '{8'h11, 8'h0D, 8'h11, 8'h0E, 8'h11, 8'h0D, 8'h11, 8'h10};
+    bit [23:0] wide_move [8] = '{24'h7FFFFE, 24'h7FFFFF, 24'h7FFEFF, 24'h7FFF00, 24'hFFFFFD, 24'hFFFFFE, 24'h7FFFFF, 24'h7FFFFE};
     start();
     setup_pair(0, 8'h11, 8'h22);
     setup_pair(1, 8'h33, 8'h44);
@@ -993,6 +1013,20 @@ module rcc_tile_tb;
     write_reg(16'hA000 | 16'(9), 64'h0000_0000_0000_005A);
     read_reg(16'h9000 | 16'(9));
     read_reg(16'hA000 | 16'(9));
+
+    // responses that move una by nearly 2^23 PSNs or by 2^24 - 2. Only a move ahead of una restarts the
+    // timer, so otherwise tmo_flagged stays set and sent_tick keeps its value.
+    for (int k = 8; k < 12; k++) setup_pair(k, 8'(k + 88), 8'(k + 120));
+    for (int i = 0; i < 8; i++) begin
+      c = 16 + i;
+      write_reg(16'hA000 | 16'(c), {32'hDEAD_0000, 32'h0});
+      write_reg(16'h8000 | 16'(c), {1'b1, 5'd0, 3'd7, 3'd0, 3'd0, 1'b1, wide_npsn[i], wide_una[i]});
+      idle(4);
+      send_response(c, wide_opcode[i], wide_una[i] + wide_move[i], 8'h00);
+      read_reg(16'h8000 | 16'(c));
+      read_reg(16'hA000 | 16'(c), model.ctx[c].sent_tick == 32'hDEAD_0000 ? '1 : 64'hFFFF_FFFF);
+      conn.resync(c);
+    end
 
     // bad addresses: reads answer with an error, writes are ignored
     write_reg(16'h0000, 64'hFFFF);

@@ -992,6 +992,76 @@ module rcc_top_tb;
     end
   endtask
 
+  // responses that move una by nearly 2^23 PSNs or by 2^24 - 2 on every tile. Only a move ahead of una
+  // restarts the timer, which shows in tmo_flagged and sent_tick.
+  typedef struct {
+    logic [23:0] una;
+    logic [23:0] npsn;
+    logic [7:0] opcode;
+    logic [23:0] move;
+  } wide_case_t;
+
+  task automatic run_wide_windows();
+    wide_case_t cases [8];
+    logic [31:0] initial_tick;
+    cases[0] = '{24'h000100, 24'h800100, 8'h11, 24'h7FFFFE};
+    cases[1] = '{24'h000100, 24'h800100, 8'h0D, 24'h7FFFFF};
+    cases[2] = '{24'hF3C1FF, 24'h73C1FF, 8'h11, 24'h7FFEFF};
+    cases[3] = '{24'h5A5B00, 24'hDA5B00, 8'h0E, 24'h7FFF00};
+    cases[4] = '{24'h000100, 24'h0000FF, 8'h11, 24'hFFFFFD};
+    cases[5] = '{24'hFFFF00, 24'hFFFEFF, 8'h0D, 24'hFFFFFE};
+    cases[6] = '{24'h000100, 24'h0000FF, 8'h11, 24'h7FFFFF};
+    cases[7] = '{24'h000000, 24'h800000, 8'h10, 24'h7FFFFE};
+    initial_tick = 32'hDEAD_0000;
+    top_reset(10);
+    for (int tile = 0; tile < 4; tile++) wait_clear(tile);
+    for (int tile = 0; tile < 4; tile++) begin
+      model[tile] = new();
+      conn[tile] = new(model[tile]);
+      checked[tile] = 1;
+      model_write(tile, 16'h0001, {32'd0, qpn_base(tile, 1), qpn_base(tile, 0)});
+      for (int k = 0; k < 4; k++) begin
+        logic [7:0] low_a;
+        logic [7:0] low_b;
+        low_a = 8'(k * 16 + tile);
+        low_b = 8'(k * 16 + 8);
+        conn[tile].pair(k, {qpn_base(tile, 1), low_a}, {qpn_base(tile, 0), low_b});
+        model_write(tile, 16'h0100 | 16'(low_b), 64'h100 | 64'(2 * k + 1));
+        model_write(tile, 16'h0200 | 16'(low_a), 64'h100 | 64'(2 * k));
+      end
+      for (int c = 0; c < 8; c++) begin
+        model_write(tile, 16'hA000 | 16'(c), {initial_tick, 32'd0});
+        model_write(tile, 16'h9000 | 16'(c), 64'd0);
+        model_write(tile, 16'h8000 | 16'(c), {1'b1, 5'd0, 3'd7, 3'd0, 3'd0, 1'b1, cases[c].npsn, cases[c].una});
+      end
+    end
+    cfg_drain();
+    idle(20);
+
+    for (int tile = 0; tile < 4; tile++)
+      for (int c = 0; c < 8; c++) begin
+        feed_packet(tile, conn[tile].packet_for(c, 0, cases[c].opcode, cases[c].una + cases[c].move), 0);
+        idle(3);
+      end
+    idle(40);
+
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int c = 0; c < 8; c++)
+        for (int lane = 0; lane < 3; lane++) model_reads(tile, 16'h8000 | 16'(lane << 12) | 16'(c));
+      for (int i = 0; i < NUM_COUNTERS; i++) model_reads(tile, 16'h0010 + 16'(i));
+    end
+    collect_reads();
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int c = 0; c < 8; c++)
+        if ((sent_tick_seen[tile][c] == initial_tick) != (model[tile].ctx[c].sent_tick == initial_tick))
+          check_fail($sformatf("tile %0d context %0d: sent_tick %h after a move of %h from una %h", tile, c,
+                               sent_tick_seen[tile][c], cases[c].move, cases[c].una));
+      for (int d = 0; d < 2; d++)
+        if (model[tile].expected[d].size() != 0)
+          check_fail($sformatf("%0d records of tile %0d direction %0d never seen", model[tile].expected[d].size(), tile, d));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     for (int ch = 0; ch < 8; ch++) begin
@@ -1015,6 +1085,7 @@ module rcc_top_tb;
       "phy_reads": run_phy_reads();
       "ready_toggle": run_ready_toggle();
       "tile_checks": run_tile_checks();
+      "wide_windows": run_wide_windows();
       default: check_fail({"unknown test ", test});
     endcase
 
