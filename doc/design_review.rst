@@ -110,13 +110,13 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
    * - ``test=bidirectional``
      - RC requests in both directions on one connection, then the legal retransmission cases on both ends (RNR NAK passing twice, READ executed twice, go-back overtaken by a NAK, una moving past the NAKed PSN), no event expected
    * - ``test=checks``
-     - every violation class, duplicates, the go-back rules read back from lane 1, ``rtx_pend`` kept by responses that leave una at the NAKed PSN, a NAK at una with more than 2^23 PSNs outstanding, the two stated limits (a link copy after a NAK gives RTX_BAD, a lost RNR NAK brings RNR_RETRY one early), untracked and cut-short headers, SOP rule, bad register addresses
+     - every violation class, duplicates, the go-back rules read back from lane 1, ``rtx_pend`` kept by responses that leave una at the NAKed PSN, a NAK at una with more than 2^23 PSNs outstanding, the two stated limits (a link copy after a NAK gives RTX_BAD, a lost RNR NAK brings RNR_RETRY one early), responses that move una by 2^23 - 1, 2^23 - 256, 2^23 and 2^24 - 2 on contexts with a flagged timeout, untracked and cut-short headers, SOP rule, bad register addresses
    * - ``test=timeout_wrap``
      - ticks longer than a scanner round, so every timeout is checked for the exact tick: requests sent just below 2^32 and flagged across the wrap, a restart by a go-back copy, a 2^31 threshold met by a jump of 2^31 and one met 4 ticks after it, every threshold exponent from 2 to 31 met 4 ticks after its context is written and exponent 32 never; then two timeouts in one tick whose records move apart by one cycle for each configuration context access between their scanner visits
    * - ``test=reset_mid_traffic``
      - tile ``rst_n`` during marked traffic on both directions and configuration; every register at its reset value, and all 512 map entries read from reset, then after writing all ones, valid with index 0, and a pattern upwards and downwards
    * - ``test=first_cycle_after_reset``
-     - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before
+     - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before; then every lane of all 256 contexts written with an open window, an untracked ACK inside every window as the last header, a second reset, and all 768 lanes read back as 0
    * - ``test=evt_backpressure``
      - ``evt_ready`` low through a violation burst, lost flag and counter, a read answered
    * - ``test=ready_toggle``
@@ -152,6 +152,8 @@ The top bench (``rcc_top``) runs:
      - bad op, target and length, bad top and PHY addresses, ``BAD_PACKET`` and ``ERRORS``
    * - ``test=workload``
      - sustained traffic on all links, ``FIGURE header_rate_mps`` from the tiles' counters, activity for power
+   * - ``test=wide_windows``
+     - on all four tiles, one response each (ACK, READ First and Middle) that moves una by 2^23 - 1, 2^23 - 256, 2^23 or 2^24 - 2 on contexts with a flagged timeout, records, counters and ``sent_tick`` against the model
    * - ``test=tile_checks``
      - every map entry of every tile from reset, then after all ones, valid with index 0, and a pattern written upwards and downwards; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
 
