@@ -1,0 +1,2 @@
+read_db $::env(STAGE_IN)
+write_verilog $::env(NETLIST_OUT)
