@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := all
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 4
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -159,9 +160,14 @@ check-floorplan-case:
 	sh tests/cases/floorplan_damaged.sh
 	$(TILE_SDC) $(TILE_MACRO_LIBS) sh tests/cases/flow_guards.sh
 
+# both levels to GDS
+.PHONY: layout signoff all handoff
+layout:
+	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views
+	$(MAKE) place-top cts-top route-top final-top
+
 # release: every level from a clean checkout to GDS, the sign-off command and the own checks
 # each step runs even when one before it failed, and the target fails at the end if any did
-.PHONY: signoff all handoff
 SIGNOFF_OUT = build/signoff
 
 signoff:
@@ -170,7 +176,36 @@ signoff:
 	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \
 	$(MAKE) place-top cts-top route-top final-top || status=1; \
 	signoff run signoff/rcc_top.toml --out $(SIGNOFF_OUT)/rcc_top || status=1; \
-	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets; do \
+	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets handoff; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# hand-off views of the top, each Liberty written in a session of its own corner
+HANDOFF = build/handoff
+top_view = STAGE_IN=$(TOP)/final.odb VIEW_SPEF=$(TOP)/final.spef VIEW_CELL=rcc_top VIEWS_DIR=$(HANDOFF) \
+	VIEW_MACRO_LIBS="$(TILE_VIEWS)/rcc_tile_$(1).lib views/hdr_rx_phy_$(1).lib" VIEW_CORNER=$(1) \
+	$(OPENROAD) flow/scripts/block_views.tcl
+top_sdc = STAGE_IN=$(TOP)/final.odb SDC=flow/rcc_top.$(1).sdc SDC_OUT=$(HANDOFF)/rcc_top.$(1).sdc \
+	MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
+	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
+	$(OPENROAD) flow/scripts/write_sdc.tcl
+
+handoff:
+	mkdir -p $(HANDOFF)
+	$(call top_view,ss)
+	$(call top_view,ff)
+	$(call top_sdc,func)
+	$(call top_sdc,shift)
+	cp $(TOP)/final.gds $(HANDOFF)/rcc_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/rcc_top.v
+	cp $(TOP)/final.spef $(HANDOFF)/rcc_top.spef
+	cp $(TILE)/final.gds $(HANDOFF)/rcc_tile.gds
+	cp $(TILE)/final.v $(HANDOFF)/rcc_tile.v
+	cp $(TILE)/final.spef $(HANDOFF)/rcc_tile.spef
+	cp $(TILE_VIEWS)/rcc_tile.lef $(TILE_VIEWS)/rcc_tile_ss.lib $(TILE_VIEWS)/rcc_tile_ff.lib $(HANDOFF)/
+	cp views/hdr_rx_phy.lef views/hdr_rx_phy_ss.lib views/hdr_rx_phy_ff.lib views/hdr_rx_phy.v views/hdr_rx_phy.cdl $(HANDOFF)/
+
+all:
+	$(MAKE) layout
+	$(MAKE) handoff
