@@ -238,7 +238,8 @@ def write_cdl(placed, path):
 def write_gds(placed, path):
     import klayout.db as db
     layout = db.Layout()
-    layout.dbu = 0.001
+    # the kit streams at 0.25 nm; with 1 nm here the merge gave the whole top this unit, four times too large
+    layout.dbu = 0.00025
     top = layout.create_cell(CELL)
     numbers = {"M5": 50, "M7": 70, "M9": 90}
     half = {"M5": M5_WIDTH / 2, "M7": M7_WIDTH / 2}

@@ -1,0 +1,34 @@
+# top, clock tree to layout
+.PHONY: cts-top route-top final-top
+TOP_SDC = SDC=flow/rcc_top.func.sdc
+TOP_MACRO_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
+	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib"
+TOP_RESULTS = $(TOP)/results/asap7/rcc_top/base
+TILE_GDS ?= $(TILE)/final.gds
+PHY_GDS ?= build/views/hdr_rx_phy.gds
+top_stage = BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/$(1).odb STAGE_OUT=$(TOP)/$(2).odb $(TOP_SDC) $(TOP_MACRO_LIBS) \
+	$(OPENROAD) flow/scripts/top_$(3).tcl
+
+cts-top: $(TOP)/place.odb
+	$(call top_stage,place,cts,cts)
+
+# no top signal may cross the phy below M8, read from the routed wires
+route-top: $(TOP)/cts.odb
+	$(call top_stage,cts,global_route,global_route)
+	$(call top_stage,global_route,route,detail_route)
+	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
+
+# pins and outline of the phy, for the merge
+$(PHY_GDS): views/gen_phy_views.py
+	$(PYTHON_EXE) views/gen_phy_views.py $(dir $(PHY_GDS))
+
+# the merge finds the LEFs from the DEF's folder, so the DEF goes to the flow's results
+final-top: $(TOP)/route.odb $(PHY_GDS)
+	mkdir -p $(TOP_RESULTS) $(TOP)/logs/asap7/rcc_top/base
+	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
+		NETLIST_OUT=$(TOP)/final.v $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/top_finish.tcl
+	STAGE_IN=$(TOP)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+	$(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(abspath $(TOP)) \
+		DESIGN_CONFIG=$(CURDIR)/flow/rcc_top/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		TILE_RESULTS=$(abspath $(TILE_VIEWS)) ADDITIONAL_GDS="$(abspath $(TILE_GDS)) $(abspath $(PHY_GDS))" do-gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
