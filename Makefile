@@ -69,8 +69,9 @@ route-tile: $(TILE)/cts.odb
 
 # last violations on the routed wires
 eco-tile: $(TILE)/route.odb
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_eco.tcl
+	STAGE_IN=$(TILE)/route.odb SPEF_OUT=$(TILE)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+		$(OPENROAD) flow/scripts/eco.tcl
 
 # the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
 final-tile: $(TILE)/eco.odb
@@ -164,7 +165,7 @@ check-floorplan-case:
 .PHONY: layout signoff all handoff
 layout:
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views
-	$(MAKE) place-top cts-top route-top final-top
+	$(MAKE) place-top cts-top route-top eco-top final-top
 
 # release: every level from a clean checkout to GDS, the sign-off command and the own checks
 # each step runs even when one before it failed, and the target fails at the end if any did
@@ -174,7 +175,7 @@ signoff:
 	status=0; \
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views || status=1; \
 	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \
-	$(MAKE) place-top cts-top route-top final-top || status=1; \
+	$(MAKE) place-top cts-top route-top eco-top final-top || status=1; \
 	signoff run signoff/rcc_top.toml --out $(SIGNOFF_OUT)/rcc_top || status=1; \
 	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets handoff; do \
 		$(MAKE) $$check || status=1; \

@@ -1,5 +1,5 @@
 # top, clock tree to layout
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 TOP_SDC = SDC=flow/rcc_top.func.sdc
 TOP_MACRO_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
 	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib"
@@ -18,14 +18,20 @@ route-top: $(TOP)/cts.odb
 	$(call top_stage,global_route,route,detail_route)
 	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
 
+# last violations on the extracted wires
+eco-top: $(TOP)/route.odb
+	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb STAGE_OUT=$(TOP)/eco.odb \
+		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
+
 # pins and outline of the phy, for the merge
 $(PHY_GDS): views/gen_phy_views.py
 	$(PYTHON_EXE) views/gen_phy_views.py $(dir $(PHY_GDS))
 
 # the merge finds the LEFs from the DEF's folder, so the DEF goes to the flow's results
-final-top: $(TOP)/route.odb $(PHY_GDS)
+final-top: $(TOP)/eco.odb $(PHY_GDS)
 	mkdir -p $(TOP_RESULTS) $(TOP)/logs/asap7/rcc_top/base
-	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
+	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
 		NETLIST_OUT=$(TOP)/final.v $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/top_finish.tcl
 	STAGE_IN=$(TOP)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
 	$(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(abspath $(TOP)) \

@@ -103,6 +103,62 @@ Sign-off
 
 Not run yet. It needs ``final.odb`` and ``final.gds``.
 
+Second attempt
+==============
+
+The second attempt started again from the clock tree, on the same placed database, with three changes taken from the first.
+
+The hold buffers came from the scan hops, not from the gated branches. On the tree of the first attempt, 3,246 of the 4,041 hold misses before repair were scan inputs, and every one of them was launched from a flop on the same leaf net as the capturing flop (worst -50 ps). An SDFH scan input needs about 50 ps more hold than a neighbour's clock-to-output at the fast corner, so nearly every short hop misses. The platform bars the HB delay cells, and hold repair then stacks BUFx2 cells (2,540 of the 7,094 buffers drove another hold buffer). The tree stage and the global route stage now free ``HB1xp67`` to ``HB4xp67`` for hold repair alone. The tree builder's ``-balance_levels`` was also tried on the tree and changed no latency.
+
+Global routing now keeps more of M2 and M3 free (adjustments 0.5, 0.4, 0.25, 0.15 and 0.1 on M2 to M6), since the first detailed route had its violations on M2 and M3. M6 is horizontal and the tile is 57 um wide, so it still carries little (2.4% of its resources, against 75% on M3).
+
+.. list-table:: Second attempt
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at slow (ps)
+     - hold WNS / TNS at fast (ps)
+     - cells, area
+   * - tree, after repair
+     - +5.1 / 0
+     - +4.2 / 0
+     - 3,766 hold buffers (7,094 in the first attempt), 8,472 um2, 70%
+   * - global route, one repair round
+     - -75.8 / -649.6
+     - -3.8 / -7.1
+     - 8,525 um2, 71%
+   * - global route, two repair rounds
+     - -49.5 / -411.0 after the first, -67.0 / -227.5 after the second
+     - +1.2 / 0
+     - 8,527 um2, 71%
+
+Global routing ended with no overflow (39.8% of the resources used). The repair reached +0.9 ps on the global routes, but legalizing and routing the changed nets again each time lost 50 to 75 ps on one group of paths: the QP map's read, from the phase register ``u_sched.slot_dir`` or the configuration buffer's head, through the map's 256-way multiplexer to the macros' ``raddr_in`` and to ``evt_data``. On the worst path an ``OR3x1`` drives 14.8 fF at a 174 ps slew, and the launching flop is clocked 60 ps after the capturing one. The second repair round did not converge, so the rest is left to the ECO stage on extracted parasitics.
+
+.. list-table:: Detailed route, 8 threads
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+   * - 0
+     - 17,810
+     - 23 min
+   * - 1
+     - 2,940
+     - 37 min
+   * - 2
+     - 2,314
+     - 
+   * - 3
+     - 157
+     - 
+   * - 4
+     - 26
+     - 
+   * - 5
+     - 10
+     - 
+
 Not checked
 ===========
 

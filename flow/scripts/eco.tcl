@@ -9,23 +9,14 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# slack on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# slack on the routed wires, extracted in a session of their own and read once for each corner
+read_spef -corner slow $::env(SPEF_IN)
+read_spef -corner fast $::env(SPEF_IN)
 puts [format "eco: before, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps TNS %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
-
-# placed cells stay where they are, so only new and resized cells move
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
 
 # repair on the routed wires
 set before [dict create]
@@ -33,29 +24,59 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -setup_margin 0 -verbose
 set_dont_use $delay_cells
+
+# unchanged cells stay where they are, so only new and resized cells move
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend fixed $inst
+}
 detailed_placement
 foreach inst $fixed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
 
-# wires of every changed net are routed again
-set touched [dict create]
+# wires of every changed net are routed again, and those of the changed cells' neighbours
+# a new cell can leave an untouched neighbour's pin without an access point (DRT-1231)
+set changed {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed [$inst getBBox]
+  dict set changed_names $name 1
+}
+set margin_x [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set margin_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach other $changed {
+    if {[$box xMax] + $margin_x >= [$other xMin] && [$box xMin] - $margin_x <= [$other xMax] &&
+        [$box yMax] + $margin_y >= [$other yMin] && [$box yMin] - $margin_y <= [$other yMax]} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    # a neighbour's clock keeps its wires, to hold the tree's latency
+    if {![dict exists $changed_names [$inst getName]] && [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -63,8 +84,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [dict size $touched]
-puts "eco: $touched nets to route again"
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
@@ -72,7 +92,11 @@ if {![design_is_routed]} {
 }
 write_db $::env(STAGE_OUT)
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/eco_after.spef
+read_spef -corner slow $::env(BUILD_DIR)/eco_after.spef
+read_spef -corner fast $::env(BUILD_DIR)/eco_after.spef
 puts [format "eco: after, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps TNS %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
