@@ -149,12 +149,13 @@ ci:
 	signoff run signoff/rcc_top.toml --early $(TOP)/place.odb
 
 # layout picture
+PICTURE_STAGE = final
 pictures:
 	mkdir -p runs
-	STAGE_IN=$(TILE)/place.odb PICTURE_BOXES=$(TILE)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
-	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TILE)/picture.txt -rd width=300 -rd height=1000 -rd out=runs/rcc_tile_place.png
-	STAGE_IN=$(TOP)/place.odb PICTURE_BOXES=$(TOP)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
-	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TOP)/picture.txt -rd width=400 -rd height=1000 -rd out=runs/rcc_top_place.png
+	STAGE_IN=$(TILE)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(TILE)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TILE)/picture.txt -rd width=300 -rd height=1000 -rd out=runs/rcc_tile_$(PICTURE_STAGE).png
+	STAGE_IN=$(TOP)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(TOP)/picture.txt $(OPENROAD) -python flow/scripts/picture_dump.py
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(TOP)/picture.txt -rd width=400 -rd height=1000 -rd out=runs/rcc_top_$(PICTURE_STAGE).png
 
 # the checks must refuse damaged copies of the tile's settings, constraints and layout
 check-floorplan-case:

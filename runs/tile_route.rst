@@ -158,10 +158,28 @@ Global routing ended with no overflow (39.8% of the resources used). The repair 
    * - 5
      - 10
      - 
+   * - 9 (last)
+     - 0
+     - 2 h 38 min in all, 18.3 GB
+
+On the extracted wires the routed tile had setup -63.3 ps (TNS -294.8 ps, 10 endpoints) at SS and hold -1.5 ps at FF. The map's read path alone misses setup; the rest of the design has margin (setup +193 ps at TT, +275 ps at FF).
+
+ECO
+===
+
+The ECO stage (``eco.tcl``) extracts the routed tile in a session of its own, reads the SPEF once for each corner, repairs slew, setup and hold, legalizes only new and resized cells, and routes their nets again. On the routed tile it resized four cells for setup (estimate +7.6 ps) and added 27 hold buffers and one slew buffer. Each of three runs then stopped in detailed routing with::
+
+  [ERROR DRT-1231] Pin u_map0.valid\[135\]$_SDFFE_PN0P_/SE does not have access point
+
+The first run routed only the changed nets (63). The second also took the wires off every net of the cells beside a changed cell (1,154 nets), and the third kept new and resized cells one site from their neighbours. The same pin failed each time; the flop and its neighbours were not moved, so the cause is not yet understood. The final tile (``final-tile``) was therefore made from the detailed route without ECO, and its setup, hold and slew misses stand in the pending list.
 
 Not checked
 ===========
 
+Second attempt: the ECO's repair is not applied, so the final tile carries the misses above.
+
+First attempt:
+
 No extracted timing, DRC count, antenna, IR drop or power figure exists yet. The tree figures are placement estimates with clock wires on M5. The shift mode was not timed by the flow. The tile views for the top are still written from ``place.odb``, since the ``tile-views`` target reads that file by name.
 
-The run was stopped at 70% of iteration 1, so it gives no figure of a finished route. Before the next attempt the cause of the 72% utilization should go: the 7,094 hold buffers follow from 153 ps of skew between the 544 gated map branches and the free branch, which the tree builder balances only coarsely.
+The run was stopped at 70% of iteration 1, so it gives no figure of a finished route. Before the next attempt the cause of the 72% utilization should go: the 7,094 hold buffers follow from 153 ps of skew between the 544 gated map branches and the free branch, which the tree builder balances only coarsely. The second attempt showed that diagnosis to be wrong: the misses were scan hops on one leaf net.

@@ -35,3 +35,35 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# scan is stitched after synthesis, so the chains and their ports are compared only with scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[126]", "evt_data[127]"]
+reason = "record kinds stop at 3, so the top two bits of a record are always 0"
+
+# no check reads the LRH packet length and source LID (bytes 4 to 7), the BTH byte with FECN, BECN
+# and reserved bits (byte 12), or byte 24, where no field that the extractor keeps lies in any layout
+[[allow]]
+what = "unread_input"
+names = [
+  "rx0_data[56]", "rx0_data[57]", "rx0_data[58]", "rx0_data[59]", "rx0_data[60]", "rx0_data[61]", "rx0_data[62]", "rx0_data[63]",
+  "rx0_data[152]", "rx0_data[153]", "rx0_data[154]", "rx0_data[155]", "rx0_data[156]", "rx0_data[157]", "rx0_data[158]", "rx0_data[159]",
+  "rx0_data[192]", "rx0_data[193]", "rx0_data[194]", "rx0_data[195]", "rx0_data[196]", "rx0_data[197]", "rx0_data[198]", "rx0_data[199]",
+  "rx0_data[200]", "rx0_data[201]", "rx0_data[202]", "rx0_data[203]", "rx0_data[204]", "rx0_data[205]", "rx0_data[206]", "rx0_data[207]",
+  "rx0_data[208]", "rx0_data[209]", "rx0_data[210]", "rx0_data[211]", "rx0_data[212]", "rx0_data[213]", "rx0_data[214]", "rx0_data[215]",
+  "rx0_data[216]", "rx0_data[217]", "rx0_data[218]", "rx0_data[219]", "rx0_data[220]", "rx0_data[221]", "rx0_data[222]", "rx0_data[223]",
+  "rx1_data[56]", "rx1_data[57]", "rx1_data[58]", "rx1_data[59]", "rx1_data[60]", "rx1_data[61]", "rx1_data[62]", "rx1_data[63]",
+  "rx1_data[152]", "rx1_data[153]", "rx1_data[154]", "rx1_data[155]", "rx1_data[156]", "rx1_data[157]", "rx1_data[158]", "rx1_data[159]",
+  "rx1_data[192]", "rx1_data[193]", "rx1_data[194]", "rx1_data[195]", "rx1_data[196]", "rx1_data[197]", "rx1_data[198]", "rx1_data[199]",
+  "rx1_data[200]", "rx1_data[201]", "rx1_data[202]", "rx1_data[203]", "rx1_data[204]", "rx1_data[205]", "rx1_data[206]", "rx1_data[207]",
+  "rx1_data[208]", "rx1_data[209]", "rx1_data[210]", "rx1_data[211]", "rx1_data[212]", "rx1_data[213]", "rx1_data[214]", "rx1_data[215]",
+  "rx1_data[216]", "rx1_data[217]", "rx1_data[218]", "rx1_data[219]", "rx1_data[220]", "rx1_data[221]", "rx1_data[222]", "rx1_data[223]",
+]
+reason = "header fields that no check reads"

@@ -37,3 +37,11 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# scan is stitched after synthesis, with a lockup latch where each chain enters a tile,
+# so the chains and their ports are compared only with scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

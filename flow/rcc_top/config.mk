@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(TILE_RESULTS)/rcc_tile_ss.lib \
                          $(PROJECT_DIR)/views/hdr_rx_phy_ss.lib
 export FAST_MACRO_LIBS = $(TILE_RESULTS)/rcc_tile_ff.lib \
                          $(PROJECT_DIR)/views/hdr_rx_phy_ff.lib
-export GDS_ALLOW_EMPTY = fake.* hdr_rx_phy
+export GDS_ALLOW_EMPTY = fake.*|hdr_rx_phy
 
 # synthesis
 # the slow corner sets the mapping; the platform's default is the fast one

@@ -40,6 +40,17 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend fixed $inst
 }
+# a new or resized cell keeps one site from its neighbours, whose pins would otherwise lose their access points
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend added $name
+  }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED

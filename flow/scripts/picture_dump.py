@@ -15,7 +15,7 @@ def kind(inst):
     name = master.getName()
     if master.isBlock():
         return "macro"
-    if name.startswith("TAPCELL") or master.isEndCap():
+    if name.startswith("TAPCELL") or name.startswith("FILLER") or master.isEndCap() or master.isFiller():
         return None
     if master.isSequential():
         return "flop"
