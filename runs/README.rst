@@ -87,11 +87,27 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not routed
      - not run
      - 59,481 um2, 62%
-   * - Clock tree, routing and layout of the tile
-     - detailed route (running)
-     - -0.4
+   * - Clock tree, routing and layout of the tile, first attempt
+     - detailed route (stopped)
+     - -0.4 (global route)
      - -0.4
      - -0.3
      - 0
-     - 21,977 (iteration 0)
+     - 12,254 (iteration 1, stopped)
      - 8,665 um2, 72%
+   * - Clock tree, routing and layout of the tile, second attempt
+     - GDS, signoff (runs/signoff_tile.rst)
+     - -63.3 (extracted)
+     - -294.8
+     - -1.5
+     - 0
+     - 0 (router and DRC deck)
+     - 8,470 um2, 70.8%
+   * - Clock tree and routing of the top (trial views), ECO, finish on the final tile
+     - GDS, signoff
+     - +14.5 (extracted)
+     - 0
+     - +3.1
+     - 0
+     - 0 (router and DRC deck); 2 shorts into the tiles at LVS
+     - 62.1%

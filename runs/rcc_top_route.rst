@@ -67,7 +67,20 @@ Stages
 
 A first global route with the clock free on M2 to M7 read -40.7 ps of hold and its repair stalled in incremental routing, so it was stopped. The ECO stage extracts in a session of its own and reads the SPEF once for each corner; reading it for one corner only left the fast corner unannotated, which showed -64 ps of hold that was not there, and that run was stopped.
 
+Finish on the routed tile
+=========================
+
+The ECO's database was then finished (``final-top``) against the routed tile's views (written from ``final.odb`` with its SPEF and a propagated clock) and merged with the routed tile's GDS. The merge first stopped because ``GDS_ALLOW_EMPTY`` held two patterns separated by a space, which the merge reads as one regular expression; it now reads ``fake.*|hdr_rx_phy``.
+
+On the final views the finish read setup +14.5 ps at SS and hold +3.1 ps at FF; the tile pins sit 41 ps after their facing registers at SS, the PHY 73 ps after the S1 stations. ``signoff run signoff/rcc_top.toml`` then gave::
+
+  SIGNOFF FAIL rcc_top (not signed off): 5 passed; failed: gatesim, size, placement, grid, routing, antenna,
+  power, drc, corners, parasitics, slack, sdc, constrained, exceptions, rebuilt, goals; open: equiv, rtl,
+  structure, crossings, macros, ir, lvs, clocks, electrical, levels, record
+
+Every check under "failed" failed only on its own pending row, under which nothing failed any more: DRC found 0 violations, slack passed in both modes at SS, TT and FF (setup +14.5 ps, hold +3.1 ps), and gate-level simulation passed. The open checks and their figures are in signoff/pending: 108 data pins and 52 clock pins over their slew limits, IR drop of 67% at the PHY, two shorts of top wires into the tiles (the top was routed on the tile LEF from the clock tree stage, whose obstructions differ from the final tile's), the scan and reset entries that the configuration lacked, and one register (``u_evt_merge.host_evt_data[125]``) whose next state differs from the RTL.
+
 Not checked
 ===========
 
-No ``signoff`` run, shift-mode timing, IR drop, DRC or LVS was run on this trial. The tile cell in its GDS is a stand-in.
+The shift mode was timed only by ``signoff``. The top was not routed again on the final tile LEF, and its IR drop has not been studied.

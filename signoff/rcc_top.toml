@@ -42,6 +42,18 @@ load_ff = 5
 # so the chains and their ports are compared only with scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl.u_rst_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and enters only the two-flop reset synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain enters a tile, transparent while clk is low"

@@ -2,29 +2,34 @@
 
 bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand HDR analyzer. It taps four HDR100 links through the receive PHY macro `hdr_rx_phy` and checks the RC rules (coalesced ACKs, sequence-error and RNR NAKs, retransmission start, read-implied acknowledgement, expected PSN and MSN, ACK timeouts) of 256 queue pairs per link. Each link has a hardened checker tile (`rcc_tile`, six `fakeregfile_128x64` context SRAMs); the four tiles sit as two mirrored pairs around a central spine in the top (`rcc_top`). The target is ASAP7 at 850 MHz. The specification is in doc/spec.rst, the ports and registers in doc/interface.rst.
 
-![placed top: PHY (north), station band, four tiles, spine](runs/rcc_top_place.png)
+![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the placed top of commit 5881e34 (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey. runs/rcc_tile_place.png shows the placed tile.
+The picture is the routed top of this commit's run (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size and placed on their designed floorplans. The tile also has its first clock tree and global route (runs/tile_route.rst: setup -0.4 ps at SS, hold -0.3 ps at FF, no overflow, 7,094 hold buffers), but no detailed route, GDS or full `signoff run` has been made yet at either level, so the timing figures below are placement estimates with ideal clocks and no parasitics, and the SRAM timing rests on the kit's typical-only view with a 10% derate (an estimate).
+Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The tile passes 25 checks, among them DRC, LVS, routing, grid, gate-level simulation, equivalence, crossings, clocks and constraints, and misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs, the slew limit on 22 pins and its 0.5% share of IR drop (0.84%). Its ECO stage, which should mend the first three, stopped three times at a pin without access point (DRT-1231), so the final tile is the detailed route without ECO. The top was routed on tile views written from the tile's clock tree stage and repaired by one ECO round; with the final tile views its setup and hold slack pass in both modes at every corner, but it misses slew, clock slew and IR drop (67% at the PHY, whose supply path is not yet understood), and its route has two shorts into the tiles, whose final LEF differs from the one it was routed on. Its GDS holds the routed tile four times. Every miss is listed in signoff/pending with its figure. Figures that rest on the SRAM's typical-only view with a 10% derate are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | tile WNS -1.8 ps, top +4.1 ps after placement (ideal clock) | runs/tile_first_placement.rst run 4, runs/rcc_top_placement.rst run 2; 5881e34 |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench, from the tiles' counters) | `signoff run --only lock,design,bench`; 5881e34 |
-| header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench; 5881e34 |
-| tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um) | tile run 4; 5881e34 |
-| channel between north and south tiles | at most 8 um | 2.4 um | top run 2; 5881e34 |
-| SLVT share | at most 25% per level | tile 5% of cells (run 3); top not measured | tile run 3 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | not measured | none |
-| hold at FF | met | not measured (no clock tree) | none |
-| cells | about 120,000 placed | about 155,700 standard cells placed, without taps (4 x 33,728 + 20,745) | tile run 4, top run 2; 5881e34 |
+| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup -63.3 ps (10 endpoints), extracted, `signoff` | runs/tile_route.rst, second attempt; this commit |
+| core clock at SS, flat | as above | setup -56.9 ps (28 endpoints, the tile paths in four copies), `make flat-timing` | this commit |
+| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); flat -2.1 ps (2 endpoints) | this commit |
+| PHY clock pin minus S1 | -35 to +550 ps | +73.2 ps at SS, +59.7 ps at FF (flat, extracted) | `make flat-timing`; this commit |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench` |
+| header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
+| tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um); final 70.8% | `make check-utilization`; `signoff` placement |
+| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; this commit |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (final top) | `make check-phy-keepout`; this commit |
+| SLVT share | at most 25% per level | tile 5.9%, top 9.2% of cells (final) | `make check-slvt`; this commit |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.84% (VSS), 0.82% (VDD) at u_pipe.u_ram_b0_l2; top 67.0% (VDD) at u_phy | `signoff` ir at both levels; this commit |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 2 shorts into the tiles, VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; this commit |
+| setup and hold, top level | met | met in func and shift at SS, TT and FF on the tile's final views | `signoff` slack, top; this commit |
+| cells | about 120,000 placed | tile 41,064 placed cells (with tree, repair and hold buffers), top 22,931 | `signoff` placement |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them, the rest 21,000) and 14,742 at the top. After placement repair the top has 20,745, because about 4,400 buffers carry the first spine stations' outputs to the south tiles. The corrected planned size is therefore about 156,000 placed standard cells with 24 SRAMs.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. After the clock tree, hold repair (3,766 delay cells, one a short scan hop) and routing repair the tile has 41,064 placed cells, so the four tiles and the top hold about 187,000.
 
-Open work, listed in signoff/pending: the top's clock tree and the PHY clock window, routing, GDS, the full sign-off run at both levels, flat timing across both levels, IR drop, LVS, scan shift simulation, the four-state reset simulation and coverage in CI. Two mutants survive: at the tile, check_response stuck at 1 in the pipeline's write enable (it only rewrites an unchanged context), and at the top, una bit 8 in una_advanced (it shows only when one response moves una by 2^23 - 256 PSNs or more); each needs a sharper test.
+Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5%; both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
 
 ## Layout of the repository
 
@@ -43,13 +48,13 @@ Open work, listed in signoff/pending: the top's clock tree and the PHY clock win
 
 ## Make targets
 
-`make place-tile`, `make place-top` (synthesis to placement of each level), `make check-floorplan`, `make check-top-floorplan` (floorplan and scan targets), `make model`, `make pictures`, `make -f flow/phy.mk check-phy` (PHY views against the specification's figures), and `make ci`.
+`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
 
 ## Test command
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --only lock,design,bench` and `signoff run --early` on each level, with the tile's mutants. The top's mutant run takes about 15 minutes and is run outside CI (`signoff run signoff/rcc_top.toml --only mutants`); on the RTL of commit 5881e34 with the benches of commit 983cfe0 it caught 29 of 30 drawn mutants and 20 of 20 in control logic. `.ci/run` installs what it needs and calls it with 8 threads. It passed in 13 minutes 53 seconds on commit c29f1f8 from a fresh clone with an empty HOME.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels. `.ci/run` installs what it needs and calls it with 8 threads. The sequential form, without the top's mutants and coverage, passed in 13 minutes 28 seconds on commit 983cfe0 from a fresh clone with an empty HOME; the top's mutants alone took 7 minutes 50 seconds and coverage under a minute a level.
 
 ## Tools
 
