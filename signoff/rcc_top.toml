@@ -42,7 +42,7 @@ load_ff = 5
 # so the chains and their ports are compared only with scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 

@@ -8,7 +8,7 @@ The picture is the routed top of this commit's run (`make pictures`): macros in 
 
 ## Status
 
-Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The tile passes 25 checks, among them DRC, LVS, routing, grid, gate-level simulation, equivalence, crossings, clocks and constraints, and misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs, the slew limit on 22 pins and its 0.5% share of IR drop (0.84%). Its ECO stage, which should mend the first three, stopped three times at a pin without access point (DRT-1231), so the final tile is the detailed route without ECO. The top was routed on tile views written from the tile's clock tree stage and repaired by one ECO round; with the final tile views its setup and hold slack pass in both modes at every corner, but it misses slew, clock slew and IR drop (67% at the PHY, whose supply path is not yet understood), and its route has two shorts into the tiles, whose final LEF differs from the one it was routed on. Its GDS holds the routed tile four times. Every miss is listed in signoff/pending with its figure. Figures that rest on the SRAM's typical-only view with a 10% derate are estimates.
+Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The tile passes 25 checks, among them DRC, LVS, routing, grid, gate-level simulation, equivalence, crossings, clocks and constraints, and misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs, the slew limit on 22 pins and its 0.5% share of IR drop (0.84%). Its ECO stage, which should mend the first three, stopped three times at a pin without access point (DRT-1231), so the final tile is the detailed route without ECO. The top was routed on tile views written from the tile's clock tree stage and repaired by one ECO round; with the final tile views its setup and hold slack pass in both modes at every corner, but it misses slew, clock slew and IR drop (67% at the PHY, whose supply path is not yet understood), and its route has two shorts into the tiles, whose final LEF differs from the one it was routed on. Its GDS holds the routed tile four times. Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): `[[inserted]]` takes only the top's own ports, so the tiles' scan inputs, which scan stitching rewires, show as differing macro inputs in `equiv` and `rtl`; the project's scan flush through all 16 chains of the final netlist stands in for them. Figures that rest on the SRAM's typical-only view with a 10% derate are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
