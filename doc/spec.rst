@@ -14,6 +14,10 @@ Clocking
 
 There is one clock, ``clk``, at 850 MHz (period 1.176 ns), with no asynchronous domain. The PHY retimes its eight channels into ``clk`` and its own clock pin is fed from the core tree. The mode ``func`` runs at 1.176 ns and the mode ``shift`` at 10 ns (100 MHz) with ``scan_en`` at 1. The PHY clock pin hangs on the register tree, never on a macro tree, because the stock tree clocks macros early and the 2,072 S1 inputs would then need hold buffers (see PHY clock window).
 
+The tile's tree is built for its registers and clock gates alone. Its six SRAM clock pins are taken off ``clk`` before the tree is built and hung afterwards on one buffer each, driven from the parent of the nearest ungated leaf, so that no SRAM is clocked through a gate or ahead of the flops. At the top the four tile pins and the PHY pin are likewise taken off the net. The tree runs from ``clk`` on the south edge; each tile gets its own buffer chain up the spine, clocked early by the tile's insertion delay as its timing view gives it (332 ps at SS on the routed tile), so that the tile's port registers line up with the top registers that face them, and the PHY pin hangs on the register tree about 100 ps after the S1 stations.
+
+A scan input of an SDFH flop needs about 50 ps more hold than its neighbour's clock-to-output at FF, so nearly every short scan hop needs delay. Hold repair may use the HB delay cells, which give it with one cell a hop; they are barred elsewhere.
+
 Reset
 =====
 
