@@ -54,7 +54,7 @@ Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of 
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels. `.ci/run` installs what it needs and calls it with 8 threads. The sequential form, without the top's mutants and coverage, passed in 13 minutes 28 seconds on commit 983cfe0 from a fresh clone with an empty HOME; the top's mutants alone took 7 minutes 50 seconds and coverage under a minute a level.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels. `.ci/run` installs what it needs and calls it with 8 threads. On commit 3221a5a, `make ci` with 8 threads passed in 11 minutes 45 seconds from a fresh clone with an empty HOME.
 
 ## Tools
 
