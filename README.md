@@ -31,6 +31,10 @@ The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the t
 
 Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5%; both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
 
+## RTL freeze
+
+The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. The known candidate is the QP map's read path in the tile, which misses setup by 63 ps at SS (runs/signoff_tile.rst).
+
 ## Layout of the repository
 
 | folder | content |
