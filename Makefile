@@ -68,9 +68,11 @@ route-tile: $(TILE)/cts.odb
 		$(OPENROAD) flow/scripts/tile_detail_route.tcl
 
 # last violations on the routed wires
-eco-tile: $(TILE)/route.odb
+$(TILE)/route.spef: $(TILE)/route.odb
 	STAGE_IN=$(TILE)/route.odb SPEF_OUT=$(TILE)/route.spef $(OPENROAD) flow/scripts/extract.tcl
-	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+
+eco-tile: $(TILE)/route.spef
+	ECO_ACCESS=flow/rcc_tile/eco_access.txt SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
 		$(OPENROAD) flow/scripts/eco.tcl
 
 # the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
@@ -131,12 +133,14 @@ model:
 # continuous integration
 # the function checks run beside the flow, which keeps the whole within about 15 minutes
 CI_OUT = build/signoff
+# each signoff run beside the flow gets a fixed share of the cores
+CI_SIGNOFF_CORES = 3
 ci:
 	mkdir -p $(CI_OUT)
 	status=0; \
-	signoff run signoff/rcc_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile \
+	signoff run signoff/rcc_tile.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile \
 		> $(CI_OUT)/ci_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_top \
+	signoff run signoff/rcc_top.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_top \
 		> $(CI_OUT)/ci_top.log 2>&1 & top=$$!; \
 	$(MAKE) TILE_VIEW_STAGE=place place-tile check-floorplan check-floorplan-case \
 		place-top check-top-floorplan check-top-floorplan-case || status=1; \
