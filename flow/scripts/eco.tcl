@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_design
+# sign-off found 22 tile pins over the slew limit where this repair saw one, so it aims 10% lower
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
@@ -94,6 +95,39 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+# cells whose pins lost every access point in an earlier ECO route (DRT-1231), with wires of other nets
+# over them; their nets and those of the cells around them are routed again as well
+if {[info exists ::env(ECO_ACCESS)]} {
+  set access_file $::env(ECO_ACCESS)
+  set margin_x [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set margin_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set stream [open $access_file]
+  foreach line [split [read $stream] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      error "eco: $name in [file tail $access_file] is not in the design"
+    }
+    set box [$cell getBBox]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] + $margin_x < [$box xMin] || [$other xMin] - $margin_x > [$box xMax] ||
+          [$other yMax] + $margin_y < [$box yMin] || [$other yMin] - $margin_y > [$box yMax]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  close $stream
 }
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
