@@ -16,6 +16,7 @@ OBS_GAP = 0.2
 FIELD_MARGIN = 1.0
 
 STRAP_WIDTH = 1.8
+STRAP_SEGMENT = 5
 STRAP_NETS = ["VDD", "VSS", "VDD", "VSS", "VDDA", "VSSA", "VDD", "VSS"]
 SUPPLIES = [("VDD", "POWER"), ("VSS", "GROUND"), ("VDDA", "POWER"), ("VSSA", "GROUND")]
 
@@ -123,9 +124,13 @@ def write_lef(placed, path):
                 "    END", f"  END {name}"]
     for net, use in SUPPLIES:
         out += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M9 ;"]
+        # each strap is given as abutting segments, so that a solver that loads a pin at the centre of each
+        # shape spreads the phy's current over the footprint
         for strap, x in strap_centres():
             if strap == net:
-                out.append("        " + rect(x - STRAP_WIDTH / 2, 0, x + STRAP_WIDTH / 2, HEIGHT))
+                for bottom in range(0, int(HEIGHT), STRAP_SEGMENT):
+                    top = min(HEIGHT, bottom + STRAP_SEGMENT)
+                    out.append("        " + rect(x - STRAP_WIDTH / 2, bottom, x + STRAP_WIDTH / 2, top))
         out += ["    END", f"  END {net}"]
 
     # M5 and M7 open over the pin field for access
@@ -170,8 +175,8 @@ def write_lib(corner, path):
                 f"    bit_width : {width};", f"    bit_from : {width - 1};", "    bit_to : 0;",
                 "    downto : true;", "  }"] if f"  type (bus{width}) {{" not in out else []
 
-    # 150 mA from VDD at SS, scaled by voltage at FF
-    leakage = 94.5e9 if corner == "ss" else 150.0 * c["voltage"] * 1e9
+    # the 150 mA that the phy draws from VDD is given to sign-off as the macro's power, which adds to this figure
+    leakage = 0.0
     out += [f"  cell ({CELL}) {{", "    is_macro_cell : true;", "    dont_touch : true;", "    dont_use : true;",
             "    area : 7200;", f"    cell_leakage_power : {leakage:.0f};"]
     for net, use in SUPPLIES:

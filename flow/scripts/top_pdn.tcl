@@ -74,35 +74,44 @@ foreach mterm [[$phy getMaster] getMTerms] {
   set name [$mterm getName]
   if {$name ni {VDD VSS VDDA VSSA}} continue
   set net [$block findNet $name]
+  # a strap is given as several abutting segments, so each is taken once, from its lowest segment
+  set bottoms [dict create]
   foreach mpin [$mterm getMPins] {
     foreach geometry [$mpin getGeometry] {
-      set x1 [expr {$origin_x + [$geometry xMin]}]
-      set x2 [expr {$origin_x + [$geometry xMax]}]
-      set bottom [expr {$origin_y + [$geometry yMin]}]
-      if {$name in {VDD VSS}} {
-        foreach swire [$net getSWires] {
-          foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
-            if {[$wire xMin] == $x1 && [$wire xMax] == $x2 && [$wire yMax] < $bottom} {
-              odb::dbSBox_create $swire $m9 $x1 [$wire yMax] $x2 $die_top STRIPE
-              incr carried
-            }
+      set key [list [$geometry xMin] [$geometry xMax]]
+      if {![dict exists $bottoms $key] || [$geometry yMin] < [dict get $bottoms $key]} {
+        dict set bottoms $key [$geometry yMin]
+      }
+    }
+  }
+  dict for {key lowest} $bottoms {
+    lassign $key strap_x1 strap_x2
+    set x1 [expr {$origin_x + $strap_x1}]
+    set x2 [expr {$origin_x + $strap_x2}]
+    set bottom [expr {$origin_y + $lowest}]
+    if {$name in {VDD VSS}} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+          if {[$wire xMin] == $x1 && [$wire xMax] == $x2 && [$wire yMax] < $bottom} {
+            odb::dbSBox_create $swire $m9 $x1 [$wire yMax] $x2 $die_top STRIPE
+            incr carried
           }
         }
-      } else {
-        set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $m9 $x1 $bottom $x2 $die_top STRIPE
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} {
-          set bterm [odb::dbBTerm_create $net $name]
-          $bterm setIoType INOUT
-          $bterm setSigType [$net getSigType]
-        }
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 $x1 $bottom $x2 $die_top
-        $bpin setPlacementStatus FIRM
-        incr carried
       }
+    } else {
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $m9 $x1 $bottom $x2 $die_top STRIPE
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 $x1 $bottom $x2 $die_top
+      $bpin setPlacementStatus FIRM
+      incr carried
     }
   }
 }
