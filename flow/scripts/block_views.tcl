@@ -36,6 +36,27 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
 
+# supply pins as segments about 10 um long, one M8 strap pitch of the top, in this session only
+# a solver that loads a block at the centre of each pin shape then spreads its current over the block
 if {$corner eq "ss"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set segment [expr {round(10.8 * $dbu)}]
+  foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$y2 - $y1 <= $segment} continue
+        odb::dbBox_destroy $box
+        set count [expr {int(ceil(double($y2 - $y1) / $segment))}]
+        for {set i 0} {$i < $count} {incr i} {
+          set bottom [expr {$y1 + ($y2 - $y1) * $i / $count}]
+          set top [expr {$y1 + ($y2 - $y1) * ($i + 1) / $count}]
+          odb::dbBox_create $bpin $layer $x1 $bottom $x2 $top
+        }
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }
