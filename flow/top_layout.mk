@@ -1,5 +1,5 @@
 # top, clock tree to layout
-.PHONY: cts-top route-top eco-top final-top
+.PHONY: cts-top route-top eco-top final-top bumps
 TOP_SDC = SDC=flow/rcc_top.func.sdc
 TOP_MACRO_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
 	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib"
@@ -38,3 +38,7 @@ final-top: $(TOP)/eco.odb $(PHY_GDS)
 		DESIGN_CONFIG=$(CURDIR)/flow/rcc_top/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 		TILE_RESULTS=$(abspath $(TILE_VIEWS)) ADDITIONAL_GDS="$(abspath $(TILE_GDS)) $(abspath $(PHY_GDS))" do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+# bump centres as sign-off feed points, from the grid of the placed top
+bumps: $(TOP)/pdn.odb
+	STAGE_IN=$(TOP)/pdn.odb BUMPS_OUT=signoff/rcc_top.bumps.toml $(OPENROAD) -python flow/scripts/bump_map.py

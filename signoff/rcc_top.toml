@@ -1,4 +1,4 @@
-include = "signoff/rcc_top.limits.toml"
+include = ["signoff/rcc_top.limits.toml", "signoff/rcc_top.bumps.toml"]
 design = "designs/rcc_top.json"
 
 [files]
