@@ -257,6 +257,50 @@ lassign [pad_chain clkbuf_phy $net $phy_x [expr {$halo_bottom - 1.5}] $phy_targe
 puts [format "cts: phy clock pin at %.1f ps behind %s and %d buffers, S1 registers at %.1f ps, aimed at %.1f ps" \
   $phy_pin [[[$best getFirstOutput] getInst] getName] [expr {$pads + 1}] $s1_mean $phy_target]
 
+# far sinks
+# the tree builder joins lone registers along the tile edges (S2 controls, tile resets, lockup latches) into
+# leaves up to 290 um long, whose slew at those registers reached 277 ps at TT against 60; each group of sinks
+# that lies more than 50 um from its driver gets a buffer of its own beside it
+# copies of the driver fed from its parent net instead loaded the parents, and host port skew rose from 92 to 143 ps
+set far 50.0
+set cell 20.0
+set sink_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] eq [$root getName]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sink_nets $net
+      break
+    }
+  }
+}
+set far_groups 0
+foreach net $sink_nets {
+  lassign [pin_xy [$net getFirstOutput]] driver_x driver_y
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
+    dict lappend groups "[expr {int($x / $cell)}] [expr {int($y / $cell)}]" $iterm
+  }
+  dict for {key loads} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [pin_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    pad_buffer clkbuf_far_$far_groups BUFx4_ASAP7_75t_L $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $loads
+    incr far_groups
+  }
+}
+puts "cts: $far_groups groups of far sinks given a buffer of their own"
+
 # legalize the tree
 detailed_placement
 global_connect

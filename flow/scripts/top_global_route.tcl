@@ -25,7 +25,8 @@ puts [format "route: global, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+# the spine's long nets came out of the route up to 18% over the slew limit, so repair aims 10% lower
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
