@@ -18,6 +18,20 @@ puts [format "eco: before, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f 
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
 
+# scan enable nets keep their wires
+# the router finds no access point on some SDFH SE pins once the wires around them are in place (DRT-1231),
+# so a scan enable net that is routed again cannot be finished; scan_en is held in both modes, so nothing on it needs repair
+# scan flops and clock gates are never resized, since SDF* and ICG* are barred
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set scan_enable_nets [[$iterm getNet] getName] 1
+  }
+}
+set_dont_touch [get_nets [dict keys $scan_enable_nets]]
+puts "eco: [dict size $scan_enable_nets] scan enable nets held"
+
 # repair on the routed wires
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -87,6 +101,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[dict exists $scan_enable_nets [$net getName]]} continue
     # a neighbour's clock keeps its wires, to hold the tree's latency
     if {![dict exists $changed_names [$inst getName]] && [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] 1
@@ -97,38 +112,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# cells whose pins lost every access point in an earlier ECO route (DRT-1231), with wires of other nets
-# over them; their nets and those of the cells around them are routed again as well
-if {[info exists ::env(ECO_ACCESS)]} {
-  set access_file $::env(ECO_ACCESS)
-  set margin_x [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-  set margin_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set stream [open $access_file]
-  foreach line [split [read $stream] "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string index $name 0] eq "#"} continue
-    set cell [$block findInst $name]
-    if {$cell eq "NULL"} {
-      error "eco: $name in [file tail $access_file] is not in the design"
-    }
-    set box [$cell getBBox]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] + $margin_x < [$box xMin] || [$other xMin] - $margin_x > [$box xMax] ||
-          [$other yMax] + $margin_y < [$box yMin] || [$other yMin] - $margin_y > [$box yMax]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} continue
-        dict set touched [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-  close $stream
-}
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
