@@ -92,6 +92,14 @@ final-tile: $(TILE)/eco.odb
 	$(call orfs,rcc_tile) do-gds
 	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
 
+# the SRAM's view for sign-off's power, without the kit's power groups
+SRAM_LIB = build/views/fakeregfile_128x64.lib
+.PHONY: sram-liberty
+sram-liberty: $(SRAM_LIB)
+$(SRAM_LIB): $(LIBS)/fakeregfile_128x64.lib flow/scripts/sram_liberty.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/sram_liberty.py $< $@
+
 # top
 .PHONY: tile-views place-top check-top-floorplan check-top-floorplan-case
 TILE_VIEWS = $(TILE)/views
@@ -142,7 +150,7 @@ model:
 CI_OUT = build/signoff
 # each signoff run beside the flow gets a fixed share of the cores
 CI_SIGNOFF_CORES = 3
-ci:
+ci: sram-liberty
 	mkdir -p $(CI_OUT)
 	status=0; \
 	signoff run signoff/rcc_tile.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile \
@@ -183,7 +191,7 @@ layout:
 # each step runs even when one before it failed, and the target fails at the end if any did
 SIGNOFF_OUT = build/signoff
 
-signoff:
+signoff: sram-liberty
 	status=0; \
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views || status=1; \
 	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \

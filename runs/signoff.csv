@@ -8,7 +8,7 @@ rcc_tile,excepted_endpoints,0
 rcc_tile,exceptions,2
 rcc_tile,hold_slack_ns,-0.001488
 rcc_tile,period_ns,1.176
-rcc_tile,power_mw,54.6481
+rcc_tile,power_mw,26.3652
 rcc_tile,setup_slack_ns,-0.063329
 rcc_tile,synth_cells,34902
 rcc_tile,timed_endpoints,37378

@@ -6,9 +6,11 @@ synth = "build/rcc_tile/synth.v"
 odb = "build/rcc_tile/final.odb"
 gds = "build/rcc_tile/final.gds"
 
+# the kit's view without its power groups (make sram-liberty), since the specification gives each SRAM 2.5 mW
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
