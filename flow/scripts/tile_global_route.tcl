@@ -29,13 +29,15 @@ puts [format "route: global, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1
 
 # repair on the global routes
 # legalizing and routing again after a repair costs tens of ps on the map's read path, so a second round follows
+# the ECO route of the tile stops at DRT-1231, so these repairs keep margins for extraction: the routed tile
+# had 22 pins over the slew limit and hold -1.5 ps after repair for 5 ps here
 proc repair_round {round reports} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 10 -repair_tns 100
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5 -setup_margin 0
+  repair_timing -hold -hold_margin 15 -setup_margin 0
   set_dont_use $delay_cells
   detailed_placement
   check_placement -verbose
