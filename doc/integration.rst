@@ -7,7 +7,7 @@ Chip integration
 
 ``rcc_top`` is a hard block with one clock, ``clk`` (850 MHz in ``func``, 100 MHz in ``shift`` with ``scan_en`` high), and an asynchronous active-low ``rst_n`` that must be low for at least 4 cycles with ``clk`` running. Its signal ports are on the south edge at the spine and face the capture and host block. The host ports expect 530 ps of input delay and 590 ps of output delay. ``host_cfg_ready`` is registered and ``host_evt_ready`` drives the output stage directly.
 
-The block routes signals up to M7. M8 and M9 carry supply only, and bumps are feed points on M9 straps no wider than 2 um, VDD and VSS alternating about 30 um apart over the core. Static IR drop at the top is held within 2.5% of 0.63 V from the bumps. The hand-off contains the top GDS with its four tile instances, LEF, Liberty, netlist, SPEF and SDC by mode, the PHY views, and the port budgets of the tile.
+The block routes signals up to M7. M8 and M9 carry supply only, and bumps are feed points on M9 straps no wider than 2 um, VDD and VSS alternating, a bump every 30 um along each core strap and three on each strap over the PHY, 15 um apart. The bump centres are listed in signoff/rcc_top.bumps.toml. Static IR drop at the top is held within 2.5% of 0.63 V from the bumps. The hand-off contains the top GDS with its four tile instances, LEF, Liberty, netlist, SPEF and SDC by mode, the PHY views, and the port budgets of the tile.
 
 Note to the SerDes team
 =======================
@@ -33,9 +33,9 @@ The block was built on the following assumptions about ``hdr_rx_phy``. Please co
    * - routing keep-out
      - none of our signals over the footprint on M1 to M7; your LEF obstructs M1 to M8, with M5 and M7 stopping 0.2 um short of the pin field
    * - VDD
-     - 150 mA from core VDD spread over the footprint, fed by bumps on your M9 VDD straps, 20 um apart
+     - 150 mA from core VDD spread over the footprint, fed by three bumps on each of your M9 VDD straps (7.5, 22.5 and 37.5 um above the south edge); the Liberty views state no leakage, since our sign-off takes the 150 mA as the macro's power
    * - VDDA, VSSA
-     - your own M9 straps with their own bumps, apart from the core grid
+     - your own M9 straps with their own bumps (three on each, as for VDD), apart from the core grid; no current was given, so please state it
    * - M9 straps
      - at most 2 um wide
    * - SOP rule

@@ -269,7 +269,13 @@ Static IR drop is limited to 3% of 0.63 V per rail (18.9 mV), shared because the
 
 The PHY draws 150 mA (94.5 mW) from VDD over its 160 x 45 um footprint (7,200 um2), a current density J = 20.8 uA/um2 (13 W/mm2). Fed from bumps south of the PHY through M9 (0.4 ohm/sq) with half of M9 given to VDD, the drop across the 45 um height is 0.15 A x 0.4 x 45 / (2 x 80) = 16.9 mV (2.7%), above the top's share, so the PHY's bumps land on its own M9 straps.
 
-Each rail is then a square array of bumps at pitch p, each bump feeding a p x p area through one M9 strap of width w (at most 2 um, the kit's maximum) with the load spread along it. The drop at the end of the strap is J x p x p x (0.4 / w) x p / 8 = J x 0.4 x p^3 / (8 w). With w = 2 um, p = 30 um gives 14.1 mV (2.2%), nearly the whole top share, and p = 20 um gives 4.2 mV (0.66%). Over the PHY each rail therefore has straps at 20 um with bumps 20 um apart along them. The 45 um height fits two bumps per strap, 12.5 um and 32.5 um from the south edge, whose longer arm of 12.5 um gives 6.5 mV (1.0%). VDDA and VSSA have their own straps and bumps among these, apart from the core grid. Over the core the same formula allows p = 30 um up to about 9 uA/um2, far above the tiles' expected density, so the core bumps are 30 um apart until the first power figure sets the pitch.
+Each rail is then a square array of bumps at pitch p, each bump feeding a p x p area through one M9 strap of width w (at most 2 um, the kit's maximum) with the load spread along it. The drop at the end of the strap is J x p x p x (0.4 / w) x p / 8 = J x 0.4 x p^3 / (8 w). With w = 2 um, p = 30 um gives 14.1 mV (2.2%), nearly the whole top share, and p = 20 um gives 4.2 mV (0.66%).
+
+The PHY's LEF has eight M9 straps 1.8 um wide and 20 um apart: VDD at 10, 50 and 130 um from its west edge, VSS at 30, 70 and 150 um, VDDA at 90 um and VSSA at 110 um. Each VDD strap therefore carries a third of the 150 mA, 1.11 mA for each um of its 45 um length, through r = 0.4 / 1.8 = 0.22 ohm per um. A bump on the strap feeds an arm of length L on either side, whose far end drops by 1.11 mA/um x r x L^2 / 2. Two bumps per strap (12.5 and 32.5 um above the south edge) leave arms of 12.5 um and 19.4 mV (3.1%), over the share, so each PHY strap has three bumps 15 um apart, at 7.5, 22.5 and 37.5 um, whose arms of 7.5 um give 7.0 mV (1.1%). VDDA and VSSA have their own straps and bumps among these, apart from the core grid.
+
+Over the core each M9 strap has a bump every 30 um, and the straps of one rail are 40 um apart, so VDD and VSS bumps alternate 20 um apart across the straps and 15 um apart along them. A tile draws 54.6 mW over 12,070 um2 (7.2 uA/um2), which the same formula with a 40 x 30 um area per bump gives as 7.2 mV (1.1%) on M9 alone, before the M8 mesh under it shares the current.
+
+The bump centres are written from the top's grid by ``make bumps`` into the sign-off configuration (``power.sources``). Sign-off's solver loads a macro at the centre of each of its supply pin shapes, so the PHY's LEF gives each strap as nine 5 um segments and the tile's LEF, written for the top, gives each M7 supply pin as 20 segments, one M8 pitch long, which spreads each macro's current over its footprint as in the derivation above. The PHY's 94.5 mW is given to sign-off as the macro's power on VDD, and its Liberty states no leakage, which would otherwise be counted again and loaded on VDDA and VSSA as well. No current is stated for VDDA and VSSA, so their drop is not judged in earnest.
 
 Scan
 ====
