@@ -19,10 +19,19 @@ route-top: $(TOP)/cts.odb
 	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
 
 # last violations on the extracted wires
-eco-top: $(TOP)/route.odb
+# the ECO route stopped at DRT-1231 as the tile's did (runs/rcc_top_route.rst), so by default the top is
+# finished from its detailed route, with margins at global route instead; TOP_ECO=yes runs the ECO round
+TOP_ECO = no
+$(TOP)/route.spef: $(TOP)/route.odb
 	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+
+eco-top: $(if $(filter yes,$(TOP_ECO)),$(TOP)/route.spef)
+ifeq ($(TOP_ECO),yes)
 	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb STAGE_OUT=$(TOP)/eco.odb \
 		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
+else
+	cp $(TOP)/route.odb $(TOP)/eco.odb
+endif
 
 # pins and outline of the phy, for the merge
 $(PHY_GDS): views/gen_phy_views.py

@@ -25,12 +25,14 @@ puts [format "route: global, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1
 
 # repair on the global routes
 global_route -start_incremental
-# the spine's long nets came out of the route up to 18% over the slew limit, so repair aims 10% lower
-repair_design -slew_margin 10 -cap_margin 10
+# repair here must leave the extracted route clean, since the top's ECO route can stop at DRT-1231:
+# the spine's long nets came out of the route up to 18% over the slew limit, so repair aims 20% lower,
+# and scan hops lost up to 21 ps of hold from these estimates to extraction, so hold keeps 25 ps
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 25 -setup_margin 0 -verbose
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
