@@ -111,3 +111,35 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 (router and DRC deck); 2 shorts into the tiles at LVS
      - 62.1%
+   * - Tile ECO, second series, runs 4 to 6 (runs/tile_route.rst)
+     - ECO route, stopped at DRT-1231 each time
+     - -63.3 (extracted, before the ECO)
+     - -294.8
+     - -1.5
+     - not rerouted
+     - not reached
+     - 8,470 um2, 70.8%
+   * - Tile sign-off again, SRAMs at 2.5 mW (runs/signoff_tile.rst)
+     - signoff on the same GDS
+     - -63.3 (extracted)
+     - -294.8
+     - -1.5
+     - 0
+     - 0 (router and DRC deck)
+     - 8,470 um2, 70.8%
+   * - QP map read change, trial tile (runs/tile_map_read.rst)
+     - global route; detailed route started
+     - +65.1 (placement), +4.4 (global route)
+     - 0
+     - +9.7 (global route)
+     - 0 (43.2% of resources)
+     - not reached
+     - 8,558 um2, 75%
+   * - Top, second route on the final tile LEF, no ECO (runs/rcc_top_route.rst)
+     - GDS, signoff
+     - +18.9 (extracted)
+     - 0
+     - +3.0
+     - 0 (22.9% of resources)
+     - 0 (router and DRC deck); LVS clean
+     - 4,730 um2 of cells, 63%

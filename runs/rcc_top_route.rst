@@ -80,7 +80,73 @@ On the final views the finish read setup +14.5 ps at SS and hold +3.1 ps at FF; 
 
 Every check under "failed" failed only on its own pending row, under which nothing failed any more: DRC found 0 violations, slack passed in both modes at SS, TT and FF (setup +14.5 ps, hold +3.1 ps), and gate-level simulation passed. The open checks and their figures are in signoff/pending: 108 data pins and 52 clock pins over their slew limits, IR drop of 67% at the PHY, two shorts of top wires into the tiles (the top was routed on the tile LEF from the clock tree stage, whose obstructions differ from the final tile's), the scan and reset entries that the configuration lacked, and one register (``u_evt_merge.host_evt_data[125]``) whose next state differs from the RTL.
 
+Second route, on the final tile LEF
+===================================
+
+The top was then taken again from synthesis (``place-top``, ``cts-top``, ``route-top``, ``final-top``, 6 to 8 threads) on the tile views written from the routed tile, with four changes: the tile LEF and the PHY LEF give their supply pins as segments, the PHY's Liberty states no leakage (its 94.5 mW is the macro's power in the locked limits), the tree gives lone far sinks a buffer of their own, and sign-off feeds the grid at the bump centres (``make bumps``).
+
+IR drop
+-------
+
+With the six M9 pin shapes of each rail as sources the PHY read 67%. With the bump centres as sources on the old database it still read 17.3% on VDD and 49% on VDDA. The solver's files showed why: each macro is loaded at the centre of each of its supply pin shapes, so the PHY's current entered each M9 strap at mid-height, 10 um from the nearest bump (three segments of 50.9 mA each, 109 mV), each tile's 87 mA entered its five M7 pins at mid-height (72 mV at ``u_tile_sw``), and the PHY's Liberty leakage was counted on top of the macro power and loaded on VDDA too (425 mW in all). With segmented pins, three bumps on each PHY strap and no PHY leakage::
+
+  Worstcase IR drop: 5.10e-03 V   Percentage drop: 0.81 %   (VDD)
+  Worstcase IR drop: 4.02e-03 V   Percentage drop: 0.64 %   (VSS)
+
+VDDA and VSSA read 0.01%; no current is stated for them.
+
+Clock tree
+----------
+
+The stock tree had joined lone registers along the tile edges (S2 controls, tile resets, lockup latches) into leaves up to 290 um long. A first fix gave every group of sinks more than 25 um from its driver a copy of that driver, fed from the parent net; it loaded the parents, and host port skew at the tree stage rose from 92 to 143 ps, so it was dropped. The kept fix gives groups more than 50 um away a BUFx4 of their own on the leaf (19 groups), and host port skew stayed at 90 ps.
+
+Routing and ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+     - notes
+   * - tree, after repair
+     - +6.1 / 0
+     - +4.7
+     - PHY clock pin minus S1 +101 ps (-35 to +112)
+   * - global route, first try, after repair (slew 10%, hold 5 ps)
+     - +2.6 / 0
+     - +5.0
+     - no overflow (22.9% of resources)
+   * - detailed route, first try
+     - +16.4 / 0 (extracted)
+     - -15.8 (9 scan inputs)
+     - 0 violations, 36 min, 23.2 GB peak
+   * - ECO on the first try
+     - 
+     - 
+     - 117 buffers and 124 resized cells for 341 slew misses at a 10% margin, 9 hold buffers; detailed route stopped at ``DRT-1231`` on ``u_evt_merge.gen_skid[2].spare_data[73]$_DFFE_PP_/D`` after two iterations (8,327 to 430 violations)
+   * - global route, second try, after repair (slew 20%, hold 25 ps)
+     - -1.0 / -1.7
+     - +15.7
+     - 345 buffers for 421 slew misses; the hold repair stood at +9.4 ps on one endpoint for about 3,000 iterations before it went on
+   * - detailed route, second try
+     - 
+     - 
+     - 0 violations, 30 min, 24.3 GB peak
+   * - finish, extracted, no ECO
+     - +18.9 / 0
+     - +3.0
+     - PHY clock pin minus S1 +65.4 ps at SS (-19.5 to +86.1), +53.5 ps at FF
+
+The ECO route failed here as it did on the tile, so the top is now finished from its detailed route (``TOP_ECO = no``), with the margins of the second try at global route.
+
+Sign-off
+--------
+
+``signoff run signoff/rcc_top.toml --record`` on the second route: slack passes in both modes at SS, TT and FF, and so do LVS (VDDA and VSSA on their own nets and pins, no short into a tile), macros (the tile LEF is the one routed on), IR drop, grid, power, gate-level simulation and crossings. Open: 143 pins over the slew limit at SS (worst 474 ps at ``_12898_/Y``, the INVx2 behind an S2 station of bus 7 that drives ``u_tile_se``), one port register 66.5 ps from the mean clock arrival at SS against 58.8 (``u_evt_merge.head_data[27]``), clock slew up to 139 ps at TT on 19 pins (``scan_lockup_1``), and the rows of the command's faults.
+
 Not checked
 ===========
 
-The shift mode was timed only by ``signoff``. The top was not routed again on the final tile LEF, and its IR drop has not been studied.
+The slew misses were not studied: the repair at global route does not see them, and without an ECO nothing mends them after detailed routing.

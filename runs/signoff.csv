@@ -13,3 +13,17 @@ rcc_tile,setup_slack_ns,-0.063329
 rcc_tile,synth_cells,34902
 rcc_tile,timed_endpoints,37378
 rcc_tile,wire_length_um,272587
+rcc_top,bench_header_rate_mps,425.2
+rcc_top,cell_area_um2,4730.48
+rcc_top,core_area_um2,96414.3
+rcc_top,die_area_um2,96518.1
+rcc_top,excepted_endpoints,4
+rcc_top,exceptions,8
+rcc_top,hold_slack_ns,0.003016
+rcc_top,max_delays_ns,11.176
+rcc_top,period_ns,1.176
+rcc_top,power_mw,218.099
+rcc_top,setup_slack_ns,0.018875
+rcc_top,synth_cells,14742
+rcc_top,timed_endpoints,29308
+rcc_top,wire_length_um,764819

@@ -31,4 +31,30 @@ The one failure was the pending row of ``record``, which the same run filled (ru
    * - routing, drc, lvs
      - 272,587 um of wire, 0 router violations, 0 DRC violations, LVS clean (metal traced to the pins; the kit has no device deck)
 
-The setup misses are the QP map's read, from the phase register through the 256-way multiplexer to the macros' read address and to ``evt_data``. The hold misses are three scan inputs. IR drop peaks at the macro ``u_pipe.u_ram_b0_l2`` (4.2, 52.9 um, on the west edge, at the far side from the spine). Its cause has not been studied yet.
+The setup misses are the QP map's read, from the phase register through the 256-way multiplexer to the macros' read address and to ``evt_data``. The hold misses are three scan inputs. IR drop peaked at the macro ``u_pipe.u_ram_b0_l2`` (4.2, 52.9 um, on the west edge, at the far side from the spine).
+
+SRAMs at 2.5 mW
+===============
+
+That run drew 43.3 mW in the six macros, 7.2 mW each: the locked limits give each SRAM 2.5 mW as the macro's power, and sign-off adds it to the power in the kit's Liberty (4.7 mW each on the workload). The configuration now reads a run-time copy of the view without its power groups and leakage (``make sram-liberty``), so each SRAM draws the specification's 2.5 mW. The whole run was made again on the same final database::
+
+  SIGNOFF OPEN rcc_tile (not signed off): 26 passed; open: slack, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SRAMs at Liberty plus 2.5 mW
+     - SRAMs at 2.5 mW
+   * - power on the workload
+     - 54.6 mW (43.3 mW in the macros)
+     - 26.4 mW (15.0 mW in the macros)
+   * - IR drop, VDD
+     - 0.82%
+     - 0.29% (1.83 mV at ``place2236``, 54.7, 113.4 um)
+   * - IR drop, VSS
+     - 0.84%
+     - 0.29% (1.86 mV at ``u_pipe.u_ram_b0_l2``)
+
+Slack and slew are unchanged. runs/signoff.csv holds the new power figure.

@@ -173,6 +173,29 @@ The ECO stage (``eco.tcl``) extracts the routed tile in a session of its own, re
 
 The first run routed only the changed nets (63). The second also took the wires off every net of the cells beside a changed cell (1,154 nets), and the third kept new and resized cells one site from their neighbours. The same pin failed each time; the flop and its neighbours were not moved, so the cause is not yet understood. The final tile (``final-tile``) was therefore made from the detailed route without ECO, and its setup, hold and slew misses stand in the pending list.
 
+ECO, second series
+------------------
+
+Three more ECO runs were made on the same routed tile, at 6 threads, each with the repair aiming 10% below the slew limit (sign-off had found 22 pins over it where ``repair_design`` saw one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - 4
+     - wires taken off every net of the cells within 3 um of ``u_map0.valid[135]`` as well
+     - pin access passed; iteration 0 of the detailed route reached 50% with 2,440 violations, then ``DRT-1231`` on ``u_map0.valid[229]$_SDFFE_PN0P_/SE``
+   * - 5
+     - scan enable nets held (``set_dont_touch``, wires kept, 852 nets), the access list dropped
+     - ``DRT-1231`` on ``u_map0.valid[135]$_SDFFE_PN0P_/SE`` again, in iteration 0
+   * - 6
+     - run 5 stopped before routing, changed cells listed
+     - 36 changed cells (27 ``HB4xp67`` hold buffers, 7 slew and wire buffers, 2 resized cells); none lies within 20 um of either failing flop, and none of their nets was taken off
+
+Run 4 showed that taking wires off moves the failure to another SE pin of the same map array, and run 6 that the failing pins are far from every change. The original detailed route found access to both pins, so the access point is lost only inside the ECO route; the cause is not found. The stage therefore finishes the tile from its detailed route by default (``TILE_ECO = no`` in the Makefile), and the next tile run must meet slew and hold before detailed routing instead of in an ECO.
+
 Not checked
 ===========
 

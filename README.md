@@ -8,32 +8,39 @@ The picture is the routed top of this commit's run (`make pictures`): macros in 
 
 ## Status
 
-Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The tile passes 25 checks, among them DRC, LVS, routing, grid, gate-level simulation, equivalence, crossings, clocks and constraints, and misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs, the slew limit on 22 pins and its 0.5% share of IR drop (0.84%). Its ECO stage, which should mend the first three, stopped three times at a pin without access point (DRT-1231), so the final tile is the detailed route without ECO. The top was routed on tile views written from the tile's clock tree stage and repaired by one ECO round; with the final tile views its setup and hold slack pass in both modes at every corner, but it misses slew, clock slew and IR drop (67% at the PHY, whose supply path is not yet understood), and its route has two shorts into the tiles, whose final LEF differs from the one it was routed on. Its GDS holds the routed tile four times. Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): `[[inserted]]` takes only the top's own ports, so the tiles' scan inputs, which scan stitching rewires, show as differing macro inputs in `equiv` and `rtl`; the project's scan flush through all 16 chains of the final netlist stands in for them. Figures that rest on the SRAM's typical-only view with a 10% derate are estimates.
+Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The figures below are of the RTL frozen at 5881e34; the layout of the QP map read change (8c24613) is under way (runs/tile_map_read.rst).
+
+The tile passes 26 checks, among them DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, clocks and constraints. It misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs and the slew limit on 22 pins. Its ECO route stops at a pin without access point (DRT-1231) however the changed nets are chosen, so the tile is finished from its detailed route. The QP map read change takes the read off that path: the trial tile reaches setup +65.1 ps at placement and +4.4 ps at global route.
+
+The top was routed again on the final tile LEF. Its setup and hold pass in both modes at SS, TT and FF (+18.9 ps and +3.0 ps on the extracted route, without ECO), and LVS, IR drop (0.81% on VDD with the bump centres as sources), macros, grid, power and gate-level simulation pass. It misses the slew limit on 143 pins (worst 474 ps, the inverters behind the S2 stations of bus 7), clock slew on 19 pins (139 ps at TT against 60) and port skew on one register (66.5 ps against 58.8). Its GDS holds the routed tile four times.
+
+Every miss is listed in signoff/pending with its figure. Four rows there are faults of the command (`tool:`): `[[inserted]]` takes only the top's own ports, so the tiles' scan inputs, which scan stitching rewires, show as differing macro inputs in `equiv` and `rtl`, and the project's scan flush through all 16 chains of the final netlist stands in for them; and the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup -63.3 ps (10 endpoints), extracted, `signoff` | runs/tile_route.rst, second attempt; this commit |
-| core clock at SS, flat | as above | setup -56.9 ps (28 endpoints, the tile paths in four copies), `make flat-timing` | this commit |
-| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); flat -2.1 ps (2 endpoints) | this commit |
-| PHY clock pin minus S1 | -35 to +550 ps | +73.2 ps at SS, +59.7 ps at FF (flat, extracted) | `make flat-timing`; this commit |
+| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup -63.3 ps (10 endpoints), extracted, `signoff` | runs/signoff_tile.rst; layout of 5881e34 |
+| core clock at SS, top | as above | setup +18.9 ps (extracted), `signoff` slack passes | runs/rcc_top_route.rst, second route; this commit |
+| core clock at SS, flat | as above | setup -56.9 ps (31 endpoints, the tile paths in four copies), `make flat-timing` | this commit |
+| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); top +3.0 ps; flat +0.6 ps | this commit |
+| PHY clock pin minus S1 | -35 to +550 ps | +65.4 ps at SS, +53.5 ps at FF (flat, extracted) | `make flat-timing`; this commit |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench` |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
-| tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um); final 70.8% | `make check-utilization`; `signoff` placement |
+| tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um); final 70.8% | `make check-utilization`; layout of 5881e34 |
 | channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; this commit |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (final top) | `make check-phy-keepout`; this commit |
-| SLVT share | at most 25% per level | tile 5.9%, top 9.2% of cells (final) | `make check-slvt`; this commit |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.84% (VSS), 0.82% (VDD) at u_pipe.u_ram_b0_l2; top 67.0% (VDD) at u_phy | `signoff` ir at both levels; this commit |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 2 shorts into the tiles, VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; this commit |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; this commit |
+| SLVT share | at most 25% per level | tile 5.9%, top 7.4% of cells (final) | `make check-slvt`; this commit |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VSS), top 0.81% (VDD); summed at the tile pins 1.10% (VDD) and 0.85% (VSS) | `signoff` ir at both levels, `make check-ir`; this commit |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; this commit |
 | setup and hold, top level | met | met in func and shift at SS, TT and FF on the tile's final views | `signoff` slack, top; this commit |
-| cells | about 120,000 placed | tile 41,064 placed cells (with tree, repair and hold buffers), top 22,931 | `signoff` placement |
+| cells | about 120,000 placed | tile 41,064 placed cells (with tree, repair and hold buffers), top 28,436 placed cells, about 192,700 placed over both levels; 141,022 logic cells over both levels (buffers and ties aside) | `signoff` placement and size |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. After the clock tree, hold repair (3,766 delay cells, one a short scan hop) and routing repair the tile has 41,064 placed cells, so the four tiles and the top hold about 187,000.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. After the clock tree, hold repair (3,766 delay cells, one a short scan hop) and routing repair the tile has 41,064 placed cells; with the top's 28,436 the two levels place about 192,700, and sign-off counts 141,022 logic cells over both levels, buffers and ties aside.
 
 Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5%; both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
 
 ## RTL freeze
 
-The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. The known candidate is the QP map's read path in the tile, which misses setup by 63 ps at SS (runs/signoff_tile.rst).
+The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. Commit 8c24613 is the one such change so far: the QP map read address is registered a cycle ahead, decoded one-hot, because the tile's sign-off slack report showed the map read path 63 ps short at SS (runs/tile_map_read.rst). The tile stays cycle-exact at its ports (sequential equivalence run against the frozen RTL, and every bench run); its layout has not yet been finished.
 
 ## Layout of the repository
 
