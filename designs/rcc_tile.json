@@ -59,7 +59,8 @@
       "+test=evt_backpressure",
       "+test=ready_toggle",
       "+test=read_during_burst",
-      "+test=back_to_back_reads"
+      "+test=back_to_back_reads",
+      "+test=map_read_behind_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -114,7 +114,7 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
    * - ``test=timeout_wrap``
      - ticks longer than a scanner round, so every timeout is checked for the exact tick: requests sent just below 2^32 and flagged across the wrap, a restart by a go-back copy, a 2^31 threshold met by a jump of 2^31 and one met 4 ticks after it, every threshold exponent from 2 to 31 met 4 ticks after its context is written and exponent 32 never; then two timeouts in one tick whose records move apart by one cycle for each configuration context access between their scanner visits
    * - ``test=reset_mid_traffic``
-     - tile ``rst_n`` during marked traffic on both directions and configuration; every register at its reset value, and all 512 map entries read from reset, then after writing all ones, valid with index 0, and a pattern upwards and downwards
+     - tile ``rst_n`` during marked traffic on both directions and configuration; every register at its reset value, and all 512 map entries read from reset, then after writing all ones, valid with index 0, a pattern upwards and downwards, and every entry valid with its own row and with the complement of its row as index
    * - ``test=first_cycle_after_reset``
      - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before; then every lane of all 256 contexts written with an open window, an untracked ACK inside every window as the last header, a second reset, and all 768 lanes read back as 0
    * - ``test=evt_backpressure``
@@ -125,6 +125,8 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
      - register reads, and context reads of all three lanes during marked traffic, each checked against the model's lane after some slot between its acceptance and its answer; then reads in the idle slots right behind headers on the same context, checked for the exact slot; three-word headers followed at once by one-word packets on both directions; latency figure
    * - ``test=back_to_back_reads``
      - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
+   * - ``test=map_read_behind_wait``
+     - for each map, in the clear after a reset, a map read behind a context write that waits at the head of the skid buffer, with a register read held at the port whose address names another map entry; the map read is answered with its own entry once the clear ends, and the context write is read back
    * - ``test=workload``
      - one-word headers on both directions at one SOP every two cycles on contexts 104 to 151 (both banks), ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
@@ -155,6 +157,6 @@ The top bench (``rcc_top``) runs:
    * - ``test=wide_windows``
      - on all four tiles, one response each (ACK, READ First and Middle) that moves una by 2^23 - 1, 2^23 - 256, 2^23 or 2^24 - 2 on contexts with a flagged timeout, records, counters and ``sent_tick`` against the model
    * - ``test=tile_checks``
-     - every map entry of every tile from reset, then after all ones, valid with index 0, and a pattern written upwards and downwards; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
+     - every map entry of every tile from reset, then after all ones, valid with index 0, a pattern written upwards and downwards, and every entry valid with its own row and with the complement of its row as index; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
 
 Besides the benches, project scripts run the four-state reset simulation, the scan shift simulation through every chain, the PHY view test and the flat timing check.

@@ -56,7 +56,7 @@ Units
      - registers the port word, follows words 0 to 2 of a packet, extracts LRH, GRH, BTH, AETH, RETH and AtomicETH into a header record with a malformed flag, applies the SOP rule, two-entry record queue
    * - QP map (x2)
      - ``rcc_qp_map``
-     - 256 entries of valid and 8-bit index in flops per direction, one read port, used by the I stage in its own direction's cycles and by configuration reads in the other direction's; synthesis puts each row's index bits behind a clock gate
+     - 256 entries of valid and 8-bit index in flops per direction, one read port with a registered address, used by the I stage in its own direction's cycles and by configuration reads in the other direction's; synthesis puts each row's index bits behind a clock gate
    * - slot scheduler
      - ``rcc_slot_sched``
      - even cycles to direction 0, odd cycles to direction 1; an idle slot goes to a configuration context access, else to the timeout scanner
@@ -107,6 +107,15 @@ A header word takes one cycle in the rx port register and one in the extractor, 
      - write the new context, write the record into the FIFO, W moves to W2
 
 A slot that changes nothing writes nothing and forwards nothing. Configuration context accesses and scanner slots pass the same stages, so they are ordered with headers by slot.
+
+QP map read
+-----------
+
+A map is read in the I stage, and its entry goes in the same cycle to the macros' read address and, for a configuration read, to the response that ``evt_data`` takes at the next edge. The 256-way select therefore starts at registers. Each map registers its read address one cycle ahead, decoded into two one-hot halves of 16 bits (address bits [7:4] select a group of 16 rows and bits [3:0] a row within every group), so that each select register drives 16 rows and no multiplexer lies in front of the select. The address is taken from the next state of its sources: the slot phase, the DestQP[7:0] of the map's own queue head in the cycle before its own direction's slot, and the address of the next head of the configuration skid buffer before the other direction's slot.
+
+The configuration address follows ``cfg_addr`` whenever the skid buffer's head may be empty in the next cycle, without waiting for ``cfg_valid``, because ``cfg_valid`` arrives late and no map access reads the address of an empty head. In every cycle in which a lookup or a configuration read uses a map, its entry is therefore the one that the old address select on the current phase, queue head and skid buffer head would give, and the tile is cycle-exact at its ports. A map write takes effect at the end of its cycle, so a read of its entry in the same cycle returns the old entry and a read in any later cycle the new one.
+
+The configuration response is not cut further. It would need the map's entry a cycle before the read is performed, when the map's one read port belongs to the lookup of its own direction, or a later answer at ``evt_``.
 
 Context loop and forwarding
 ---------------------------

@@ -12,6 +12,7 @@ module rcc_hdr_extract
 
   output logic         head_valid,
   output hdr_t         head,
+  output logic [7:0]   head_qp_next,
   input  logic         head_pop,
 
   output logic         count_untracked,
@@ -186,6 +187,7 @@ module rcc_hdr_extract
   // record queue
   logic spare_valid;
   hdr_t spare;
+  hdr_t head_next;
   logic queue_full;
   logic push;
 
@@ -205,16 +207,23 @@ module rcc_hdr_extract
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    head_next = head;
     if (head_pop && spare_valid) begin
-      head <= spare;
+      head_next = spare;
     end else if (head_pop || !head_valid) begin
-      head <= record;
+      head_next = record;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
     if (head_pop || !spare_valid) begin
       spare <= record;
     end
   end
+
+  assign head_qp_next = head_next.dest_qp[7:0];
 
   // counts, registered
   always_ff @(posedge clk) begin

@@ -16,24 +16,24 @@ module rcc_slot_sched
 
   output logic       slot_valid,
   output logic       slot_dir,
+  output logic       slot_dir_next,
   output logic [1:0] slot_kind
 );
 
   logic phase;
+  logic phase_next;
   logic header;
 
   // phase 0 is direction 0's slot
+  assign phase_next = !reset && !phase;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= 1'b0;
-    end
-    else begin
-      phase <= !phase;
-    end
+    phase <= phase_next;
   end
 
   assign slot_valid = !reset && !clearing;
   assign slot_dir = phase;
+  assign slot_dir_next = phase_next;
   assign header = slot_valid && (phase ? head_valid1 : head_valid0);
 
   assign head_pop0 = header && !phase;

@@ -57,8 +57,10 @@ module rcc_tile
   logic                  count_drop_sop1;
   logic                  count_drop_clear0;
   logic                  count_drop_clear1;
-  logic [7:0]            map_read_address0;
-  logic [7:0]            map_read_address1;
+  logic [7:0]            head_qp_next0;
+  logic [7:0]            head_qp_next1;
+  logic [7:0]            map_read_next0;
+  logic [7:0]            map_read_next1;
   logic [INDEX_BITS:0]   map_rdata0;
   logic [INDEX_BITS:0]   map_rdata1;
 
@@ -73,6 +75,7 @@ module rcc_tile
   logic                  map_write0;
   logic                  map_write1;
   logic [7:0]            map_address;
+  logic [7:0]            map_address_next;
   logic [INDEX_BITS:0]   map_wdata;
   logic [4:0]            counter_select;
   logic                  counter_clear;
@@ -95,6 +98,7 @@ module rcc_tile
   logic                  scan_grant;
   logic                  slot_valid;
   logic                  slot_dir;
+  logic                  slot_dir_next;
   logic [1:0]            slot_kind;
   hdr_t                  slot_hdr;
   logic [INDEX_BITS:0]   slot_map;
@@ -126,6 +130,7 @@ module rcc_tile
     .rx_data          (rx0_data),
     .head_valid       (head_valid0),
     .head             (head0),
+    .head_qp_next     (head_qp_next0),
     .head_pop         (head_pop0),
     .count_untracked  (count_untracked0),
     .count_drop_sop   (count_drop_sop0),
@@ -142,55 +147,57 @@ module rcc_tile
     .rx_data          (rx1_data),
     .head_valid       (head_valid1),
     .head             (head1),
+    .head_qp_next     (head_qp_next1),
     .head_pop         (head_pop1),
     .count_untracked  (count_untracked1),
     .count_drop_sop   (count_drop_sop1),
     .count_drop_clear (count_drop_clear1)
   );
 
-  // one read port per map: the lookup in its own direction's slot, the configuration read in the other
-  assign map_read_address0 = slot_dir ? map_address : head0.dest_qp[7:0];
-  assign map_read_address1 = slot_dir ? head1.dest_qp[7:0] : map_address;
+  // next cycle's read address of each map: the lookup in its own direction's slot, the configuration read in the other
+  assign map_read_next0 = slot_dir_next ? map_address_next : head_qp_next0;
+  assign map_read_next1 = slot_dir_next ? head_qp_next1 : map_address_next;
 
   rcc_qp_map #(
     .QPS (QPS)
   ) u_map0 (
-    .clk           (clk),
-    .reset         (reset),
-    .write_enable  (map_write0),
-    .write_address (map_address),
-    .write_data    (map_wdata),
-    .read_address  (map_read_address0),
-    .read_data     (map_rdata0)
+    .clk               (clk),
+    .reset             (reset),
+    .write_enable      (map_write0),
+    .write_address     (map_address),
+    .write_data        (map_wdata),
+    .read_address_next (map_read_next0),
+    .read_data         (map_rdata0)
   );
 
   rcc_qp_map #(
     .QPS (QPS)
   ) u_map1 (
-    .clk           (clk),
-    .reset         (reset),
-    .write_enable  (map_write1),
-    .write_address (map_address),
-    .write_data    (map_wdata),
-    .read_address  (map_read_address1),
-    .read_data     (map_rdata1)
+    .clk               (clk),
+    .reset             (reset),
+    .write_enable      (map_write1),
+    .write_address     (map_address),
+    .write_data        (map_wdata),
+    .read_address_next (map_read_next1),
+    .read_data         (map_rdata1)
   );
 
   // slots
   rcc_slot_sched u_sched (
-    .clk         (clk),
-    .reset       (reset),
-    .clearing    (clearing),
-    .head_valid0 (head_valid0),
-    .head_valid1 (head_valid1),
-    .head_pop0   (head_pop0),
-    .head_pop1   (head_pop1),
-    .cfg_request (ctx_request),
-    .cfg_grant   (ctx_grant),
-    .scan_grant  (scan_grant),
-    .slot_valid  (slot_valid),
-    .slot_dir    (slot_dir),
-    .slot_kind   (slot_kind)
+    .clk           (clk),
+    .reset         (reset),
+    .clearing      (clearing),
+    .head_valid0   (head_valid0),
+    .head_valid1   (head_valid1),
+    .head_pop0     (head_pop0),
+    .head_pop1     (head_pop1),
+    .cfg_request   (ctx_request),
+    .cfg_grant     (ctx_grant),
+    .scan_grant    (scan_grant),
+    .slot_valid    (slot_valid),
+    .slot_dir      (slot_dir),
+    .slot_dir_next (slot_dir_next),
+    .slot_kind     (slot_kind)
   );
 
   assign slot_hdr = slot_dir ? head1 : head0;
@@ -285,6 +292,7 @@ module rcc_tile
     .map_write0       (map_write0),
     .map_write1       (map_write1),
     .map_address      (map_address),
+    .map_address_next (map_address_next),
     .map_wdata        (map_wdata),
     .map_rdata0       (map_rdata0),
     .map_rdata1       (map_rdata1),

@@ -25,6 +25,7 @@ module rcc_tile_cfg #(
   output logic                   map_write0,
   output logic                   map_write1,
   output logic [7:0]             map_address,
+  output logic [7:0]             map_address_next,
   output logic [$clog2(QPS):0]   map_wdata,
   input  logic [$clog2(QPS):0]   map_rdata0,
   input  logic [$clog2(QPS):0]   map_rdata1,
@@ -160,6 +161,18 @@ module rcc_tile_cfg #(
   assign map_write1 = perform_write & is_map1;
   assign map_address = head_address[7:0];
   assign map_wdata = head_data[INDEX_BITS:0];
+
+  // the next head entry's map address, for the map read a cycle ahead
+  // it takes the port whenever the head may be empty next, without cfg_valid, because no map access
+  // uses the address of an empty head and cfg_valid arrives late
+  always_comb begin
+    map_address_next = head_address[7:0];
+    if (skid_pop && spare_valid) begin
+      map_address_next = spare_entry[71:64];
+    end else if (skid_pop || !head_valid) begin
+      map_address_next = cfg_addr[7:0];
+    end
+  end
 
   assign counter_select = {head_address[5], head_address[3:0]};
   assign counter_clear = perform_write & is_counter;

@@ -640,13 +640,23 @@ module rcc_tile_tb;
     wait_reads();
 
     // every map entry from reset, then all ones, valid with index 0, and a pattern written upwards and then
-    // downwards, so that a row that takes another row's write ends wrong in one of the two
+    // downwards, so that a row that takes another row's write ends wrong in one of the two; then every entry
+    // valid with its own row as index and with its complement, so that a read that also takes another row's
+    // index shows extra bits in one of the two
     for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       for (int n = 0; n < 512; n++) begin
         int e;
+        bit [63:0] entry;
         e = round == 3 ? 511 - n : n;
-        write_reg(16'h0100 + 16'(e), round == 0 ? 64'h1FF : (round == 1 ? 64'h100 : 64'((e * 37 + 101) & 'h1FF)));
+        case (round)
+          0: entry = 64'h1FF;
+          1: entry = 64'h100;
+          4: entry = 64'h100 | 64'(8'(e));
+          5: entry = 64'h1FF ^ 64'(8'(e));
+          default: entry = 64'((e * 37 + 101) & 'h1FF);
+        endcase
+        write_reg(16'h0100 + 16'(e), entry);
       end
       for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
     end
@@ -1237,6 +1247,35 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
+  // in the clear a context write waits at the head of the skid buffer with a map read behind it and a
+  // register read held at the port, whose address names another map entry; once for each map, so that
+  // one of the two map reads comes to the head in a cycle where its map's read port is free
+  task automatic run_map_read_behind_wait();
+    bit [63:0] lane;
+    start();
+    lane = {1'b0, 5'd2, 3'd5, 3'd0, 4'd0, 24'h000456, 24'h000400};
+    for (int m = 0; m < 2; m++) begin
+      rst_n <= 0;
+      idle(2);
+      in_reset = 1;
+      model.reset();
+      idle(6);
+      rst_n <= 1;
+      @(negedge clk);
+      in_reset = 0;
+      write_reg(16'h0100 << m | 16'h005C, {55'h0, 1'b1, 8'h3A});
+      write_reg(16'h8000 | 16'(m + 6), lane);
+      if (cfg_clearing !== 1'b1) fail("clear over before the context write was taken");
+      read_reg(16'h0100 << m | 16'h005C);
+      read_reg(16'h0002);
+      wait_reads();
+      read_reg(16'h8000 | 16'(m + 6));
+      read_reg(16'h0100 << m | 16'h0002);
+      wait_reads();
+    end
+    finish_checks();
+  endtask
+
   task automatic wait_ticks(int n);
     bit [31:0] from;
     from = timestamp;
@@ -1356,6 +1395,7 @@ module rcc_tile_tb;
       "ready_toggle": run_ready_toggle();
       "read_during_burst": run_read_during_burst();
       "back_to_back_reads": run_back_to_back_reads();
+      "map_read_behind_wait": run_map_read_behind_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_valid && min_latency <= max_latency) begin

@@ -848,15 +848,24 @@ module rcc_top_tb;
     end
 
     // every map entry of every tile from reset, then all ones, valid with index 0, and a pattern written
-    // upwards and then downwards
+    // upwards and then downwards; then every entry valid with its own row as index and with its complement,
+    // so that a read that also takes another row's index shows extra bits in one of the two
     for (int e = 0; e < 512; e++) for (int tile = 0; tile < 4; tile++) model_reads(tile, 16'h0100 + 16'(e));
     collect_reads();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       for (int n = 0; n < 512; n++)
         for (int tile = 0; tile < 4; tile++) begin
           int e;
+          logic [63:0] entry;
           e = round == 3 ? 511 - n : n;
-          model_write(tile, 16'h0100 + 16'(e), round == 0 ? 64'h1FF : (round == 1 ? 64'h100 : 64'((e * 37 + tile * 11 + 101) & 'h1FF)));
+          case (round)
+            0: entry = 64'h1FF;
+            1: entry = 64'h100;
+            4: entry = 64'h100 | 64'(8'(e));
+            5: entry = 64'h1FF ^ 64'(8'(e));
+            default: entry = 64'((e * 37 + tile * 11 + 101) & 'h1FF);
+          endcase
+          model_write(tile, 16'h0100 + 16'(e), entry);
         end
       for (int e = 0; e < 512; e++) for (int tile = 0; tile < 4; tile++) model_reads(tile, 16'h0100 + 16'(e));
       collect_reads();
