@@ -149,4 +149,4 @@ Sign-off
 Not checked
 ===========
 
-The slew misses were not studied: the repair at global route does not see them, and without an ECO nothing mends them after detailed routing.
+The worst slew miss was looked at on one net only. ``_12898_`` (INVx2, behind the S2 station of bus 7 at y = 295 um) drives ``u_tile_se/rx1_data[191]`` at y = 95 um. On the placement estimate the net has 36 fF and 277 ps of slew at SS, and the extracted route has 56 fF and 474 ps; the repair at global route, on its own estimate of the global routes (not read back here), left the net unbuffered. Nothing mends such nets after detailed routing while the ECO route fails, so a maximum wire length for ``repair_design`` at the top is the next step. The other 142 misses were not studied.
