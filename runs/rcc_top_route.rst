@@ -98,7 +98,7 @@ VDDA and VSSA read 0.01%; no current is stated for them.
 Clock tree
 ----------
 
-The stock tree had joined lone registers along the tile edges (S2 controls, tile resets, lockup latches) into leaves up to 290 um long. A first fix gave every group of sinks more than 25 um from its driver a copy of that driver, fed from the parent net; it loaded the parents, and host port skew at the tree stage rose from 92 to 143 ps, so it was dropped. The kept fix gives groups more than 50 um away a BUFx4 of their own on the leaf (19 groups), and host port skew stayed at 90 ps.
+The stock tree had joined lone registers along the tile edges (S2 controls, tile resets, lockup latches) into leaves up to 290 um long. A first fix gave every group of sinks more than 25 um from its driver a copy of that driver, fed from the parent net; it loaded the parents, and host port skew at the tree stage rose from 92 to 143 ps, so it was dropped. The kept fix gives groups more than 50 um away a BUFx4 of their own on the leaf (19 groups), and host port skew stayed at 90 ps at the tree stage. On the routed top, clock slew at TT fell from 277 ps on 52 pins to 139 ps on 19, but one host port register, ``u_evt_merge.head_data[27]``, is the only sink of such a buffer (``clkbuf_far_17``), a stage deeper than its leaf, and sits 66.5 ps after the mean at SS against the 58.8 ps bar. A port register in a far group should be fed from the leaf's parent instead.
 
 Routing and ECO
 ---------------
