@@ -4,7 +4,7 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the routed top of this commit's run (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. runs/rcc_tile_final.png shows the routed tile.
+The picture is the routed top of the run in runs/rcc_top_route.rst (second route, `make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
@@ -19,19 +19,19 @@ Every miss is listed in signoff/pending with its figure. Four rows there are fau
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup -63.3 ps (10 endpoints), extracted, `signoff` | runs/signoff_tile.rst; layout of 5881e34 |
-| core clock at SS, top | as above | setup +18.9 ps (extracted), `signoff` slack passes | runs/rcc_top_route.rst, second route; this commit |
-| core clock at SS, flat | as above | setup -56.9 ps (31 endpoints, the tile paths in four copies), `make flat-timing` | this commit |
-| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); top +3.0 ps; flat +0.6 ps | this commit |
-| PHY clock pin minus S1 | -35 to +550 ps | +65.4 ps at SS, +53.5 ps at FF (flat, extracted) | `make flat-timing`; this commit |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench` |
+| core clock at SS, top | as above | setup +18.9 ps (extracted), `signoff` slack passes | runs/rcc_top_route.rst, second route; flow of 303ccc7, RTL of 5881e34 |
+| core clock at SS, flat | as above | setup -56.9 ps (31 endpoints, the tile paths in four copies), `make flat-timing` | flow of 303ccc7, RTL of 5881e34 |
+| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); top +3.0 ps; flat +0.6 ps | flow of 303ccc7, RTL of 5881e34 |
+| PHY clock pin minus S1 | -35 to +550 ps | +65.4 ps at SS, +53.5 ps at FF (flat, extracted) | `make flat-timing`; flow of 303ccc7, RTL of 5881e34 |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`, 22bee66 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
 | tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um); final 70.8% | `make check-utilization`; layout of 5881e34 |
-| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; this commit |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; this commit |
-| SLVT share | at most 25% per level | tile 5.9%, top 7.4% of cells (final) | `make check-slvt`; this commit |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VSS), top 0.81% (VDD); summed at the tile pins 1.10% (VDD) and 0.85% (VSS) | `signoff` ir at both levels, `make check-ir`; this commit |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; this commit |
-| setup and hold, top level | met | met in func and shift at SS, TT and FF on the tile's final views | `signoff` slack, top; this commit |
+| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; flow of 303ccc7, RTL of 5881e34 |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of 303ccc7, RTL of 5881e34 |
+| SLVT share | at most 25% per level | tile 5.9%, top 7.4% of cells (final) | `make check-slvt`; flow of 303ccc7, RTL of 5881e34 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VSS), top 0.81% (VDD); summed at the tile pins 1.10% (VDD) and 0.85% (VSS) | `signoff` ir at both levels, `make check-ir`; flow of 303ccc7, RTL of 5881e34 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; flow of 303ccc7, RTL of 5881e34 |
+| setup and hold, top level | met | met in func and shift at SS, TT and FF on the tile's final views | `signoff` slack, top; flow of 303ccc7, RTL of 5881e34 |
 | cells | about 120,000 placed | tile 41,064 placed cells (with tree, repair and hold buffers), top 28,436 placed cells, about 192,700 placed over both levels; 141,022 logic cells over both levels (buffers and ties aside) | `signoff` placement and size |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. After the clock tree, hold repair (3,766 delay cells, one a short scan hop) and routing repair the tile has 41,064 placed cells; with the top's 28,436 the two levels place about 192,700, and sign-off counts 141,022 logic cells over both levels, buffers and ties aside.
