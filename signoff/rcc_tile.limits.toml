@@ -34,3 +34,8 @@ min = 417.0
 [[goal]]
 figure = "bench_max_header_latency_cycles"
 max = 10
+
+# outline at the 56% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12100

@@ -46,3 +46,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_header_rate_mps"
 min = 417.0
+
+# outline from the tile outline, the PHY and the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 96600
