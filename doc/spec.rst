@@ -289,7 +289,7 @@ The bump centres are written from the top's grid by ``make bumps`` into the sign
 Scan
 ====
 
-Scan uses SDFH flops. Each tile has 4 chains and the top 16. Top chain 4k + c is a top segment followed by chain c of tile k. A lockup latch (``DLLx1``, transparent while ``clk`` is low) ends each top segment where the chain enters a tile, so data launched in the top changes at the tile's first flop only after the falling edge, half a shift period of hold margin against the tile's clock latency. Clock gates are ICG cells behind ``rcc_clock_gate`` with their test enable on ``scan_en``. Shift runs at 100 MHz in the mode ``shift``.
+Scan uses SDFH flops. Each tile has 4 chains and the top 16. Top chain 4k + c runs from ``scan_in[4k + c]`` straight into chain c of tile k, then through a lockup latch and a top segment to ``scan_out[4k + c]``. The tiles' scan inputs are therefore wired as in the RTL, and stitching changes only the top's own scan ports. The lockup latch (``DLLx1``, transparent while ``clk`` is low) is placed at the tile's scan output and holds the tile's data until the falling edge. The segment's first flop, on the top tree, may then be clocked up to half a shift period after the tile's last flop, which hangs on the tile's own tree, without a hold miss. Clock gates are ICG cells behind ``rcc_clock_gate`` with their test enable on ``scan_en``. Shift runs at 100 MHz in the mode ``shift``.
 
 Stated limits
 =============

@@ -38,7 +38,7 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# scan is stitched after synthesis, with a lockup latch where each chain enters a tile,
+# scan is stitched after synthesis, with a lockup latch where each chain leaves a tile,
 # so the chains and their ports are compared only with scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
@@ -56,4 +56,4 @@ reason = "rst_n is asynchronous at the port and enters only the two-flop reset s
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where each scan chain enters a tile, transparent while clk is low"
+reason = "lockup latches where each scan chain leaves a tile, transparent while clk is low"

@@ -226,8 +226,8 @@ class Chains:
                 names = ", ".join(describe(stop) for stop in stops[:4])
                 raise ChainError(f"chain {chain} forks at net {net} into {names}")
             kind, item, parity, hops = stops[0]
-            if previous == "latch" and kind != "block":
-                raise ChainError(f"chain {chain} has lockup latch {latches[-1]} in front of no block")
+            if previous == "block" and kind != "latch":
+                raise ChainError(f"chain {chain} leaves {blocks[-1]} without a lockup latch")
             inversions += parity
             buffers += hops
             if kind == "out":
@@ -243,14 +243,14 @@ class Chains:
                 net = item.pins["QN"][0]
                 previous = "flop"
             elif kind == "latch":
+                if previous != "block":
+                    raise ChainError(f"chain {chain} has lockup latch {item.name} behind no block")
                 latches.append(item.name)
                 members.append(item.name)
                 net = item.pins["Q"][0]
                 previous = "latch"
             else:
                 instance, pin = item
-                if previous != "latch":
-                    raise ChainError(f"chain {chain} enters {instance.name} without a lockup latch")
                 inner = int(pin[len("scan_in["):-1])
                 length, inner_inversions = self.blocks[instance.cell][inner]
                 flops += length
@@ -334,7 +334,7 @@ def main():
     results, errors = trace_module(modules, args.module, blocks)
 
     for chain, (flops, inversion, buffers, latches, inner, _) in sorted(results.items()):
-        path = f" through {', '.join(latches)} into {', '.join(inner)}" if inner else ""
+        path = f" through {', '.join(inner)} and {', '.join(latches)}" if inner else ""
         print(f"{args.module} chain {chain}: {flops} flops, {'inverting' if inversion else 'not inverting'}, "
               f"{buffers} buffers{path}")
     if errors:

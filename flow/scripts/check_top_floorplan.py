@@ -172,7 +172,7 @@ strays = [i.getName() for i in stations if i.getBBox().yMin() < tiles["u_tile_nw
 if strays:
     faults.append(f"{len(strays)} of {len(stations)} first-stage station cells below the band, such as {strays[0]}")
 
-# scan chains: scan_in, top flops, a lockup latch, the tile's chain, scan_out
+# scan chains: scan_in, the tile's chain, a lockup latch, top flops, scan_out
 def sinks(net):
     found = []
     todo = [net]
@@ -194,6 +194,12 @@ def sinks(net):
     return found
 
 
+def scan_sinks(net):
+    return [t for t in sinks(net) if isinstance(t, odb.dbBTerm) and t.getName().startswith("scan_out")
+            or isinstance(t, odb.dbITerm) and (t.getInst().getMaster().getName()[:3], t.getMTerm().getName())
+            in (("SDF", "SI"), ("DLL", "D"))]
+
+
 scan_flops = {i.getId() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")}
 chained = set()
 lengths = []
@@ -201,27 +207,30 @@ for chain in range(16):
     tile = ("u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se")[chain // 4]
     tile_chain = chain % 4
     port = block.findBTerm(f"scan_in[{chain}]")
-    net = port.getNet() if port else None
+    entry = [(t.getInst().getName(), t.getMTerm().getName()) if isinstance(t, odb.dbITerm) else (t.getName(), "")
+             for t in sinks(port.getNet() if port else None)]
+    if entry != [(tile, f"scan_in[{tile_chain}]")]:
+        faults.append(f"scan_in[{chain}] feeds {entry}, not {tile} scan_in[{tile_chain}] alone")
+    out = instances[tile].findITerm(f"scan_out[{tile_chain}]")
+    found = scan_sinks(out.getNet() if out else None)
+    latch = found[0].getInst() if len(found) == 1 and isinstance(found[0], odb.dbITerm) else None
+    if latch is None or not latch.getMaster().getName().startswith("DLL"):
+        faults.append(f"scan chain {chain} leaves {tile} without a lockup latch")
+        continue
+    net = latch.findITerm("Q").getNet()
     count = 0
     while True:
-        found = [t for t in sinks(net) if isinstance(t, odb.dbITerm)
-                 and (t.getInst().getMaster().getName()[:3], t.getMTerm().getName()) in
-                 (("SDF", "SI"), ("DLL", "D"), ("rcc", f"scan_in[{tile_chain}]"))]
+        found = scan_sinks(net)
         if len(found) != 1:
             faults.append(f"scan chain {chain} forks or breaks after {count} top flops")
             break
-        inst = found[0].getInst()
-        if inst.getMaster().getName().startswith("DLL"):
-            latch = [t for t in sinks(inst.findITerm("Q").getNet()) if isinstance(t, odb.dbITerm)]
-            if [(t.getInst().getName(), t.getMTerm().getName()) for t in latch] != [(tile, f"scan_in[{tile_chain}]")]:
-                faults.append(f"scan chain {chain} latch does not feed {tile} scan_in[{tile_chain}]")
-            out = instances[tile].findITerm(f"scan_out[{tile_chain}]")
-            ends = [b.getName() for b in sinks(out.getNet() if out else None) if isinstance(b, odb.dbBTerm)]
-            if ends != [f"scan_out[{chain}]"]:
-                faults.append(f"scan chain {chain} leaves {tile} for {ends}, not scan_out[{chain}]")
+        if isinstance(found[0], odb.dbBTerm):
+            if found[0].getName() != f"scan_out[{chain}]":
+                faults.append(f"scan chain {chain} ends on {found[0].getName()}, not scan_out[{chain}]")
             break
+        inst = found[0].getInst()
         if inst.getId() not in scan_flops or inst.getId() in chained or found[0].getMTerm().getName() != "SI":
-            faults.append(f"scan chain {chain} reaches {inst.getName()} without a lockup latch")
+            faults.append(f"scan chain {chain} reaches {inst.getName()} after {count} top flops")
             break
         chained.add(inst.getId())
         count += 1

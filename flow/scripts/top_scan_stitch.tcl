@@ -57,43 +57,38 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
 
   for {set c 0} {$c < $tile_chains} {incr c} {
     set chain [expr {$tile_chains * $k + $c}]
-    set source [$block findBTerm "scan_in\[$chain\]"]
-    set tile_in [$tile findITerm "scan_in\[$c\]"]
     set tile_out [$tile findITerm "scan_out\[$c\]"]
-    set net [$source getNet]
-    $tile_in disconnect
+    set segment [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
+
+    # the latch holds the data of the tile's flops, about 300 ps down its own tree, until clk falls, so the top's first flop may be clocked up to half a period later without a hold miss
+    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    [$lockup findITerm D] connect [net_of $block $tile_out "tile_scan_out_$chain"]
+    [$lockup findITerm CLK] connect $clock
+    set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$lockup findITerm Q] connect $net
+    set pin [$tile_out getBBox]
+    $lockup setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $lockup setPlacementStatus PLACED
 
     # top segment
-    foreach entry [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]] {
+    foreach entry $segment {
       set flop [lindex $entry 3]
       [$flop findITerm SI] connect $net
       set net [net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
       incr stitched
     }
 
-    # a latch open while clk is low ends the segment, so the tile's first flop sees top data change
-    # only after the falling edge
-    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-    [$lockup findITerm D] connect $net
-    [$lockup findITerm CLK] connect $clock
-    set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-    [$lockup findITerm Q] connect $net
-    $tile_in connect $net
-    set pin [$tile_in getBBox]
-    $lockup setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    $lockup setPlacementStatus PLACED
-
-    # the tile's chain leaves on the top's scan_out, whose constant driver goes
+    # the segment ends on the top's scan_out, whose constant driver goes
     set sink [$block findBTerm "scan_out\[$chain\]"]
     set tie [$sink getNet]
     $sink disconnect
-    $sink connect [net_of $block $tile_out "tile_scan_out_$chain"]
+    $sink connect $net
     if {$tie ne "NULL" && [$tie getBTermCount] == 0 && [$tie getITermCount] == 1} {
       set driver [lindex [$tie getITerms] 0]
       odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $tie
     }
-    puts "scan chain $chain: [llength [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]] top flops, then [$tile getName] chain $c"
+    puts "scan chain $chain: [$tile getName] chain $c, then [llength $segment] top flops"
   }
 }
 if {$stitched != [llength $flops]} {

@@ -81,16 +81,19 @@ def main():
         text = set_pin(text, flop, "D", flop.pins["QN"][0])
         print(f"{flop.name}.D takes its own QN instead of its reset logic")
     else:
-        # the lockup latch goes, and the segment drives the tile directly
+        # the lockup latch goes, and the tile drives the top segment directly
         latch = next(instance for instance in module.instances
                      if scan_trace.LATCH.match(instance.cell) and instance.name == f"scan_lockup_{args.chain}")
         start, end = statement(text, latch.cell, latch.name)
+        # the tile's scan_out net keeps its spelling, escaped or not
+        source = re.search(r"\.D\(\s*(\\\S+ |[^\s()]+)", text[start:end]).group(1)
         text = text[:start] + text[end:]
-        source = raw_net(latch.pins["D"][0]).strip()
-        text, count = re.subn(rf"(?<![\w$])(?<!wire ){re.escape(latch.pins['Q'][0])}(?![\w$])", source, text)
+        text, count = re.subn(rf"(?<![\w$])(?<!wire ){re.escape(latch.pins['Q'][0])}(?![\w$])",
+                              lambda match: source, text)
         if count != 1:
-            sys.exit(f"error: {latch.pins['Q'][0]} drives {count} pins, expected the tile's alone")
-        print(f"{latch.name} removed, {source} drives the tile")
+            sys.exit(f"error: {latch.pins['Q'][0]} drives {count} pins, expected one")
+        name = source.strip().lstrip("\\")
+        print(f"{latch.name} removed, {name} drives the top segment")
 
     with open(args.out, "w") as handle:
         handle.write(text)

@@ -85,6 +85,10 @@ elif args.damage == "lockup":
             iterm.disconnect()
             iterm.connect(source)
     odb.dbInst.destroy(latch)
+elif args.damage == "scan_in":
+    pin = block.findInst("u_tile_ne").findITerm("scan_in[1]")
+    pin.disconnect()
+    pin.connect(odb.dbNet.create(block, "scan_in_open"))
 elif args.damage == "pin_wire":
     pin_wire()
 elif args.damage == "wire_over":

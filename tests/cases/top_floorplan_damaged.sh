@@ -38,6 +38,7 @@ channel between u_tile_nw and u_tile_sw
 pin_side pin host_cfg_valid not on the south edge
 station first-stage station cells below the band
 wide_strap strap 2.400 um wide on M9
-lockup scan chain 5 reaches u_tile_ne without a lockup latch
+lockup scan chain 5 leaves u_tile_ne without a lockup latch
+scan_in not u_tile_ne scan_in
 LIST
 exit $status
