@@ -60,7 +60,8 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
     set tile_out [$tile findITerm "scan_out\[$c\]"]
     set segment [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
 
-    # the latch holds the data of the tile's flops, about 300 ps down its own tree, until clk falls, so the top's first flop may be clocked up to half a period later without a hold miss
+    # the latch holds the data of the tile's flops, about 300 ps down their own tree, until clk falls,
+    # so the top's first flop may be clocked up to half a period later without a hold miss
     set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
     [$lockup findITerm D] connect [net_of $block $tile_out "tile_scan_out_$chain"]
     [$lockup findITerm CLK] connect $clock
