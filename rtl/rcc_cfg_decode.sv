@@ -479,9 +479,13 @@ module rcc_cfg_decode #(
     end
   end
 
+  // the kind field is reset as in the merger, because its bit 125 is 1 in every record made here
   always_ff @(posedge clk) begin
     if (record_load) begin
       record_data <= {record_kind, record_tile, record_source, command_address, 40'd0, record_value};
+    end
+    if (!rst_n) begin
+      record_data[127:124] <= 4'd0;
     end
   end
 

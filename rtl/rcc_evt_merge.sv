@@ -53,6 +53,8 @@ module rcc_evt_merge #(
       end
     end
 
+    // only the kind field is reset, so that a kind bit that a source holds constant (bit 125 of the
+    // decoder's records) is a register in the netlist as in the RTL rather than a constant of synthesis
     always_ff @(posedge clk) begin
       if (head_pop[source]) begin
         if (spare_valid) begin
@@ -65,6 +67,10 @@ module rcc_evt_merge #(
       end
       if (push && (head_pop[source] ? spare_valid : head_valid[source])) begin
         spare_data <= source_data[source];
+      end
+      if (!rst_n) begin
+        head_data[source][127:124] <= 4'd0;
+        spare_data[127:124] <= 4'd0;
       end
     end
   end
