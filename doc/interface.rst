@@ -508,7 +508,7 @@ Top registers (target 4)
      - [7:0] tile count (4), [25:16] QP count per tile (256)
    * - 0x0001 SOFT_RESET
      - RW
-     - [3:0], 1 holds that tile in reset; reset 0
+     - [3:0], 1 holds that tile in reset; reset 0; a read returns the value written
    * - 0x0002 TICK_DIV
      - RW
      - [15:0], a tick every N cycles, 0 acts as 1; reset 3482; a write restarts the divider
@@ -526,6 +526,8 @@ Top registers (target 4)
      - error records made by the decoder
 
 Top counters behave as tile counters. Other top addresses answer a read with an error record and ignore a write.
+
+A write that sets a ``SOFT_RESET`` bit resets that tile at once, unless the tile has accepted reads (``cfg_valid`` and ``cfg_ready`` with ``cfg_write`` at 0) whose answers the merger has not yet taken from it (``evt_valid`` and ``evt_ready`` on a record of kind 2 or 3). The decoder then holds the tile's reset and asserts it once every such answer has been taken, so those reads are answered by the tile as usual. From the write on, the decoder completes every new access to the tile as for a tile in reset. A write that clears the bit before the held reset is asserted cancels it, and the tile is never reset.
 
 PHY registers (target 5)
 ------------------------
@@ -565,10 +567,10 @@ Ordering and collisions
      - the read returns the value before the increment
    * - counter increment with a write
      - the write wins, the counter is 0
-   * - any access to a tile in soft reset (top)
+   * - any access to a tile whose ``SOFT_RESET`` bit is set (top)
      - completed by the decoder: a write discarded and counted in ``DISCARDED``, a read answered with an error record (kind 3, source 0, that tile's id) and counted in ``ERRORS``
    * - context access to a clearing tile (top)
-     - completed by the decoder in the same way; the decoder treats a tile as clearing from a write that sets its ``SOFT_RESET`` bit (and from top reset) until it has seen ``cfg_clearing`` high and then low
+     - completed by the decoder in the same way; the decoder treats a tile as clearing from a write that sets its ``SOFT_RESET`` bit (and from top reset) until it has seen ``cfg_clearing`` high and then low, or until a write clears the bit of a held reset that was never asserted
    * - map or register access to a clearing tile (top)
      - passed to the tile and performed
    * - access to a tile in reset (tile level)
@@ -583,7 +585,7 @@ Ordering and collisions
      - dropped and counted in ``drop_clear``, when its record leaves the extractor while ``cfg_clearing`` is high
    * - records and responses at a tile reset
      - those still in the tile are discarded, those in the merger are delivered, so the host sees a prefix of the tile's records
-   * - read accepted by a tile before its soft reset
-     - answered only if the answer left the tile first
+   * - read accepted by a tile before a write that sets its ``SOFT_RESET`` bit (top)
+     - answered by the tile; the tile's reset is held until the merger has taken every such answer, and a write that clears the bit in the meantime cancels it
 
 Latency and rate are specified in the specification (Latency, Throughput). Each tile answers its reads in order, as does the decoder. The bench runs are listed in the design review (Test plan).

@@ -21,7 +21,7 @@ A scan input of an SDFH flop needs about 50 ps more hold than its neighbour's cl
 Reset
 =====
 
-``rst_n`` at the top is asynchronous. It enters the two-flop synchronizer ``rcc_sync`` (assertion and release both pass through it), so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4 cycles. The synchronized reset is pipelined to the tiles and to the PHY. Every register uses a synchronous reset because ASAP7 has no scan flop with an asynchronous reset. A tile is in reset while the top reset or its ``SOFT_RESET`` bit is set. Its ``rst_n`` port is synchronous, active low and registered at the port.
+``rst_n`` at the top is asynchronous. It enters the two-flop synchronizer ``rcc_sync`` (assertion and release both pass through it), so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4 cycles. The synchronized reset is pipelined to the tiles and to the PHY. Every register uses a synchronous reset because ASAP7 has no scan flop with an asynchronous reset. A tile is in reset while the top reset or its ``SOFT_RESET`` bit is set, except that a soft reset first waits for the answers to reads that the tile has already accepted. Its ``rst_n`` port is synchronous, active low and registered at the port.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -32,9 +32,11 @@ Reset
    * - top ``rst_n``
      - Resets every register of the top (decoder, ``SOFT_RESET`` to 0, ``TICK_DIV`` to 3482, top counters, time stamp to 0, merger and its skid buffers, spine station ``valid``, ``sop`` and ``eop``) and drives the reset of the PHY and of all four tiles. ``host_cfg_ready`` and ``host_evt_valid`` are low while the top is in reset. Records in flight are lost. After release the decoder treats every tile as clearing until it has seen that tile's ``cfg_clearing`` low.
    * - tile soft reset (``SOFT_RESET[k]``)
-     - Holds tile k alone in reset for as long as the bit is 1. The other tiles, the PHY and the top run on. Records and responses still in tile k are discarded; records that have reached the merger are delivered. The decoder completes every access to tile k itself while the bit is set and every context access until the clear of tile k has ended.
+     - Holds tile k alone in reset for as long as the bit is 1. The other tiles, the PHY and the top run on. If tile k has accepted reads whose answers the merger has not yet taken from it, the decoder asserts the reset only once every such answer has been taken, so those reads are answered as usual. A write that clears the bit before then cancels the reset, and the tile is never reset. Records still in tile k when the reset is asserted are discarded; records that have reached the merger are delivered. The decoder completes every access to tile k itself while the bit is set and every context access until the clear of tile k has ended.
    * - tile ``rst_n`` (tile level)
      - Returns every tile register to its reset value (QPN bases, ``PARAM``, QP maps invalid, counters 0), empties the header queues, record FIFO, response buffer and skid buffers, and resets the slot phase and the scanner index to 0. In reset the tile ignores ``rx0_`` and ``rx1_``, holds ``cfg_ready`` and ``evt_valid`` low, holds ``cfg_clearing`` high and counts nothing. After release it clears all contexts to zero in 128 cycles through the macros' write ports (both banks, one row per cycle). During the clear, headers are dropped and counted (``drop_clear``), no configuration context slot or scanner slot is issued, and register and map accesses are performed.
+
+For each tile the decoder counts the reads that the tile has accepted (``cfg_valid`` and ``cfg_ready`` with ``cfg_write`` at 0) less the answers that the merger has taken from it (``evt_valid`` and ``evt_ready`` on a record of kind 2 or 3). At most three reads are open at one tile, two in its ``cfg_`` skid buffer and one that holds its response buffer, so the count has two bits. A tile's reset is asserted while its ``SOFT_RESET`` bit is set and its count is 0, so a tile with no open read is reset as soon as the bit is written. The decoder presents no access to a tile in the cycle after it asserted that tile's reset. A held reset that is asserted in the cycle of the write that clears its bit lasts one cycle, and an access presented in the next cycle would reach the tile in its one reset cycle, be accepted on the ``cfg_ready`` still registered high, and be lost.
 
 A packet whose SOP arrived during reset is ignored to its end. The outcome of every access that meets a reset or a clear is listed in the interface document (Ordering and collisions).
 
@@ -202,7 +204,7 @@ Top
      - two stages on each of the eight 259-bit buses, S1 in the band under the PHY, S2 in the spine beside the tile's receive ports, equal latency to all tiles; ``valid``, ``sop``, ``eop`` are plain flops with synchronous reset, only ``data`` is gated by ``valid``
    * - configuration decoder
      - ``rcc_cfg_decode``
-     - host packets, top registers, PHY register port, tile ``cfg_`` ports, the holding register for its own records
+     - host packets, top registers, PHY register port, tile ``cfg_`` ports, the count of each tile's open reads, the holding register for its own records
    * - event merger
      - ``rcc_evt_merge``
      - round-robin over the four tiles and the decoder, each behind a two-entry skid buffer, onto ``host_evt_``
@@ -297,7 +299,6 @@ Stated limits
 * The QP map holds one entry per DestQP[7:0] and direction, so two peers whose QPNs in one direction share bits [7:0] cannot be told apart. The host must not register two such connections.
 * At one SOP every two cycles on both directions the scanner and configuration context accesses get no slot (see Timeout scanner and time base).
 * Timeout codes with a threshold exponent of 32 or more are never flagged.
-* A read accepted by a tile before its soft reset is set may go unanswered, so the host waits for a tile's read answers before resetting it.
 * The latency bound holds while ``evt_ready`` is high and at most one read response is sent inside one run of back-to-back records.
 * An RNR NAK lost after the tap is counted although the requester never saw it, so RNR_RETRY can come early by one for each such loss. No rule at the tap can see the loss.
 * A request copy from the link that reaches the tap after a NAK looks like a retransmission that skips the NAKed PSN and gives RTX_BAD. A link that copies packets is outside the RC rules.

@@ -15,6 +15,9 @@ module rcc_cfg_decode #(
   output logic [15:0]  tile_cfg_addr,
   output logic [63:0]  tile_cfg_wdata,
   input  logic [3:0]   tile_cfg_clearing,
+  input  logic [3:0]   tile_evt_valid,
+  input  logic [3:0]   tile_evt_ready,
+  input  logic [3:0][3:0] tile_evt_kind,
 
   output logic         phy_reg_valid,
   output logic         phy_reg_write,
@@ -24,7 +27,7 @@ module rcc_cfg_decode #(
   input  logic [31:0]  phy_reg_rdata,
 
   input  logic [31:0]  timestamp,
-  output logic [3:0]   soft_reset,
+  output logic [3:0]   tile_reset,
   output logic [15:0]  tick_div,
 
   output logic         record_valid,
@@ -244,6 +247,8 @@ module rcc_cfg_decode #(
   logic [31:0] discarded_count;
   logic [31:0] error_count;
   logic [31:0] top_read_data;
+  logic [3:0]  soft_reset;
+  logic [3:0]  tile_reset_last;
 
   logic        present_tile;
   logic        withdraw_tile;
@@ -306,7 +311,10 @@ module rcc_cfg_decode #(
             record_load = 1'b1;
             command_done = 1'b1;
           end
-        end else if (tile_cfg_valid == 4'b0000) begin
+        end else if (tile_cfg_valid == 4'b0000 && !tile_reset_last[tile_index]) begin
+          // an access waits out the cycle after its tile's reset was asserted, because a held reset asserted
+          // in the cycle of the write that clears it lasts one cycle, and the tile would accept an access
+          // presented now on its still high cfg_ready and then lose it
           present_tile = 1'b1;
         end
       end else if (command_target == TARGET_TOP) begin
@@ -417,6 +425,37 @@ module rcc_cfg_decode #(
       if (command_address[2:0] == 3'd2) begin
         tick_div <= command_data[15:0];
       end
+    end
+  end
+
+  // tile resets
+  // a reset waits for the answer to every read the tile has accepted, and at most three are open
+  // (two in the tile's cfg_ skid buffer, one holding its response buffer)
+  logic [3:0][1:0] reads_open;
+  logic [3:0]      read_accepted;
+  logic [3:0]      answer_taken;
+
+  for (genvar tile = 0; tile < 4; tile++) begin : gen_reads
+    assign read_accepted[tile] = tile_cfg_valid[tile] & tile_cfg_ready[tile] & !tile_cfg_write;
+    assign answer_taken[tile] = tile_evt_valid[tile] & tile_evt_ready[tile] &
+                                (tile_evt_kind[tile] == KIND_READ_DATA || tile_evt_kind[tile] == KIND_ERROR);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reads_open[tile] <= 2'd0;
+      end else begin
+        reads_open[tile] <= reads_open[tile] + 2'(read_accepted[tile]) - 2'(answer_taken[tile]);
+      end
+    end
+
+    assign tile_reset[tile] = soft_reset[tile] & (reads_open[tile] == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_reset_last <= 4'b0000;
+    end else begin
+      tile_reset_last <= tile_reset;
     end
   end
 

@@ -27,13 +27,13 @@ module rcc_top (
   logic        phy_rst_n;
   logic [3:0]  tile_rst_n;
   logic [31:0] timestamp;
-  logic [3:0]  soft_reset;
+  logic [3:0]  tile_reset;
   logic [15:0] tick_div;
 
   rcc_top_ctrl u_ctrl (
     .clk         (clk),
     .rst_n       (rst_n),
-    .soft_reset  (soft_reset),
+    .soft_reset  (tile_reset),
     .tick_div    (tick_div),
     .core_rst_n  (core_rst_n),
     .spine_rst_n (spine_rst_n),
@@ -170,9 +170,17 @@ module rcc_top (
   logic [15:0]        tile_cfg_addr;
   logic [63:0]        tile_cfg_wdata;
   logic [3:0]         tile_cfg_clearing;
+  logic [3:0]         tile_evt_valid;
+  logic [3:0]         tile_evt_ready;
+  logic [3:0][127:0]  tile_evt_data;
+  logic [3:0][3:0]    tile_evt_kind;
   logic               decode_record_valid;
   logic               decode_record_ready;
   logic [127:0]       decode_record_data;
+
+  for (genvar tile = 0; tile < 4; tile++) begin : gen_kind
+    assign tile_evt_kind[tile] = tile_evt_data[tile][127:124];
+  end
 
   rcc_cfg_decode #(
     .QP_COUNT (QP_COUNT)
@@ -189,6 +197,9 @@ module rcc_top (
     .tile_cfg_addr     (tile_cfg_addr),
     .tile_cfg_wdata    (tile_cfg_wdata),
     .tile_cfg_clearing (tile_cfg_clearing),
+    .tile_evt_valid    (tile_evt_valid),
+    .tile_evt_ready    (tile_evt_ready),
+    .tile_evt_kind     (tile_evt_kind),
     .phy_reg_valid     (decode_reg_valid),
     .phy_reg_write     (decode_reg_write),
     .phy_reg_addr      (decode_reg_addr),
@@ -196,7 +207,7 @@ module rcc_top (
     .phy_reg_rvalid    (decode_reg_rvalid),
     .phy_reg_rdata     (decode_reg_rdata),
     .timestamp         (timestamp),
-    .soft_reset        (soft_reset),
+    .tile_reset        (tile_reset),
     .tick_div          (tick_div),
     .record_valid      (decode_record_valid),
     .record_ready      (decode_record_ready),
@@ -204,10 +215,6 @@ module rcc_top (
   );
 
   // tiles
-  logic [3:0]         tile_evt_valid;
-  logic [3:0]         tile_evt_ready;
-  logic [3:0][127:0]  tile_evt_data;
-
   // tile chains are stitched at scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][3:0]    tile_scan_out;
