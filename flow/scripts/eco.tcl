@@ -114,7 +114,38 @@ foreach inst [$block getInsts] {
 
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# detailed route of the changed nets
+# the router can stop at a pin of an untouched net that it finds without access point (DRT-1231, on SDFH SE
+# pins); that net's wires are then taken off as well and the route is run again, up to five times
+set retried {}
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]
+  if {!$failed} break
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]
+  if {![llength $pins] || $attempt > 5} {
+    error "detailed route: $message"
+  }
+  foreach pin $pins {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend retried "$pin ([$net getName])"
+  }
+  puts "eco: route attempt $attempt stopped at [join $pins {, }], their nets are routed again"
+}
+puts "eco: detailed route after $attempt attempts, nets routed again for DRT-1231: [llength $retried]"
 if {![design_is_routed]} {
   error "nets left unrouted"
 }

@@ -98,16 +98,21 @@ proc ungated_leaf {net root} {
   if {!$registers} {
     return 0
   }
+  return [buffered_from $net $root]
+}
+
+proc buffered_from {net root} {
   set hops 0
   while {[$net getName] ne [$root getName]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [incr hops] > 80} {
       return 0
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       return 0
     }
+    set net [$input getNet]
   }
   return 1
 }
@@ -257,11 +262,80 @@ lassign [pad_chain clkbuf_phy $net $phy_x [expr {$halo_bottom - 1.5}] $phy_targe
 puts [format "cts: phy clock pin at %.1f ps behind %s and %d buffers, S1 registers at %.1f ps, aimed at %.1f ps" \
   $phy_pin [[[$best getFirstOutput] getInst] getName] [expr {$pads + 1}] $s1_mean $phy_target]
 
+# port registers and lockup latches on leaves of the balanced tree
+# the tree builder hangs some lone sinks on a branch net or a long leaf, which clocks them a stage early,
+# or a stage late once a far-sink buffer is added, and one host port register came 66.5 ps after the mean;
+# each one on the ungated tree is moved to the nearest leaf, whose latency the tree has balanced
+set port_cells [dict create]
+foreach pin [concat [register_inputs_after [get_ports -filter "direction == input" host_*]] \
+               [register_inputs_before [get_ports -filter "direction == output" host_*]]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isSequential]} {
+    dict set port_cells [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    dict set port_cells [$inst getName] 1
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  if {[string match clknet_u_tile_* [$net getName]] || [string match clknet_phy* [$net getName]]} continue
+  if {![ungated_leaf $net $root]} continue
+  lappend leaves [list {*}[pin_xy [$net getFirstOutput]] $net]
+}
+set moved 0
+set gated 0
+set port_gates [dict create]
+dict for {name -} $port_cells {
+  set iterm [[$block findInst $name] findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$name has no clock pin on a net"
+  }
+  set net [$iterm getNet]
+  if {![buffered_from $net $root]} {
+    # the gate that starts this branch
+    for {set hops 0} {$hops < 20} {incr hops} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        dict set port_gates [$gate getName] 1
+        break
+      }
+      set input [$gate findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    incr gated
+    continue
+  }
+  lassign [pin_xy $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || [$best getName] eq [$net getName]} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+}
+puts "cts: [dict size $port_cells] port registers and lockup latches, $moved moved to their nearest leaf, $gated behind [dict size $port_gates] gates"
+
 # far sinks
 # the tree builder joins lone registers along the tile edges (S2 controls, tile resets, lockup latches) into
 # leaves up to 290 um long, whose slew at those registers reached 277 ps at TT against 60; each group of sinks
 # that lies more than 50 um from its driver gets a buffer of its own beside it
-# copies of the driver fed from its parent net instead loaded the parents, and host port skew rose from 92 to 143 ps
+# copies of the driver fed from its parent net instead loaded the parents, and host port skew rose from 92 to 143 ps,
+# but a group that holds a port register or the gate of one keeps the stage count of its leaf that way: a
+# buffer beneath the driver put the merger's head registers behind the gate _18610_ 79 ps after the port mean
 set far 50.0
 set cell 20.0
 set sink_nets {}
@@ -277,6 +351,7 @@ foreach net [$block getNets] {
   }
 }
 set far_groups 0
+set far_copies 0
 foreach net $sink_nets {
   lassign [pin_xy [$net getFirstOutput]] driver_x driver_y
   set groups [dict create]
@@ -295,11 +370,30 @@ foreach net $sink_nets {
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $loads]
-    pad_buffer clkbuf_far_$far_groups BUFx4_ASAP7_75t_L $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $loads
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set driver [[$net getFirstOutput] getInst]
+    set port_group 0
+    foreach iterm $loads {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $port_cells $name] || [dict exists $port_gates $name]} {
+        set port_group 1
+      }
+    }
+    if {$port_group && [string match BUF* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ne "NULL"} {
+      set copy [clock_buffer clkbuf_far_$far_groups [[$driver getMaster] getName] [[$driver findITerm A] getNet] $x $y]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      incr far_copies
+    } else {
+      pad_buffer clkbuf_far_$far_groups BUFx4_ASAP7_75t_L $net $x $y $loads
+    }
     incr far_groups
   }
 }
-puts "cts: $far_groups groups of far sinks given a buffer of their own"
+puts "cts: $far_groups groups of far sinks given a buffer of their own, $far_copies of them a copy of their driver"
 
 # legalize the tree
 detailed_placement

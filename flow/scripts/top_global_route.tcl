@@ -28,7 +28,9 @@ global_route -start_incremental
 # repair here must leave the extracted route clean, since the top's ECO route can stop at DRT-1231:
 # the spine's long nets came out of the route up to 18% over the slew limit, so repair aims 20% lower,
 # and scan hops lost up to 21 ps of hold from these estimates to extraction, so hold keeps 25 ps
-repair_design -slew_margin 20 -cap_margin 20
+# no wire runs unbuffered past 130 um: extraction gave a 200 um station net 474 ps where this estimate gave
+# 277 ps, so an estimate must stay under 320 * 277 / 474 = 187 ps, which that driver reaches at about 135 um
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 130
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells

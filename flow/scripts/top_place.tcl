@@ -80,10 +80,100 @@ foreach entry [lsort -integer -index 0 $stations] {
 }
 puts "station band: $index cells in $band_rows rows"
 
+# second stations beside their own tile's receive pins
+# a station between two long two-pin nets costs the placer the same anywhere on the line from S1 to its pin,
+# and one left beside the north tiles drove a south tile's pin over 200 um of unbuffered wire; each cell that
+# drives a receive pin (the station flop and its output inverter) is dealt into the rows at its pin's height,
+# in a column outward from the tile's edge, so that the long run is S1 to S2, which repair buffers
+set column_width [expr {round(6.0 * $dbu)}]
+set edge_gap [expr {round(0.5 * $dbu)}]
+set spine_rows [lsort -integer -unique -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+proc pin_drivers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set cells [list $inst]
+  if {$depth > 0 && ![[$inst getMaster] isSequential]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend cells {*}[pin_drivers $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $cells
+}
+# a cell whose output goes to one pin alone, such as a station flop's output inverter
+proc sole_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [expr {[llength [[$iterm getNet] getITerms]] == 2}]
+    }
+  }
+  return 0
+}
+set placed_s2 [dict create]
+foreach name {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
+  set tile [$block findInst $name]
+  set tile_box [$tile getBBox]
+  set west [expr {[$tile_box xMin] + [$tile_box xMax] < [[$block getDieArea] xMax]}]
+  set pins {}
+  foreach iterm [$tile getITerms] {
+    if {![regexp {^rx[01]_} [[$iterm getMTerm] getName]]} continue
+    set pin_box [$iterm getBBox]
+    lappend pins [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $iterm]
+  }
+  set next_free [dict create]
+  set count 0
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry pin_y iterm
+    foreach inst [pin_drivers $iterm 1] {
+      if {[dict exists $placed_s2 [$inst getName]]} continue
+      if {![regexp {^gen_bus\\?\[\d\\?\]\.u_s2\.} [$inst getName]] && ![sole_load $inst]} continue
+      set width [[$inst getMaster] getWidth]
+      set home [lsearch -integer -index 0 -bisect $spine_rows $pin_y]
+      set done 0
+      for {set step 0} {$step < 40 && !$done} {incr step} {
+        set slot [expr {$home + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+        if {$slot < 0 || $slot >= [llength $spine_rows]} continue
+        lassign [lindex $spine_rows $slot] y row
+        set used [expr {[dict exists $next_free $slot] ? [dict get $next_free $slot] : 0}]
+        if {$used + $width > $column_width} continue
+        if {$west} {
+          set x [expr {[$tile_box xMax] + $edge_gap + $used}]
+          set x [expr {($x + $site - 1) / $site * $site}]
+        } else {
+          set x [expr {[$tile_box xMin] - $edge_gap - $used - $width}]
+          set x [expr {$x / $site * $site}]
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set next_free $slot [expr {$used + $width + $site}]
+        dict set placed_s2 [$inst getName] 1
+        set done 1
+      }
+      if {!$done} {
+        error "no room for [$inst getName] beside $name at y [expr {$pin_y / double($dbu)}] um"
+      }
+      incr count
+    }
+  }
+  puts "second stations: $count cells beside $name"
+}
+
 # global placement
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 foreach entry $stations {
   [lindex $entry 1] setPlacementStatus PLACED
+}
+foreach name [dict keys $placed_s2] {
+  [$block findInst $name] setPlacementStatus PLACED
 }
 write_db $::env(BUILD_DIR)/global_place.odb
 
@@ -99,7 +189,8 @@ if {![check_setup -verbose]} {
 # repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# the S1 to S2 runs are buffered here, at most 130 um a stage, as at global route
+repair_design -max_wire_length 130
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
