@@ -71,9 +71,9 @@ route-tile: $(TILE)/cts.odb
 $(TILE)/route.spef: $(TILE)/route.odb
 	STAGE_IN=$(TILE)/route.odb SPEF_OUT=$(TILE)/route.spef $(OPENROAD) flow/scripts/extract.tcl
 
-# the tile's ECO route stops at a pin without access point (DRT-1231, runs/tile_route.rst),
-# so by default the tile is finished from its detailed route; TILE_ECO=yes runs the ECO round
-TILE_ECO = no
+# the ECO swaps threshold voltages first and keeps every wire when that closes; only what swaps leave open is
+# placed and routed again (runs/tile_route.rst); TILE_ECO=no finishes the tile from its detailed route
+TILE_ECO = yes
 eco-tile: $(if $(filter yes,$(TILE_ECO)),$(TILE)/route.spef)
 ifeq ($(TILE_ECO),yes)
 	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \

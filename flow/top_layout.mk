@@ -18,10 +18,9 @@ route-top: $(TOP)/cts.odb
 	$(call top_stage,global_route,route,detail_route)
 	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
 
-# last violations on the extracted wires
-# the ECO route stopped at DRT-1231 as the tile's did (runs/rcc_top_route.rst), so by default the top is
-# finished from its detailed route, with margins at global route instead; TOP_ECO=yes runs the ECO round
-TOP_ECO = no
+# last violations on the extracted wires, threshold swaps first as in the tile; TOP_ECO=no finishes the top
+# from its detailed route
+TOP_ECO = yes
 $(TOP)/route.spef: $(TOP)/route.odb
 	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
 

@@ -18,6 +18,38 @@ puts [format "eco: before, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f 
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
 
+# threshold swaps first
+# a cell of another threshold voltage has the same outline and pins, so a swap keeps every wire; when swaps
+# alone close setup and nothing else is open, the routed database is kept and no net is routed again
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+set swaps 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  set new [$inst getMaster]
+  if {$old eq $new} continue
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "[$inst getName]: [$old getName] became [$new getName], which has another outline"
+  }
+  incr swaps
+}
+set setup [sta::worst_slack -corner slow -max]
+set hold [sta::worst_slack -corner fast -min]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts [format "eco: %d threshold swaps, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance violations" \
+  $swaps $setup $hold $slews $caps]
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+  write_db $::env(STAGE_OUT)
+  puts "eco: closed by threshold swaps alone, every wire kept"
+  exit
+}
+
 # scan enable nets keep their wires
 # the router finds no access point on some SDFH SE pins once the wires around them are in place (DRT-1231),
 # so a scan enable net that is routed again cannot be finished; scan_en is held in both modes, so nothing on it needs repair
@@ -37,7 +69,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
 # sign-off found 22 tile pins over the slew limit where this repair saw one, so it aims 10% lower
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
