@@ -76,8 +76,10 @@ $(TILE)/route.spef: $(TILE)/route.odb
 TILE_ECO = yes
 eco-tile: $(if $(filter yes,$(TILE_ECO)),$(TILE)/route.spef)
 ifeq ($(TILE_ECO),yes)
-	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/eco.tcl
+	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_OUT=$(TILE)/eco_swaps.txt \
+		$(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
+	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_IN=$(TILE)/eco_swaps.txt \
+		STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
 else
 	cp $(TILE)/route.odb $(TILE)/eco.odb
 endif

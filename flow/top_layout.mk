@@ -26,8 +26,10 @@ $(TOP)/route.spef: $(TOP)/route.odb
 
 eco-top: $(if $(filter yes,$(TOP_ECO)),$(TOP)/route.spef)
 ifeq ($(TOP_ECO),yes)
-	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb STAGE_OUT=$(TOP)/eco.odb \
-		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
+	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_OUT=$(TOP)/eco_swaps.txt \
+		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
+	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
+		STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
 else
 	cp $(TOP)/route.odb $(TOP)/eco.odb
 endif

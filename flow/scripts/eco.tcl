@@ -4,40 +4,23 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# constraints on the built tree
-set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# slack on the routed wires, extracted in a session of their own and read once for each corner
-read_spef -corner slow $::env(SPEF_IN)
-read_spef -corner fast $::env(SPEF_IN)
-puts [format "eco: before, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps TNS %.1f ps at fast" \
-  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
-
-# threshold swaps first
-# a cell of another threshold voltage has the same outline and pins, so a swap keeps every wire; when swaps
-# alone close setup and nothing else is open, the routed database is kept and no net is routed again
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+# threshold swaps found on the routed wires (eco_swaps.tcl), applied with every wire kept
+set file [open $::env(SWAPS_IN)]
 set swaps 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  set new [$inst getMaster]
-  if {$old eq $new} continue
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "[$inst getName]: [$old getName] became [$new getName], which has another outline"
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "eco: cannot swap $name to $master"
   }
   incr swaps
 }
+close $file
+
+source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
+
+# the routed database is kept when the swaps close setup and nothing else is open
 set setup [sta::worst_slack -corner slow -max]
 set hold [sta::worst_slack -corner fast -min]
 set slews [sta::max_slew_violation_count]
@@ -49,6 +32,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: closed by threshold swaps alone, every wire kept"
   exit
 }
+global_route -start_incremental
 
 # scan enable nets keep their wires
 # the router finds no access point on some SDFH SE pins once the wires around them are in place (DRT-1231),
