@@ -139,6 +139,14 @@ module rcc_tile_tb;
   bit log_transfers = 0;
   int transfers[$];
 
+  typedef struct {
+    bit dir;
+    int unsigned index;
+    longint unsigned at;
+  } seen_t;
+  seen_t seen [$];
+  bit log_seen = 0;
+
   // clock and time base
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -234,6 +242,7 @@ module rcc_tile_tb;
             if (record_matches(r, evt_data, 1)) begin
               int latency;
               matched = 1;
+              if (log_seen) seen.push_back('{dir, r.index, cycle});
               void'(model.expected[dir].pop_front());
               latency = int'(cycle - r.arrival);
               if (latency_valid) begin
@@ -287,6 +296,11 @@ module rcc_tile_tb;
     last_taken = cycle;
     @(negedge clk);
     cfg_valid <= 0;
+
+    // the tile must ignore the port while cfg_valid is low, although it takes the map address from it early
+    cfg_write <= 1'($urandom);
+    cfg_addr <= 16'($urandom);
+    cfg_wdata <= {$urandom, $urandom};
   endtask
 
   task automatic write_reg(bit [15:0] addr, bit [63:0] data);
@@ -1273,6 +1287,277 @@ module rcc_tile_tb;
       read_reg(16'h0100 << m | 16'h0002);
       wait_reads();
     end
+    finish_checks();
+    run_map_races();
+    map_access_stress();
+  endtask
+
+  // map writes against lookups of the same entry. A write taken at the port in cycle T is performed at the
+  // head of the skid buffer in T + 1 and holds from T + 2. A header whose last word is at the port in cycle
+  // P reaches the queue head in P + 2, has its I stage in the next cycle of its direction that the queue
+  // leaves free, and its record is on evt_ 5 cycles after the I stage.
+  bit slot_parity [2];
+
+  function automatic longint unsigned slot_after(bit dir, longint unsigned ready);
+    return ready % 2 == slot_parity[dir] ? ready : ready + 1;
+  endfunction
+
+  typedef struct {
+    header_t h;
+    int at;
+  } race_head_t;
+
+  typedef struct {
+    bit write;
+    bit [15:0] addr;
+    bit [63:0] data;
+    int at;
+  } cfg_op_t;
+
+  // headers and configuration accesses, each started at its cycle from now; every header is checked for
+  // the entry it finds and for the cycle of its record, every access for the cycle it is taken
+  task automatic race_trial(string what, race_head_t heads [$], cfg_op_t ops [$]);
+    longint unsigned start;
+    longint unsigned last [$];
+    longint unsigned slot [$];
+    longint unsigned ready [2];
+    longint unsigned want [2][$];
+    longint unsigned got [2][$];
+    longint unsigned finish;
+    bit [8:0] prior [2][256];
+    bit [31:0] stamp;
+    start = cycle;
+    stamp = timestamp;
+    prior = model.map;
+    ready[0] = 0;
+    ready[1] = 0;
+    finish = start;
+
+    // the entry each header finds, from the writes performed before its I stage
+    foreach (heads[i]) begin
+      header_t h;
+      int size;
+      h = heads[i].h;
+      last.push_back(start + longint'(heads[i].at) + header_words(h) - 1);
+      slot.push_back(slot_after(h.dir, last[i] + 2 > ready[h.dir] ? last[i] + 2 : ready[h.dir]));
+      ready[h.dir] = slot[i] + 1;
+      model.map = prior;
+      foreach (ops[j])
+        if (ops[j].write && start + longint'(ops[j].at) + 2 <= slot[i]) model.write_register(ops[j].addr, ops[j].data);
+      size = model.expected[h.dir].size();
+      model.header(h, last[i], stamp + 32'(last[i] - start));
+      if (model.expected[h.dir].size() != size) want[h.dir].push_back(slot[i] + 5 - start);
+      if (slot[i] + 8 > finish) finish = slot[i] + 8;
+    end
+    model.map = prior;
+    foreach (ops[j]) if (start + longint'(ops[j].at) + 6 > finish) finish = start + longint'(ops[j].at) + 6;
+
+    seen.delete();
+    fork
+      foreach (heads[i]) begin
+        while (cycle < start + longint'(heads[i].at)) @(negedge clk);
+        send(heads[i].h, 0, 0);
+      end
+      foreach (ops[j]) begin
+        bit taken;
+        bit bad;
+        while (cycle < start + longint'(ops[j].at)) @(negedge clk);
+        if (ops[j].write) begin
+          cfg_access(1, ops[j].addr, ops[j].data, taken);
+          model.write_register(ops[j].addr, ops[j].data);
+        end else begin
+          read_expect(ops[j].addr, model.read_register(ops[j].addr, tile_id, bad));
+        end
+        if (last_taken != start + longint'(ops[j].at))
+          fail($sformatf("%s: access %h taken in cycle %0d, planned for %0d", what, ops[j].addr, last_taken - start, ops[j].at));
+      end
+    join
+    while (cycle < finish) @(negedge clk);
+    wait_reads();
+
+    foreach (seen[i]) got[seen[i].dir].push_back(seen[i].at - start);
+    for (int d = 0; d < 2; d++) begin
+      if (got[d] != want[d])
+        fail($sformatf("%s: records of direction %0d in cycles %p, expected in %p", what, d, got[d], want[d]));
+      if (model.expected[d].size() != 0) begin
+        fail($sformatf("%s: %0d records of direction %0d not seen", what, model.expected[d].size(), d));
+        model.expected[d].delete();
+      end
+    end
+  endtask
+
+  function automatic header_t race_ack(bit dir, bit [7:0] entry);
+    return make_header(dir, 8'h11, {dir ? base1 : base0, entry}, 24'h000500);
+  endfunction
+
+  function automatic cfg_op_t map_write_op(bit map, bit [7:0] entry, bit [8:0] value, int at);
+    return '{1, (map ? 16'h0200 : 16'h0100) | 16'(entry), 64'(value), at};
+  endfunction
+
+  function automatic cfg_op_t map_read_op(bit map, bit [7:0] entry, int at);
+    return '{0, (map ? 16'h0200 : 16'h0100) | 16'(entry), 64'h0, at};
+  endfunction
+
+  task automatic set_entry(bit map, bit [7:0] entry, bit [8:0] value);
+    write_reg((map ? 16'h0200 : 16'h0100) | 16'(entry), 64'(value));
+    idle(4);
+  endtask
+
+  // waits until the cycle offset from now falls on the given parity
+  task automatic align(int offset, bit parity);
+    while ((cycle + longint'(offset)) % 2 != longint'(parity)) @(negedge clk);
+  endtask
+
+  // rows 0, 255 and one inside, with indexes 0 and 255 and in both banks; ACKs outside the window give
+  // ACK_UNSENT with the index found and change no context, requests ahead of npsn give REQ_GAP on index ^ 1
+  task automatic run_map_races();
+    bit [7:0] rows [3] = '{8'h00, 8'hFF, 8'h5C};
+    bit [7:0] index_a [3] = '{8'h00, 8'hFF, 8'h37};
+    bit [7:0] index_b [3] = '{8'hFF, 8'h00, 8'hA6};
+    bit [7:0] neighbour [3] = '{8'h01, 8'h10, 8'hFF};
+    bit [8:0] old_entry [3];
+    bit [8:0] new_entry [3];
+    bit [23:0] request_psn;
+    race_head_t heads [$];
+    cfg_op_t ops [$];
+    start();
+    latency_valid = 1;
+    log_seen = 1;
+    foreach (index_a[i])
+      foreach (index_a[j]) begin
+        write_reg(16'h8000 | 16'(index_a[i] ^ 8'(j == 2)), {1'b1, 5'd0, 3'd7, 3'd0, 4'd0, 24'h000100, 24'h000100});
+        write_reg(16'h8000 | 16'(index_b[i] ^ 8'(j == 2)), {1'b1, 5'd0, 3'd7, 3'd0, 4'd0, 24'h000100, 24'h000100});
+      end
+
+    // the cycle parity of each direction's lookups, from the latency of a lone header
+    for (int d = 0; d < 2; d++) begin
+      longint unsigned arrival;
+      set_entry(d, 8'h00, {1'b1, 8'h37});
+      seen.delete();
+      arrival = cycle;
+      send(race_ack(d, 8'h00));
+      idle(14);
+      if (seen.size() != 1 || !(seen[0].at - arrival inside {7, 8})) begin
+        fail($sformatf("lone header of direction %0d: %0d records, latency %0d", d, seen.size(),
+                       seen.size() == 0 ? 0 : seen[0].at - arrival));
+        slot_parity[d] = d;
+      end else begin
+        slot_parity[d] = 1'((seen[0].at - 5) % 2);
+      end
+    end
+    if (slot_parity[0] == slot_parity[1]) fail("lookups of both directions on one cycle parity");
+
+    // one header, with a queue wait of 0 or 1, against a write of its entry from 6 cycles before its I
+    // stage to 2 after: valid to valid, invalid to valid and valid to invalid with index bits set
+    for (int m = 0; m < 2; m++)
+      foreach (rows[i])
+        for (int change = 0; change < 3; change++)
+          for (int wait_cycles = 0; wait_cycles < 2; wait_cycles++)
+            for (int at = 0; at < 9; at++) begin
+              old_entry = '{{1'b1, index_a[i]}, {1'b0, index_a[i]}, {1'b1, index_b[i]}};
+              new_entry = '{{1'b1, index_b[i]}, {1'b1, index_a[i]}, {1'b0, ~index_a[i]}};
+              set_entry(m, rows[i], old_entry[change]);
+              align(6, slot_parity[m] ^ 1'(wait_cycles));
+              heads = '{'{race_ack(m, rows[i]), 4}};
+              ops = '{map_write_op(m, rows[i], new_entry[change], at)};
+              race_trial($sformatf("map %0d row %h from %h to %h, wait %0d, write taken %0d cycles before the I stage", m,
+                                   rows[i], old_entry[change], new_entry[change], wait_cycles, 6 + wait_cycles - at), heads, ops);
+            end
+
+    // a three-word header followed at once by a one-word packet: the second waits 2 cycles, and its address
+    // comes from the queue's spare entry. The first is on the same row or on another, and the write falls
+    // before, between and after the two lookups.
+    request_psn = 24'h000200;
+    for (int m = 0; m < 2; m++)
+      foreach (rows[i])
+        for (int same = 0; same < 2; same++)
+          for (int at = 0; at < 11; at++) begin
+            header_t h;
+            set_entry(m, rows[i], {1'b1, index_a[i]});
+            if (!same) set_entry(m, rows[i] ^ 8'h81, {1'b1, index_b[i]});
+            align(6, !slot_parity[m]);
+            h = make_header(m, 8'h0A, {m ? base1 : base0, same ? rows[i] : rows[i] ^ 8'h81}, request_psn);
+            h.lnh = 3;
+            h.dma_length = 32'd64;
+            request_psn += 24'd16;
+            heads = '{'{h, 2}, '{race_ack(m, rows[i]), 5}};
+            ops = '{map_write_op(m, rows[i], {1'b1, index_b[i]}, at)};
+            race_trial($sformatf("map %0d row %h behind row %h, queue wait 1 then 2, write taken in cycle %0d of 11", m, rows[i],
+                                 h.dest_qp[7:0], at), heads, ops);
+          end
+
+    // both directions on the same row in consecutive slots, each map written in turn
+    foreach (rows[i])
+      for (int first_dir = 0; first_dir < 2; first_dir++)
+        for (int at = 0; at < 9; at++) begin
+          set_entry(0, rows[i], {1'b1, index_a[i]});
+          set_entry(1, rows[i], {1'b1, index_a[i]});
+          align(6, slot_parity[first_dir]);
+          heads = '{'{race_ack(first_dir, rows[i]), 4}, '{race_ack(!first_dir, rows[i]), 5}};
+          ops = '{map_write_op(first_dir, rows[i], {1'b1, index_b[i]}, at),
+                  map_write_op(!first_dir, rows[i], {1'b1, index_b[i]}, at + 1)};
+          race_trial($sformatf("row %h in consecutive slots from direction %0d, writes taken in cycles %0d and %0d of 9",
+                               rows[i], first_dir, at, at + 1), heads, ops);
+        end
+
+    // a configuration read of the other map's row in the lookup cycle, behind a write of that row, and a
+    // read of the looked-up row right behind
+    for (int m = 0; m < 2; m++)
+      foreach (rows[i]) begin
+        set_entry(m, rows[i], {1'b1, index_a[i]});
+        set_entry(!m, rows[i], {1'b1, index_a[i]});
+        align(6, slot_parity[m]);
+        heads = '{'{race_ack(m, rows[i]), 4}};
+        ops = '{map_write_op(!m, rows[i], {1'b1, index_b[i]}, 4), map_read_op(!m, rows[i], 5), map_read_op(m, rows[i], 6)};
+        race_trial($sformatf("map %0d row %h looked up while the other map's row is written and read", m, rows[i]), heads, ops);
+      end
+
+    // writes of rows that share the group or the row select with the looked-up row, and of the other map's
+    // row, performed in the lookup cycle and the one before
+    for (int m = 0; m < 2; m++)
+      foreach (rows[i])
+        foreach (neighbour[n])
+          for (int early = 0; early < 2; early++) begin
+            set_entry(m, rows[i], {1'b1, index_a[i]});
+            align(6, slot_parity[m]);
+            heads = '{'{race_ack(m, rows[i]), 4}};
+            ops = '{map_write_op(n == 2 ? !m : m, rows[i] ^ (n == 2 ? 8'h00 : neighbour[n]), {1'b1, index_b[i]}, 5 - early)};
+            race_trial($sformatf("map %0d row %h looked up while %s is written, %0d cycles before", m, rows[i],
+                                 n == 2 ? "the other map's row" : $sformatf("row %h", rows[i] ^ neighbour[n]), early), heads, ops);
+          end
+
+    for (int e = 0; e < 512; e++) read_reg(16'h0100 + 16'(e));
+    wait_reads();
+    log_seen = 0;
+    finish_checks();
+  endtask
+
+  // map accesses at random on a few rows of both maps during traffic, so that accesses to one row come
+  // back to back in both phases and behind lookups, mixed with context accesses that wait at the head for
+  // an idle slot with a map access behind them. Configuration accesses are performed in order and the
+  // contexts 200 to 207 carry no traffic, so every read is exact.
+  task automatic map_access_stress();
+    bit [7:0] rows [8] = '{8'h00, 8'h01, 8'h10, 8'h11, 8'h5C, 8'hEF, 8'hFE, 8'hFF};
+    for (int k = 0; k < 6; k++) setup_pair(k, 8'(8'h20 + k), 8'(8'h30 + k));
+    conn.rich = 1;
+    fork
+      traffic(0, 400, 10, 5, 6);
+      traffic(1, 400, 10, 5, 6);
+      repeat (500) begin
+        bit [15:0] address;
+        address = (($urandom % 2) ? 16'h0200 : 16'h0100) | 16'(rows[$urandom % 8]);
+        case ($urandom % 7)
+          0, 1: write_reg(address, {$urandom, $urandom});
+          2: read_reg(($urandom % 2) ? 16'h0100 | 16'(8'h30 + $urandom % 6) : 16'h0200 | 16'(8'h20 + $urandom % 6));
+          3: write_reg(16'h8000 | 16'(($urandom % 3) << 12) | 16'(200 + $urandom % 8), {1'b0, 31'($urandom), $urandom});
+          4: read_reg(16'h8000 | 16'(($urandom % 3) << 12) | 16'(200 + $urandom % 8));
+          default: read_reg(address);
+        endcase
+        if ($urandom % 2) idle($urandom % 3);
+      end
+    join
+    wait_reads();
+    conn.rich = 0;
     finish_checks();
   endtask
 
