@@ -48,6 +48,7 @@
       "+test=reset_mid_traffic",
       "+test=first_cycle_after_reset",
       "+test=soft_reset",
+      "+test=soft_reset_read",
       "+test=phy_reads",
       "+test=ready_toggle",
       "+test=single_word_gaps",

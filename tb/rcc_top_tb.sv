@@ -89,13 +89,14 @@ module rcc_top_tb;
     end
   end
 
-  // host_evt_ready: 0 high, 1 toggling, 2 random
+  // host_evt_ready: 0 high, 1 toggling, 2 random, 3 low
   int ready_mode = 0;
 
   always @(negedge clk)
     case (ready_mode)
       1: host_evt_ready = !host_evt_ready;
       2: host_evt_ready = $urandom % 2;
+      3: host_evt_ready = 1'b0;
       default: host_evt_ready = 1'b1;
     endcase
 
@@ -189,13 +190,17 @@ module rcc_top_tb;
 
   // a read waits for its own answer; a reset abandons it with kind 0
   task automatic cfg_read(input int target, input logic [15:0] addr, output response_t r);
+    cfg_fifo.push_back({1'b1, 4'd2, 3'(target), 41'd0, addr});
+    await_answer(target, addr, r);
+  endtask
+
+  task automatic await_answer(input int target, input logic [15:0] addr, output response_t r);
     longint start;
     int epoch;
     logic [1:0] source;
     start = cycle;
     epoch = resets;
     source = target < 4 ? 2'd0 : (target == TOP ? 2'd1 : 2'd2);
-    cfg_fifo.push_back({1'b1, 4'd2, 3'(target), 41'd0, addr});
     forever begin
       @(negedge clk);
       foreach (responses[i])
@@ -249,6 +254,7 @@ module rcc_top_tb;
   int feed_mode [8];
   int gap_pct [8];
   int feed_hold [8];
+  int gaps_due [8];
   bit feed_open [8];
   logic [23:0] psn [8];
   longint headers_fed [8];
@@ -291,7 +297,8 @@ module rcc_top_tb;
       end else if (feed_mode[ch] != 0) begin
         logic [23:0] number;
         number = psn[ch];
-        if ($urandom % 100 < gap_pct[ch]) begin
+        if (gaps_due[ch] > 0 || $urandom % 100 < gap_pct[ch]) begin
+          if (gaps_due[ch] > 0) gaps_due[ch]--;
           number = psn[ch] + 24'd3;
           expected[ch].push_back({4'd1, 2'(ch / 2), 1'b0, 1'(ch % 2), 4'd1, 9'(context_of(ch)), number, psn[ch],
                                   8'h04, 8'h00, 11'd0});
@@ -629,6 +636,217 @@ module rcc_top_tb;
     idle(600);
     stop_traffic();
     check_headers(0);
+  endtask
+
+  // soft reset as the decoder applies it, followed from the host packets in order. SOFT_RESET reads back as
+  // written and an access to a tile whose bit is set is completed by the decoder. A tile whose reads are
+  // unanswered when its bit is set is reset once their answers have left it, and never if the bit is
+  // cleared first. An answer held in the merger counts as unanswered here, so a cancel is judged only where
+  // the test keeps the answer inside the tile.
+  logic [3:0] soft_bits = '0;
+  int reads_open [4] = '{0, 0, 0, 0};
+  bit reset_held [4] = '{0, 0, 0, 0};
+  bit reset_done [4] = '{0, 0, 0, 0};
+  int discarded_model = 0;
+  int errors_model = 0;
+
+  task automatic soft_reset_write(logic [3:0] bits);
+    cfg_write(TOP, 16'h0001, 64'(bits));
+    for (int tile = 0; tile < 4; tile++) begin
+      if (bits[tile] && !soft_bits[tile]) begin
+        if (reads_open[tile] > 0) reset_held[tile] = 1;
+        else reset_done[tile] = 1;
+      end
+      if (!bits[tile] && soft_bits[tile]) reset_held[tile] = 0;
+    end
+    soft_bits = bits;
+  endtask
+
+  task automatic tile_write(int tile, logic [15:0] addr, logic [63:0] data);
+    cfg_write(tile, addr, data);
+    if (soft_bits[tile]) discarded_model++;
+  endtask
+
+  // a read put in the host stream; error is set when the decoder must answer it itself
+  task automatic tile_read(input int tile, input logic [15:0] addr, output bit error);
+    cfg_fifo.push_back({1'b1, 4'd2, 3'(tile), 41'd0, addr});
+    error = soft_bits[tile];
+    if (error) errors_model++;
+    else reads_open[tile]++;
+  endtask
+
+  task automatic tile_answer(int tile, logic [15:0] addr, logic [63:0] value, bit error);
+    response_t r;
+    await_answer(tile, addr, r);
+    if (r.kind != 4'd0 && (r.kind != (error ? 4'd3 : 4'd2) || r.data != (error ? 64'd0 : value)))
+      check_fail($sformatf("read of tile %0d address %h gave kind %0d data %h, expected %s", tile, addr, r.kind, r.data,
+                           error ? "an error from the decoder" : $sformatf("the tile's %h", value)));
+    if (error) return;
+    reads_open[tile]--;
+    if (reads_open[tile] == 0 && reset_held[tile]) begin
+      reset_held[tile] = 0;
+      reset_done[tile] = 1;
+    end
+  endtask
+
+  // every answer was asked for once
+  task automatic no_stray_answers(string where);
+    idle(40);
+    foreach (responses[i])
+      check_fail($sformatf("%s: answer kind %0d from source %0d tile %0d address %h data %h asked for by no read", where,
+                           responses[i].kind, responses[i].source, responses[i].tile, responses[i].addr, responses[i].data));
+    responses.delete();
+  endtask
+
+  // a released tile must have been reset: clearing at first, then its map and counters at reset values
+  task automatic expect_was_reset(int tile);
+    if (!reset_done[tile]) check_fail($sformatf("tile %0d released, but the model never saw its reset asserted", tile));
+    expect_read(tile, 16'h0003, 64'h1);
+    wait_clear(tile);
+    expect_read(tile, 16'h0100 + 16'(2 * tile + 1), 64'h0);
+    expect_read(tile, 16'h001A, 64'h0);
+    expect_read(tile, 16'h9064, 64'h0);
+    reset_done[tile] = 0;
+  endtask
+
+  task automatic run_soft_reset_read();
+    bit error;
+    bit refused;
+    logic [63:0] pattern;
+    logic [63:0] base;
+    longint asked;
+    bring_up();
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(300);
+
+    // a register read of tile 1 with the write that sets its bit right behind it in the host stream. The
+    // answer leaves the tile before or after the write is decoded and must arrive exactly once either way.
+    feed_tile(1, 1, 0);
+    idle(100);
+    base = {32'd0, qpn_base(1, 1), qpn_base(1, 0)};
+    tile_read(1, 16'h0001, error);
+    soft_reset_write(4'b0010);
+    forget_tile(1);
+    tile_answer(1, 16'h0001, base, error);
+    feed_tile(1, 0, 0);
+    tile_write(1, 16'h0150, 64'h1CC);
+    tile_read(1, 16'h0000, refused);
+    tile_answer(1, 16'h0000, 64'd0, refused);
+    if (!refused) check_fail("read of tile 1 in soft reset not answered by the decoder");
+    expect_read(TOP, 16'h0001, 64'h2);
+    soft_reset_write(4'b0000);
+    expect_was_reset(1);
+    no_stray_answers("read of tile 1 behind its soft reset");
+    configure_tile(1);
+
+    // a context read of tile 1 held in the tile by headers in every slot when its bit is set; the reset
+    // waits for the answer while the decoder completes new accesses to the tile itself
+    pattern = 64'h5A5A_0001_C3C3_0000;
+    cfg_write(1, 16'h9064, pattern);
+    expect_read(1, 16'h9064, pattern);
+    feed_tile(1, 1, 0);
+    idle(60);
+    tile_read(1, 16'h9064, error);
+    soft_reset_write(4'b0010);
+    forget_tile(1);
+    idle(150);
+    foreach (responses[i])
+      if (responses[i].tile == 2'd1 && responses[i].addr == 16'h9064)
+        check_fail("context read of tile 1 answered under a full header load, so the soft reset met no read in flight");
+    tile_write(1, 16'h0151, 64'h1DD);
+    tile_read(1, 16'h0001, refused);
+    tile_answer(1, 16'h0001, 64'd0, refused);
+    if (!refused) check_fail("read of tile 1 behind its soft reset passed to the tile");
+    asked = cycle;
+    expect_read(TOP, 16'h0001, 64'h2);
+    if (cycle - asked > 40) check_fail($sformatf("SOFT_RESET read answered after %0d cycles while a reset is held", cycle - asked));
+    check_top_counters(0, discarded_model, errors_model);
+    if (!reset_held[1]) check_fail("model: the reset of tile 1 is not held");
+    feed_tile(1, 0, 0);
+    tile_answer(1, 16'h9064, pattern, error);
+    tile_write(1, 16'h0152, 64'h1EE);
+    tile_read(1, 16'h0152, refused);
+    tile_answer(1, 16'h0152, 64'd0, refused);
+    soft_reset_write(4'b0000);
+    expect_was_reset(1);
+    expect_read(1, 16'h0151, 64'h0);
+    expect_read(1, 16'h0152, 64'h0);
+    no_stray_answers("context read of tile 1 held by its header load");
+    configure_tile(1);
+    feed_tile(1, 1, 5);
+
+    // tile 2: bit set and cleared again while a context read is held in the tile; the reset is cancelled,
+    // and the tile keeps its counters, maps, registers and contexts and goes on checking
+    pattern = 64'h0FF0_0002_A5A5_0000;
+    feed_tile(2, 2, 5);
+    cfg_write(2, 16'h9064, pattern);
+    cfg_write(2, 16'h0140, 64'h1A4);
+    expect_read(2, 16'h9064, pattern);
+    feed_tile(2, 1, 0);
+    idle(60);
+    tile_read(2, 16'h9064, error);
+    soft_reset_write(4'b0100);
+    tile_write(2, 16'h0140, 64'h1FF);
+    tile_read(2, 16'h0000, refused);
+    soft_reset_write(4'b0000);
+    tile_answer(2, 16'h0000, 64'd0, refused);
+    if (!refused) check_fail("read of tile 2 between setting and clearing its bit passed to the tile");
+    idle(100);
+    foreach (responses[i])
+      if (responses[i].tile == 2'd2 && responses[i].addr == 16'h9064)
+        check_fail("context read of tile 2 answered under a full header load, so the cancel met no read in flight");
+    if (reset_done[2] || reset_held[2]) check_fail("model: the reset of tile 2 was not cancelled");
+    feed_tile(2, 2, 5);
+    tile_answer(2, 16'h9064, pattern, error);
+    expect_read(2, 16'h0003, 64'h0);
+    expect_read(2, 16'h0001, {32'd0, qpn_base(2, 1), qpn_base(2, 0)});
+    expect_read(2, 16'h0100 + 16'(5), 64'h100 | 64'(5));
+    expect_read(2, 16'h0140, 64'h1A4);
+    begin
+      response_t r;
+      cfg_read(2, 16'h9064, r);
+      if (r.kind == 4'd3)
+        check_fail("context read of tile 2 after a cancelled soft reset answered by the decoder, which still treats the tile as clearing");
+      else if (r.kind != 4'd2 || r.data != pattern)
+        check_fail($sformatf("context lane of tile 2 after a cancelled soft reset is %h, expected %h", r.data, pattern));
+    end
+    no_stray_answers("cancelled soft reset of tile 2");
+    feed_tile(2, 1, 5);
+
+    // tile 3: host_evt_ready low, so its records fill the merger's buffer and a register read's answer waits
+    // in the tile; the reset stays held for as long as the answer waits
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 0);
+    idle(120);
+    ready_mode = 3;
+    idle(2);
+    gaps_due[6] = 5;
+    idle(40);
+    base = {32'd0, qpn_base(3, 1), qpn_base(3, 0)};
+    tile_read(3, 16'h0001, error);
+    soft_reset_write(4'b1000);
+    forget_tile(3);
+    tile_write(3, 16'h0153, 64'h1BB);
+    tile_read(3, 16'h0000, refused);
+    idle(300);
+    ready_mode = 0;
+    tile_answer(3, 16'h0001, base, error);
+    tile_answer(3, 16'h0000, 64'd0, refused);
+    feed_tile(3, 0, 0);
+    soft_reset_write(4'b0000);
+    expect_was_reset(3);
+    expect_read(3, 16'h0153, 64'h0);
+    no_stray_answers("read of tile 3 waiting behind host_evt_ready");
+    configure_tile(3);
+
+    // all tiles checking again
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(400);
+    stop_traffic();
+    check_headers(0);
+    check_top_counters(0, discarded_model, errors_model);
   endtask
 
   task automatic run_phy_reads();
@@ -1080,6 +1298,7 @@ module rcc_top_tb;
       feed_mode[ch] = 0;
       gap_pct[ch] = 0;
       feed_hold[ch] = 0;
+      gaps_due[ch] = 0;
       feed_open[ch] = 0;
       feed_data[ch] = '0;
     end
@@ -1091,6 +1310,7 @@ module rcc_top_tb;
       "reset_mid_traffic": run_reset_mid_traffic();
       "first_cycle_after_reset": run_first_cycle_after_reset();
       "soft_reset": run_soft_reset();
+      "soft_reset_read": run_soft_reset_read();
       "phy_reads": run_phy_reads();
       "ready_toggle": run_ready_toggle();
       "tile_checks": run_tile_checks();
