@@ -265,7 +265,9 @@ puts [format "cts: phy clock pin at %.1f ps behind %s and %d buffers, S1 registe
 # port registers and lockup latches on leaves of the balanced tree
 # the tree builder hangs some lone sinks on a branch net or a long leaf, which clocks them a stage early,
 # or a stage late once a far-sink buffer is added, and one host port register came 66.5 ps after the mean;
-# each one on the ungated tree is moved to the nearest leaf, whose latency the tree has balanced
+# each one on the ungated tree that hangs on no leaf is moved to the nearest leaf within 30 um that clocks
+# fewer than 20 sinks, whose latency the tree has balanced; without those bounds one leaf took 30 of them
+# and clocked them 233 ps after its parent at FF
 set port_cells [dict create]
 foreach pin [concat [register_inputs_after [get_ports -filter "direction == input" host_*]] \
                [register_inputs_before [get_ports -filter "direction == output" host_*]]] {
@@ -280,11 +282,13 @@ foreach inst [$block getInsts] {
   }
 }
 set leaves {}
+set leaf_loads [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
   if {[string match clknet_u_tile_* [$net getName]] || [string match clknet_phy* [$net getName]]} continue
   if {![ungated_leaf $net $root]} continue
   lappend leaves [list {*}[pin_xy [$net getFirstOutput]] $net]
+  dict set leaf_loads [$net getName] [expr {[$net getITermCount] - 1}]
 }
 set moved 0
 set gated 0
@@ -312,19 +316,22 @@ dict for {name -} $port_cells {
     incr gated
     continue
   }
+  if {[dict exists $leaf_loads [$net getName]]} continue
   lassign [pin_xy $iterm] x y
   set best ""
   foreach leaf $leaves {
     lassign $leaf leaf_x leaf_y leaf_net
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > 30.0 || [dict get $leaf_loads [$leaf_net getName]] >= 20} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_net
       set best_distance $distance
     }
   }
-  if {$best eq "" || [$best getName] eq [$net getName]} continue
+  if {$best eq ""} continue
   $iterm disconnect
   $iterm connect $best
+  dict incr leaf_loads [$best getName]
   incr moved
 }
 puts "cts: [dict size $port_cells] port registers and lockup latches, $moved moved to their nearest leaf, $gated behind [dict size $port_gates] gates"
@@ -335,7 +342,9 @@ puts "cts: [dict size $port_cells] port registers and lockup latches, $moved mov
 # that lies more than 50 um from its driver gets a buffer of its own beside it
 # copies of the driver fed from its parent net instead loaded the parents, and host port skew rose from 92 to 143 ps,
 # but a group that holds a port register or the gate of one keeps the stage count of its leaf that way: a
-# buffer beneath the driver put the merger's head registers behind the gate _18610_ 79 ps after the port mean
+# buffer beneath the driver put the merger's head registers behind the gate _18610_ 79 ps after the port mean;
+# such a copy stands beside the driver, since one placed at its group drew 160 um of wire onto the parent net
+# and clocked its 15 other leaves up to 230 ps late at FF
 set far 50.0
 set cell 20.0
 set sink_nets {}
@@ -381,7 +390,9 @@ foreach net $sink_nets {
       }
     }
     if {$port_group && [string match BUF* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ne "NULL"} {
-      set copy [clock_buffer clkbuf_far_$far_groups [[$driver getMaster] getName] [[$driver findITerm A] getNet] $x $y]
+      lassign [pin_xy [$driver findITerm Y]] driver_x driver_y
+      set copy [clock_buffer clkbuf_far_$far_groups [[$driver getMaster] getName] [[$driver findITerm A] getNet] \
+        [expr {$driver_x + 1.0}] $driver_y]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $copy
