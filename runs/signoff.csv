@@ -6,9 +6,9 @@ rcc_tile,core_area_um2,11443.9
 rcc_tile,die_area_um2,11473.2
 rcc_tile,excepted_endpoints,0
 rcc_tile,exceptions,2
-rcc_tile,hold_slack_ns,0.008325
+rcc_tile,hold_slack_ns,0.008642
 rcc_tile,period_ns,1.176
-rcc_tile,power_mw,24.8981
+rcc_tile,power_mw,24.8993
 rcc_tile,setup_slack_ns,0.006814
 rcc_tile,synth_cells,30096
 rcc_tile,timed_endpoints,37634

@@ -196,6 +196,31 @@ Three more ECO runs were made on the same routed tile, at 6 threads, each with t
 
 Run 4 showed that taking wires off moves the failure to another SE pin of the same map array, and run 6 that the failing pins are far from every change. The original detailed route found access to both pins, so the access point is lost only inside the ECO route; the cause is not found. The stage therefore finishes the tile from its detailed route by default (``TILE_ECO = no`` in the Makefile), and the next tile run must meet slew and hold before detailed routing instead of in an ECO.
 
+ECO, third series, on the tile of the QP map read change
+=======================================================
+
+The tile of commit 8c24613 was routed without violations (run record runs/tile_map_read.rst) and missed setup by 25.5 ps at SS on four endpoints of the map read, from ``u_map1.row_select[11]`` to an SRAM's ``raddr_in[0]``; the path ends in a ``HB4xp67`` hold cell of 167 ps in front of the macro pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - 7
+     - the ECO as before, with the route retried after ``DRT-1231`` with the wires of the named pin's net taken off
+     - repair resized 6 cells (all threshold swaps, estimate +6.8 ps); the route stopped once at ``DRT-1231`` on ``u_map0.index[1466]$_DFFE_PP_/D`` after 40 minutes of iteration 0, and the second attempt passed that pin and ended iteration 0 with 7,900 violations; stopped in iteration 1 once run 9 had made the route unnecessary
+   * - 8
+     - threshold swaps alone (``repair_timing -sequence vt_swap``), routed database written as it was
+     - setup +6.8 ps, but sign-off found 22 nets open (routing and LVS): every net of the six swapped cells had lost its wires
+   * - 9
+     - swaps found in one session (``eco_swaps.tcl``) and applied in another with ``swapMaster`` (``eco.tcl``)
+     - every wire kept; sign-off slack, electrical, routing, LVS and DRC pass
+
+Run 8 showed the mechanism behind the lost wires: ``repair_timing`` on a routed block needs ``global_route -start_incremental`` (without it, it stopped with a segmentation fault in ``GlobalRouter::addDirtyNet``), and the incremental global route takes the wires off every net whose cell repair changes. ``swapMaster`` alone keeps them, because a cell of another threshold voltage has the same outline and pin shapes (compared in the LEF, and checked for every swap by the script). The ECO stage now runs threshold swaps first and keeps the routed database when they close setup with hold, slew and capacitance clean; the full repair, placement and ECO route stay behind it for what swaps cannot mend.
+
+The cause of ``DRT-1231`` itself is still not found. Run 7 adds two facts to runs 4 to 6: the failing pin can be a data input (``D``), not only a scan enable, and taking its net's wires off lets the route pass it. The retry is kept in ``eco.tcl``, up to five times. Its first iteration took 40 minutes at 4 threads however few nets changed, so the threshold-swap path is the one that makes the stage usable at this size.
+
 Not checked
 ===========
 
