@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements for ordinary operation, limits and mode changes, and budgets. A second review added R14 to R16.
+The plan was reviewed against the requirements for ordinary operation, limits and mode changes, and budgets. A second review added R14 to R16, and a review of the soft reset after RTL freeze added R17.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,11 @@ The plan was reviewed against the requirements for ordinary operation, limits an
      - high
      - time stamp counts ticks of ``TICK_DIV`` cycles (about 4.096 us), ``sent_tick`` in ticks, wrap after about 17,592 s
      - tile ``test=timeout_wrap`` (flag tick exact across the wrap and at 2^31 after a jump)
+   * - R17
+     - A register read accepted by a tile in the cycle before the host sets that tile's ``SOFT_RESET`` bit is never answered, because the reset discards the tile's response, so the host waits for ever.
+     - high
+     - the decoder counts each tile's open reads and asserts a set soft reset only once every answer has left the tile; a clearing write before then cancels it
+     - top ``test=soft_reset_read`` (read then reset in the next host cycle, an answer held in the tile by header load, a cancel, ``host_evt_ready`` held low)
 
 Test plan
 =========
@@ -126,7 +131,7 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
    * - ``test=back_to_back_reads``
      - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
    * - ``test=map_read_behind_wait``
-     - for each map, in the clear after a reset, a map read behind a context write that waits at the head of the skid buffer, with a register read held at the port whose address names another map entry; the map read is answered with its own entry once the clear ends, and the context write is read back
+     - for each map, in the clear after a reset, a map read behind a context write that waits at the head of the skid buffer, with a register read held at the port whose address names another map entry; the map read is answered with its own entry once the clear ends, and the context write is read back; then map writes swept from 6 cycles before to 2 cycles after a header's lookup (rows 0, 92 and 255 of both maps, indexes 0 and 255, valid and invalid entries, queue waits 0 to 2, both directions on one row, neighbouring rows and a read of the other map in the lookup cycle), each record 5 cycles after its lookup; random map reads and writes under traffic; ``cfg_addr`` and data at random while ``cfg_valid`` is low
    * - ``test=workload``
      - one-word headers on both directions at one SOP every two cycles on contexts 104 to 151 (both banks), ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
@@ -154,6 +159,8 @@ The top bench (``rcc_top``) runs:
      - bad op, target and length, bad top and PHY addresses, ``BAD_PACKET`` and ``ERRORS``
    * - ``test=workload``
      - sustained traffic on all links, ``FIGURE header_rate_mps`` from the tiles' counters, activity for power
+   * - ``test=soft_reset_read``
+     - a tile read followed in the next host cycle by the write of that tile's ``SOFT_RESET`` bit, answered once; a read held in the tile by header load while the bit is set, with accesses in that window completed by the decoder; a cancel before the answer, with the tile's state and counters kept; ``host_evt_ready`` held low while the answer waits
    * - ``test=wide_windows``
      - on all four tiles, one response each (ACK, READ First and Middle) that moves una by 2^23 - 1, 2^23 - 256, 2^23 or 2^24 - 2 on contexts with a flagged timeout, records, counters and ``sent_tick`` against the model
    * - ``test=tile_checks``
