@@ -552,7 +552,7 @@ Ordering and collisions
    * - configuration access and scanner for an idle slot
      - the configuration access goes first
    * - map or register write and headers in flight
-     - the write holds for headers whose I stage follows it; for headers already in the tile the order is free
+     - a write taken at ``cfg_`` in cycle T into an empty skid buffer is performed in cycle T + 1, later behind queued accesses, and holds for every header whose I stage is in cycle T + 2 or later; a header whose I stage comes earlier sees the old entry. A header's record leaves at ``evt_`` 5 cycles after its I stage while ``evt_ready`` is high.
    * - read response and violation record at ``evt_``
      - records first; a response that has waited 16 cycles goes next; with an empty FIFO it goes at once
    * - two reads at one tile's response buffer
