@@ -143,3 +143,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 (22.9% of resources)
      - 0 (router and DRC deck); LVS clean
      - 4,730 um2 of cells, 63%
+   * - QP map read change, detailed route of the trial tile (runs/tile_map_read.rst)
+     - GDS, signoff
+     - -25.5 (extracted)
+     - -44.4
+     - +8.3
+     - 0 (43.2% of resources)
+     - 0 (router and DRC deck)
+     - 8,501 um2, 74.8%
+   * - Tile ECO, third series, runs 7 to 9 (runs/tile_route.rst)
+     - ECO by threshold swaps, GDS, signoff
+     - +6.8 (extracted)
+     - 0
+     - +8.6
+     - not rerouted
+     - 0 (router and DRC deck)
+     - 8,501 um2, 74.8%
