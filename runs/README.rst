@@ -159,3 +159,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not rerouted
      - 0 (router and DRC deck)
      - 8,501 um2, 74.8%
+   * - Clock tree of the tile with gates balanced, trial (runs/tile_clock_tree.rst)
+     - global route
+     - +9.2 (tree), +11.5 (global route)
+     - 0
+     - +13.1 (global route)
+     - 0 (40.9% of resources)
+     - not reached
+     - 8,265 um2, 72%

@@ -40,7 +40,13 @@ Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of 
 
 ## RTL freeze
 
-The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. Commit 8c24613 is the one such change so far: the QP map read address is registered a cycle ahead, decoded one-hot, because the tile's sign-off slack report showed the map read path 63 ps short at SS (runs/tile_map_read.rst). The tile stays cycle-exact at its ports (sequential equivalence run against the frozen RTL, and every bench run); its layout has not yet been finished.
+The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. Three such changes have been made:
+
+| commit | change | reason |
+|---|---|---|
+| 8c24613 | QP map read address registered a cycle ahead, decoded one-hot | the tile's sign-off slack report showed the map read path 63 ps short at SS (runs/tile_map_read.rst); the tile stays cycle-exact at its ports (sequential equivalence against the frozen RTL, every bench run) |
+| 6588b0f | kind field of the records held in the decoder and the merger reset | `signoff` rtl:registers of the top reported `u_evt_merge.host_evt_data[125]`, whose source bit is constant and which synthesis had replaced by that constant |
+| 35ac6c1 | a tile's soft reset waits for the answers to the reads the tile has accepted | a read accepted by a tile in the cycle before its soft reset was never answered (design review R17, top `test=soft_reset_read`) |
 
 ## Layout of the repository
 
