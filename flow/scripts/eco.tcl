@@ -135,7 +135,7 @@ global_route -end_incremental
 # pins); that net's wires are then taken off as well and the route is run again, up to five times
 set retried {}
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]
   if {!$failed} break
   set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]
   if {![llength $pins] || $attempt > 5} {
