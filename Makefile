@@ -191,13 +191,14 @@ layout:
 
 # release: every level from a clean checkout to GDS, the sign-off command and the own checks
 # each step runs even when one before it failed, and the target fails at the end if any did
+# the bump map that the top's configuration reads is written again from this build's grid
 SIGNOFF_OUT = build/signoff
 
 signoff: sram-liberty
 	status=0; \
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views || status=1; \
 	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \
-	$(MAKE) place-top cts-top route-top eco-top final-top || status=1; \
+	$(MAKE) place-top cts-top route-top eco-top final-top bumps || status=1; \
 	signoff run signoff/rcc_top.toml --out $(SIGNOFF_OUT)/rcc_top || status=1; \
 	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets handoff; do \
 		$(MAKE) $$check || status=1; \
