@@ -167,3 +167,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 (40.9% of resources)
      - not reached
      - 8,265 um2, 72%
+   * - Top, third route: S2 stations beside their tile, port clocks, scan order (runs/rcc_top_third_route.rst)
+     - GDS, signoff (ECO run and set aside)
+     - +3.5 (extracted)
+     - 0
+     - -1.6 (2 S1 scan inputs)
+     - 0 (23.6% of resources)
+     - 0 (router and DRC deck); LVS clean
+     - 4,684 um2 of cells, 62.0%

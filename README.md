@@ -4,39 +4,40 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the routed top of the run in runs/rcc_top_route.rst (second route, `make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. runs/rcc_tile_final.png shows the routed tile.
+The picture is the routed top of the run in runs/rcc_top_third_route.rst (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-Not signed off. Both levels are routed to a GDS, and `signoff run` has been made on each in both modes (runs/signoff_tile.rst, runs/rcc_top_route.rst). The figures below are of the RTL frozen at 5881e34; the layout of the QP map read change (8c24613) is under way (runs/tile_map_read.rst).
+Not signed off. Both levels are routed to a GDS on the RTL of commit 35ac6c1 (the frozen RTL with the three changes listed under RTL freeze), and `signoff run` has been made on each in both modes (runs/tile_map_read.rst, runs/rcc_top_third_route.rst); both runs are recorded in runs/signoff.csv.
 
-The tile passes 26 checks, among them DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, clocks and constraints. It misses setup by 63.3 ps at SS on the QP map's read path, hold by 1.5 ps at FF on 3 scan inputs and the slew limit on 22 pins. Its ECO route stops at a pin without access point (DRT-1231) however the changed nets are chosen, so the tile is finished from its detailed route. The QP map read change takes the read off that path: the trial tile reaches setup +65.1 ps at placement and +4.4 ps at global route.
+The tile gives SIGNOFF OPEN: 27 checks pass, among them setup (+6.8 ps at SS) and hold (+8.6 ps at FF) in both modes, slew, DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants. It was finished by an ECO of seven threshold swaps that keeps every wire. One miss remains: clock slew of 60.9 ps at TT against 60 ps on 4 pins of one leaf of the tree builder, which only a new tree, and so another three-hour detailed route of the tile, can mend (runs/tile_clock_tree.rst holds a trial of such a tree, not yet adopted).
 
-The top was routed again on the final tile LEF. Its setup and hold pass in both modes at SS, TT and FF (+18.9 ps and +3.0 ps on the extracted route, without ECO), and LVS, IR drop (0.81% on VDD with the bump centres as sources), macros, grid, power and gate-level simulation pass. It misses the slew limit on 143 pins (worst 474 ps, the inverters behind the S2 stations of bus 7), clock slew on 19 pins (139 ps at TT against 60) and port skew on one register (66.5 ps against 58.8). Its GDS holds the routed tile four times.
+The top was built again from synthesis with the S2 stations placed beside their tile's receive pins, a bound on unbuffered wire, port clocks on balanced stages and scan chains that enter their tile first. Setup passes in both modes at SS, TT and FF (+3.5 ps); equivalence, RTL, LVS (VDDA and VSSA on their own nets and pins), macros, grid, routing, power, crossings, gate-level simulation and port register skew pass. It misses hold by 1.6 ps at FF on 2 S1 scan inputs, the slew limit on 40 pins (143 before) and clock slew on 11 S2 framing flops (136 ps at TT). Its ECO was run and set aside, because its clock buffer swaps clocked the register tree 65 ps early; the top is finished from its detailed route. Flat timing across both levels misses setup by 30.9 ps on the host_evt_ready input paths and hold by 10.0 ps between the S2 stations and the tiles' port registers.
 
-Every miss is listed in signoff/pending with its figure. Four rows there are faults of the command (`tool:`): `[[inserted]]` takes only the top's own ports, so the tiles' scan inputs, which scan stitching rewires, show as differing macro inputs in `equiv` and `rtl`, and the project's scan flush through all 16 chains of the final netlist stands in for them; and the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. The earlier `tool:` rows on the tiles' scan inputs are gone: with each chain entering its tile first, equivalence and the RTL check pass on every macro input. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup -63.3 ps (10 endpoints), extracted, `signoff` | runs/signoff_tile.rst; layout of 5881e34 |
-| core clock at SS, top | as above | setup +18.9 ps (extracted), `signoff` slack passes | runs/rcc_top_route.rst, second route; flow of 303ccc7, RTL of 5881e34 |
-| core clock at SS, flat | as above | setup -56.9 ps (31 endpoints, the tile paths in four copies), `make flat-timing` | flow of 303ccc7, RTL of 5881e34 |
-| hold at FF | met, 10 ps uncertainty | tile -1.5 ps (3 scan inputs, `signoff`); top +3.0 ps; flat +0.6 ps | flow of 303ccc7, RTL of 5881e34 |
-| PHY clock pin minus S1 | -35 to +550 ps | +65.4 ps at SS, +53.5 ps at FF (flat, extracted) | `make flat-timing`; flow of 303ccc7, RTL of 5881e34 |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`, 22bee66 |
+| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +6.8 ps, extracted, `signoff` slack passes | runs/tile_map_read.rst; flow of 2c8b798, RTL of 8c24613 |
+| core clock at SS, top | as above | setup +3.5 ps (extracted), `signoff` | runs/rcc_top_third_route.rst; flow of d410ef7, RTL of 35ac6c1 |
+| core clock at SS, flat | as above | setup -30.9 ps (120 endpoints, host_evt_ready to the merger's head registers), `make flat-timing` | flow of d410ef7, RTL of 35ac6c1 |
+| hold at FF | met, 10 ps uncertainty | tile +8.6 ps (`signoff`); top -1.6 ps (2 S1 scan inputs); flat -10.0 ps (68 endpoints, S2 stations into the tiles) | flow of d410ef7, RTL of 35ac6c1 |
+| PHY clock pin minus S1 | -35 to +550 ps | +95.9 ps at SS, +65.3 ps at FF (flat, extracted) | `make flat-timing`; flow of d410ef7, RTL of 35ac6c1 |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
-| tile starting utilization | 56% | 56.0% (core 57.1 x 210.9 um); final 70.8% | `make check-utilization`; layout of 5881e34 |
-| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; flow of 303ccc7, RTL of 5881e34 |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of 303ccc7, RTL of 5881e34 |
-| SLVT share | at most 25% per level | tile 5.9%, top 7.4% of cells (final) | `make check-slvt`; flow of 303ccc7, RTL of 5881e34 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VSS), top 0.81% (VDD); summed at the tile pins 1.10% (VDD) and 0.85% (VSS) | `signoff` ir at both levels, `make check-ir`; flow of 303ccc7, RTL of 5881e34 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; flow of 303ccc7, RTL of 5881e34 |
-| setup and hold, top level | met | met in func and shift at SS, TT and FF on the tile's final views | `signoff` slack, top; flow of 303ccc7, RTL of 5881e34 |
-| cells | about 120,000 placed | tile 41,064 placed cells (with tree, repair and hold buffers), top 28,436 placed cells, about 192,700 placed over both levels; 141,022 logic cells over both levels (buffers and ties aside) | `signoff` placement and size |
+| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 74.8% | `make check-utilization`; flow of 2c8b798, RTL of 8c24613 |
+| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; flow of d410ef7, RTL of 35ac6c1 |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of d410ef7, RTL of 35ac6c1 |
+| SLVT share | at most 25% per level | tile 6.0%, top 7.8% of cells (final) | `make check-slvt`; flow of d410ef7, RTL of 35ac6c1 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.33% (VSS); top 0.77% (VDD), 0.73% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.02% (VSS) | `signoff` ir at both levels (the top's in a run of its own after the bump map was written again), `make check-ir`; flow of d410ef7, RTL of 35ac6c1 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; flow of d410ef7, RTL of 35ac6c1 |
+| setup and hold, top level | met | setup met in func and shift at SS, TT and FF; hold -1.6 ps at FF on 2 S1 scan inputs | `signoff` slack, top; flow of d410ef7, RTL of 35ac6c1 |
+| cells | about 120,000 placed | tile 39,887 placed cells (with tree, repair and hold buffers), top 26,248, about 185,800 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size |
+| continuous integration | about 20 minutes | `make ci` passed in 12 min 28 s from a fresh clone with an empty HOME | 9014d3d |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. After the clock tree, hold repair (3,766 delay cells, one a short scan hop) and routing repair the tile has 41,064 placed cells; with the top's 28,436 the two levels place about 192,700, and sign-off counts 141,022 logic cells over both levels, buffers and ties aside.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 39,887 after the tree, hold repair and routing repair; with the top's 26,248 the two levels place about 185,800, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
 
-Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5%; both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
+Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5% (35ac6c1); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
 
 ## RTL freeze
 
@@ -71,7 +72,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. That is a fault of the command, listed as `tool:` rows under `mutants:run` in signoff/pending for both levels; the bench check's plain runs stand in whenever it happens, and the fixed share of cores makes it rarer. On commit 22bee66, `make ci` with 8 threads passed in 11 minutes 49 seconds from a fresh clone with an empty HOME, with a detailed route of 6 threads running beside it.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. That is a fault of the command, listed as `tool:` rows under `mutants:run` in signoff/pending for both levels; the bench check's plain runs stand in whenever it happens, and the fixed share of cores makes it rarer. On commit 9014d3d, `make ci` with 8 threads passed in 12 minutes 28 seconds from a fresh clone with an empty HOME, with a detailed route of 8 threads running beside it.
 
 ## Tools
 
