@@ -94,6 +94,12 @@ Sign-off
      - ``host_evt_data[125]`` differing
      - pass
 
+The full run gave SIGNOFF FAIL: the slack row for the 2 hold misses was not yet in the pending list, and the IR check could not place its sources, because the bump map still held the second route's straps (the tiles are 2.9 um narrower, so every strap moved)::
+
+  drop/VDD error power.sources: ['M9', 26.128, 15.0] lies on no wire of VDD
+
+The bump map was written again from this grid (``make bumps``, which ``make signoff`` now runs before the top's sign-off), and ``signoff run --only ir`` in a run of its own gave VDD 0.77%, VSS 0.73%, VDDA and VSSA 0.01% against 2.5%; ``make check-ir`` sums 1.06% (VDD) and 1.02% (VSS) at the tile pins. DRC (258 rules) found 0 violations and LVS is clean with VDDA and VSSA on their own nets and pins; power is 213.0 mW.
+
 Of the 40 slew pins, 16 are S2 station data inputs at the end of the long S1 to S2 runs, which repair did not buffer enough, 6 are S1 station pins (scan inputs and outputs), and the rest are gate outputs between the stations (``max_slew.rpt`` of the run, read in part). The clock slew pins are the S2 framing flops (``valid``, ``sop``, ``eop``), which are not clock-gated and hang on leaves that the tree builder formed before they were dealt beside the tiles.
 
 Flat timing (``make flat-timing``) on both extracted levels gives setup -30.9 ps at SS on 120 endpoints, from ``host_evt_ready`` with its 530 ps input delay to the merger's head registers, and hold -10.0 ps at FF on 68 endpoints, from S2 station flops to the tiles' receive port registers, now a few um apart; the tile's view and its own budget do not show that hold miss. The PHY clock pin is 95.9 ps after the mean S1 register at SS and 65.3 ps at FF, inside the window of -35 to +550 ps. The scan flush through all 16 chains (2,589 to 2,592 flops each, tile first) and the four-state reset simulation pass on the final netlist.
