@@ -4,6 +4,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 4
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+# detailed routing is most of a run and the only stage that uses many cores; its result depends on the count
+ROUTE_CORES = 12
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_CORES)
 TILE = build/rcc_tile
 TOP = build/rcc_top
 LIBS = $(PLATFORM_DIR)/lib/NLDM
@@ -65,7 +68,7 @@ route-tile: $(TILE)/cts.odb
 	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
 		$(OPENROAD) flow/scripts/tile_global_route.tcl
 	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_detail_route.tcl
+		$(OPENROAD_ROUTE) flow/scripts/tile_detail_route.tcl
 
 # last violations on the routed wires
 $(TILE)/route.spef: $(TILE)/route.odb

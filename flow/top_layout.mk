@@ -7,7 +7,7 @@ TOP_RESULTS = $(TOP)/results/asap7/rcc_top/base
 TILE_GDS ?= $(TILE)/final.gds
 PHY_GDS ?= build/views/hdr_rx_phy.gds
 top_stage = BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/$(1).odb STAGE_OUT=$(TOP)/$(2).odb $(TOP_SDC) $(TOP_MACRO_LIBS) \
-	$(OPENROAD) flow/scripts/top_$(3).tcl
+	$(if $(4),$(4),$(OPENROAD)) flow/scripts/top_$(3).tcl
 
 cts-top: $(TOP)/place.odb
 	$(call top_stage,place,cts,cts)
@@ -15,7 +15,7 @@ cts-top: $(TOP)/place.odb
 # no top signal may cross the phy below M8, read from the routed wires
 route-top: $(TOP)/cts.odb
 	$(call top_stage,cts,global_route,global_route)
-	$(call top_stage,global_route,route,detail_route)
+	$(call top_stage,global_route,route,detail_route,$(OPENROAD_ROUTE))
 	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
 
 # last violations on the extracted wires, threshold swaps first as in the tile; TOP_ECO=no finishes the top

@@ -110,6 +110,74 @@ dict for {inst iterms} $macros {
   incr index
 }
 
+# long leaves split in two
+# the builder's clusters can exceed their diameter: one leaf of 20 registers spanned 80 um of height, from the
+# QP map to the event counters, and its slew at TT stayed at 60.9 ps against 60 with an SLVT driver; each leaf
+# whose sinks span more than 50 um is cut at the median of its longer side, and the half farther from the driver
+# gets a copy of the driver at its centre, fed from the same parent, so both halves keep the leaf's stage count
+set dbu [$block getDbUnitsPerMicron]
+set span_limit 50.0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  if {!$registers || [llength $sinks] < 4} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span_limit} continue
+  set sorted [lsort -real -index [expr {$height > $width ? 1 : 0}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set centres {}
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_x [expr {double($driver_x) / $dbu}]
+  set driver_y [expr {double($driver_y) / $dbu}]
+  set distances [lmap centre $centres {
+    expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+  }]
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  lassign [lindex $centres $far] x y
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_split_$split]
+  set copy_net [odb::dbNet_create $block clknet_split_$split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach sink [lindex $groups $far] {
+    [lindex $sink 2] disconnect
+    [lindex $sink 2] connect $copy_net
+  }
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s split, %d sinks over %.1f x %.1f um, %d moved to %s at (%.1f, %.1f)" \
+    [$net getName] [llength $sinks] $width $height [llength [lindex $groups $far]] [$copy getName] $x $y]
+  incr split
+}
+puts "cts: $split long leaves split"
+
 # legalize the tree
 estimate_parasitics -placement
 detailed_placement
