@@ -2,45 +2,448 @@
 Integration notes
 =================
 
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The views and figures below belong to the third route of the top (run: Top, third route) on the tile of the QP map read change (run: QP map read change, trial of the tile). Neither level is signed off, and every open miss is listed in the sign-off pending list.
+
 Chip integration
 ================
 
-``rcc_top`` is a hard block with one clock, ``clk`` (850 MHz in ``func``, 100 MHz in ``shift`` with ``scan_en`` high), and an asynchronous active-low ``rst_n`` that must be low for at least 4 cycles with ``clk`` running. Its signal ports are on the south edge at the spine and face the capture and host block. The host ports expect 530 ps of input delay and 590 ps of output delay. ``host_cfg_ready`` is registered and ``host_evt_ready`` drives the output stage directly.
+Outline
+-------
 
-The block routes signals up to M7. M8 and M9 carry supply only, and bumps are feed points on M9 straps no wider than 2 um, VDD and VSS alternating, a bump every 30 um along each core strap and three on each strap over the PHY, 15 um apart. The bump centres are listed in signoff/rcc_top.bumps.toml. Static IR drop at the top is held within 2.5% of 0.63 V from the bumps. The hand-off contains the top GDS with its four tile instances, LEF, Liberty, netlist, SPEF and SDC by mode, the PHY views, and the port budgets of the tile.
+The top floorplan script sizes the die from the tile outline. On the tile of the QP map read change (54.27 x 211.41 um) it gives a die of 186.57 x 501.93 um: two tiles and a spine of 78.0 um across, and from south to north a margin of 6.48 um for the host pins, the south tile, a channel of 2.43 um, the north tile, the station band of 20.2 um, the PHY halo of 5 um and the PHY (45 um). The channel check measured 2.4 um on the routed top (README, Status).
+
+Clock
+-----
+
+``clk`` is the one clock. It runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz (10 ns) in the mode ``shift``, with ``scan_en`` at 1. The port drives one root buffer beside it, which feeds the four tile chains and the register tree. The Liberty views of the hand-off give the block's arcs through its built tree.
+
+.. list-table:: Insertion delay at the host port registers (run: Top, third route, tree stage, placement estimates)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - range (ps)
+     - mean (ps)
+   * - SS
+     - 569.5 to 651.1
+     - 602.1
+   * - FF
+     - 337.8 to 413.3
+     - 372.9
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It enters the two-flop synchronizer, which passes both assertion and release, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least 4 cycles. Its constraint is a maximum delay of one period from the pin to the synchronizer's first stage, with no hold check.
+
+Host port budgets
+-----------------
+
+Delays are given from the mean clock arrival at the block's registers, with a minimum of 0 ps on every port. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF. ``host_cfg_ready`` is registered. ``host_evt_ready`` drives the output stage directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``host_cfg_valid``, ``host_cfg_last``, ``host_cfg_data``, ``host_evt_ready``
+     - 530 ps input delay
+     - 530 ps input delay
+   * - ``host_cfg_ready``, ``host_evt_valid``, ``host_evt_data``
+     - 590 ps output delay
+     - 590 ps output delay
+   * - ``scan_in``, ``scan_out``
+     - 100 ps (the chains carry no data)
+     - 3,000 ps
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - at most 1,176 ps to the synchronizer
+     - at most 10,000 ps to the synchronizer
+
+The top's own sign-off meets these budgets at SS, TT and FF in both modes (setup +3.5 ps, run: Top, third route). Flat timing across both levels misses setup by 30.9 ps at SS on 120 endpoints, from ``host_evt_ready`` with its 530 ps input delay to the merger's head registers (run: Top, third route). That path has not been diagnosed, so the chip must treat the 530 ps on ``host_evt_ready`` as not yet met.
+
+Pins and routing layers
+-----------------------
+
+The 232 signal ports are on the south edge, within the spine and at least 2 um from either south tile, on M5 and M7. The pin placer sets their order, so their positions are those of the block's LEF. The supply pins are on M9: ``VDD`` and ``VSS`` on the straps over the whole die, ``VDDA`` and ``VSSA`` only on their straps over the PHY.
+
+The top routes signals on M2 to M7 and its clock on M4 to M7. M8 and M9 carry supply only. The tiles route on M2 to M6 with their supply pins on M7, which the top reaches from M8 straps (1.6 um wide, one pair every 10.8 um). The LEF obstructs every layer on which the block has shapes, so chip-level wires do not cross it.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - M9 straps
+     - 1.8 um wide, one strap of each rail every 40 um, ``VDD`` and ``VSS`` 20 um apart, aligned with the PHY's own straps
+   * - core bumps
+     - one every 30 um along each core strap (``VDD`` at y = 15, 45, 75 um and so on, ``VSS`` at y = 30, 60, 90 um and so on), so that ``VDD`` and ``VSS`` bumps alternate 20 um apart across the straps and 15 um apart along them
+   * - bumps over the PHY
+     - three on each of its eight straps, 15 um apart (see Note to the SerDes team)
+   * - further ``VSS`` straps
+     - two, at x = 7.476 and 177.396 um, with one bump each at y = 450 um
+
+The bump map (``make bumps``, written from the third route's grid) holds 84 bump centres on ``VDD``, 71 on ``VSS`` and 3 each on ``VDDA`` and ``VSSA``. Sign-off feeds the grid at exactly these centres, so the IR figures below hold only for bumps placed there.
+
+IR drop
+-------
+
+Static IR drop is limited to 3% of 0.63 V per rail, of which the tile takes 0.5% from its M7 pins to its cells and the top 2.5% from the bumps to the tile and PHY pins. The figures rest on each SRAM drawing the specification's 2.5 mW and the PHY its stated 150 mA, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - level
+     - share
+     - measured (estimate)
+   * - tile
+     - 0.5% (3.2 mV)
+     - 0.29% on ``VDD``, 0.33% on ``VSS`` (run: QP map read change, trial of the tile)
+   * - top
+     - 2.5% (15.8 mV)
+     - 0.77% on ``VDD``, 0.73% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Top, third route)
+   * - both, at the tile pins
+     - 3% (18.9 mV)
+     - 1.06% on ``VDD``, 1.02% on ``VSS`` (``make check-ir``, run: Top, third route)
+
+No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 213.0 mW (run: Top, third route), an estimate on the same grounds.
+
+The tile as a hardened block
+============================
+
+``rcc_tile`` is hardened once and placed four times. All four placements use one layout, one set of views and one constraint set.
+
+Outline and pins
+----------------
+
+The tile is 54.27 x 211.41 um (run: QP map read change, trial of the tile). The tile floorplan script sets the core height from the macro column (six 8.36 x 33.6 um macros, 1.62 um gaps and 0.54 um edge margins, rounded up to whole rows of 0.27 um, 210.87 um) and adds one row north and south. It sets the width from a starting utilization of 56% of the synthesized cells and macros. The macros form one column in orientation MY flush with the west edge, their pins facing east.
+
+Every signal pin is on M4 on the east edge of the tile as drawn, which faces the spine in all four placements. The pins are spread evenly from 1 um below the north edge to 1 um above the south edge, on M4 tracks, each 0.240 x 0.024 um. M4 is used because the tile's M6 straps reach the east edge.
+
+.. list-table:: Pin groups, north to south
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - order
+     - group
+     - ports
+   * - 1
+     - receive, direction 0
+     - ``rx0_data``, ``rx0_eop``, ``rx0_sop``, ``rx0_valid``
+   * - 2
+     - receive, direction 1
+     - ``rx1_data``, ``rx1_eop``, ``rx1_sop``, ``rx1_valid``
+   * - 3
+     - clock, reset, tile number
+     - ``clk``, ``rst_n``, ``tile_id``
+   * - 4
+     - time stamp
+     - ``timestamp``
+   * - 5
+     - configuration
+     - ``cfg_addr``, ``cfg_clearing``, ``cfg_ready``, ``cfg_valid``, ``cfg_wdata``, ``cfg_write``
+   * - 6
+     - event records
+     - ``evt_data``, ``evt_ready``, ``evt_valid``
+   * - 7
+     - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Within a group the pins follow the dictionary order of their names, with bit 0 of each bus to the north.
+
+Supply pins
+-----------
+
+The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 24.9 mW on the bench workload (run: QP map read change, trial of the tile, an estimate with each SRAM at 2.5 mW).
+
+Instances
+---------
+
+The top floorplan script places the west tiles in R0 at x = 0 and the east tiles in MY at x = die width less tile width, with their south edges on the 2.16 um grid of rows and tile pin tracks. MY mirrors the tile about its vertical axis, so an east tile has its macro column on the die's east edge, its pins facing west, and its pin groups in the same order north to south. The corners below follow from the tile outline above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 16 30 26
+
+   * - instance
+     - link
+     - orientation
+     - lower-left corner (um)
+     - pins face
+   * - ``u_tile_nw``
+     - 0
+     - R0
+     - 0, 220.32
+     - east
+   * - ``u_tile_ne``
+     - 1
+     - MY
+     - 132.30, 220.32
+     - west
+   * - ``u_tile_sw``
+     - 2
+     - R0
+     - 0, 6.48
+     - east
+   * - ``u_tile_se``
+     - 3
+     - MY
+     - 132.30, 6.48
+     - west
+
+The PHY is placed in R0 at 13.248, 456.93 um, centred on the north edge on the 0.192 um grid of its M5 and M7 pins. ``tile_id`` of each instance is tied to its link number.
+
+Clock tree
+----------
+
+The tile's tree is built for its registers and clock gates. Its six SRAMs are taken off ``clk`` before the tree is built and each hangs afterwards on a buffer of its own, driven from the parent of the nearest ungated leaf.
+
+.. list-table:: Tile clock insertion delay (ps)
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - tile view, middle of the clock tree paths of ``clk``
+     - 303.9
+     - not recorded
+     - Top, third route (clock report)
+   * - port registers, mean, on global-route parasitics
+     - 337.3
+     - 194.5
+     - Clock tree of the tile, gates balanced (column before, the builder's tree that the tile keeps)
+   * - port register skew, extracted
+     - 33.9
+     - not recorded
+     - QP map read change, trial of the tile (sign-off)
+
+The top's tree starts each tile early by the latency that the tile's timing view gives, so that the tile's port registers are clocked with the top registers that face them. ``top_cts.tcl`` does this in five steps:
+
+#. The four tile clock pins and the PHY clock pin are taken off ``clk`` before the register tree is built.
+#. Each tile pin gets a chain of its own from the root buffer, up the spine beside the tile's edge, with a stage at most every 60 um.
+#. The tile's own latency is read from its SS view as the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of its ``clk`` pin.
+#. Where needed, the register tree is delayed by a buffer chain until the mean of the registers that face the tiles reaches the latest tile pin plus the tile's own latency plus 5 ps.
+#. Each tile chain is padded until its pin lies at the facing registers' mean less the tile's own latency, within half a buffer stage.
+
+The pins are aimed at SS on placement estimates, and FF follows. At global route of the third route the facing registers were at 627.3 ps and the tiles' registers (pin plus the tile's own 303.9 ps) at 617.5 ps at SS (run: Top, third route). The clock report of the top finished from its detailed route is not recorded. Sign-off's port register skew check passes on it (run: Top, third route).
+
+Port budgets
+------------
+
+The tile has one constraint set by mode for all four placements. Each side of every tile port gets half the period, 588 ps in ``func`` and 5,000 ps in ``shift``, as a maximum delay from the mean clock arrival, with a minimum of 0 ps. The mean arrival is taken at the register nearest it at every corner. ``evt_ready`` has no port register and drives the output stage inside the same half period. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
+
+Against these budgets the tile's sign-off gives setup +6.8 ps at SS and hold +8.6 ps at FF (run: QP map read change, trial of the tile). They rest on the typical-only SRAM view with its 10% derate, so they are estimates.
+
+The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks. It times every path through a tile port from register to register, so the 588 ps split no longer applies and each placement's margin is the slack of the paths through its own ports. On the third route it found hold -10.0 ps at FF on 68 endpoints, from S2 station flops to the tiles' receive port registers a few um away, a miss that the tile's view and its own budget do not show (run: Top, third route).
+
+The margin of a placement is given per tile instance and port group, as the worst flat slack over the paths through the group's ports, setup at SS and hold at FF in ``func``. The port groups are those of the tile's constraints: ``rx0_``, ``rx1_``, ``rst_n`` with ``tile_id``, ``timestamp``, ``cfg_``, ``evt_`` and ``scan_``. These margins have not been measured yet.
 
 Note to the SerDes team
 =======================
 
-The block was built on the following assumptions about ``hdr_rx_phy``. Please confirm them or tell us the figures to use.
+The receive checker was built on the figures below for ``hdr_rx_phy``. Please confirm them or send the figures to use. The views we use (LEF, Liberty at SS, TT and FF, Verilog stub, pin-only subcircuit and a GDS abstract of outline, pins and straps) are generated from these figures.
+
+Pin timing
+----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
+
+   * - item
+     - assumed
+   * - outputs
+     - valid 420 ps after ``clk`` at SS, held 80 ps after ``clk`` at FF
+   * - ``reg_`` inputs
+     - setup 450 ps at SS and 230 ps at FF, hold 90 ps at SS and 50 ps at FF
+   * - loads
+     - 4.0 fF on ``clk``, 1.2 fF on each input, at most 46.08 fF on each output
+   * - typical corner
+     - not given (our TT view takes the mean of the SS and FF figures)
+
+Your clock pin hangs on our register tree. With D the latency of your clock pin less the mean latency of the S1 flops that capture your channel outputs, setup at SS holds for D up to about +550 ps and hold at FF for D of at least -35 ps. D is aimed at +100 ps at SS, so hold keeps margin against the spread between corners.
+
+.. list-table:: D as closed, flat timing of both extracted levels, routed top without ECO (run: Top, third route)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - corner
+     - D
+     - window
+   * - SS
+     - +95.9 ps
+     - -35 to +550 ps
+   * - FF
+     - +65.3 ps
+     - -35 to +550 ps
+
+These figures come from that run and will change with the next route. The ``reg_`` inputs are driven from registers in the station band.
+
+Halo, keep-out and pins
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - item
      - assumed
    * - footprint
-     - 160 x 45 um, centered on the north edge, signal pins on the south edge on M5 and M7
-   * - output timing
-     - valid 420 ps after ``clk`` at SS, held 80 ps after ``clk`` at FF
-   * - input timing
-     - 450 ps setup at SS, 50 ps hold at FF
-   * - clock pin
-     - driven from our register tree, latency within -35 to +550 ps of our first capture flops
+     - 160 x 45 um, R0, centred on our north edge
    * - halo
-     - 5 um free of our cells around the footprint
+     - 5 um free of our cells around the footprint, and no rows north of the halo's south edge
    * - routing keep-out
-     - none of our signals over the footprint on M1 to M7; your LEF obstructs M1 to M8, with M5 and M7 stopping 0.2 um short of the pin field
-   * - VDD
-     - 150 mA from core VDD spread over the footprint, fed by three bumps on each of your M9 VDD straps (7.5, 22.5 and 37.5 um above the south edge); the Liberty views state no leakage, since our sign-off takes the 150 mA as the macro's power
-   * - VDDA, VSSA
-     - your own M9 straps with their own bumps (three on each, as for VDD), apart from the core grid; no current was given, so please state it
-   * - M9 straps
-     - at most 2 um wide
+     - None of our signals cross the footprint on M1 to M7, except on M5 and M7 in the bottom 0.7 um over the pin field. Our LEF of the PHY obstructs M1 to M8 and starts M5 and M7 0.2 um above the pins.
+   * - signal pins
+     - 2,149 pins on the south edge between 5.0 and 154.9 um from the west edge, each 0.5 um long, on M5 (0.024 um wide) and M7 (0.032 um wide), each pin taking the next free track of either layer from west to east
+   * - pin order, west to east
+     - Channels 0 and 1, channels 4 and 5, ``clk`` with the register pins, channels 6 and 7, channels 2 and 3. Within a channel ``valid``, ``sop`` and ``eop`` come first, then ``data`` from bit 0.
+   * - channel streams
+     - No back-pressure, byte 0 of a word in ``[255:248]``. Channels 2k and 2k+1 carry the two directions of link k.
+
+On the routed top our keep-out check finds no cell in the halo and no signal shape over the footprint on M1 to M7 (README, Status).
+
+Supplies
+--------
+
+Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Top, third route).
+
+.. list-table:: M9 straps (1.8 um wide) and bumps over the PHY, from the bump map of the third route
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - net
+     - strap centre from the PHY's west edge (um)
+     - strap centre in the top (x, um)
+     - bumps in the top (y, um)
+   * - ``VDD``
+     - 10, 50, 130
+     - 23.248, 63.248, 143.248
+     - 464.43, 479.43, 494.43
+   * - ``VSS``
+     - 30, 70, 150
+     - 43.248, 83.248, 163.248
+     - 464.43, 479.43, 494.43
+   * - ``VDDA``
+     - 90
+     - 103.248
+     - 464.43, 479.43, 494.43
+   * - ``VSSA``
+     - 110
+     - 123.248
+     - 464.43, 479.43, 494.43
+
+The bumps lie 7.5, 22.5 and 37.5 um above your south edge. Our ``VDD`` and ``VSS`` straps continue yours southwards into the core grid.
+
+Behaviour at the ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - assumed
    * - SOP rule
-     - at most one SOP in any two consecutive cycles on each channel; a second one is dropped and its packet ignored
+     - At most one SOP in any two consecutive cycles on each channel. An SOP in the cycle after an accepted SOP is dropped and counted. It ends the open packet, and its words are ignored until the next accepted SOP.
    * - reset
-     - ``chN_valid`` and ``reg_rvalid`` low while ``rst_n`` is low
+     - ``rst_n`` comes from our reset pipeline, synchronous to ``clk``, and is low while our block is in reset, with ``clk`` running. ``chN_valid`` and ``reg_rvalid`` are low while it is low.
    * - register port
-     - ``reg_rvalid`` for one cycle, 1 to 8 cycles after a read's ``reg_valid``
+     - ``reg_valid`` is a one-cycle pulse per access, with ``reg_write``, ``reg_addr`` and ``reg_wdata``. One read is open at a time. ``reg_rvalid`` is high for one cycle, 1 to 8 cycles after a read's ``reg_valid``, with ``reg_rdata``. A read not answered within 32 cycles is ended with an error record, and a later ``reg_rvalid`` is ignored.
+
+Open questions
+--------------
+
+* The current drawn from ``VDDA`` and from ``VSSA``, average and peak. Without it their IR drop is not judged.
+* The voltage of ``VDDA``. Our views put it at the core voltage of each corner (0.63 V at SS, 0.77 V at FF).
+* Whether the 150 mA from ``VDD`` is spread evenly over the footprint, and its peak.
+* Timing at the typical corner, and the outputs' delay and slew against load. Our views give a clock-to-output delay that does not depend on load.
+* The shortest ``rst_n`` low time and any cycles after release before ``chN_valid`` may rise.
+* The layout and LVS netlist that replace our GDS abstract and pin-only subcircuit at chip assembly.
+
+Hand-off views
+==============
+
+``make handoff`` writes the following files to build/handoff. ``make all`` builds both levels and then runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 10 30
+
+   * - file
+     - content
+     - corner
+     - made by
+   * - ``rcc_top.gds``
+     - top layout, with four instances of the tile's layout and the PHY's GDS abstract (outline, pins, M9 straps)
+     -
+     - ``make final-top`` (``top_finish.tcl``, the flow's GDS merge), copied from build/rcc_top
+   * - ``rcc_top.lef``
+     - abstract of the top, every occupied layer obstructed, ``VDD`` and ``VSS`` pins in segments
+     -
+     - ``block_views.tcl`` (SS session)
+   * - ``rcc_top_ss.lib``, ``rcc_top_ff.lib``
+     - timing model of the top through its built tree and extracted wires, with the tile and PHY views of the same corner
+     - SS, FF
+     - ``block_views.tcl``, one session a corner, on build/rcc_top/final.odb and its SPEF
+   * - ``rcc_top.func.sdc``, ``rcc_top.shift.sdc``
+     - the top's constraints by mode, propagated clocks, resolved to plain numbers
+     -
+     - ``write_sdc.tcl`` from flow/rcc_top.func.sdc and flow/rcc_top.shift.sdc
+   * - ``rcc_top.v``
+     - gate netlist of the top with the tiles and the PHY as instances
+     -
+     - ``make final-top`` (``top_finish.tcl``), copied
+   * - ``rcc_top.spef``
+     - parasitics of the top's own wires, one extraction for every corner because the kit has one rule set
+     - all
+     - ``make final-top`` (``top_finish.tcl``), copied
+   * - ``rcc_tile.gds``
+     - tile layout, in which the six ``fakeregfile_128x64`` cells are empty because the kit has no layout for them
+     -
+     - ``make final-tile`` (``tile_finish.tcl``, the flow's GDS merge), copied from build/rcc_tile
+   * - ``rcc_tile.lef``
+     - abstract of the tile, M7 supply pins in segments
+     -
+     - ``make tile-views`` (``block_views.tcl``, SS session), copied from build/rcc_tile/views
+   * - ``rcc_tile_ss.lib``, ``rcc_tile_ff.lib``
+     - timing model of the tile through its built tree and extracted wires
+     - SS, FF
+     - ``make tile-views`` (``block_views.tcl``), copied
+   * - ``rcc_tile.v``
+     - gate netlist of the tile
+     -
+     - ``make final-tile`` (``tile_finish.tcl``), copied
+   * - ``rcc_tile.spef``
+     - parasitics of the tile, one extraction for every corner
+     - all
+     - ``make final-tile`` (``tile_finish.tcl``), copied
+   * - ``hdr_rx_phy.lef``
+     - PHY abstract, pins and obstructions as in the note above
+     -
+     - ``views/gen_phy_views.py``, copied from views/
+   * - ``hdr_rx_phy_ss.lib``, ``hdr_rx_phy_ff.lib``
+     - PHY timing, no leakage
+     - SS, FF
+     - ``views/gen_phy_views.py``, copied
+   * - ``hdr_rx_phy.v``
+     - black-box Verilog stub of the PHY
+     -
+     - ``views/gen_phy_views.py``, copied
+   * - ``hdr_rx_phy.cdl``
+     - pin-only subcircuit of the PHY for LVS
+     -
+     - ``views/gen_phy_views.py``, copied
+
+The bump centres are not among these files. They are in signoff/rcc_top.bumps.toml.
