@@ -213,10 +213,13 @@ HANDOFF = build/handoff
 top_view = STAGE_IN=$(TOP)/final.odb VIEW_SPEF=$(TOP)/final.spef VIEW_CELL=rcc_top VIEWS_DIR=$(HANDOFF) \
 	VIEW_MACRO_LIBS="$(TILE_VIEWS)/rcc_tile_$(1).lib views/hdr_rx_phy_$(1).lib" VIEW_CORNER=$(1) \
 	$(OPENROAD) flow/scripts/block_views.tcl
-top_sdc = STAGE_IN=$(TOP)/final.odb SDC=flow/rcc_top.$(1).sdc SDC_OUT=$(HANDOFF)/rcc_top.$(1).sdc \
+top_sdc = STAGE_IN=$(TOP)/final.odb SPEF_IN=$(TOP)/final.spef SDC=flow/rcc_top.$(1).sdc SDC_OUT=$(HANDOFF)/rcc_top.$(1).sdc \
 	MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
 	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
 	$(OPENROAD) flow/scripts/write_sdc.tcl
+# the tile's port budgets, resolved on the routed tile
+tile_sdc = STAGE_IN=$(TILE)/final.odb SPEF_IN=$(TILE)/final.spef SDC=flow/rcc_tile.$(1).sdc SDC_OUT=$(HANDOFF)/rcc_tile.$(1).sdc \
+	$(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/write_sdc.tcl
 
 handoff:
 	mkdir -p $(HANDOFF)
@@ -224,6 +227,8 @@ handoff:
 	$(call top_view,ff)
 	$(call top_sdc,func)
 	$(call top_sdc,shift)
+	$(call tile_sdc,func)
+	$(call tile_sdc,shift)
 	cp $(TOP)/final.gds $(HANDOFF)/rcc_top.gds
 	cp $(TOP)/final.v $(HANDOFF)/rcc_top.v
 	cp $(TOP)/final.spef $(HANDOFF)/rcc_top.spef

@@ -1,6 +1,7 @@
 # constraints on the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+source $::env(PROJECT_DIR)/flow/scripts/tile_pin_hold.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -67,6 +67,19 @@ proc pad_chain {prefix net x y target measure} {
   return [list $net $count $value]
 }
 
+# a far group of a net's loads behind two buffers, one beside the driver and one at the group
+# a single buffer at the group left the leaf's own wire as long as before: one leaf beside u_tile_sw reached
+# far groups 110 um north and south of it, and its slew at the S2 framing flops came to 136 ps at TT; a chain of
+# repeaters 45 um apart mended the slew but clocked those groups up to 80 ps late and cost 30 ps of setup
+proc far_feed {name net x0 y0 x y loads} {
+  set near [clock_buffer ${name}_near BUFx8_ASAP7_75t_L $net [expr {$x0 + 1.0}] $y0]
+  set far [clock_buffer $name BUFx4_ASAP7_75t_L $near $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far
+  }
+}
+
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -170,6 +183,7 @@ foreach iterm $root_loads {
 # constraints again on the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+source $::env(PROJECT_DIR)/flow/scripts/tile_pin_hold.tcl
 
 # tile feeds
 # each tile pin gets a chain of its own from the root buffer, up the spine beside the tile's edge,
@@ -399,7 +413,8 @@ foreach net $sink_nets {
       }
       incr far_copies
     } else {
-      pad_buffer clkbuf_far_$far_groups BUFx4_ASAP7_75t_L $net $x $y $loads
+      lassign [pin_xy [$net getFirstOutput]] driver_x driver_y
+      far_feed clkbuf_far_$far_groups $net $driver_x $driver_y $x $y $loads
     }
     incr far_groups
   }

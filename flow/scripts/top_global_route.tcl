@@ -6,6 +6,7 @@ file mkdir $reports
 # constraints on the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+source $::env(PROJECT_DIR)/flow/scripts/tile_pin_hold.tcl
 
 # wire models and layers
 # M8 and M9 carry only supply. The clock stays on M4 to M7, close to the M5 wires its tree was built on,
