@@ -42,7 +42,7 @@ flat-timing:
 	cat $(FLAT_DIR)/summary.txt
 	test ! -e $(FLAT_DIR)/failed
 
-# the script must refuse each bad input, shown in shift mode at the slow corner
+# the script must refuse each bad input, shown at the slow corner and in shift mode where a case names no mode
 flat-timing-cases:
 	rm -rf $(FLAT_DIR)/cases
 	$(call flat_inputs,slow) STA='$(STA)' CASES_DIR=$(FLAT_DIR)/cases sh tests/cases/flat_timing_bad.sh

@@ -16,6 +16,25 @@ set start [clock seconds]
 set window {-35.0 550.0}
 set tiles {u_tile_nw u_tile_ne u_tile_sw u_tile_se}
 
+# tile port budget and clock uncertainty, as the tile's constraints set them (Timing budget)
+set tile_budget {max 588.0 min 0.0}
+set tile_uncertainty {max 35.0 min 10.0}
+
+# tile port groups: label, direction, pins
+set port_groups {
+  rx0 input {rx0_*}
+  rx1 input {rx1_*}
+  timestamp input {rst_n timestamp*}
+  cfg input {cfg_*}
+  cfg_ready output {cfg_ready}
+  cfg_clearing output {cfg_clearing}
+  evt output {evt_valid evt_data*}
+  evt_ready input {evt_ready}
+  scan_in input {scan_in*}
+  scan_out output {scan_out*}
+}
+set unbudgeted {clk scan_en tile_id*}
+
 proc captured {args} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $args} message]
@@ -34,6 +53,95 @@ proc owner {pin} {
 
 proc ps {value} {
   return [format %.1f $value]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# {part {clock pin {latency rise}}}: each register's latency at its active edge and at the rising edge, midway
+# between early and late. Macros are left out, as at_mean_arrival leaves out blocks.
+proc register_latencies {clock} {
+  set clock [get_clocks $clock]
+  set fall [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  sta::worst_slack -max
+  set found [dict create]
+  foreach {edge offset} [list rise 0.0 fall $fall] {
+    foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $::macros} continue
+      set latencies {}
+      foreach pin_edge [list $edge rise] {
+        set early [get_property $pin arrival_min_$pin_edge]
+        set late [get_property $pin arrival_max_$pin_edge]
+        lappend latencies [expr {abs($early) < 1e15 && abs($late) < 1e15 ? ($early + $late) / 2.0 : ""}]
+      }
+      lassign $latencies latency rise
+      if {$latency eq ""} continue
+      set name [get_full_name $pin]
+      dict set found [owner $name] $name [list [expr {$latency - $offset}] $rise]
+    }
+  }
+  return $found
+}
+
+# host port reference, which the top's constraints take in place of at_mean_arrival.
+# Here every tile register counts too and would move the mean by the tiles' insertion delay, so the reference is
+# the one of the top's own sign-off: the top register whose rising clock edge comes nearest the top registers' mean.
+proc flat_host_reference {clock} {
+  if {$::ideal_clocks} {
+    return [at_mean_arrival $clock]
+  }
+  set latencies [register_latencies $clock]
+  if {![dict exists $latencies top]} {
+    error "no top register has a clock arrival"
+  }
+  set top [dict get $latencies top]
+  set average [mean [lmap {pin entry} $top {lindex $entry 0}]]
+  set chosen ""
+  foreach name [lsort [dict keys $top]] {
+    set rise [lindex [dict get $top $name] 1]
+    if {$rise eq ""} continue
+    set off [expr {abs($rise - $average)}]
+    if {$chosen eq "" || $off < $nearest} {
+      set chosen $name
+      set nearest $off
+    }
+  }
+  if {$chosen eq ""} {
+    error "no top register sees a rising edge of $clock"
+  }
+  set every {}
+  dict for {part pins} $latencies {
+    lappend every {*}[lmap {pin entry} $pins {lindex $entry 0}]
+  }
+  set ::host_reference [dict create pin $chosen latency [lindex [dict get $top $chosen] 1] mean $average \
+    registers [dict size $top] every_mean [mean $every] every [llength $every]]
+  return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
+
+# {arrival required slack} of a pin, the worst over its constrained paths, or empty if it has none
+proc pin_times {pin side} {
+  set arrivals {}
+  set requireds {}
+  set slacks {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set required [sta::time_sta_ui [$path required]]
+      if {!(abs($required) < 1e15)} continue
+      lappend requireds $required
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+      lappend slacks [sta::time_sta_ui [$path slack]]
+    }
+    $paths finish
+  }
+  if {![llength $slacks]} {
+    return {}
+  }
+  set other [dict get {max min min max} $side]
+  return [list [tcl::mathfunc::$side {*}$arrivals] [tcl::mathfunc::$other {*}$requireds] [tcl::mathfunc::min {*}$slacks]]
 }
 
 set failed [catch {
@@ -71,6 +179,19 @@ set failed [catch {
   foreach file $libraries {
     if {![llength [read_liberty $file]]} {
       error "read_liberty $file read no library"
+    }
+  }
+
+  # macros, the cells of every library besides the kit's standard cells
+  set macros {}
+  foreach library [get_libs *] {
+    if {![string match asap7sc7p5t_* [get_name $library]]} {
+      lappend macros {*}[lmap cell [get_lib_cells [get_name $library]/*] {get_name $cell}]
+    }
+  }
+  foreach cell {fakeregfile_128x64 hdr_rx_phy} {
+    if {$cell ni $macros} {
+      error "no macro $cell among the libraries read"
     }
   }
 
@@ -121,6 +242,23 @@ set failed [catch {
     error "read_sdc $::env(SDC): $line"
   }
   dict set figures clocks [expr {$ideal_clocks ? "ideal" : "propagated"}]
+
+  # host port reference
+  if {!$ideal_clocks} {
+    if {![info exists host_reference]} {
+      lappend failures "$::env(SDC) took no host port reference from the flat timing"
+    } else {
+      set reference [dict get $host_reference pin]
+      set reference_latency [dict get $host_reference latency]
+      set top_mean [dict get $host_reference mean]
+      dict set figures host_reference $reference
+      dict set figures host_reference_ps [ps $reference_latency]
+      dict set figures top_mean_ps [ps $top_mean]
+      puts $report [format "host port reference %s at %.1f ps, mean of the %d top registers %.1f ps, of all %d with the tiles' %.1f ps\n" \
+        $reference $reference_latency [dict get $host_reference registers] $top_mean \
+        [dict get $host_reference every] [dict get $host_reference every_mean]]
+    }
+  }
 
   # the context SRAM has a typical view only, so it keeps the tile's wider derate, which the top's constraints lack
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -283,6 +421,120 @@ set failed [catch {
       if {$offset < $low || $offset > $high} {
         lappend failures "phy clock offset [ps $offset] ps outside $low to $high ps"
       }
+    }
+  }
+
+  # tile port budgets
+  # A tile pin is hierarchical and has no timing node, so an input is timed at its loads inside the tile and an
+  # output at its driver there, which counts the whole port net outside. An output's required time is turned into
+  # the output delay that would give it in the tile's own constraints.
+  if {$mode eq "func"} {
+    if {$ideal_clocks} {
+      lappend failures "tile port budgets not measured with ideal clocks"
+    } else {
+      sta::find_requireds
+      set latencies [register_latencies clk]
+      set period [sta::time_sta_ui [[get_clocks clk] period]]
+      set budget [dict get $tile_budget $check]
+      set uncertainty [dict get $tile_uncertainty $check]
+      puts $report "\ntile port budgets, [dict get $figures check]: [expr {$check eq "max" ? "at most" : "at least"}] $budget ps outside each pin from the tile's mean register clock arrival"
+      set columns "%-10s %-13s %-7s %5s %5s %9s %8s %9s %9s %9s  %s"
+      puts $report [format $columns tile group side pins idle slack mean time outside margin "worst pin"]
+      foreach tile $tiles {
+        if {![dict exists $latencies $tile]} {
+          error "no register of $tile has a clock arrival"
+        }
+        set tile_latencies [lmap {pin entry} [dict get $latencies $tile] {lindex $entry 0}]
+        set tile_mean [mean $tile_latencies]
+        dict set figures ${tile}_mean_ps [ps $tile_mean]
+        set left [dict create]
+        foreach pin [get_pins $tile/*] {
+          dict set left [get_full_name $pin] 1
+        }
+        foreach pattern $unbudgeted {
+          foreach pin [get_pins -quiet $tile/$pattern] {
+            dict unset left [get_full_name $pin]
+          }
+        }
+        set tile_margin ""
+        foreach {label direction patterns} $port_groups {
+          set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns {string cat $tile/ $pattern}]]
+          if {![llength $pins]} {
+            error "$tile has no $label $direction pin"
+          }
+          set idle 0
+          set group_slack ""
+          set group_margin ""
+          foreach pin $pins {
+            set name [get_full_name $pin]
+            dict unset left $name
+            set inner [get_nets -quiet $name]
+            if {![llength $inner]} {
+              error "no net inside $tile at $name"
+            }
+            # an input that no cell inside uses counts as idle, like a tied pin
+            set cells [get_pins -quiet -of_objects $inner]
+            set drivers [get_pins -quiet -of_objects $inner -filter "direction == output"]
+            if {$direction eq "input" && [llength $drivers]} {
+              error "$name is a tile input with a driver inside the tile"
+            }
+            if {$direction eq "output" && ([llength $cells] != 1 || [llength $drivers] != 1)} {
+              error "$name is a tile output with [llength $cells] pins inside the tile, [llength $drivers] of them driving"
+            }
+            set times {}
+            set constant 1
+            foreach cell $cells {
+              if {[sta::pin_sim_logic_value $cell] in {0 1}} continue
+              set constant 0
+              set cell_times [pin_times $cell $check]
+              if {![llength $cell_times]} {
+                error "no timed path through [get_full_name $cell] at $name"
+              }
+              lappend times $cell_times
+            }
+            if {$constant} {
+              incr idle
+              continue
+            }
+            set slack [tcl::mathfunc::min {*}[lmap entry $times {lindex $entry 2}]]
+            if {$direction eq "input"} {
+              set time [tcl::mathfunc::$check {*}[lmap entry $times {lindex $entry 0}]]
+              set outside [expr {$time - $tile_mean}]
+            } elseif {$check eq "max"} {
+              set time [lindex $times 0 1]
+              set outside [expr {$period - $uncertainty + $tile_mean - $time}]
+            } else {
+              set time [lindex $times 0 1]
+              set outside [expr {$tile_mean + $uncertainty - $time}]
+            }
+            set margin [expr {$check eq "max" ? $budget - $outside : $outside - $budget}]
+            if {$group_slack eq "" || $slack < $group_slack} {
+              set group_slack $slack
+            }
+            if {$group_margin eq "" || $margin < $group_margin} {
+              set group_margin $margin
+              set group_row [list $time $outside $name]
+            }
+          }
+          if {$group_margin eq ""} {
+            error "$tile $label $direction pins are all idle"
+          }
+          lassign $group_row time outside name
+          puts $report [format $columns $tile $label $direction [llength $pins] $idle [ps $group_slack] [ps $tile_mean] \
+            [ps $time] [ps $outside] [ps $group_margin] $name]
+          if {$group_margin < 0.0} {
+            lappend failures "$tile $label $direction budget broken by [ps [expr {-$group_margin}]] ps"
+          }
+          if {$tile_margin eq "" || $group_margin < $tile_margin} {
+            set tile_margin $group_margin
+          }
+        }
+        if {[dict size $left]} {
+          error "$tile pins in no port group: [join [dict keys $left] { }]"
+        }
+        dict set figures ${tile}_budget_margin_ps [ps $tile_margin]
+      }
+      puts $report "time is the arrival at an input's loads or the required time at an output's driver, inside the tile"
     }
   }
 } message]

@@ -46,4 +46,12 @@ expect_fail one_net_less "unannotated nets" TILE_SPEF="$work/one_net_less.spef"
 { cat flow/rcc_top.shift.sdc; echo "set_load 5.0 [get_ports host_cfg_valid_q]"; } > "$work/missing_port.sdc"
 expect_fail missing_port "read_sdc" SDC="$work/missing_port.sdc"
 
+# u_tile_se's clock tree twice as slow, early and late, which moves its registers' mean past what its output pins allow
+{
+    cat flow/rcc_top.func.sdc
+    echo "set_timing_derate -early -cell_delay 2.0 [get_cells {u_tile_se/clkbuf_* u_tile_se/delaybuf_*}]"
+    echo "set_timing_derate -late -cell_delay 2.0 [get_cells {u_tile_se/clkbuf_* u_tile_se/delaybuf_*}]"
+} > "$work/slow_tile_tree.sdc"
+expect_fail slow_tile_tree "u_tile_se cfg_ready output budget broken by" MODE=func SDC="$work/slow_tile_tree.sdc"
+
 exit $status

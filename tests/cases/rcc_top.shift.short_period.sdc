@@ -27,7 +27,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-set outside [at_mean_arrival clk]
+# the flat timing counts every tile register as well, which would move the mean by the tiles' insertion delay,
+# so there the reference comes from the top's own registers, as here
+if {[info procs ::flat_host_reference] ne ""} {
+  set outside [flat_host_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # host configuration and event streams
 set host_inputs [get_ports -filter "direction == input" host_*]
