@@ -522,10 +522,12 @@ set failed [catch {
           lassign $group_row time outside name
           puts $report [format $columns $tile $label $direction [llength $pins] $idle [ps $group_slack] [ps $tile_mean] \
             [ps $time] [ps $outside] [ps $group_margin] $name]
-          if {$group_margin < 0.0} {
+          # the chains carry no data while scan_en is low, and the shift sessions time them, so the scan groups
+          # are reported here and not judged
+          if {$group_margin < 0.0 && $label ni {scan_in scan_out}} {
             lappend failures "$tile $label $direction budget broken by [ps [expr {-$group_margin}]] ps"
           }
-          if {$tile_margin eq "" || $group_margin < $tile_margin} {
+          if {$label ni {scan_in scan_out} && ($tile_margin eq "" || $group_margin < $tile_margin)} {
             set tile_margin $group_margin
           }
         }
