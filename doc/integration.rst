@@ -400,7 +400,11 @@ Hand-off views
    * - ``rcc_top.func.sdc``, ``rcc_top.shift.sdc``
      - the top's constraints by mode, propagated clocks, resolved to plain numbers
      -
-     - ``write_sdc.tcl`` from flow/rcc_top.func.sdc and flow/rcc_top.shift.sdc
+     - ``write_sdc.tcl`` from flow/rcc_top.func.sdc and flow/rcc_top.shift.sdc, on the final top and its SPEF
+   * - ``rcc_tile.func.sdc``, ``rcc_tile.shift.sdc``
+     - the tile's port budgets by mode, propagated clocks, resolved to plain numbers
+     -
+     - ``write_sdc.tcl`` from flow/rcc_tile.func.sdc and flow/rcc_tile.shift.sdc, on the final tile and its SPEF
    * - ``rcc_top.v``
      - gate netlist of the top with the tiles and the PHY as instances
      -
