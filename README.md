@@ -10,7 +10,7 @@ The picture is the routed top of the run in runs/rcc_top_third_route.rst (`make 
 
 Not signed off. Both levels are routed to a GDS on the RTL of commit 35ac6c1 (the frozen RTL with the three changes listed under RTL freeze), and `signoff run` has been made on each in both modes (runs/tile_map_read.rst, runs/rcc_top_third_route.rst); both runs are recorded in runs/signoff.csv.
 
-The tile gives SIGNOFF OPEN: 27 checks pass, among them setup (+6.8 ps at SS) and hold (+8.6 ps at FF) in both modes, slew, DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants. It was finished by an ECO of seven threshold swaps that keeps every wire. One miss remains: clock slew of 60.9 ps at TT against 60 ps on 4 pins of one leaf of the tree builder, which only a new tree, and so another three-hour detailed route of the tile, can mend (runs/tile_clock_tree.rst holds a trial of such a tree, not yet adopted).
+The tile is signed off: SIGNOFF PASS with 28 checks (runs/fourth_build.rst, built from a clean checkout at commit 20bdf56 on the RTL of 35ac6c1). Setup is +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. The tree stage now splits clock leaves whose registers span more than 50 um, which removed the third build's one miss (60.9 ps of clock slew at TT), and the ECO closed the extracted route with three threshold swaps that keep every wire.
 
 The top was built again from synthesis with the S2 stations placed beside their tile's receive pins, a bound on unbuffered wire, port clocks on balanced stages and scan chains that enter their tile first. Setup passes in both modes at SS, TT and FF (+3.5 ps); equivalence, RTL, LVS (VDDA and VSSA on their own nets and pins), macros, grid, routing, power, crossings, gate-level simulation and port register skew pass. It misses hold by 1.6 ps at FF on 2 S1 scan inputs, the slew limit on 40 pins (143 before) and clock slew on 11 S2 framing flops (136 ps at TT). Its ECO was run and set aside, because its clock buffer swaps clocked the register tree 65 ps early; the top is finished from its detailed route. Flat timing across both levels misses setup by 30.9 ps on the host_evt_ready input paths and hold by 10.0 ps between the S2 stations and the tiles' port registers.
 
@@ -18,7 +18,7 @@ Every miss is listed in signoff/pending with its figure. Two rows there are faul
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +6.8 ps, extracted, `signoff` slack passes | runs/tile_map_read.rst; flow of 2c8b798, RTL of 8c24613 |
+| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
 | core clock at SS, top | as above | setup +3.5 ps (extracted), `signoff` | runs/rcc_top_third_route.rst; flow of d410ef7, RTL of 35ac6c1 |
 | core clock at SS, flat | as above | setup -30.9 ps (120 endpoints, host_evt_ready to the merger's head registers), `make flat-timing` | flow of d410ef7, RTL of 35ac6c1 |
 | hold at FF | met, 10 ps uncertainty | tile +8.6 ps (`signoff`); top -1.6 ps (2 S1 scan inputs); flat -10.0 ps (68 endpoints, S2 stations into the tiles) | flow of d410ef7, RTL of 35ac6c1 |
