@@ -175,3 +175,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 (23.6% of resources)
      - 0 (router and DRC deck); LVS clean
      - 4,684 um2 of cells, 62.0%
+   * - Fourth build, tile: long clock leaves split (runs/fourth_build.rst)
+     - GDS, ECO by threshold swaps, signoff (SIGNOFF PASS)
+     - +8.3 (extracted)
+     - 0
+     - +9.4
+     - 0 (43.3% of resources)
+     - 0 (router and DRC deck); LVS clean
+     - 8,564 um2, 74.8%
+   * - Fourth build, top: far-sink feeds, tile pin hold margin (runs/fourth_build.rst)
+     - GDS, ECO with repair and ECO route, signoff
+     - -60.8 (extracted)
+     - -289.3
+     - +4.1
+     - 0 (23.6% of resources)
+     - 0 (router and DRC deck); LVS clean
+     - 4,704 um2 of cells, 62.0%

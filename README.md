@@ -4,35 +4,35 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the routed top of the run in runs/rcc_top_third_route.rst (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the routed top of the run in runs/fourth_build.rst (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-Not signed off. Both levels are routed to a GDS on the RTL of commit 35ac6c1 (the frozen RTL with the three changes listed under RTL freeze), and `signoff run` has been made on each in both modes (runs/tile_map_read.rst, runs/rcc_top_third_route.rst); both runs are recorded in runs/signoff.csv.
+Not signed off as a whole. Both levels were built again from a clean checkout on the RTL of commit 35ac6c1 (the frozen RTL with the three changes listed under RTL freeze), and `signoff run` was made on each in both modes (runs/fourth_build.rst, recorded in runs/signoff.csv). The tile is signed off. The top and flat timing are not.
 
 The tile is signed off: SIGNOFF PASS with 28 checks (runs/fourth_build.rst, built from a clean checkout at commit 20bdf56 on the RTL of 35ac6c1). Setup is +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. The tree stage now splits clock leaves whose registers span more than 50 um, which removed the third build's one miss (60.9 ps of clock slew at TT), and the ECO closed the extracted route with three threshold swaps that keep every wire.
 
-The top was built again from synthesis with the S2 stations placed beside their tile's receive pins, a bound on unbuffered wire, port clocks on balanced stages and scan chains that enter their tile first. Setup passes in both modes at SS, TT and FF (+3.5 ps); equivalence, RTL, LVS (VDDA and VSSA on their own nets and pins), macros, grid, routing, power, crossings, gate-level simulation and port register skew pass. It misses hold by 1.6 ps at FF on 2 S1 scan inputs, the slew limit on 40 pins (143 before) and clock slew on 11 S2 framing flops (136 ps at TT). Its ECO was run and set aside, because its clock buffer swaps clocked the register tree 65 ps early; the top is finished from its detailed route. Flat timing across both levels misses setup by 30.9 ps on the host_evt_ready input paths and hold by 10.0 ps between the S2 stations and the tiles' port registers.
+The top (flow of e92b1fd) gives SIGNOFF OPEN on two checks once the pending list was brought up to date. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Setup misses by 60.8 ps at SS on 10 endpoints, from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Flat timing across both extracted levels gives the same setup miss, hold +0.4 ps, and the PHY clock pin 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops. It also shows that the tile's one constraint set does not hold in all four placements: the north tiles' `cfg_ready`, `cfg_clearing` and `evt` outputs need up to 815 ps outside the tile against 588, and several receive and configuration inputs see hold data up to 53 ps before the tile's mean, so the tile's budgets must be set again and the tile closed to them.
 
 Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. The earlier `tool:` rows on the tiles' scan inputs are gone: with each chain entering its tile first, equivalence and the RTL check pass on every macro input. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
-| core clock at SS, top | as above | setup +3.5 ps (extracted), `signoff` | runs/rcc_top_third_route.rst; flow of d410ef7, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup -30.9 ps (120 endpoints, host_evt_ready to the merger's head registers), `make flat-timing` | flow of d410ef7, RTL of 35ac6c1 |
-| hold at FF | met, 10 ps uncertainty | tile +8.6 ps (`signoff`); top -1.6 ps (2 S1 scan inputs); flat -10.0 ps (68 endpoints, S2 stations into the tiles) | flow of d410ef7, RTL of 35ac6c1 |
-| PHY clock pin minus S1 | -35 to +550 ps | +95.9 ps at SS, +65.3 ps at FF (flat, extracted) | `make flat-timing`; flow of d410ef7, RTL of 35ac6c1 |
+| core clock at SS, top | as above | setup -60.8 ps (extracted, 10 endpoints, host_evt_ready to a clock gate's enable), `signoff` | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
+| core clock at SS, flat | as above | setup -60.8 ps (the same 10 endpoints), `make flat-timing`; tile port budgets broken in the north placements (runs/fourth_build.rst) | flow of e92b1fd, RTL of 35ac6c1 |
+| hold at FF | met, 10 ps uncertainty | tile +9.4 ps, top +4.1 ps (`signoff`); flat +0.4 ps | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
+| PHY clock pin minus S1 | -35 to +550 ps | +98.6 ps at SS, +64.5 ps at FF (flat, extracted) | `make flat-timing`; flow of e92b1fd, RTL of 35ac6c1 |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
-| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 74.8% | `make check-utilization`; flow of 2c8b798, RTL of 8c24613 |
-| channel between north and south tiles | at most 8 um | 2.4 um (final top) | `make check-channel`; flow of d410ef7, RTL of 35ac6c1 |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of d410ef7, RTL of 35ac6c1 |
-| SLVT share | at most 25% per level | tile 6.0%, top 7.8% of cells (final) | `make check-slvt`; flow of d410ef7, RTL of 35ac6c1 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.33% (VSS); top 0.77% (VDD), 0.73% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.02% (VSS) | `signoff` ir at both levels (the top's in a run of its own after the bump map was written again), `make check-ir`; flow of d410ef7, RTL of 35ac6c1 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations (258 rules), LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; flow of d410ef7, RTL of 35ac6c1 |
-| setup and hold, top level | met | setup met in func and shift at SS, TT and FF; hold -1.6 ps at FF on 2 S1 scan inputs | `signoff` slack, top; flow of d410ef7, RTL of 35ac6c1 |
-| cells | about 120,000 placed | tile 39,887 placed cells (with tree, repair and hold buffers), top 26,248, about 185,800 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size |
+| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 74.8% | `make check-utilization`; flow of 20bdf56, RTL of 35ac6c1 |
+| channel between north and south tiles | at most 8 um | 2.43 um (final top) | `make check-channel`; flow of e92b1fd, RTL of 35ac6c1 |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of e92b1fd, RTL of 35ac6c1 |
+| SLVT share | at most 25% per level | tile 6.0%, top 7.8% of cells (final) | `make check-slvt`; flow of e92b1fd, RTL of 35ac6c1 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.32% (VSS); top 0.77% (VDD), 0.74% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.01% (VSS) | `signoff` ir at both levels, `make check-ir`; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
+| setup and hold, top level | met | setup -60.8 ps at SS in func (10 endpoints); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
+| cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
 | continuous integration | about 20 minutes | `make ci` passed in 12 min 28 s from a fresh clone with an empty HOME | 9014d3d |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 39,887 after the tree, hold repair and routing repair; with the top's 26,248 the two levels place about 185,800, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
