@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The views and figures below belong to the third route of the top (run: Top, third route) on the tile of the QP map read change (run: QP map read change, trial of the tile). Neither level is signed off, and every open miss is listed in the sign-off pending list.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The views and figures below belong to the fourth build of both levels from a clean checkout (run: Fourth build). The tile is signed off. The top is not, and every open miss is listed in the sign-off pending list.
 
 Chip integration
 ================
@@ -10,14 +10,14 @@ Chip integration
 Outline
 -------
 
-The top floorplan script sizes the die from the tile outline. On the tile of the QP map read change (54.27 x 211.41 um) it gives a die of 186.57 x 501.93 um: two tiles and a spine of 78.0 um across, and from south to north a margin of 6.48 um for the host pins, the south tile, a channel of 2.43 um, the north tile, the station band of 20.2 um, the PHY halo of 5 um and the PHY (45 um). The channel check measured 2.4 um on the routed top (README, Status).
+The top floorplan script sizes the die from the tile outline. On the tile of 54.27 x 211.41 um it gives a die of 186.57 x 501.93 um: two tiles and a spine of 78.0 um across, and from south to north a margin of 6.48 um for the host pins, the south tile, a channel of 2.43 um, the north tile, the station band of 20.2 um, the PHY halo of 5 um and the PHY (45 um). The channel check measured 2.4 um on the routed top (README, Status).
 
 Clock
 -----
 
 ``clk`` is the one clock. It runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz (10 ns) in the mode ``shift``, with ``scan_en`` at 1. The port drives one root buffer beside it, which feeds the four tile chains and the register tree. The Liberty views of the hand-off give the block's arcs through its built tree.
 
-.. list-table:: Insertion delay at the host port registers (run: Top, third route, tree stage, placement estimates)
+.. list-table:: Insertion delay at the host port registers (run: Fourth build, final top on extracted wires)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -25,11 +25,11 @@ Clock
      - range (ps)
      - mean (ps)
    * - SS
-     - 569.5 to 651.1
-     - 602.1
+     - 531.1 to 618.0
+     - 580.0
    * - FF
-     - 337.8 to 413.3
-     - 372.9
+     - 317.7 to 395.3
+     - 367.4
 
 Reset
 -----
@@ -64,7 +64,7 @@ Delays are given from the mean clock arrival at the block's registers, with a mi
      - at most 1,176 ps to the synchronizer
      - at most 10,000 ps to the synchronizer
 
-The top's own sign-off meets these budgets at SS, TT and FF in both modes (setup +3.5 ps, run: Top, third route). Flat timing across both levels misses setup by 30.9 ps at SS on 120 endpoints, from ``host_evt_ready`` with its 530 ps input delay to the merger's head registers (run: Top, third route). That path has not been diagnosed, so the chip must treat the 530 ps on ``host_evt_ready`` as not yet met.
+The top's own sign-off meets these budgets at SS, TT and FF in both modes except one path: setup misses by 60.8 ps at SS on 10 endpoints from ``host_evt_ready``, through the merger's ready logic, to the enable of a clock gate that is clocked 196 ps before the budgets' reference register, with a 128 ps hold delay cell on the shared trunk (run: Fourth build). Flat timing gives the same figure. Until it is closed the chip must treat the 530 ps on ``host_evt_ready`` as not met.
 
 Pins and routing layers
 -----------------------
@@ -91,7 +91,7 @@ Supplies and bumps
    * - further ``VSS`` straps
      - two, at x = 7.476 and 177.396 um, with one bump each at y = 450 um
 
-The bump map (``make bumps``, written from the third route's grid) holds 84 bump centres on ``VDD``, 71 on ``VSS`` and 3 each on ``VDDA`` and ``VSSA``. Sign-off feeds the grid at exactly these centres, so the IR figures below hold only for bumps placed there.
+The bump map (``make bumps``, written from this build's grid) holds 84 bump centres on ``VDD``, 71 on ``VSS`` and 3 each on ``VDDA`` and ``VSSA``. Sign-off feeds the grid at exactly these centres, so the IR figures below hold only for bumps placed there.
 
 IR drop
 -------
@@ -107,15 +107,15 @@ Static IR drop is limited to 3% of 0.63 V per rail, of which the tile takes 0.5%
      - measured (estimate)
    * - tile
      - 0.5% (3.2 mV)
-     - 0.29% on ``VDD``, 0.33% on ``VSS`` (run: QP map read change, trial of the tile)
+     - 0.29% on ``VDD``, 0.32% on ``VSS`` (run: Fourth build)
    * - top
      - 2.5% (15.8 mV)
-     - 0.77% on ``VDD``, 0.73% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Top, third route)
+     - 0.77% on ``VDD``, 0.74% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Fourth build)
    * - both, at the tile pins
      - 3% (18.9 mV)
-     - 1.06% on ``VDD``, 1.02% on ``VSS`` (``make check-ir``, run: Top, third route)
+     - 1.06% on ``VDD``, 1.01% on ``VSS`` (``make check-ir``, run: Fourth build)
 
-No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 213.0 mW (run: Top, third route), an estimate on the same grounds.
+No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 213.4 mW (run: Fourth build), an estimate on the same grounds.
 
 The tile as a hardened block
 ============================
@@ -125,7 +125,7 @@ The tile as a hardened block
 Outline and pins
 ----------------
 
-The tile is 54.27 x 211.41 um (run: QP map read change, trial of the tile). The tile floorplan script sets the core height from the macro column (six 8.36 x 33.6 um macros, 1.62 um gaps and 0.54 um edge margins, rounded up to whole rows of 0.27 um, 210.87 um) and adds one row north and south. It sets the width from a starting utilization of 56% of the synthesized cells and macros. The macros form one column in orientation MY flush with the west edge, their pins facing east.
+The tile is 54.27 x 211.41 um (run: Fourth build). The tile floorplan script sets the core height from the macro column (six 8.36 x 33.6 um macros, 1.62 um gaps and 0.54 um edge margins, rounded up to whole rows of 0.27 um, 210.87 um) and adds one row north and south. It sets the width from a starting utilization of 56% of the synthesized cells and macros. The macros form one column in orientation MY flush with the west edge, their pins facing east.
 
 Every signal pin is on M4 on the east edge of the tile as drawn, which faces the spine in all four placements. The pins are spread evenly from 1 um below the north edge to 1 um above the south edge, on M4 tracks, each 0.240 x 0.024 um. M4 is used because the tile's M6 straps reach the east edge.
 
@@ -163,7 +163,7 @@ Within a group the pins follow the dictionary order of their names, with bit 0 o
 Supply pins
 -----------
 
-The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 24.9 mW on the bench workload (run: QP map read change, trial of the tile, an estimate with each SRAM at 2.5 mW).
+The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 25.0 mW on the bench workload (run: Fourth build, an estimate with each SRAM at 2.5 mW).
 
 Instances
 ---------
@@ -207,26 +207,22 @@ Clock tree
 
 The tile's tree is built for its registers and clock gates. Its six SRAMs are taken off ``clk`` before the tree is built and each hangs afterwards on a buffer of its own, driven from the parent of the nearest ungated leaf.
 
-.. list-table:: Tile clock insertion delay (ps)
+.. list-table:: Tile clock insertion delay, the tile's sign-off on extracted wires (ps, run: Fourth build)
    :header-rows: 1
-   :widths: 46 12 12 30
+   :widths: 40 20 20 20
 
    * - figure
      - SS
+     - TT
      - FF
-     - run
-   * - tile view, middle of the clock tree paths of ``clk``
-     - 303.9
-     - not recorded
-     - Top, third route (clock report)
-   * - port registers, mean, on global-route parasitics
-     - 337.3
-     - 194.5
-     - Clock tree of the tile, gates balanced (column before, the builder's tree that the tile keeps)
-   * - port register skew, extracted
-     - 33.9
-     - not recorded
-     - QP map read change, trial of the tile (sign-off)
+   * - mean register clock arrival
+     - 342.4
+     - 249.9
+     - 198.5
+   * - port register skew (limit 58.8)
+     - 37.0
+     - 35.0
+     - 34.1
 
 The top's tree starts each tile early by the latency that the tile's timing view gives, so that the tile's port registers are clocked with the top registers that face them. ``top_cts.tcl`` does this in five steps:
 
@@ -236,18 +232,78 @@ The top's tree starts each tile early by the latency that the tile's timing view
 #. Where needed, the register tree is delayed by a buffer chain until the mean of the registers that face the tiles reaches the latest tile pin plus the tile's own latency plus 5 ps.
 #. Each tile chain is padded until its pin lies at the facing registers' mean less the tile's own latency, within half a buffer stage.
 
-The pins are aimed at SS on placement estimates, and FF follows. At global route of the third route the facing registers were at 627.3 ps and the tiles' registers (pin plus the tile's own 303.9 ps) at 617.5 ps at SS (run: Top, third route). The clock report of the top finished from its detailed route is not recorded. Sign-off's port register skew check passes on it (run: Top, third route).
+The pins are aimed at SS on placement estimates, and FF follows. On the final top the tile pins are fed at 293.6 to 347.5 ps at SS, the tile's view adds 308.8 ps, and the tiles' registers come at 632.5 ps against 592.5 ps at the 3,424 registers that face them (174.3 to 220.3 ps, 197.2 ps, 395.5 ps and 369.0 ps at FF, run: Fourth build).
 
 Port budgets
 ------------
 
 The tile has one constraint set by mode for all four placements. Each side of every tile port gets half the period, 588 ps in ``func`` and 5,000 ps in ``shift``, as a maximum delay from the mean clock arrival, with a minimum of 0 ps. The mean arrival is taken at the register nearest it at every corner. ``evt_ready`` has no port register and drives the output stage inside the same half period. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
 
-Against these budgets the tile's sign-off gives setup +6.8 ps at SS and hold +8.6 ps at FF (run: QP map read change, trial of the tile). They rest on the typical-only SRAM view with its 10% derate, so they are estimates.
+Against these budgets the tile's sign-off gives setup +8.3 ps at SS and hold +9.4 ps at FF (run: Fourth build). They rest on the typical-only SRAM view with its 10% derate, so they are estimates.
 
-The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks. It times every path through a tile port from register to register, so the 588 ps split no longer applies and each placement's margin is the slack of the paths through its own ports. On the third route it found hold -10.0 ps at FF on 68 endpoints, from S2 station flops to the tiles' receive port registers a few um away, a miss that the tile's view and its own budget do not show (run: Top, third route).
+The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the budget used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is 588 ps less that figure for setup at SS, and that figure less 0 ps for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
 
-The margin of a placement is given per tile instance and port group, as the worst flat slack over the paths through the group's ports, setup at SS and hold at FF in ``func``. The port groups are those of the tile's constraints: ``rx0_``, ``rx1_``, ``rst_n`` with ``tile_id``, ``timestamp``, ``cfg_``, ``evt_`` and ``scan_``. These margins have not been measured yet.
+.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps, run: Fourth build)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - port group
+     - ``u_tile_nw``
+     - ``u_tile_ne``
+     - ``u_tile_sw``
+     - ``u_tile_se``
+   * - ``rx0_`` in
+     - +437.6 / -35.8
+     - +424.5 / -17.5
+     - +469.2 / -12.5
+     - +394.3 / +22.3
+   * - ``rx1_`` in
+     - +395.8 / -53.3
+     - +420.9 / -0.2
+     - +358.3 / +19.9
+     - +331.3 / +75.1
+   * - ``rst_n``, ``timestamp`` in
+     - +183.5 / +53.0
+     - +179.3 / +65.4
+     - +329.2 / +41.0
+     - +346.7 / +47.0
+   * - ``cfg_`` in
+     - +252.8 / +25.9
+     - +252.3 / +22.8
+     - +428.6 / -11.1
+     - +396.3 / -5.1
+   * - ``cfg_ready`` out
+     - -226.7 / +198.3
+     - -207.0 / +184.3
+     - -15.5 / +38.4
+     - +2.3 / +19.5
+   * - ``cfg_clearing`` out
+     - -184.8 / +188.5
+     - -195.1 / +194.5
+     - -13.5 / +70.8
+     - -47.5 / +82.7
+   * - ``evt_valid``, ``evt_data`` out
+     - -79.6 / +35.5
+     - -83.0 / +15.7
+     - +117.6 / -5.0
+     - +155.1 / -35.8
+   * - ``evt_ready`` in
+     - +312.8 / +105.3
+     - +374.2 / +72.5
+     - +409.3 / +59.8
+     - +423.7 / +51.9
+   * - ``scan_in`` in
+     - +301.7 / +35.9
+     - +326.0 / +26.9
+     - +335.2 / -13.0
+     - +321.5 / -5.6
+   * - ``scan_out`` out
+     - -137.2 / +7.9
+     - -50.8 / +31.5
+     - -290.7 / -13.6
+     - -192.0 / -8.3
+
+The flat slack through every tile port is positive, but the budgets are broken in several placements. The north tiles' ``cfg_ready``, ``cfg_clearing`` and ``evt`` outputs travel to the decoder and the merger at the spine's south end and need up to 815 ps outside the tile at SS, against 588. At FF the S2 stations and the configuration decoder launch some receive and configuration data up to 53 ps before the tile's mean clock arrival, against the budget's 0 ps, and the tile's hold padding at its port registers covers it. One constraint set therefore does not yet hold in all four placements. The tile's budgets are to be set again from these figures, with more of the period outside for those outputs and a negative hold budget on those inputs, and the tile closed to them.
 
 Note to the SerDes team
 =======================
@@ -274,7 +330,7 @@ Pin timing
 
 Your clock pin hangs on our register tree. With D the latency of your clock pin less the mean latency of the S1 flops that capture your channel outputs, setup at SS holds for D up to about +550 ps and hold at FF for D of at least -35 ps. D is aimed at +100 ps at SS, so hold keeps margin against the spread between corners.
 
-.. list-table:: D as closed, flat timing of both extracted levels, routed top without ECO (run: Top, third route)
+.. list-table:: D as closed, flat timing of both extracted levels (run: Fourth build)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -282,10 +338,10 @@ Your clock pin hangs on our register tree. With D the latency of your clock pin 
      - D
      - window
    * - SS
-     - +95.9 ps
+     - +98.6 ps
      - -35 to +550 ps
    * - FF
-     - +65.3 ps
+     - +64.5 ps
      - -35 to +550 ps
 
 These figures come from that run and will change with the next route. The ``reg_`` inputs are driven from registers in the station band.
@@ -317,9 +373,9 @@ On the routed top our keep-out check finds no cell in the halo and no signal sha
 Supplies
 --------
 
-Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Top, third route).
+Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Fourth build).
 
-.. list-table:: M9 straps (1.8 um wide) and bumps over the PHY, from the bump map of the third route
+.. list-table:: M9 straps (1.8 um wide) and bumps over the PHY, from the bump map of this build
    :header-rows: 1
    :widths: 14 30 26 30
 
