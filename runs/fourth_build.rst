@@ -96,7 +96,7 @@ Placement and the tree took 6 minutes. Global routing ended without overflow (23
 
 The run gave SIGNOFF FAIL because two pending rows no longer had a miss under them (electrical and levels). Both rows are removed, and the remaining misses, on slack and clocks, have rows that give this run's figures; the top was not run again with that list. Equivalence, RTL, gate-level simulation, crossings, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, macros and mutants pass.
 
-The setup miss is the path from ``host_evt_ready`` (530 ps of input delay from the reference register, which sign-off clocks at 620.6 ps with its late derate) through the merger's ready logic to the enable of clock gate ``_19174_``, clocked at 424.5 ps. The ECO's hold repair placed ``hold10709``, an ``HB4xp67`` of 128.5 ps at SS, on the trunk that this path shares with a hold path. On the final database, stepping that cell down to ``HB3xp67`` took the flow's worst setup from -31.2 to -1.2 ps without moving the worst hold (+3.2 ps). The port skew miss is the last flop of two top scan segments, S1 station flops in the band that drive ``scan_out`` and are clocked 90 ps after the port mean.
+The setup miss is the path from ``host_evt_ready`` (530 ps of input delay from the reference register, which sign-off clocks at 620.6 ps with its late derate) through the merger's ready logic to the enable of clock gate ``_19174_``, clocked at 424.5 ps. The ECO's hold repair placed ``hold10709``, an ``HB4xp67`` of 128.5 ps at SS, on the trunk that this path shares with a hold path. On the final database, stepping that cell down to ``HB3xp67`` took the flow's worst setup from -31.2 to -1.2 ps without moving the worst hold (+3.2 ps). A step in ``eco.tcl`` that stepped such delay cells down after the hold repair, checking hold after each swap, was tried on this route and stopped the ECO session with an OpenSTA assertion (``TableBlock<Edge>`` index) on its first timing query after the repair, so it was taken out again and the build above stands; the same swap in a fresh session on the final database ran cleanly. The hold repair's own ``-setup_margin 0`` did not keep it off that trunk: the path had about 97 ps of setup slack before the repair and -31.2 ps after it in the stage's own report. Whether the repair judged the cell by its delay at the fast corner, which would have kept the path positive, was not checked. The port skew miss is the last flop of two top scan segments, S1 station flops in the band that drive ``scan_out`` and are clocked 90 ps after the port mean.
 
 Flat timing
 ===========
