@@ -12,7 +12,9 @@ Not signed off as a whole. Both levels were built again from a clean checkout on
 
 The tile is signed off: SIGNOFF PASS with 28 checks (runs/fourth_build.rst, built from a clean checkout at commit 20bdf56 on the RTL of 35ac6c1). Setup is +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. The tree stage now splits clock leaves whose registers span more than 50 um, which removed the third build's one miss (60.9 ps of clock slew at TT), and the ECO closed the extracted route with three threshold swaps that keep every wire.
 
-The top (flow of e92b1fd) gives SIGNOFF OPEN on two checks once the pending list was brought up to date. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Setup misses by 60.8 ps at SS on 10 endpoints, from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Flat timing across both extracted levels gives the same setup miss, hold +0.4 ps, and the PHY clock pin 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops. It also shows that the tile's one constraint set does not hold in all four placements: the north tiles' `cfg_ready`, `cfg_clearing` and `evt` outputs need up to 815 ps outside the tile against 588, and several receive and configuration inputs see hold data up to 53 ps before the tile's mean, so the tile's budgets must be set again and the tile closed to them.
+The top's sign-off run (flow of e92b1fd) gave SIGNOFF FAIL because two pending rows, electrical and levels, no longer had a miss under them. Those rows are removed, and its two open checks are slack and clocks. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Setup misses by 60.8 ps at SS on 10 endpoints, from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Flat timing across both extracted levels gives the same setup miss, hold +0.4 ps, and the PHY clock pin 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops. It also shows that the tile's one constraint set does not hold in all four placements: the north tiles' `cfg_ready`, `cfg_clearing` and `evt` outputs need up to 815 ps outside the tile against 588, and several receive and configuration inputs see hold data up to 53 ps before the tile's mean, so the tile's budgets must be set again and the tile closed to them.
+
+`make handoff` was run on this build and wrote the 21 files that doc/integration.rst lists (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode for both levels, tile and PHY views). Release 1.0 is not made, since the top is not signed off.
 
 Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. The earlier `tool:` rows on the tiles' scan inputs are gone: with each chain entering its tile first, equivalence and the RTL check pass on every macro input. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
