@@ -35,7 +35,7 @@ Every miss is listed in signoff/pending with its figure. Two rows there are faul
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
 | setup and hold, top level | met | setup -60.8 ps at SS in func (10 endpoints); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
 | cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
-| continuous integration | about 20 minutes | `make ci` passed in 12 min 28 s from a fresh clone with an empty HOME | 9014d3d |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 12 min 26 s from a fresh clone with an empty HOME | b8fbac0 |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 39,887 after the tree, hold repair and routing repair; with the top's 26,248 the two levels place about 185,800, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
 
@@ -74,7 +74,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. That is a fault of the command, listed as `tool:` rows under `mutants:run` in signoff/pending for both levels; the bench check's plain runs stand in whenever it happens, and the fixed share of cores makes it rarer. On commit 9014d3d, `make ci` with 8 threads passed in 12 minutes 28 seconds from a fresh clone with an empty HOME, with a detailed route of 8 threads running beside it.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. That is a fault of the command, listed as `tool:` rows under `mutants:run` in signoff/pending for both levels; the bench check's plain runs stand in whenever it happens, and the fixed share of cores makes it rarer. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME.
 
 ## Tools
 
