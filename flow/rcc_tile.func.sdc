@@ -27,39 +27,44 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# port budget, half the period each side
+# port budgets from the mean clock arrival, set by port group so that all four placements keep them
 set outside [at_mean_arrival clk]
 
-proc budget {ports outside half} {
+proc budget {ports min max outside} {
   if {![llength [get_ports $ports]]} {
     error "no port matches $ports"
   }
   set inputs [get_ports -quiet -filter "direction == input" $ports]
   set outputs [get_ports -quiet -filter "direction == output" $ports]
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $half $inputs
-    set_input_delay {*}$outside -min 0.0 $inputs
+    set_input_delay {*}$outside -max $max $inputs
+    set_input_delay {*}$outside -min $min $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $half $outputs
-    set_output_delay {*}$outside -min 0.0 $outputs
+    set_output_delay {*}$outside -max $max $outputs
+    set_output_delay {*}$outside -min $min $outputs
   }
 }
 
 # receive channels
-budget {rx0_*} $outside $half
-budget {rx1_*} $outside $half
+# the S2 stations are clocked ahead of the north tiles and stand beside their pins, so new data can arrive before the tile's mean edge
+budget {rx0_*} -70.0 350.0 $outside
+budget {rx1_*} -70.0 350.0 $outside
 
 # reset, tile number and time stamp
-budget {rst_n tile_id*} $outside $half
-budget {timestamp*} $outside $half
+budget {rst_n tile_id*} 0.0 $half $outside
+budget {timestamp*} 0.0 $half $outside
 
 # configuration
-budget {cfg_*} $outside $half
+# cfg_ready and cfg_clearing run the spine's length to the decoder, so the tile keeps them short
+budget {cfg_valid cfg_write cfg_addr* cfg_wdata*} -25.0 400.0 $outside
+budget {cfg_ready} 0.0 850.0 $outside
+budget {cfg_clearing} 0.0 820.0 $outside
 
 # event records
-# evt_ready has no port register and drives the output stage directly, inside the same half period
-budget {evt_*} $outside $half
+# evt_ready has no port register and drives the output stage directly
+budget {evt_valid evt_data*} -50.0 700.0 $outside
+budget {evt_ready} 0.0 $half $outside
 
 # scan
-budget {scan_in* scan_out*} $outside $half
+budget {scan_in* scan_out*} 0.0 $half $outside

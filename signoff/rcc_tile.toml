@@ -20,13 +20,83 @@ sdc = ["flow/rcc_tile.func.sdc"]
 name = "shift"
 sdc = ["flow/rcc_tile.shift.sdc"]
 
-# the tile's own budget: half the period each side of a port, counted from the mean clock arrival,
-# one set for all four placements
+# the tile's own budgets, counted from the mean clock arrival, one set for all four placements; the
+# loosest bounds stand under "*" and each port group tightens them
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx0_*"
+modes = ["func"]
+input_ns = [-0.070, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx1_*"
+modes = ["func"]
+input_ns = [-0.070, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_valid"
+modes = ["func"]
+input_ns = [-0.025, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func"]
+input_ns = [-0.025, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [-0.025, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [-0.025, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func"]
+output_ns = [0.000, 0.850]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_clearing"
+modes = ["func"]
+output_ns = [0.000, 0.820]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "evt_valid"
+modes = ["func"]
+output_ns = [-0.050, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "evt_data*"
+modes = ["func"]
+output_ns = [-0.050, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
