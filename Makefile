@@ -82,7 +82,7 @@ ifeq ($(TILE_ECO),yes)
 	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_OUT=$(TILE)/eco_swaps.txt \
 		$(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
 	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_IN=$(TILE)/eco_swaps.txt \
-		STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
+		HOLD_SETUP_MARGIN=0 STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
 else
 	cp $(TILE)/route.odb $(TILE)/eco.odb
 endif

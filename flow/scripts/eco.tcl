@@ -58,7 +58,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3 -setup_margin 0 -verbose
+# the repair weighs a delay cell's setup cost at the fast corner, where an HB4xp67 takes 44 ps against 128 ps
+# at the slow one (hold10709 in the fourth build), so a level with such paths gives it the difference as margin
+repair_timing -hold -hold_margin 3 -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 set_dont_use $delay_cells
 
 # unchanged cells stay where they are, so only new and resized cells move

@@ -7,6 +7,12 @@ set tile_chains 4
 set clock [[$block findBTerm clk] getNet]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
+# the station band lies above the north tiles
+set band_bottom 0
+foreach name $tiles {
+  set band_bottom [expr {max($band_bottom, [[[$block findInst $name] getBBox] yMax])}]
+}
+
 # the top flops are halved by height, then each half by x, so that every tile's four chains get
 # an equal share of them, the north tiles the northern half
 set all {}
@@ -53,12 +59,29 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
     }
     lappend walk {*}$band_members
   }
-  set length [expr {int(ceil([llength $walk] / double($tile_chains)))}]
+
+  # every segment ends below the station band, since the band's flops are clocked about 90 ps after the mean
+  # and the flop that drives scan_out is a port register
+  set band_walk {}
+  set rest_walk {}
+  foreach entry $walk {
+    if {[[[lindex $entry 3] getBBox] yMin] >= $band_bottom} {
+      lappend band_walk $entry
+    } else {
+      lappend rest_walk $entry
+    }
+  }
+  if {[llength $rest_walk] < $tile_chains} {
+    error "[$tile getName]: [llength $rest_walk] top flops below the station band for $tile_chains chains"
+  }
+  set band_length [expr {int(ceil([llength $band_walk] / double($tile_chains)))}]
+  set rest_length [expr {int(ceil([llength $rest_walk] / double($tile_chains)))}]
 
   for {set c 0} {$c < $tile_chains} {incr c} {
     set chain [expr {$tile_chains * $k + $c}]
     set tile_out [$tile findITerm "scan_out\[$c\]"]
-    set segment [lrange $walk [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
+    set segment [concat [lrange $band_walk [expr {$c * $band_length}] [expr {($c + 1) * $band_length - 1}]] \
+      [lrange $rest_walk [expr {$c * $rest_length}] [expr {($c + 1) * $rest_length - 1}]]]
 
     # the latch holds the data of the tile's flops, about 300 ps down their own tree, until clk falls,
     # so the top's first flop may be clocked up to half a period later without a hold miss
