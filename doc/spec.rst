@@ -261,7 +261,72 @@ Tiles route on M1 to M6 with supply pins on M7. The top routes signals to M7 and
 Timing budget
 =============
 
-Every tile port has a register except an incoming ``ready`` (``evt_ready``), which drives the output stage directly. The tile has one constraint set for all four placements. Each side of a tile port gets half the period: input and output delays of 588 ps from the mean clock arrival. Skew at the port registers is checked by sign-off. The host ports have 530 ps input and 590 ps output delay. Uncertainty is 35 ps for setup and 10 ps for hold, with 5% OCV derates.
+Every tile port has a register except an incoming ``ready`` (``evt_ready``), which drives the output stage directly. The tile has one constraint set for all four placements, with every delay counted from the mean clock arrival at the tile's registers. Skew at the port registers is checked by sign-off. Uncertainty is 35 ps for setup and 10 ps for hold, with 5% OCV derates. The host ports have 530 ps input and 590 ps output delay.
+
+A port group's budget is the time that the worst of the four placements takes outside the tile, with about 30 ps to spare for setup and 15 ps for hold, and the tile is closed to what is left of the period. The outside time of an input is its data arrival at the tile pin, of an output the delay from the pin to the capturing register, both from the tile's mean edge. They were measured by flat timing on the routed fourth build, whose tile was closed to half the period on every port. Groups whose outside time is well under half the period keep half the period.
+
+.. list-table:: Tile port budgets in ``func`` (ps from the tile's mean clock arrival)
+   :header-rows: 1
+   :widths: 34 8 11 11 18 18
+
+   * - ports
+     - dir
+     - max delay
+     - min delay
+     - outside at SS, worst
+     - outside at FF, earliest
+   * - ``rx0_*``, ``rx1_*``
+     - in
+     - 350
+     - -70
+     - 257 (SE)
+     - -53 (NW)
+   * - ``rst_n``, ``tile_id``, ``timestamp``
+     - in
+     - 588
+     - 0
+     - 409 (NE)
+     - +41 (SW)
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 400
+     - -25
+     - 336 (NE)
+     - -11 (SW)
+   * - ``cfg_ready``
+     - out
+     - 850
+     - 0
+     - 815 (NW)
+     - +20 (SE)
+   * - ``cfg_clearing``
+     - out
+     - 820
+     - 0
+     - 783 (NE)
+     - +71 (SW)
+   * - ``evt_valid``, ``evt_data``
+     - out
+     - 700
+     - -50
+     - 671 (NE)
+     - -36 (SE)
+   * - ``evt_ready``
+     - in
+     - 588
+     - 0
+     - 275 (NW)
+     - +52 (SE)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 588
+     - 0
+     - not judged
+     - not judged
+
+``cfg_ready``, ``cfg_clearing`` and the event records of a north tile run the spine's length, about 300 um, to the decoder and the merger at its south end, and the north tiles' registers are clocked about 60 ps after the top's mean at SS. These outputs therefore take most of the period outside and leave the tile 291, 321 and 441 ps for clock-to-output and its own wire, after uncertainty. The S2 stations stand beside the receive pins, and at FF some of them, like some of the decoder's configuration registers, are clocked far enough ahead of the tile's registers that new data reaches a tile pin up to 53 ps before the tile's mean edge. The tile holds its port registers' inputs for that long. The merger's skid registers that capture ``evt_data`` are clocked after the south tiles' mean edge at FF, so the tile holds ``evt_data`` for up to 50 ps after it.
+
+In ``shift`` each side of every port gets half the period, 5,000 ps. The scan ports carry no data in ``func``, so their budget there is half the period and flat timing reports it without judging it.
 
 PHY clock window
 ----------------

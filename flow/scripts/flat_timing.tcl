@@ -16,8 +16,20 @@ set start [clock seconds]
 set window {-35.0 550.0}
 set tiles {u_tile_nw u_tile_ne u_tile_sw u_tile_se}
 
-# tile port budget and clock uncertainty, as the tile's constraints set them (Timing budget)
-set tile_budget {max 588.0 min 0.0}
+# tile port budgets by group, minimum and maximum delay, and clock uncertainty, as the tile's constraints set them
+# (Timing budget)
+set tile_budgets {
+  rx0 {-70.0 350.0}
+  rx1 {-70.0 350.0}
+  timestamp {0.0 588.0}
+  cfg {-25.0 400.0}
+  cfg_ready {0.0 850.0}
+  cfg_clearing {0.0 820.0}
+  evt {-50.0 700.0}
+  evt_ready {0.0 588.0}
+  scan_in {0.0 588.0}
+  scan_out {0.0 588.0}
+}
 set tile_uncertainty {max 35.0 min 10.0}
 
 # tile port groups: label, direction, pins
@@ -435,11 +447,10 @@ set failed [catch {
       sta::find_requireds
       set latencies [register_latencies clk]
       set period [sta::time_sta_ui [[get_clocks clk] period]]
-      set budget [dict get $tile_budget $check]
       set uncertainty [dict get $tile_uncertainty $check]
-      puts $report "\ntile port budgets, [dict get $figures check]: [expr {$check eq "max" ? "at most" : "at least"}] $budget ps outside each pin from the tile's mean register clock arrival"
-      set columns "%-10s %-13s %-7s %5s %5s %9s %8s %9s %9s %9s  %s"
-      puts $report [format $columns tile group side pins idle slack mean time outside margin "worst pin"]
+      puts $report "\ntile port budgets, [dict get $figures check]: [expr {$check eq "max" ? "at most" : "at least"}] the budget outside each pin from the tile's mean register clock arrival"
+      set columns "%-10s %-13s %-7s %5s %5s %9s %8s %9s %9s %8s %9s  %s"
+      puts $report [format $columns tile group side pins idle slack mean time outside budget margin "worst pin"]
       foreach tile $tiles {
         if {![dict exists $latencies $tile]} {
           error "no register of $tile has a clock arrival"
@@ -462,6 +473,7 @@ set failed [catch {
           if {![llength $pins]} {
             error "$tile has no $label $direction pin"
           }
+          set budget [lindex [dict get $tile_budgets $label] [expr {$check eq "max" ? 1 : 0}]]
           set idle 0
           set group_slack ""
           set group_margin ""
@@ -521,7 +533,7 @@ set failed [catch {
           }
           lassign $group_row time outside name
           puts $report [format $columns $tile $label $direction [llength $pins] $idle [ps $group_slack] [ps $tile_mean] \
-            [ps $time] [ps $outside] [ps $group_margin] $name]
+            [ps $time] [ps $outside] [ps $budget] [ps $group_margin] $name]
           # the chains carry no data while scan_en is low, and the shift sessions time them, so the scan groups
           # are reported here and not judged
           if {$group_margin < 0.0 && $label ni {scan_in scan_out}} {
