@@ -76,13 +76,14 @@ $(TILE)/route.spef: $(TILE)/route.odb
 
 # the ECO swaps threshold voltages first and keeps every wire when that closes; only what swaps leave open is
 # placed and routed again (runs/tile_route.rst); TILE_ECO=no finishes the tile from its detailed route
+# its route works over the whole tile however few nets changed, so it runs on the route's thread count
 TILE_ECO = yes
 eco-tile: $(if $(filter yes,$(TILE_ECO)),$(TILE)/route.spef)
 ifeq ($(TILE_ECO),yes)
 	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_OUT=$(TILE)/eco_swaps.txt \
 		$(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
 	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_IN=$(TILE)/eco_swaps.txt \
-		HOLD_SETUP_MARGIN=0 STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco.tcl
+		HOLD_SETUP_MARGIN=0 STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
 else
 	cp $(TILE)/route.odb $(TILE)/eco.odb
 endif
