@@ -13,14 +13,44 @@ foreach name $tiles {
   set band_bottom [expr {max($band_bottom, [[[$block findInst $name] getBBox] yMax])}]
 }
 
-# the top flops are halved by height, then each half by x, so that every tile's four chains get
-# an equal share of them, the north tiles the northern half
+# top scan flops
 set all {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   lappend all [list [$box xMin] [$box yMax] $inst]
 }
+
+# chain ends
+# the flop that drives scan_out is a port register, and flops behind a clock gate or in the station band were
+# clocked up to 90 ps after the mean, so each chain ends on the ungated flop below the band nearest its port
+set ends {}
+set ends_used [dict create]
+for {set chain 0} {$chain < [llength $tiles] * $tile_chains} {incr chain} {
+  set port [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+  set best ""
+  foreach entry $all {
+    lassign $entry x y flop
+    if {[dict exists $ends_used [$flop getName]] || [[$flop getBBox] yMin] >= $band_bottom} continue
+    if {[[$flop findITerm CLK] getNet] ne $clock} continue
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated flop below the station band to end scan chain $chain"
+  }
+  dict set ends_used [$best getName] 1
+  lappend ends $best
+}
+set all [lmap entry $all {expr {[dict exists $ends_used [[lindex $entry 2] getName]] ? [continue] : $entry}}]
+
+# the other top flops are halved by height, then each half by x, so that every tile's four chains get
+# an equal share of them, the north tiles the northern half
 set all [lsort -integer -decreasing -index 1 $all]
 set half [expr {[llength $all] / 2}]
 set flops {}
@@ -77,11 +107,16 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
   set band_length [expr {int(ceil([llength $band_walk] / double($tile_chains)))}]
   set rest_length [expr {int(ceil([llength $rest_walk] / double($tile_chains)))}]
 
+  set segments {}
+  for {set c 0} {$c < $tile_chains} {incr c} {
+    lappend segments [concat [lrange $band_walk [expr {$c * $band_length}] [expr {($c + 1) * $band_length - 1}]] \
+      [lrange $rest_walk [expr {$c * $rest_length}] [expr {($c + 1) * $rest_length - 1}]]]
+  }
+
   for {set c 0} {$c < $tile_chains} {incr c} {
     set chain [expr {$tile_chains * $k + $c}]
     set tile_out [$tile findITerm "scan_out\[$c\]"]
-    set segment [concat [lrange $band_walk [expr {$c * $band_length}] [expr {($c + 1) * $band_length - 1}]] \
-      [lrange $rest_walk [expr {$c * $rest_length}] [expr {($c + 1) * $rest_length - 1}]]]
+    set segment [concat [lindex $segments $c] [list [list $k 0 0 [lindex $ends $chain]]]]
 
     # the latch holds the data of the tile's flops, about 300 ps down their own tree, until clk falls,
     # so the top's first flop may be clocked up to half a period later without a hold miss
@@ -115,6 +150,6 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
     puts "scan chain $chain: [$tile getName] chain $c, then [llength $segment] top flops"
   }
 }
-if {$stitched != [llength $flops]} {
-  error "stitched $stitched of [llength $flops] top flops"
+if {$stitched != [llength $flops] + [llength $ends]} {
+  error "stitched $stitched of [expr {[llength $flops] + [llength $ends]}] top flops"
 }
