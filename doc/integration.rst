@@ -237,13 +237,56 @@ The pins are aimed at SS on placement estimates, and FF follows. On the final to
 Port budgets
 ------------
 
-The tile has one constraint set by mode for all four placements. Each side of every tile port gets half the period, 588 ps in ``func`` and 5,000 ps in ``shift``, as a maximum delay from the mean clock arrival, with a minimum of 0 ps. The mean arrival is taken at the register nearest it at every corner. ``evt_ready`` has no port register and drives the output stage inside the same half period. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
+The tile has one constraint set by mode for all four placements, with every delay counted from the mean clock arrival of the tile's registers, taken at the register nearest it at every corner. The specification (Timing budget) derives the budget of each port group from what the worst placement takes outside the tile.
 
-Against these budgets the tile's sign-off gives setup +8.3 ps at SS and hold +9.4 ps at FF (run: Fourth build). They rest on the typical-only SRAM view with its 10% derate, so they are estimates.
+.. list-table:: Tile port budgets, ``func`` (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the budget used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is 588 ps less that figure for setup at SS, and that figure less 0 ps for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
+   * - ports
+     - direction
+     - max delay
+     - min delay
+   * - ``rx0_*``, ``rx1_*``
+     - in
+     - 350
+     - -70
+   * - ``rst_n``, ``tile_id``, ``timestamp``
+     - in
+     - 588
+     - 0
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 400
+     - -25
+   * - ``cfg_ready``
+     - out
+     - 850
+     - 0
+   * - ``cfg_clearing``
+     - out
+     - 820
+     - 0
+   * - ``evt_valid``, ``evt_data``
+     - out
+     - 700
+     - -50
+   * - ``evt_ready``
+     - in
+     - 588
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 588
+     - 0
 
-.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps, run: Fourth build)
+In ``shift`` every port gets 5,000 ps each side, with a minimum of 0 ps. ``evt_ready`` has no port register and drives the output stage directly. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
+
+Against these budgets the fourth build's tile, which was closed to half the period, misses hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs (``signoff run --only timing``). The fifth build closes the tile again to them (run: Fifth build).
+
+The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the period used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is the group's maximum delay less that figure for setup at SS, and that figure less the group's minimum delay for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
+
+.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps), fourth build layouts against these budgets
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -253,57 +296,57 @@ The budget says nothing about the margin that a given placement keeps. Flat timi
      - ``u_tile_sw``
      - ``u_tile_se``
    * - ``rx0_`` in
-     - +437.6 / -35.8
-     - +424.5 / -17.5
-     - +469.2 / -12.5
-     - +394.3 / +22.3
+     - +199.6 / +34.2
+     - +186.5 / +52.5
+     - +231.2 / +57.5
+     - +156.3 / +92.3
    * - ``rx1_`` in
-     - +395.8 / -53.3
-     - +420.9 / -0.2
-     - +358.3 / +19.9
-     - +331.3 / +75.1
+     - +157.8 / +16.7
+     - +182.9 / +69.8
+     - +120.3 / +89.9
+     - +93.3 / +145.1
    * - ``rst_n``, ``timestamp`` in
      - +183.5 / +53.0
      - +179.3 / +65.4
      - +329.2 / +41.0
      - +346.7 / +47.0
    * - ``cfg_`` in
-     - +252.8 / +25.9
-     - +252.3 / +22.8
-     - +428.6 / -11.1
-     - +396.3 / -5.1
+     - +64.8 / +50.9
+     - +64.3 / +47.8
+     - +240.6 / +13.9
+     - +208.3 / +19.9
    * - ``cfg_ready`` out
-     - -226.7 / +198.3
-     - -207.0 / +184.3
-     - -15.5 / +38.4
-     - +2.3 / +19.5
+     - +35.3 / +198.3
+     - +55.0 / +184.3
+     - +246.5 / +38.4
+     - +264.3 / +19.5
    * - ``cfg_clearing`` out
-     - -184.8 / +188.5
-     - -195.1 / +194.5
-     - -13.5 / +70.8
-     - -47.5 / +82.7
+     - +47.2 / +188.5
+     - +36.9 / +194.5
+     - +218.5 / +70.8
+     - +184.5 / +82.7
    * - ``evt_valid``, ``evt_data`` out
-     - -79.6 / +35.5
-     - -83.0 / +15.7
-     - +117.6 / -5.0
-     - +155.1 / -35.8
+     - +32.4 / +85.5
+     - +29.0 / +65.7
+     - +229.6 / +45.0
+     - +267.1 / +14.2
    * - ``evt_ready`` in
      - +312.8 / +105.3
      - +374.2 / +72.5
      - +409.3 / +59.8
      - +423.7 / +51.9
-   * - ``scan_in`` in
+   * - ``scan_in`` in (not judged)
      - +301.7 / +35.9
      - +326.0 / +26.9
      - +335.2 / -13.0
      - +321.5 / -5.6
-   * - ``scan_out`` out
+   * - ``scan_out`` out (not judged)
      - -137.2 / +7.9
      - -50.8 / +31.5
      - -290.7 / -13.6
      - -192.0 / -8.3
 
-The flat slack through every tile port is positive, but the budgets are broken in several placements. The north tiles' ``cfg_ready``, ``cfg_clearing`` and ``evt`` outputs travel to the decoder and the merger at the spine's south end and need up to 815 ps outside the tile at SS, against 588. At FF the S2 stations and the configuration decoder launch some receive and configuration data up to 53 ps before the tile's mean clock arrival, against the budget's 0 ps, and the tile's hold padding at its port registers covers it. One constraint set therefore does not yet hold in all four placements. The tile's budgets are to be set again from these figures, with more of the period outside for those outputs and a negative hold budget on those inputs, and the tile closed to them.
+These margins were measured on the fourth build's top and tile (``make flat-timing`` with the budgets above), whose tile was closed to half the period. Every judged group keeps its budget in every placement, the tightest being ``evt`` of ``u_tile_ne`` at SS (+29.0 ps) and ``cfg`` of ``u_tile_sw`` at FF (+13.9 ps). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
 
 Note to the SerDes team
 =======================

@@ -8,21 +8,25 @@ The picture is the routed top of the run in runs/fourth_build.rst (`make picture
 
 ## Status
 
-Not signed off as a whole. Both levels were built again from a clean checkout on the RTL of commit 35ac6c1 (the frozen RTL with the three changes listed under RTL freeze), and `signoff run` was made on each in both modes (runs/fourth_build.rst, recorded in runs/signoff.csv). The tile is signed off. The top and flat timing are not.
+Not signed off as a whole. The last complete build of both levels is the fourth (runs/fourth_build.rst, RTL of 35ac6c1): its tile is signed off, its top and flat timing are not. Flat timing of that build showed that the tile's one constraint set did not hold in all four placements, so the tile's budgets were set again by port group (doc/spec.rst, Timing budget) and the tile is being closed to them in the fifth build (runs/fifth_build.rst). The fifth build's top has not been built yet.
 
-The tile is signed off: SIGNOFF PASS with 28 checks (runs/fourth_build.rst, built from a clean checkout at commit 20bdf56 on the RTL of 35ac6c1). Setup is +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. The tree stage now splits clock leaves whose registers span more than 50 um, which removed the third build's one miss (60.9 ps of clock slew at TT), and the ECO closed the extracted route with three threshold swaps that keep every wire.
+The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports, routed clean, and was at +6.0 ps of setup and +6.8 ps of hold after four threshold swaps on the extracted route. Its ECO, which repairs 49 slew pins, was still routing when this was written.
 
-The top's sign-off run (flow of e92b1fd) gave SIGNOFF FAIL because two pending rows, electrical and levels, no longer had a miss under them. Those rows are removed, and its two open checks are slack and clocks. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Setup misses by 60.8 ps at SS on 10 endpoints, from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Flat timing across both extracted levels gives the same setup miss, hold +0.4 ps, and the PHY clock pin 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops. It also shows that the tile's one constraint set does not hold in all four placements: the north tiles' `cfg_ready`, `cfg_clearing` and `evt` outputs need up to 815 ps outside the tile against 588, and several receive and configuration inputs see hold data up to 53 ps before the tile's mean, so the tile's budgets must be set again and the tile closed to them.
+The fourth build's top (flow of e92b1fd) has two open checks. Setup misses by 60.8 ps at SS on 10 endpoints from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Two fixes are in the flow now. The ECO's hold repair keeps 100 ps of setup margin at the top, since it weighs a delay cell at its fast-corner delay (44 ps for that cell, 128.5 ps at SS), and a trial top on the fourth build's tile views then gave setup +15.5 ps at SS and hold +3.7 ps at FF in sign-off (`--only slack,clocks`). Every top scan chain now ends on the ungated flop below the station band nearest its `scan_out` port, after the trial showed one chain end behind an S2 data gate 79.9 ps after the mean. That choice was tried on the trial's placement only.
 
-`make handoff` was run on this build and wrote the 21 files that doc/integration.rst lists (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode for both levels, tile and PHY views). Release 1.0 is not made, since the top is not signed off.
+With the new budgets, flat timing of the fourth build's layouts keeps every tile port group's budget in every placement, with at least 29.0 ps of setup margin at SS and 13.9 ps of hold margin at FF. Its setup miss is the top's (-60.8 ps), hold is +0.4 ps, and the PHY clock pin lies 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops.
 
-Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. The earlier `tool:` rows on the tiles' scan inputs are gone: with each chain entering its tile first, equivalence and the RTL check pass on every macro input. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+`make handoff` was run on the fourth build and wrote the 21 files that doc/integration.rst lists. Release 1.0 is not made, since the top is not signed off.
+
+Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
 | core clock at SS, top | as above | setup -60.8 ps (extracted, 10 endpoints, host_evt_ready to a clock gate's enable), `signoff` | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup -60.8 ps (the same 10 endpoints), `make flat-timing`; tile port budgets broken in the north placements (runs/fourth_build.rst) | flow of e92b1fd, RTL of 35ac6c1 |
+| core clock at SS, flat | as above | setup -60.8 ps (the same 10 endpoints), `make flat-timing`; the half-period tile budgets broken in the north placements, the new ones kept (runs/fourth_build.rst, runs/fifth_build.rst) | flow of e92b1fd, RTL of 35ac6c1 |
+| tile port budgets | one constraint set kept in all four placements | fourth build's layouts against the new budgets: every group kept, margins at least +29.0 ps (setup, `u_tile_ne` evt) and +13.9 ps (hold, `u_tile_sw` cfg); the fifth build's tile is being closed to them | `make flat-timing`; budgets of ada6b69, flat script of 5d99dc9 |
+| core clock at SS, top, trial | as above | setup +15.5 ps, hold +3.7 ps (trial top with the ECO's hold repair margin, on the fourth build's tile views; `signoff --only slack,clocks`) | runs/fifth_build.rst; flow of 4068f79 |
 | hold at FF | met, 10 ps uncertainty | tile +9.4 ps, top +4.1 ps (`signoff`); flat +0.4 ps | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
 | PHY clock pin minus S1 | -35 to +550 ps | +98.6 ps at SS, +64.5 ps at FF (flat, extracted) | `make flat-timing`; flow of e92b1fd, RTL of 35ac6c1 |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
