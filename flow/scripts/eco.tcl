@@ -136,6 +136,7 @@ global_route -end_incremental
 # the router can stop at a pin of an untouched net that it finds without access point (DRT-1231, on SDFH SE
 # pins); that net's wires are then taken off as well and the route is run again, up to five times
 set retried {}
+file delete -force $reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]
   if {!$failed} break
@@ -154,15 +155,25 @@ for {set attempt 1} {1} {incr attempt} {
       error "detailed route: no instance for $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
+    dict set touched [$net getName] 1
+    lappend retried "$pin ([$net getName])"
+  }
+  # the fifth build's tile ended 64 iterations with the 2,612 violations at which its first attempt stopped,
+  # so the wires of a stopped attempt are taken off with every net of the round before the next one
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    lappend retried "$pin ([$net getName])"
   }
   puts "eco: route attempt $attempt stopped at [join $pins {, }], their nets are routed again"
 }
 puts "eco: detailed route after $attempt attempts, nets routed again for DRT-1231: [llength $retried]"
+source $::env(PROJECT_DIR)/flow/scripts/route_violations.tcl
+set violations [route_violations $reports/eco_drc.rpt]
+if {$violations} {
+  error "detailed route left $violations violations ($reports/eco_drc.rpt)"
+}
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
