@@ -282,7 +282,7 @@ The tile has one constraint set by mode for all four placements, with every dela
 
 In ``shift`` every port gets 5,000 ps each side, with a minimum of 0 ps. ``evt_ready`` has no port register and drives the output stage directly. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
 
-Against these budgets the fourth build's tile, which was closed to half the period, misses hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs (``signoff run --only timing``). The fifth build closes the tile again to them (run: Fifth build).
+Against these budgets the fourth build's tile, which was closed to half the period, misses hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs (``signoff run --only timing``). The tile is being closed again to them (run: Fifth build, not finished).
 
 The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the period used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is the group's maximum delay less that figure for setup at SS, and that figure less the group's minimum delay for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
 

@@ -192,12 +192,12 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 (router and DRC deck); LVS clean
      - 4,704 um2 of cells, 62.0%
    * - Fifth build, tile: budgets by port group (runs/fifth_build.rst)
-     - detailed route, ECO route running
+     - ECO route, stopped with 2,612 violations left
      - -121.6 (extracted), +6.0 after four threshold swaps
      - -506.4, 0 after swaps
      - +6.8
      - 0
-     - 0 after the detailed route
+     - 0 after the detailed route, 2,612 after the ECO route
      - 8,642 um2, 76% (global route)
    * - Fifth build, trial top on the fourth build's tile views (runs/fifth_build.rst)
      - GDS, ECO with repair and ECO route, signoff of slack and clocks

@@ -20,7 +20,14 @@ The hold repair after the tree added 5,064 delay cells (4,163 in the fourth buil
 
 The 49 slew pins sent the ECO on to repair (25 cells changed, 898 nets routed again). Its route worked over the whole tile, 40% of the first iteration in 22 minutes at 4 threads, so it was stopped and run again at 12 threads (``Makefile``, commit bc6f64c). The first attempt stopped at ``DRT-1231`` on ``u_map0.index[409]/SE``, and the stage took that scan enable net's wires off and routed again.
 
-The ECO route's second attempt ended its first iterations at 9,969 and 5,383 violations, about 30 minutes each at 12 threads, where the first detailed route of the whole tile had 23,732 and 4,644. Ripping up every net of the changed cells' neighbours in this part of the tile is close to routing it again.
+The ECO route's second attempt ran its 64 iterations (9,969, 5,383 and 5,204 violations after the first three, about 30 minutes each at 12 threads) and ended with 2,612, exactly the count at which the first attempt had stopped, and the stage wrote ``eco.odb`` without a word::
+
+  eco: route attempt 1 stopped at u_map0.index\[409\]$_DFFE_PP_/SE, their nets are routed again
+  [INFO DRT-0199]   Number of violations = 2612.
+  eco: detailed route after 2 attempts, nets routed again for DRT-1231: 1
+  eco: after, setup WNS 15.6 ps TNS 0.0 ps at slow, hold WNS 6.9 ps TNS 0.0 ps at fast
+
+The report holds 1,001 metal spacing violations, 716 shorts, 712 end-of-line keep-outs and 183 others, on M1 to M6, 458 of them against ``VDD`` and 400 against ``VSS``. The stopped attempt's wires were left in place, and no later iteration removed their violations. ``eco.tcl`` now takes off the wires of every net of the round before another attempt, and counts the violations in the router's report after the route and stops on any (``route_violations.tcl``, commit dc09b75, seen to count 2,612 on this report and to fail on a missing one). The tile of this build is therefore not closed: its routed database before the ECO (setup +6.0 ps and hold +6.8 ps after the swaps, 49 slew pins) is the start for the next ECO run. Ripping up every net of the changed cells' neighbours in this dense part of the tile is also close to routing it again, which makes the ECO route as long as the first.
 
 Top setup and the hold repair
 =============================
@@ -40,7 +47,7 @@ Top scan chain ends
 
 The fourth build's port register skew miss (89.6 ps at SS against 58.8) was on two S1 station flops that ended the first segments of the north chains and drove ``scan_out``. The trial split each tile's share of top flops into its station band part and the rest, so that no segment ended in the band, and still had one register over: ``gen_bus[7].u_s2.out_data[201]``, 79.9 ps after the mean at SS, the end of chain 13 behind its station's data gate. Of the trial's 16 chain ends, 14 were behind a clock gate. ``top_scan_stitch.tcl`` now chooses the ends first, each the ungated flop below the band nearest its ``scan_out`` port, and shares out the other flops as before. On the trial's placement the ends are merger and decoder flops near the host ports.
 
-The fifth build's top waits for the tile's views and was not built in this session.
+The fifth build's top was started on the views of this tile, whose timing is that of the routed tile, and had reached global routing (setup +24.5 ps, hold -9.9 ps before repair) when this record was written.
 
 Flat timing
 ===========
@@ -50,7 +57,7 @@ Flat timing
 Own checks
 ==========
 
-The scan flush, the four-state reset simulation and the target checks were not run on the fifth build, whose top is not built. ``signoff run --early`` on the fifth build's placed tile passes the constraint checks (``sdc``, ``constrained``, ``exceptions``) with the new budgets.
+The scan flush, the four-state reset simulation and the target checks were not run on the fifth build. ``signoff run --early`` on the fifth build's placed tile passes the constraint checks (``sdc``, ``constrained``, ``exceptions``) with the new budgets.
 
 Not checked
 ===========
