@@ -29,6 +29,8 @@ The ECO route's second attempt ran its 64 iterations (9,969, 5,383 and 5,204 vio
 
 The report holds 1,001 metal spacing violations, 716 shorts, 712 end-of-line keep-outs and 183 others, on M1 to M6, 458 of them against ``VDD`` and 400 against ``VSS``. The stopped attempt's wires were left in place, and no later iteration removed their violations. ``eco.tcl`` now takes off the wires of every net of the round before another attempt, and counts the violations in the router's report after the route and stops on any (``route_violations.tcl``, commit dc09b75, seen to count 2,612 on this report and to fail on a missing one). The tile of this build is therefore not closed: its routed database before the ECO (setup +6.0 ps and hold +6.8 ps after the swaps, 49 slew pins) is the start for the next ECO run. Ripping up every net of the changed cells' neighbours in this dense part of the tile is also close to routing it again, which makes the ECO route as long as the first.
 
+Sign-off of this tile (``signoff run signoff/rcc_tile.toml --record``) gave SIGNOFF FAIL with 27 checks passed. Slack passes against the new budgets in both modes, setup +17.2 ps at SS and hold +6.9 ps at FF, as do clocks, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants. Electrical fails on 7 pins over the 320 ps slew limit at SS (worst ``_47087_/C``, 361.7 ps), which the ECO's repair was to mend. The command's DRC check passed on the windows that it draws, although the router's own report lists 2,612 violations, so that pass does not clear this layout.
+
 Top setup and the hold repair
 =============================
 
