@@ -192,10 +192,10 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 (router and DRC deck); LVS clean
      - 4,704 um2 of cells, 62.0%
    * - Fifth build, tile: budgets by port group (runs/fifth_build.rst)
-     - ECO route, stopped with 2,612 violations left
-     - -121.6 (extracted), +6.0 after four threshold swaps
-     - -506.4, 0 after swaps
-     - +6.8
+     - GDS after an ECO route that left 2,612 violations, signoff (SIGNOFF FAIL, electrical)
+     - +17.2 (extracted, sign-off; -121.6 before four threshold swaps)
+     - 0 (-506.4 before the swaps)
+     - +6.9
      - 0
      - 0 after the detailed route, 2,612 after the ECO route
      - 8,642 um2, 76% (global route)
