@@ -49,7 +49,12 @@ Top scan chain ends
 
 The fourth build's port register skew miss (89.6 ps at SS against 58.8) was on two S1 station flops that ended the first segments of the north chains and drove ``scan_out``. The trial split each tile's share of top flops into its station band part and the rest, so that no segment ended in the band, and still had one register over: ``gen_bus[7].u_s2.out_data[201]``, 79.9 ps after the mean at SS, the end of chain 13 behind its station's data gate. Of the trial's 16 chain ends, 14 were behind a clock gate. ``top_scan_stitch.tcl`` now chooses the ends first, each the ungated flop below the band nearest its ``scan_out`` port, and shares out the other flops as before. On the trial's placement the ends are merger and decoder flops near the host ports.
 
-The fifth build's top was started on the views of this tile, whose timing is that of the routed tile, and had reached global routing (setup +24.5 ps, hold -9.9 ps before repair) when this record was written.
+The fifth build's top was built on the views of this tile, whose timing is that of the routed tile. Global routing read setup +24.5 ps and hold -9.9 ps before repair, and the detailed route finished. The ECO found setup +26.3 ps and hold -33.0 ps on the extracted route, with 36 slew pins, and changed 191 cells. Its route's first attempt stopped at DRT-1231 on a scan input (``u_evt_merge.gen_skid[1].spare_data[96]/SI``) with 323 violations in its third iteration, and the second attempt, with every net of the round taken off (commit dc09b75), began and ended at those same 323, so the corrected stage stopped::
+
+  eco: route attempt 1 stopped at u_evt_merge.gen_skid\[1\].spare_data\[96\]$_DFFE_PP_/SI, their nets are routed again
+  Error: eco.tcl, 176 detailed route left 323 violations (build/rcc_top/reports/eco_drc.rpt)
+
+A stopped attempt therefore leaves wires with violations on nets outside the round, which the router's later iterations in the interrupted run had ripped up and routed again. ``eco.tcl`` now takes off every signal wire after a stopped attempt and routes the whole level again on the kept global routes, as a full detailed route (20 minutes at the top, 2 hours 15 minutes in the tile). That version has not been run yet. The top's sign-off was not run on this build.
 
 Flat timing
 ===========
@@ -64,4 +69,4 @@ The scan flush, the four-state reset simulation and the target checks were not r
 Not checked
 ===========
 
-The chain-end choice was run on the trial's placement only, not through the tree and sign-off. The trial top sign-off ran slack and clocks alone. The tile's ECO route cost is a weakness of the ECO stage on a dense tile: a repair of a few cells reroutes most of the tile.
+The chain-end choice was run through this build's placement, tree and routes, but its port skew was not judged, since the top's ECO stopped. The trial top sign-off ran slack and clocks alone. The tile's ECO route cost is a weakness of the ECO stage on a dense tile: a repair of a few cells reroutes most of the tile.

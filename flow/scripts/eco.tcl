@@ -134,7 +134,7 @@ global_route -end_incremental
 
 # detailed route of the changed nets
 # the router can stop at a pin of an untouched net that it finds without access point (DRT-1231, on SDFH SE
-# pins); that net's wires are then taken off as well and the route is run again, up to five times
+# pins); the route is then run again on every net, up to five times
 set retried {}
 file delete -force $reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
@@ -155,20 +155,21 @@ for {set attempt 1} {1} {incr attempt} {
       error "detailed route: no instance for $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    dict set touched [$net getName] 1
     lappend retried "$pin ([$net getName])"
   }
-  # the fifth build's tile ended 64 iterations with the 2,612 violations at which its first attempt stopped,
-  # so the wires of a stopped attempt are taken off with every net of the round before the next one
-  foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
+  # a stopped attempt leaves wires with violations on nets beyond the round's, which no later attempt removed
+  # (2,612 on the fifth build's tile, 323 on its top), so every signal wire is taken off and routed again
+  # on the kept guides
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: route attempt $attempt stopped at [join $pins {, }], their nets are routed again"
+  puts "eco: route attempt $attempt stopped at [join $pins {, }], every net is routed again"
 }
-puts "eco: detailed route after $attempt attempts, nets routed again for DRT-1231: [llength $retried]"
+puts "eco: detailed route after $attempt attempts, DRT-1231 at: [llength $retried] pins"
 source $::env(PROJECT_DIR)/flow/scripts/route_violations.tcl
 set violations [route_violations $reports/eco_drc.rpt]
 if {$violations} {

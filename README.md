@@ -12,7 +12,7 @@ Not signed off as a whole. The last complete build of both levels is the fourth 
 
 The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports, routed clean, and was at +6.0 ps of setup and +6.8 ps of hold after four threshold swaps on the extracted route. Its ECO, which repairs 49 slew pins, left 2,612 routing violations: the route's first attempt stopped at DRT-1231 and its partial wires stayed through the second. The ECO stage now takes those wires off and stops on any violation left, and the tile's ECO must be run again (runs/fifth_build.rst). Its sign-off gave SIGNOFF FAIL on electrical alone (7 pins over the slew limit, worst 361.7 ps at SS), with setup +17.2 ps and hold +6.9 ps against the new budgets; the command's DRC, which draws windows, passed, where the router lists 2,612 violations.
 
-The fourth build's top (flow of e92b1fd) has two open checks. Setup misses by 60.8 ps at SS on 10 endpoints from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Two fixes are in the flow now. The ECO's hold repair keeps 100 ps of setup margin at the top, since it weighs a delay cell at its fast-corner delay (44 ps for that cell, 128.5 ps at SS), and a trial top on the fourth build's tile views then gave setup +15.5 ps at SS and hold +3.7 ps at FF in sign-off (`--only slack,clocks`). Every top scan chain now ends on the ungated flop below the station band nearest its `scan_out` port, after the trial showed one chain end behind an S2 data gate 79.9 ps after the mean. That choice was tried on the trial's placement only.
+The fourth build's top (flow of e92b1fd) has two open checks. Setup misses by 60.8 ps at SS on 10 endpoints from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Two fixes are in the flow now. The ECO's hold repair keeps 100 ps of setup margin at the top, since it weighs a delay cell at its fast-corner delay (44 ps for that cell, 128.5 ps at SS), and a trial top on the fourth build's tile views then gave setup +15.5 ps at SS and hold +3.7 ps at FF in sign-off (`--only slack,clocks`). Every top scan chain now ends on the ungated flop below the station band nearest its `scan_out` port, after the trial showed one chain end behind an S2 data gate 79.9 ps after the mean. The fifth build's top, built on the fifth build's tile views with both fixes, stopped in its ECO: the route's first attempt stopped at DRT-1231 and left 323 violations that the second attempt did not remove, which the stage now refuses. After a stopped attempt the stage now routes the whole level again; that version has not been run yet (runs/fifth_build.rst).
 
 With the new budgets, flat timing of the fourth build's layouts keeps every tile port group's budget in every placement, with at least 29.0 ps of setup margin at SS and 13.9 ps of hold margin at FF. Its setup miss is the top's (-60.8 ps), hold is +0.4 ps, and the PHY clock pin lies 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops.
 
