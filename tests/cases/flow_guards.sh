@@ -34,9 +34,19 @@ damage() {
 }
 
 # constraints
-sed '/^budget {evt_\*}/d' "$SDC" > "$work/no_event_budget.sdc"
+# a damaged copy that equals the original is a fault of this script
+changed() {
+    if cmp -s "$SDC" "$work/$1.sdc"; then
+        echo "FAIL: $1 left the constraints unchanged"
+        status=$((status + 1))
+    fi
+}
+
+sed '/^budget {evt_valid evt_data\*}/d' "$SDC" > "$work/no_event_budget.sdc"
+changed no_event_budget
 expect_fail no_event_budget "unconstrained endpoints" check_constraints.tcl SDC="$work/no_event_budget.sdc" STAGE_IN=build/rcc_tile/scan.odb
-sed 's/^budget {cfg_\*}/budget {config_*}/' "$SDC" > "$work/renamed_budget.sdc"
+sed 's/^budget {cfg_ready}/budget {config_ready}/' "$SDC" > "$work/renamed_budget.sdc"
+changed renamed_budget
 expect_fail renamed_budget "no port matches" check_constraints.tcl SDC="$work/renamed_budget.sdc" STAGE_IN=build/rcc_tile/scan.odb
 { cat "$SDC"; echo "set_load 5.0 [get_ports evt_valid_q]"; } > "$work/missing_port.sdc"
 expect_fail missing_port "not found" check_constraints.tcl SDC="$work/missing_port.sdc" STAGE_IN=build/rcc_tile/scan.odb
