@@ -104,13 +104,19 @@ for {set k 0} {$k < [llength $tiles]} {incr k} {
   if {[llength $rest_walk] < $tile_chains} {
     error "[$tile getName]: [llength $rest_walk] top flops below the station band for $tile_chains chains"
   }
-  set band_length [expr {int(ceil([llength $band_walk] / double($tile_chains)))}]
-  set rest_length [expr {int(ceil([llength $rest_walk] / double($tile_chains)))}]
-
+  # each segment takes an even share of the tile's flops and of its band flops, the rest from below the band
+  set total [expr {[llength $band_walk] + [llength $rest_walk]}]
   set segments {}
+  set band_start 0
+  set rest_start 0
   for {set c 0} {$c < $tile_chains} {incr c} {
-    lappend segments [concat [lrange $band_walk [expr {$c * $band_length}] [expr {($c + 1) * $band_length - 1}]] \
-      [lrange $rest_walk [expr {$c * $rest_length}] [expr {($c + 1) * $rest_length - 1}]]]
+    set length [expr {($c + 1) * $total / $tile_chains - $c * $total / $tile_chains}]
+    set band_end [expr {($c + 1) * [llength $band_walk] / $tile_chains}]
+    set rest_end [expr {$rest_start + $length - ($band_end - $band_start)}]
+    lappend segments [concat [lrange $band_walk $band_start [expr {$band_end - 1}]] \
+      [lrange $rest_walk $rest_start [expr {$rest_end - 1}]]]
+    set band_start $band_end
+    set rest_start $rest_end
   }
 
   for {set c 0} {$c < $tile_chains} {incr c} {
