@@ -132,29 +132,6 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# access points stored by the first detailed route
-# the router reads them back for cells that it takes as unchanged, and they no longer fit the new placement
-# around them, so every stored point is cleared and pin access is computed again
-set access_sets 0
-foreach inst [$block getInsts] {
-  set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < $access_sets} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-}
-foreach iterm [$block getITerms] {
-  $iterm clearPrefAccessPoints
-}
-puts "eco: stored access points of $access_sets pin access sets cleared"
-
 # detailed route of the changed nets
 # the router can stop at a pin of an untouched net that it finds without access point (DRT-1231, on SDFH SE
 # pins); the route is then run again on every net, up to five times
