@@ -34,10 +34,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
 }
 global_route -start_incremental
 
-# scan enable nets keep their wires
-# the router finds no access point on some SDFH SE pins once the wires around them are in place (DRT-1231),
-# so a scan enable net that is routed again cannot be finished; scan_en is held in both modes, so nothing on it needs repair
-# scan flops and clock gates are never resized, since SDF* and ICG* are barred
+# scan enable nets are held in both modes and need no repair
 set scan_enable_nets [dict create]
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
@@ -55,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 # sign-off found 22 tile pins over the slew limit where this repair saw one, so it aims 10% lower
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 # the repair weighs a delay cell's setup cost at the fast corner, where an HB4xp67 takes 44 ps against 128 ps
@@ -90,37 +87,17 @@ foreach inst $fixed {
 check_placement -verbose
 global_connect
 
-# wires of every changed net are routed again, and those of the changed cells' neighbours
-# a new cell can leave an untouched neighbour's pin without an access point (DRT-1231)
-set changed {}
-set changed_names [dict create]
+# new guides for the nets of every new, resized or moved cell
+set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  lappend changed [$inst getBBox]
-  dict set changed_names $name 1
-}
-set margin_x [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set margin_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach other $changed {
-    if {[$box xMax] + $margin_x >= [$other xMin] && [$box xMin] - $margin_x <= [$other xMax] &&
-        [$box yMax] + $margin_y >= [$other yMin] && [$box yMin] - $margin_y <= [$other yMax]} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    if {[dict exists $scan_enable_nets [$net getName]]} continue
-    # a neighbour's clock keeps its wires, to hold the tree's latency
-    if {![dict exists $changed_names [$inst getName]] && [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -128,48 +105,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+puts "eco: $changed cells changed, [dict size $touched] nets with new guides"
 global_route -end_incremental
 
-# detailed route of the changed nets
-# the router can stop at a pin of an untouched net that it finds without access point (DRT-1231, on SDFH SE
-# pins); the route is then run again on every net, up to five times
-set retried {}
-file delete -force $reports/eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]
-  if {!$failed} break
-  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]
-  if {![llength $pins] || $attempt > 5} {
-    error "detailed route: $message"
+# detailed route of every signal net on the guides
+# a route over the kept wires found 2,612 violations in its first iteration and stopped at DRT-1231 on an
+# untouched SDFH SE pin (fifth build's tile), and a second attempt in the same session kept those markers to
+# its end, so every signal wire is taken off and the whole level is routed once, as the first detailed route was
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
-  foreach pin $pins {
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed route: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    lappend retried "$pin ([$net getName])"
-  }
-  # a stopped attempt leaves wires with violations on nets beyond the round's, which no later attempt removed
-  # (2,612 on the fifth build's tile, 323 on its top), so every signal wire is taken off and routed again
-  # on the kept guides
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: route attempt $attempt stopped at [join $pins {, }], every net is routed again"
 }
-puts "eco: detailed route after $attempt attempts, DRT-1231 at: [llength $retried] pins"
+puts "eco: wires of $removed nets taken off"
+file delete -force $reports/eco_drc.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 source $::env(PROJECT_DIR)/flow/scripts/route_violations.tcl
 set violations [route_violations $reports/eco_drc.rpt]
 if {$violations} {
