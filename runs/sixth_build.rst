@@ -1,0 +1,63 @@
+=====================================================
+Sixth build: the ECO route in one attempt, top on it
+=====================================================
+
+The fifth build's routed tile (RTL 35ac6c1, flow bc6f64c up to detailed routing) was taken through the ECO stage again, and the top was built on its views with the evened-out scan segments. Detailed routing and the ECO routes ran at 12 threads, every other stage at 4.
+
+Tile ECO route
+==============
+
+The stage of commit 0fb0ac1 ran as the fifth build's had, since its repair is the same: four threshold swaps, then ``repair_design`` on the 49 slew pins, 25 cells changed, and a route over the kept wires. The first iteration of that route reached 2,612 violations at 30% and stopped at 40% on the same pin::
+
+  Completing 30% with 2612 violations.
+  [ERROR DRT-1231] Pin u_map0.index\[409\]$_DFFE_PP_/SE does not have access point
+  eco: route attempt 1 stopped at u_map0.index\[409\]$_DFFE_PP_/SE, every net is routed again
+  Completing 10% with 2612 violations.
+
+The second attempt had taken every signal wire off, yet its first iteration began with the 2,612 violations of the stopped one. The router keeps the markers of a stopped run inside the session, so the fifth build's second attempt, which ended its 64 iterations at exactly 2,612, had not been judged on its own wires. That run was stopped.
+
+A run beside it tested whether the access points that the first detailed route stores in the database were read back and no longer fitted the changed placement: every stored point was cleared (``clearPinAccess`` on each pin, ``clearPrefAccessPoints`` on each instance pin) before the route. Pin access reported the same counts (367 unique instances, 0 pins without an access point), and the route reached the same 2,612 violations at 30% and stopped on the same pin. The change was reverted (commit 088cd87). The cause of ``DRT-1231`` on a route over kept wires is still not known.
+
+``eco.tcl`` (commit b44709c) now takes off every signal wire after the incremental global route and routes the whole level once on the guides, as the first detailed route did, in a session that has run no other route. Setup repair keeps 10 ps (3 before) for the new wires. On the tile::
+
+  eco: 25 cells changed, 54 nets with new guides
+  eco: wires of 41612 nets taken off
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: after, setup WNS 13.3 ps TNS 0.0 ps at slow, hold WNS 6.5 ps TNS 0.0 ps at fast
+
+The route took 2 hours 13 minutes at 12 threads (23,413, 5,111, 4,495, 410 and 27 violations after iterations 0 to 4, none after the ninth), with a peak of 19.6 GB.
+
+.. list-table:: Tile, fifth build's route and this ECO
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - slew pins (flow)
+     - router violations
+   * - detailed route, extracted
+     - -121.6
+     - +6.8
+     - 49
+     - 0
+   * - after four threshold swaps
+     - +6.0
+     - +6.8
+     - 49
+     - 0
+   * - ECO, routed again
+     - +13.3
+     - +6.5
+     - 7
+     - 0
+
+The repair did not mend the 7 pins of ``net1370``, whose driver ``place1370`` (``BUFx3_ASAP7_75t_L``) at y = 140 um feeds 9 loads between y = 168 and 187 um. ``repair_design`` runs after ``global_route -start_incremental`` and reported 30 slew violations where the extracted wires gave 49, so it judged this net on its global route and found it within the limit. The final report reads 393.4 ps at ``_47087_/C``. Its SLVT flavour alone brings the extracted slew to 365.6 ps in the flow, which is not enough. The next ECO must buffer such a net from the extracted slew (``insert_buffer -load_pins`` on the far loads) before the incremental global route.
+
+Sign-off of this tile (``signoff run signoff/rcc_tile.toml --record -j 6``, flow of b44709c) gave SIGNOFF FAIL with 27 checks passed and electrical failed::
+
+  fail slew/func/SS: 7 pins over; worst _47087_/C 0.3934 ns (at most 0.32), place1369/A 0.3929 ns (at most 0.32)
+  fail slew/func/TT: 7 pins over; worst _47087_/C 0.3407 ns (at most 0.32), place1369/A 0.3401 ns (at most 0.32)
+  fail slew/func/FF: 2 pins over; worst _47087_/C 0.3215 ns (at most 0.32), place1369/A 0.3208 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 370 s
+
+Setup is +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and DRC, LVS, routing, clocks, IR drop, equivalence, gate-level simulation, coverage and mutants pass. The figures are in runs/signoff.csv.
