@@ -207,3 +207,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route
      - 57,972 um2 with macros, 62%
+   * - Sixth build, tile: fifth build's route, ECO routed again in one attempt (runs/sixth_build.rst)
+     - GDS, signoff (SIGNOFF FAIL, electrical: 7 slew pins, 393.4 ps at SS)
+     - +21.1 (extracted, sign-off)
+     - 0
+     - +6.5
+     - 0
+     - 0 after the ECO route
+     - 6,900 um2 of cells, 76% (final)

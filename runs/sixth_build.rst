@@ -61,3 +61,5 @@ Sign-off of this tile (``signoff run signoff/rcc_tile.toml --record -j 6``, flow
   PASS  slack        36 of 36 items passed, 370 s
 
 Setup is +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and DRC, LVS, routing, clocks, IR drop, equivalence, gate-level simulation, coverage and mutants pass. The figures are in runs/signoff.csv.
+
+On the final tile with its extracted wires, a larger driver in place of ``place1370`` gives at ``_47087_/C`` at SS: 368.9 ps (``BUFx3`` SLVT), 353.3 ps (``BUFx4f``), 318.5 ps (``BUFx6f``), 303.8 ps (``BUFx8``) and 289.1 ps (``BUFx12f``). The wire sets most of the slew, so the repair must put a buffer among the loads rather than size the driver.

@@ -10,7 +10,7 @@ The picture is the routed top of the run in runs/fourth_build.rst (`make picture
 
 Not signed off as a whole. The last complete build of both levels is the fourth (runs/fourth_build.rst, RTL of 35ac6c1): its tile is signed off, its top and flat timing are not. Flat timing of that build showed that the tile's one constraint set did not hold in all four placements, so the tile's budgets were set again by port group (doc/spec.rst, Timing budget) and the tile is being closed to them in the fifth build (runs/fifth_build.rst), which is not finished.
 
-The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports, routed clean, and was at +6.0 ps of setup and +6.8 ps of hold after four threshold swaps on the extracted route. Its ECO, which repairs 49 slew pins, left 2,612 routing violations: the route's first attempt stopped at DRT-1231 and its partial wires stayed through the second. The ECO stage now takes those wires off and stops on any violation left, and the tile's ECO must be run again (runs/fifth_build.rst). Its sign-off gave SIGNOFF FAIL on electrical alone (7 pins over the slew limit, worst 361.7 ps at SS), with setup +17.2 ps and hold +6.9 ps against the new budgets; the command's DRC, which draws windows, passed, where the router lists 2,612 violations.
+The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports and routed clean. Its ECO route over the kept wires stopped at DRT-1231 and left its markers to every later attempt in the same session (runs/fifth_build.rst). The ECO stage now routes every signal net again on the guides in one attempt, and on that tile it ended with 0 violations after 2 hours 13 minutes (runs/sixth_build.rst). Sign-off of the result (flow of b44709c) gave SIGNOFF FAIL on electrical alone: setup +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and 7 loads of one net over the slew limit (393.4 ps at SS), which the ECO's repair had judged on its global route and left.
 
 The fourth build's top (flow of e92b1fd) has two open checks. Setup misses by 60.8 ps at SS on 10 endpoints from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Two fixes are in the flow now. The ECO's hold repair keeps 100 ps of setup margin at the top, since it weighs a delay cell at its fast-corner delay (44 ps for that cell, 128.5 ps at SS), and a trial top on the fourth build's tile views then gave setup +15.5 ps at SS and hold +3.7 ps at FF in sign-off (`--only slack,clocks`). Every top scan chain now ends on the ungated flop below the station band nearest its `scan_out` port, after the trial showed one chain end behind an S2 data gate 79.9 ps after the mean. The fifth build's top, built on the fifth build's tile views with both fixes, stopped in its ECO: the route's first attempt stopped at DRT-1231 and left 323 violations that the second attempt did not remove, which the stage now refuses. After a stopped attempt the stage now routes the whole level again; that version has not been run yet (runs/fifth_build.rst).
 
@@ -23,6 +23,7 @@ Every miss is listed in signoff/pending with its figure. Two rows there are faul
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
+| core clock at SS, tile, port-group budgets | as above | setup +21.1 ps, hold +6.5 ps at FF (extracted, `signoff` SIGNOFF FAIL on electrical, 7 slew pins at 393.4 ps against 320) | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
 | core clock at SS, top | as above | setup -60.8 ps (extracted, 10 endpoints, host_evt_ready to a clock gate's enable), `signoff` | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
 | core clock at SS, flat | as above | setup -60.8 ps (the same 10 endpoints), `make flat-timing`; the half-period tile budgets broken in the north placements, the new ones kept (runs/fourth_build.rst, runs/fifth_build.rst) | flow of e92b1fd, RTL of 35ac6c1 |
 | tile port budgets | one constraint set kept in all four placements | fourth build's layouts against the new budgets: every group kept, margins at least +29.0 ps (setup, `u_tile_ne` evt) and +13.9 ps (hold, `u_tile_sw` cfg); the fifth build's tile is being closed to them | `make flat-timing`; budgets of ada6b69, flat script of 5d99dc9 |
