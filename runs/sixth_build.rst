@@ -63,3 +63,5 @@ Sign-off of this tile (``signoff run signoff/rcc_tile.toml --record -j 6``, flow
 Setup is +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and DRC, LVS, routing, clocks, IR drop, equivalence, gate-level simulation, coverage and mutants pass. The figures are in runs/signoff.csv.
 
 On the final tile with its extracted wires, a larger driver in place of ``place1370`` gives at ``_47087_/C`` at SS: 368.9 ps (``BUFx3`` SLVT), 353.3 ps (``BUFx4f``), 318.5 ps (``BUFx6f``), 303.8 ps (``BUFx8``) and 289.1 ps (``BUFx12f``). The wire sets most of the slew, so the repair must put a buffer among the loads rather than size the driver.
+
+The net's loads span 13 by 64 um, but its extracted wire capacitance is 52.6 fF (3.5 to 4.7 fF of pins), several times what a direct route of that span carries, so its route takes a long detour through the dense QP map region. The path through it has 241.9 ps of setup slack, which leaves room for a buffer at the northern load group or a non-default route for the net.
