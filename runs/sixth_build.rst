@@ -65,3 +65,26 @@ Setup is +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, a
 On the final tile with its extracted wires, a larger driver in place of ``place1370`` gives at ``_47087_/C`` at SS: 368.9 ps (``BUFx3`` SLVT), 353.3 ps (``BUFx4f``), 318.5 ps (``BUFx6f``), 303.8 ps (``BUFx8``) and 289.1 ps (``BUFx12f``). The wire sets most of the slew, so the repair must put a buffer among the loads rather than size the driver.
 
 The net's loads span 13 by 64 um, but its extracted wire capacitance is 52.6 fF (3.5 to 4.7 fF of pins), several times what a direct route of that span carries, so its route takes a long detour through the dense QP map region. The path through it has 241.9 ps of setup slack, which leaves room for a buffer at the northern load group or a non-default route for the net.
+
+Top
+===
+
+The top (flow of b32865f, ECO of b44709c) was placed, given its tree and routed on views written from the tile's detailed route while the tile's ECO ran, and its ECO and final stage ran on the views of the final tile. The evened-out stitching gave segments of 383 to 384 flops, and ``check-top-floorplan`` passed. The tree put the four tile clock pins at 303.5 to 325.0 ps at SS, aimed at 315.7 ps, and the PHY clock pin 84.6 ps after the mean of the S1 flops. Global routing ended without overflow at setup +19.5 ps and hold +11.5 ps after repair (1,103 hold buffers), and the detailed route with 0 violations in 32 minutes.
+
+On the final tile's views the extracted route read hold -39.1 ps, with setup +29.4 ps and 32 slew pins. The ECO changed 187 cells (66 slew buffers, 64 hold buffers, one clock leaf to SLVT) and routed every signal net again in one attempt, with 0 violations::
+
+  eco: 187 cells changed, 351 nets with new guides
+  eco: wires of 28219 nets taken off
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: after, setup WNS -12.6 ps TNS -12.6 ps at slow, hold WNS 0.5 ps TNS 0.0 ps at fast
+
+The route took the clock wires off as well, and the final report read the host port registers' mean insertion delay at SS 574.3 ps, where the global route had read 634.4 ps, so the repair had been made against a tree that the route then changed.
+
+Sign-off (``signoff run signoff/rcc_top.toml --record -j 10``) failed on two checks::
+
+  fail setup/func/SS: -0.037226 ns (at least 0), host_evt_ready to _19175_/ENA; 1 of 14546 endpoints miss
+  fail slew/func/TT: 61.652 ps (at most 60), scan_lockup_0/CLK; 4 of 6158 pins over
+
+The setup path is the fourth build's: ``host_evt_ready`` with its 530 ps input delay to an enable of the merger's clock gates, which are clocked about 155 ps before the port registers. On it lies ``hold10098``, an ``HB4xp67`` that the ECO's hold repair added, 156.0 ps at SS at its 5.4 fF load. The repair weighs that cell at its fast-corner delay, and the 100 ps of setup margin did not cover the difference at this load. Port register skew now passes, so every chain end is a register on the balanced tree. Electrical, LVS with VDDA and VSSA on their own nets, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
+
+Two changes follow for the next ECO (commit c59c56c): clock nets keep their wires through the ECO route, and the top's hold repair keeps 150 ps of setup.
