@@ -12,13 +12,13 @@ Not signed off as a whole. The last complete build of both levels is the fourth 
 
 The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports and routed clean. Its ECO route over the kept wires stopped at DRT-1231 and left its markers to every later attempt in the same session (runs/fifth_build.rst). The ECO stage now routes every signal net again on the guides in one attempt, and on that tile it ended with 0 violations after 2 hours 13 minutes (runs/sixth_build.rst). Sign-off of the result (flow of b44709c) gave SIGNOFF FAIL on electrical alone: setup +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and 7 loads of one net over the slew limit (393.4 ps at SS), which the ECO's repair had judged on its global route and left.
 
-The fourth build's top (flow of e92b1fd) has two open checks. Setup misses by 60.8 ps at SS on 10 endpoints from `host_evt_ready` to a clock gate's enable, where the ECO's hold repair left a 128 ps delay cell on a shared trunk, and port register skew misses by 31 ps on 2 S1 station flops that drive `scan_out`. Hold (+4.1 ps at FF), slew, clock slew (55.2 ps at TT), equivalence, RTL, LVS with VDDA and VSSA on their own nets and pins, DRC, IR drop, routing, power, crossings, gate-level simulation, mutants and the levels check pass. Two fixes are in the flow now. The ECO's hold repair keeps 100 ps of setup margin at the top, since it weighs a delay cell at its fast-corner delay (44 ps for that cell, 128.5 ps at SS), and a trial top on the fourth build's tile views then gave setup +15.5 ps at SS and hold +3.7 ps at FF in sign-off (`--only slack,clocks`). Every top scan chain now ends on the ungated flop below the station band nearest its `scan_out` port, after the trial showed one chain end behind an S2 data gate 79.9 ps after the mean. The fifth build's top, built on the fifth build's tile views with both fixes, stopped in its ECO: the route's first attempt stopped at DRT-1231 and left 323 violations that the second attempt did not remove, which the stage now refuses. After a stopped attempt the stage now routes the whole level again; that version has not been run yet (runs/fifth_build.rst).
+The fourth build's top (flow of e92b1fd) missed setup by 60.8 ps at SS from `host_evt_ready` to a clock gate's enable and port register skew by 31 ps (runs/fourth_build.rst). The sixth build's top, on the sixth build's tile, routed clean through its ECO and fails sign-off on two checks (runs/sixth_build.rst). Setup misses by 37.2 ps at SS on 1 endpoint of the same `host_evt_ready` path, behind a 156 ps delay cell that the ECO's hold repair added, and clock slew at TT is 61.7 ps against 60 on 4 pins at scan lockup latches. Port register skew now passes, with every scan chain ending on an ungated flop below the station band. Hold, electrical, LVS with VDDA and VSSA on their own nets and pins, IR drop, equivalence, gate-level simulation, coverage and mutants pass. The ECO now keeps the clock wires through its route and gives the top's hold repair 150 ps of setup margin (c59c56c).
 
 With the new budgets, flat timing of the fourth build's layouts keeps every tile port group's budget in every placement, with at least 29.0 ps of setup margin at SS and 13.9 ps of hold margin at FF. Its setup miss is the top's (-60.8 ps), hold is +0.4 ps, and the PHY clock pin lies 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops.
 
 `make handoff` was run on the fourth build and wrote the 21 files that doc/integration.rst lists. Release 1.0 is not made, since the top is not signed off.
 
-Every miss is listed in signoff/pending with its figure. Two rows there are faults of the command (`tool:`): the mutants check can fail to start a run script that it has just written ("Text file busy"), for which the bench check's runs stand in. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+Every miss is listed in signoff/pending with its figure. No row there is now a fault of the command: the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
