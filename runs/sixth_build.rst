@@ -88,3 +88,14 @@ Sign-off (``signoff run signoff/rcc_top.toml --record -j 10``) failed on two che
 The setup path is the fourth build's: ``host_evt_ready`` with its 530 ps input delay to an enable of the merger's clock gates, which are clocked about 155 ps before the port registers. On it lies ``hold10098``, an ``HB4xp67`` that the ECO's hold repair added, 156.0 ps at SS at its 5.4 fF load. The repair weighs that cell at its fast-corner delay, and the 100 ps of setup margin did not cover the difference at this load. Port register skew now passes, so every chain end is a register on the balanced tree. Electrical, LVS with VDDA and VSSA on their own nets, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
 
 Two changes follow for the next ECO (commit c59c56c): clock nets keep their wires through the ECO route, and the top's hold repair keeps 150 ps of setup.
+
+Flat timing
+===========
+
+``make flat-timing`` on the sixth build's layouts (both levels extracted) failed in ``func`` at SS and passed the other three sessions::
+
+  mode=func corner=slow ... wns_ps=-37.2 ... phy_clock_ps=94.2 u_tile_nw_mean_ps=663.1 u_tile_nw_budget_margin_ps=-3.3 ...
+    result=FAIL reasons="setup slack -37.2 ps at 1 endpoints; u_tile_nw cfg_clearing output budget broken by 3.3 ps"
+  mode=func corner=fast ... wns_ps=0.5 ... phy_clock_ps=60.8 ... result=PASS
+
+The setup miss is the top's. Every tile port group keeps its budget at FF (tightest +4.5 ps, ``rx1`` of ``u_tile_nw``) and at SS but one: ``cfg_clearing`` of ``u_tile_nw`` takes 823.3 ps outside against its 820. That tile's registers are clocked 663.1 ps after the top's clock port, against 597.8 to 620.7 ps in the other three, since the top's ECO route spread the tile clock pins over 291.1 to 355.9 ps at SS, where the tree had put them within 20.5 ps. The PHY clock pin lies 94.2 ps (SS) and 60.8 ps (FF) after the mean of the S1 flops, inside the window of -35 to +550 ps.
