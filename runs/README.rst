@@ -215,3 +215,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route
      - 6,900 um2 of cells, 76% (final)
+   * - Sixth build, top on the sixth build's tile (runs/sixth_build.rst)
+     - GDS, ECO routed again in one attempt, signoff (SIGNOFF FAIL: clock slew 61.7 ps at TT on 4 pins, levels; setup open)
+     - -37.2 (extracted, sign-off, 1 endpoint)
+     - -37.2
+     - +0.5
+     - 0
+     - 0 after the ECO route; signoff DRC passes
+     - 4,644 um2 of cells

@@ -99,3 +99,5 @@ Flat timing
   mode=func corner=fast ... wns_ps=0.5 ... phy_clock_ps=60.8 ... result=PASS
 
 The setup miss is the top's. Every tile port group keeps its budget at FF (tightest +4.5 ps, ``rx1`` of ``u_tile_nw``) and at SS but one: ``cfg_clearing`` of ``u_tile_nw`` takes 823.3 ps outside against its 820. That tile's registers are clocked 663.1 ps after the top's clock port, against 597.8 to 620.7 ps in the other three, since the top's ECO route spread the tile clock pins over 291.1 to 355.9 ps at SS, where the tree had put them within 20.5 ps. The PHY clock pin lies 94.2 ps (SS) and 60.8 ps (FF) after the mean of the S1 flops, inside the window of -35 to +550 ps.
+
+The top's sign-off also failed ``levels``, because the tile's run had not passed on that GDS, and passed DRC on 194 of 969 windows. Its power figure reads 113.6 mW, where the fourth build's run read 213.4 mW; the difference was not examined.
