@@ -24,12 +24,12 @@ Every miss is listed in signoff/pending with its figure. No row there is now a f
 |---|---|---|---|
 | core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
 | core clock at SS, tile, port-group budgets | as above | setup +21.1 ps, hold +6.5 ps at FF (extracted, `signoff` SIGNOFF FAIL on electrical, 7 slew pins at 393.4 ps against 320) | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| core clock at SS, top | as above | setup -60.8 ps (extracted, 10 endpoints, host_evt_ready to a clock gate's enable), `signoff` | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup -60.8 ps (the same 10 endpoints), `make flat-timing`; the half-period tile budgets broken in the north placements, the new ones kept (runs/fourth_build.rst, runs/fifth_build.rst) | flow of e92b1fd, RTL of 35ac6c1 |
-| tile port budgets | one constraint set kept in all four placements | fourth build's layouts against the new budgets: every group kept, margins at least +29.0 ps (setup, `u_tile_ne` evt) and +13.9 ps (hold, `u_tile_sw` cfg); the fifth build's tile is being closed to them | `make flat-timing`; budgets of ada6b69, flat script of 5d99dc9 |
+| core clock at SS, top | as above | setup -37.2 ps (extracted, 1 endpoint, host_evt_ready to a clock gate's enable behind an ECO delay cell), `signoff` | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
+| core clock at SS, flat | as above | setup -37.2 ps (the same endpoint), `make flat-timing` on the sixth build | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
+| tile port budgets | one constraint set kept in all four placements | sixth build: every group kept at FF (least +4.5 ps, `u_tile_nw` rx1) and at SS but `cfg_clearing` of `u_tile_nw`, 3.3 ps over where the top's ECO route moved that tile's clock pin | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
 | core clock at SS, top, trial | as above | setup +15.5 ps, hold +3.7 ps (trial top with the ECO's hold repair margin, on the fourth build's tile views; `signoff --only slack,clocks`) | runs/fifth_build.rst; flow of 4068f79 |
-| hold at FF | met, 10 ps uncertainty | tile +9.4 ps, top +4.1 ps (`signoff`); flat +0.4 ps | runs/fourth_build.rst; flow of e92b1fd, RTL of 35ac6c1 |
-| PHY clock pin minus S1 | -35 to +550 ps | +98.6 ps at SS, +64.5 ps at FF (flat, extracted) | `make flat-timing`; flow of e92b1fd, RTL of 35ac6c1 |
+| hold at FF | met, 10 ps uncertainty | tile +6.5 ps, top +0.5 ps (`signoff`); flat +0.5 ps | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
+| PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +60.8 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
 | tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 74.8% | `make check-utilization`; flow of 20bdf56, RTL of 35ac6c1 |
@@ -38,7 +38,7 @@ Every miss is listed in signoff/pending with its figure. No row there is now a f
 | SLVT share | at most 25% per level | tile 6.0%, top 7.8% of cells (final) | `make check-slvt`; flow of e92b1fd, RTL of 35ac6c1 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.32% (VSS); top 0.77% (VDD), 0.74% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.01% (VSS) | `signoff` ir at both levels, `make check-ir`; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
-| setup and hold, top level | met | setup -60.8 ps at SS in func (10 endpoints); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
+| setup and hold, top level | met | setup -37.2 ps at SS in func (1 endpoint); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
 | cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
 | continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 12 min 26 s from a fresh clone with an empty HOME | b8fbac0 |
 
