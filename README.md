@@ -8,7 +8,7 @@ The picture is the routed top of the run in runs/fourth_build.rst (`make picture
 
 ## Status
 
-Not signed off as a whole. The last complete build of both levels is the fourth (runs/fourth_build.rst, RTL of 35ac6c1): its tile is signed off, its top and flat timing are not. Flat timing of that build showed that the tile's one constraint set did not hold in all four placements, so the tile's budgets were set again by port group (doc/spec.rst, Timing budget) and the tile is being closed to them in the fifth build (runs/fifth_build.rst), which is not finished.
+Not signed off as a whole. The last complete build of both levels is the sixth (runs/sixth_build.rst, RTL of 35ac6c1, flow of b44709c), whose tile is closed to port budgets set by group (doc/spec.rst, Timing budget) after flat timing of the fourth build showed that half-period budgets did not hold in all four placements. Neither level of the sixth build is signed off: the tile fails on 7 slew pins of one net, and the top on one setup path and 4 clock slew pins.
 
 The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports and routed clean. Its ECO route over the kept wires stopped at DRT-1231 and left its markers to every later attempt in the same session (runs/fifth_build.rst). The ECO stage now routes every signal net again on the guides in one attempt, and on that tile it ended with 0 violations after 2 hours 13 minutes (runs/sixth_build.rst). Sign-off of the result (flow of b44709c) gave SIGNOFF FAIL on electrical alone: setup +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and 7 loads of one net over the slew limit (393.4 ps at SS), which the ECO's repair had judged on its global route and left.
 
