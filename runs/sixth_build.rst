@@ -78,7 +78,7 @@ On the final tile's views the extracted route read hold -39.1 ps, with setup +29
   [INFO DRT-0199]   Number of violations = 0.
   eco: after, setup WNS -12.6 ps TNS -12.6 ps at slow, hold WNS 0.5 ps TNS 0.0 ps at fast
 
-The route took the clock wires off as well, and the final report read the host port registers' mean insertion delay at SS 574.3 ps, where the global route had read 634.4 ps, so the repair had been made against a tree that the route then changed.
+The final report read the host port registers' mean insertion delay at SS as 574.3 ps, where the global route's estimate had read 634.4 ps, and the tile clock pins at 291.1 to 355.9 ps, where the tree's estimate had put them within 20.5 ps. A second ECO run that kept the clock wires (below) read the same figures, so the difference lies between the estimated and the extracted clock wires, not in the ECO route.
 
 Sign-off (``signoff run signoff/rcc_top.toml --record -j 10``) failed on two checks::
 
@@ -98,6 +98,6 @@ Flat timing
     result=FAIL reasons="setup slack -37.2 ps at 1 endpoints; u_tile_nw cfg_clearing output budget broken by 3.3 ps"
   mode=func corner=fast ... wns_ps=0.5 ... phy_clock_ps=60.8 ... result=PASS
 
-The setup miss is the top's. Every tile port group keeps its budget at FF (tightest +4.5 ps, ``rx1`` of ``u_tile_nw``) and at SS but one: ``cfg_clearing`` of ``u_tile_nw`` takes 823.3 ps outside against its 820. That tile's registers are clocked 663.1 ps after the top's clock port, against 597.8 to 620.7 ps in the other three, since the top's ECO route spread the tile clock pins over 291.1 to 355.9 ps at SS, where the tree had put them within 20.5 ps. The PHY clock pin lies 94.2 ps (SS) and 60.8 ps (FF) after the mean of the S1 flops, inside the window of -35 to +550 ps.
+The setup miss is the top's. Every tile port group keeps its budget at FF (tightest +4.5 ps, ``rx1`` of ``u_tile_nw``) and at SS but one: ``cfg_clearing`` of ``u_tile_nw`` takes 823.3 ps outside against its 820. That tile's registers are clocked 663.1 ps after the top's clock port, against 597.8 to 620.7 ps in the other three, since the extracted wires put the tile clock pins at 291.1 to 355.9 ps at SS, where the tree's estimate had put them within 20.5 ps. The PHY clock pin lies 94.2 ps (SS) and 60.8 ps (FF) after the mean of the S1 flops, inside the window of -35 to +550 ps.
 
 The top's sign-off also failed ``levels``, because the tile's run had not passed on that GDS, and passed DRC on 194 of 969 windows. Its power figure reads 113.6 mW, where the fourth build's run read 213.4 mW; the difference was not examined.

@@ -112,8 +112,7 @@ global_route -end_incremental
 # a route over the kept wires found 2,612 violations in its first iteration and stopped at DRT-1231 on an
 # untouched SDFH SE pin (fifth build's tile), and a second attempt in the same session kept those markers to
 # its end, so every signal wire is taken off and the whole level is routed once, as the first detailed route was
-# clock nets keep their wires, since the repair above was made against the tree's latencies, which a new
-# route moved by up to 60 ps at the top (sixth build)
+# clock nets keep their wires, since the repair above was made against the extracted tree
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
