@@ -26,7 +26,7 @@ Every miss is listed in signoff/pending with its figure. No row there is now a f
 | core clock at SS, tile, port-group budgets | as above | setup +21.1 ps, hold +6.5 ps at FF (extracted, `signoff` SIGNOFF FAIL on electrical, 7 slew pins at 393.4 ps against 320) | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
 | core clock at SS, top | as above | setup -37.2 ps (extracted, 1 endpoint, host_evt_ready to a clock gate's enable behind an ECO delay cell), `signoff` | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
 | core clock at SS, flat | as above | setup -37.2 ps (the same endpoint), `make flat-timing` on the sixth build | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| tile port budgets | one constraint set kept in all four placements | sixth build: every group kept at FF (least +4.5 ps, `u_tile_nw` rx1) and at SS but `cfg_clearing` of `u_tile_nw`, 3.3 ps over, with that tile's clock pin 360 ps down the extracted tree against 290 to 330 ps for the others | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
+| tile port budgets | one constraint set kept in all four placements | sixth build: every group kept at FF (least +4.5 ps, `u_tile_nw` rx1) and at SS but `cfg_clearing` of `u_tile_nw`, 3.3 ps over, with that tile's registers clocked 42 to 65 ps after the other three's on the extracted tree | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
 | core clock at SS, top, trial | as above | setup +15.5 ps, hold +3.7 ps (trial top with the ECO's hold repair margin, on the fourth build's tile views; `signoff --only slack,clocks`) | runs/fifth_build.rst; flow of 4068f79 |
 | hold at FF | met, 10 ps uncertainty | tile +6.5 ps, top +0.5 ps (`signoff`); flat +0.5 ps | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
 | PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +60.8 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
