@@ -21,8 +21,8 @@ route-top: $(TOP)/cts.odb
 # last violations on the extracted wires, threshold swaps first as in the tile; TOP_ECO=no finishes the top
 # from its detailed route
 # the host_evt_ready paths to the merger's clock gates share their trunk with hold paths, so hold repair keeps
-# 150 ps of setup: it weighs a delay cell at the fast corner, and hold10098 (HB4xp67 at 5.4 fF) took 156 ps
-# at SS on such a path (sixth build); the ECO's route runs on the route's thread count
+# 100 ps of setup; 150 did not keep a 150 ps delay cell off such a path and left a hold miss (sixth build)
+# the ECO's route runs on the route's thread count
 TOP_ECO = yes
 $(TOP)/route.spef: $(TOP)/route.odb
 	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
@@ -32,7 +32,7 @@ ifeq ($(TOP_ECO),yes)
 	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_OUT=$(TOP)/eco_swaps.txt \
 		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
 	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
-		HOLD_SETUP_MARGIN=150 STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+		HOLD_SETUP_MARGIN=100 STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
 else
 	cp $(TOP)/route.odb $(TOP)/eco.odb
 endif

@@ -101,3 +101,41 @@ Flat timing
 The setup miss is the top's. Every tile port group keeps its budget at FF (tightest +4.5 ps, ``rx1`` of ``u_tile_nw``) and at SS but one: ``cfg_clearing`` of ``u_tile_nw`` takes 823.3 ps outside against its 820. That tile's registers are clocked 663.1 ps after the top's clock port, against 597.8 to 620.7 ps in the other three, since the extracted wires put the tile clock pins at 291.1 to 355.9 ps at SS, where the tree's estimate had put them within 20.5 ps. The PHY clock pin lies 94.2 ps (SS) and 60.8 ps (FF) after the mean of the S1 flops, inside the window of -35 to +550 ps.
 
 The top's sign-off also failed ``levels``, because the tile's run had not passed on that GDS, and passed DRC on 194 of 969 windows. Its power figure reads 113.6 mW, where the fourth build's run read 213.4 mW; the difference was not examined.
+
+Second top ECO
+==============
+
+A second ECO ran on the same routed top and final tile views with the flow of c59c56c: clock nets kept their wires through the ECO route, and hold repair kept 150 ps of setup margin. It changed 175 cells and routed with 0 violations::
+
+  eco: after, setup WNS -7.3 ps TNS -7.3 ps at slow, hold WNS -3.1 ps TNS -18.5 ps at fast
+
+The final report read the same clock insertion delays as the first ECO's (tile clock pins 290.4 to 360.3 ps at SS). Sign-off (``--only slack,clocks,electrical``) and flat timing gave:
+
+.. list-table:: Top, the two ECO runs
+   :header-rows: 1
+
+   * - ECO
+     - setup at SS (sign-off)
+     - hold at FF (sign-off)
+     - clock slew at TT
+     - flat, func SS / FF
+     - tile budgets, least margin SS / FF
+   * - first (b44709c)
+     - -37.2 ps, 1 endpoint
+     - +0.5 ps
+     - 61.7 ps, 4 pins
+     - -37.2 / +0.5 ps
+     - -3.3 / +4.5 ps
+   * - second (c59c56c)
+     - -30.6 ps, 1 endpoint
+     - -2.2 ps, 1 endpoint
+     - 60.4 ps, 2 pins
+     - -30.6 / -2.2 ps
+     - +3.0 / +0.4 ps
+
+The setup path is the same, now through ``hold10097``, an ``HB4xp67`` of 150.1 ps at SS that the hold repair put at the same place under 150 ps of margin. The margin therefore does not keep delay cells off this path. The path reaches ``_19175_/ENA`` through the 10-load fanout of ``_10547_``, which the hold paths to the gate enables share, and the repair may compare its margin with the setup slack at the fast corner, where the path has about 230 ps; that was not checked. The hold miss is inside the merger (``u_evt_merge.head_data[630]`` to ``host_evt_data[118]``, -2.2 ps at FF). The margin is set back to 100 ps. The next top ECO must keep the repair off the ``host_evt_ready`` cone, for example by holding its nets from repair so that hold is met on the launching side, and the lockup latches' clock leaf needs its SLVT flavour or a second buffer.
+
+Not checked
+===========
+
+The second top ECO was signed off for slack, clocks and electrical only, and its GDS was not judged by DRC or LVS. The scan flush, the four-state reset simulation and the target checks were not run on the sixth build. The release run was not made.
