@@ -4,7 +4,7 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the routed top of the run in runs/fourth_build.rst (`make pictures`): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the routed top of the second top ECO in runs/sixth_build.rst (`make pictures`, flow of c59c56c): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
