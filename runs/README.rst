@@ -223,3 +223,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route; signoff DRC passes
      - 4,644 um2 of cells
+   * - Sixth build, second top ECO, clock wires kept (runs/sixth_build.rst)
+     - GDS, signoff of slack, clocks and electrical (setup and hold open, clock slew 60.4 ps at TT on 2 pins)
+     - -30.6 (extracted, sign-off, 1 endpoint)
+     - -30.6
+     - -2.2
+     - 0
+     - 0 after the ECO route; DRC not run
+     - not recorded
