@@ -138,4 +138,20 @@ The setup path is the same, now through ``hold10097``, an ``HB4xp67`` of 150.1 p
 Not checked
 ===========
 
-The second top ECO was signed off for slack, clocks and electrical only, and its GDS was not judged by DRC or LVS. The scan flush, the four-state reset simulation and the target checks were not run on the sixth build. The release run was not made.
+The second top ECO was signed off for slack, clocks and electrical only, and its GDS was not judged by DRC or LVS. The release run was not made. The top's IR drop in this build's sign-off reads 0.050% (VDD) and 0.060% (VSS), against 0.77% and 0.74% in the fourth build's, together with the fall in the power figure from 213.4 to 113.6 mW; whether the PHY's 150 mA and the tiles' current are counted in this run was not examined, so the README keeps the fourth build's IR figures.
+
+Own checks
+==========
+
+On the final tile and the second top ECO's final top (IR from the sign-off runs above)::
+
+  rcc_tile scan flush PASS: 4 chains of 2208 2208 2208 2206 flops, 4416 bits checked on each over 6624 shift cycles at 10 ns
+  rcc_top scan flush PASS: 16 chains of 2591 2592 2592 2590 2592 2592 2592 2590 2591 2592 2592 2590 2592 2592 2592 2590 flops, 5184 bits checked on each over 7776 shift cycles at 10 ns
+  rcc_tile reset x PASS: no X or Z in 400 cycles after 8 reset cycles; cfg_ready=1 from 1 evt_valid=0 from 0 cfg_clearing=0 from 128
+  rcc_top reset x PASS: no X or Z in 400 cycles after 8 reset cycles; host_cfg_ready=1 from 3 host_evt_valid=0 from 0
+  utilization: pass, starting 56.0% (target 56% within 1 point), final 75.5% (cells, taps and macros over the core)
+  channel: pass, u_tile_nw to u_tile_sw 2.430 um, u_tile_ne to u_tile_se 2.430 um (at most 8 um)
+  slvt share: pass, rcc_tile 5.8% (2380 of 40736), rcc_top 8.0% (2075 of 25829) (at most 25% a level, fillers and taps left out)
+  phy keep-out: pass, 0 cells within 5 um of the phy, 0 signal shapes on M1 to M7 over it (none allowed, the pin field on M5 and M7 aside)
+  header latency: pass, 9 cycles in run.test=connections_unrelated_qpn.log, over 7 of 12 runs (at most 10)
+
