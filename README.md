@@ -32,10 +32,10 @@ Every miss is listed in signoff/pending with its figure. No row there is now a f
 | PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +60.8 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
-| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 74.8% | `make check-utilization`; flow of 20bdf56, RTL of 35ac6c1 |
+| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-utilization`; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
 | channel between north and south tiles | at most 8 um | 2.43 um (final top) | `make check-channel`; flow of e92b1fd, RTL of 35ac6c1 |
 | PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of e92b1fd, RTL of 35ac6c1 |
-| SLVT share | at most 25% per level | tile 6.0%, top 7.8% of cells (final) | `make check-slvt`; flow of e92b1fd, RTL of 35ac6c1 |
+| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells (final) | `make check-slvt`; runs/sixth_build.rst, flow of c59c56c, RTL of 35ac6c1 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.32% (VSS); top 0.77% (VDD), 0.74% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.01% (VSS) | `signoff` ir at both levels, `make check-ir`; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
 | setup and hold, top level | met | setup -37.2 ps at SS in func (1 endpoint); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
