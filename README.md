@@ -79,7 +79,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops).
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build.
 
 ## Tools
 
