@@ -32,7 +32,6 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: closed by threshold swaps alone, every wire kept"
   exit
 }
-global_route -start_incremental
 
 # scan enable nets are held in both modes and need no repair
 set scan_enable_nets [dict create]
@@ -45,11 +44,48 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_nets [dict keys $scan_enable_nets]]
 puts "eco: [dict size $scan_enable_nets] scan enable nets held"
 
+# loads over 90% of the slew limit on the extracted wires
+# repair_design below judges each net on its global route, which left net1370 of the sixth build's tile at
+# 393.4 ps on its wires against the limit of 320, so such loads are found here, ahead of the global route
+set slew_limit 320.0
+set slow_nets [dict create]
+set slow_loads [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 0.9 * $slew_limit || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $scan_enable_nets [get_full_name $net]]} continue
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  dict set slow_nets [get_full_name $net] $net
+  dict lappend slow_loads [get_full_name $net] $pin
+}
+puts "eco: [dict size $slow_loads] nets with loads over [expr {0.9 * $slew_limit}] ps on the extracted wires"
+
+global_route -start_incremental
+
 # repair on the routed wires
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# each such net drives its slow loads through a buffer placed at their centre
+set slow_buffers 0
+dict for {name pins} $slow_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set sum_x [expr {$sum_x + [lindex $location 0]}]
+    set sum_y [expr {$sum_y + [lindex $location 1]}]
+  }
+  set count [llength $pins]
+  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+  insert_buffer -net [dict get $slow_nets $name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name slew_buffer_$slow_buffers -net_name slew_net_$slow_buffers
+  incr slow_buffers
+}
+puts "eco: $slow_buffers buffers among slow loads"
+
 # sign-off found 22 tile pins over the slew limit where this repair saw one, so it aims 10% lower
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
@@ -58,6 +94,39 @@ unset_dont_use $delay_cells
 # the repair weighs a delay cell's setup cost at the fast corner, where an HB4xp67 takes 44 ps against 128 ps
 # at the slow one (hold10709 in the fourth build), so a level with such paths gives it the difference as margin
 repair_timing -hold -hold_margin 3 -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+
+# hold cells that cost setup at SS
+# an HB4xp67 takes 156 ps at SS, the top's host_evt_ready path missed setup by 37 ps behind one (hold10098),
+# and the margin above did not keep it off, so a delay cell on a path that misses setup at SS is taken out
+# again and its net held, and hold is repaired once more at another point of that path
+set held_nets {}
+for {set round 1} {$round <= 3} {incr round} {
+  set late {}
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || ![string match hold* $name]} continue
+    if {[get_property [get_pins $name/Y] slack_max] >= 0.0} continue
+    lappend late $name
+    lappend drivers [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+  puts "eco: hold round $round, [llength $late] delay cells on paths that miss setup at SS: [join $late {, }]"
+  if {![llength $late]} break
+  # remove_buffers with no argument takes out every buffer, the clock tree too, so it gets names alone
+  remove_buffers {*}$late
+  # the cell's input and output nets become one, under either name
+  foreach name $drivers {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_timing -hold -hold_margin 3 -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 set_dont_use $delay_cells
 
 # unchanged cells stay where they are, so only new and resized cells move

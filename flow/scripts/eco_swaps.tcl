@@ -28,16 +28,18 @@ foreach net [$block getNets] {
   if {![regexp {^(BUFx\d+f?_ASAP7_75t_)(L|R)$} $name - stem]} continue
   # leaves only: a buffer that drives other tree buffers sets the latency of a whole branch, and at the top
   # such swaps clocked the register tree 60 ps before the tile pins and cost 70 ps of setup
+  # a leaf that also feeds one or two far groups through their own buffers still counts as a leaf, since the
+  # top's lockup latches hang on such a leaf (clkbuf_leaf_21_clk_regs, 61.7 ps at TT in the sixth build)
   set worst 0.0
-  set branch 0
+  set buffers 0
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
     if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set branch 1
-      break
+      incr buffers
+      continue
     }
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$branch} continue
+  if {$buffers > 2} continue
   if {$worst > 70.0} {
     $cell swapMaster [[ord::get_db] findMaster ${stem}SL]
     lappend clock_swaps [format "%s %.1f ps" [$cell getName] $worst]
