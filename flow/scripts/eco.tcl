@@ -67,7 +67,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# each such net drives its slow loads through a buffer placed at their centre
+# each such net drives its slow loads through a buffer halfway between its driver and their centre
+# a buffer at a lone load would leave the long wire on the driver, and the repair below would then judge the
+# new net without its wire, since only unchanged nets keep their extracted parasitics
 set slow_buffers 0
 dict for {name pins} $slow_loads {
   set sum_x 0.0
@@ -78,8 +80,17 @@ dict for {name pins} $slow_loads {
     set sum_y [expr {$sum_y + [lindex $location 1]}]
   }
   set count [llength $pins]
-  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+  set db_net [sta::sta_to_db_net [dict get $slow_nets $name]]
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+  } else {
+    set box [[lindex [$db_net getBTerms] 0] getBBox]
+  }
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / $count) / 2.0)}]]
+  set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / $count) / 2.0)}]]
   insert_buffer -net [dict get $slow_nets $name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
     -location [list $x $y] -buffer_name slew_buffer_$slow_buffers -net_name slew_net_$slow_buffers
   incr slow_buffers
