@@ -1,18 +1,18 @@
 name,figure,value
 rcc_tile,bench_header_latency_cycles,8
 rcc_tile,bench_header_rate_mps,425.1
-rcc_tile,cell_area_um2,6900.22
+rcc_tile,cell_area_um2,6902.54
 rcc_tile,core_area_um2,11443.9
 rcc_tile,die_area_um2,11473.2
 rcc_tile,excepted_endpoints,0
 rcc_tile,exceptions,2
-rcc_tile,hold_slack_ns,0.006451
+rcc_tile,hold_slack_ns,0.006381
 rcc_tile,period_ns,1.176
-rcc_tile,power_mw,25.2401
-rcc_tile,setup_slack_ns,0.021112
+rcc_tile,power_mw,25.2339
+rcc_tile,setup_slack_ns,0.02417
 rcc_tile,synth_cells,30096
 rcc_tile,timed_endpoints,37634
-rcc_tile,wire_length_um,317905
+rcc_tile,wire_length_um,316618
 rcc_top,bench_header_rate_mps,425.2
 rcc_top,cell_area_um2,4644.39
 rcc_top,core_area_um2,93544.3
