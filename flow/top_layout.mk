@@ -22,7 +22,8 @@ route-top: $(TOP)/cts.odb
 # from its detailed route
 # the host_evt_ready paths to the merger's clock gates share their trunk with hold paths, so hold repair keeps
 # 100 ps of setup; 150 did not keep a 150 ps delay cell off such a path and left a hold miss (sixth build)
-# the ECO's route runs on the route's thread count
+# the ECO's route runs on the route's thread count, and hold misses that its route leaves are mended by slower
+# flavours of cells on their paths, which keep every wire
 TOP_ECO = yes
 $(TOP)/route.spef: $(TOP)/route.odb
 	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
@@ -33,6 +34,8 @@ ifeq ($(TOP_ECO),yes)
 		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
 	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
 		HOLD_SETUP_MARGIN=100 STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+	SPEF_IN=$(TOP)/eco_after.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb \
+		STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
 else
 	cp $(TOP)/route.odb $(TOP)/eco.odb
 endif
