@@ -231,3 +231,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route; DRC not run
      - not recorded
+   * - Third ECO of the sixth build, tile: fifth build's route, slow loads buffered from the extracted wires (runs/sixth_build_third_eco.rst)
+     - GDS, signoff (SIGNOFF PASS, 28 checks)
+     - +24.2 (extracted, sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0 after the ECO route; signoff DRC passes
+     - 6,903 um2 of cells (final)
+   * - Third ECO of the sixth build, top: port reference on the extracted wires, one hold swap after the route (runs/sixth_build_third_eco.rst)
+     - GDS, signoff (SIGNOFF PASS, 29 checks; flat timing fails one tile budget by 4.0 ps)
+     - +18.5 (flat, extracted)
+     - 0
+     - +0.9 (flat)
+     - 0
+     - 0 after the ECO route
+     - 4,638 um2 of cells

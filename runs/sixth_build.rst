@@ -138,7 +138,7 @@ The setup path is the same, now through ``hold10097``, an ``HB4xp67`` of 150.1 p
 Not checked
 ===========
 
-The second top ECO was signed off for slack, clocks and electrical only, and its GDS was not judged by DRC or LVS. The release run was not made. The top's IR drop in this build's sign-off reads 0.050% (VDD) and 0.060% (VSS), against 0.77% and 0.74% in the fourth build's, together with the fall in the power figure from 213.4 to 113.6 mW; whether the PHY's 150 mA and the tiles' current are counted in this run was not examined, so the README keeps the fourth build's IR figures.
+The second top ECO was signed off for slack, clocks and electrical only, and its GDS was not judged by DRC or LVS. The release run was not made. The top's IR drop in this build's sign-off reads 0.62% (VDD) and 0.43% (VSS), against 0.77% and 0.74% in the fourth build's, together with the fall in the power figure from 213.4 to 113.6 mW. Both leave the tiles' power out, since no tile run had passed on that GDS (runs/sixth_build_third_eco.rst), so the README keeps the fourth build's IR figures.
 
 Own checks
 ==========

@@ -4,41 +4,39 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the routed top of the second top ECO in runs/sixth_build.rst (`make pictures`, flow of c59c56c): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictures`, flow of c4d8a02): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-Not signed off as a whole. The last complete build of both levels is the sixth (runs/sixth_build.rst, RTL of 35ac6c1, flow of b44709c), whose tile is closed to port budgets set by group (doc/spec.rst, Timing budget) after flat timing of the fourth build showed that half-period budgets did not hold in all four placements. Neither level of the sixth build is signed off: the tile fails on 7 slew pins of one net, and the top on one setup path and 4 clock slew pins.
+Both levels are signed off by `signoff`, and the design as a whole is not, because flat timing, one of the project's own checks, still fails on one tile port budget. The layouts are the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1): the tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's (flow of c4d8a02) on the sixth build's route (flow of b32865f) and that tile's views. They were not rebuilt by one `make signoff` from a clean checkout, and release 1.0 is not made.
 
-The fourth build's tile gave SIGNOFF PASS with 28 checks (flow of 20bdf56): setup +8.3 ps at SS and hold +9.4 ps at FF on the extracted wires in both modes, clock slew 44.7 ps at TT, and DRC, LVS, routing, IR drop, gate-level simulation, equivalence, crossings, port register skew, coverage and mutants pass. Against the new budgets that tile misses hold at FF by up to 57.7 ps on 454 receive inputs and by 11.9 ps on 49 `evt_data` outputs. The fifth build's tile (flow of bc6f64c) added 901 hold delay cells at those ports and routed clean. Its ECO route over the kept wires stopped at DRT-1231 and left its markers to every later attempt in the same session (runs/fifth_build.rst). The ECO stage now routes every signal net again on the guides in one attempt, and on that tile it ended with 0 violations after 2 hours 13 minutes (runs/sixth_build.rst). Sign-off of the result (flow of b44709c) gave SIGNOFF FAIL on electrical alone: setup +21.1 ps at SS and hold +6.5 ps at FF against the port-group budgets, and 7 loads of one net over the slew limit (393.4 ps at SS), which the ECO's repair had judged on its global route and left.
+The tile gave SIGNOFF PASS with 28 checks: setup +24.2 ps at SS and hold +6.4 ps at FF against the port-group budgets (doc/spec.rst, Timing budget), worst data slew 288.2 ps against 320, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.29% (VDD) and 0.40% (VSS) against its 0.5%, and DRC, LVS, routing, equivalence, crossings, gate-level simulation, coverage and mutants pass. The ECO now finds loads over 90% of the slew limit on the extracted wires before its incremental global route and buffers them halfway between driver and loads, since its repair judges a changed net without any wire.
 
-The fourth build's top (flow of e92b1fd) missed setup by 60.8 ps at SS from `host_evt_ready` to a clock gate's enable and port register skew by 31 ps (runs/fourth_build.rst). The sixth build's top, on the sixth build's tile, routed clean through its ECO and fails sign-off on two checks (runs/sixth_build.rst). Setup misses by 37.2 ps at SS on 1 endpoint of the same `host_evt_ready` path, behind a 156 ps delay cell that the ECO's hold repair added, and clock slew at TT is 61.7 ps against 60 on 4 pins at scan lockup latches. Port register skew now passes, with every scan chain ending on an ungated flop below the station band. Hold, electrical, LVS with VDDA and VSSA on their own nets and pins, IR drop, equivalence, gate-level simulation, coverage and mutants pass. The ECO now keeps the clock wires through its route and gives the top's hold repair 150 ps of setup margin (c59c56c).
+The top gave SIGNOFF PASS with 29 checks, `levels` on the tile's passing run included: setup +18.5 ps at SS (`host_evt_ready` to a clock gate's enable) and hold +0.9 ps at FF, clock slew 58.5 ps at TT, port register skew 44.3 ps, IR drop 0.78% (VDD) and 0.76% (VSS) against its 2.5%, and DRC, LVS with VDDA and VSSA on their own nets and pins, equivalence, gate-level simulation, coverage and mutants pass. Three faults of the ECO stage were mended for it: it read its constraints before the extracted wires, so the port delays' reference register was chosen on ideal wires and the port paths were judged about 24 ps too well; its hold repair put delay cells on paths that then missed setup at SS, and such cells are now removed and their nets held; and one hold miss of 0.9 ps that its route left is mended by a slower flavour of one cell, which keeps every wire.
 
-With the new budgets, flat timing of the fourth build's layouts keeps every tile port group's budget in every placement, with at least 29.0 ps of setup margin at SS and 13.9 ps of hold margin at FF. Its setup miss is the top's (-60.8 ps), hold is +0.4 ps, and the PHY clock pin lies 98.6 ps (SS) and 64.5 ps (FF) after the S1 flops.
+Flat timing of both extracted levels meets setup (+18.5 ps at SS) and hold (+0.9 ps at FF) in both modes, and the PHY clock pin lies 94.9 ps (SS) and 61.4 ps (FF) after the S1 flops. It fails because `cfg_clearing` of `u_tile_nw` takes 824.0 ps outside the tile against its 820 ps budget (path slack +20.3 ps). The path ends at a decoder clock gate that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. Mending it changes the top's tree stage and needs the top routed again.
 
-`make handoff` was run on the fourth build and wrote the 21 files that doc/integration.rst lists. Release 1.0 is not made, since the top is not signed off.
+`make handoff` was run on the fourth build and wrote the 21 files that doc/integration.rst lists; it was not run on these layouts, and doc/integration.rst still gives the fourth build's figures.
 
 Every miss is listed in signoff/pending with its figure. No row there is now a fault of the command: the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +8.3 ps, extracted, `signoff` SIGNOFF PASS | runs/fourth_build.rst; flow of 20bdf56, RTL of 35ac6c1 |
-| core clock at SS, tile, port-group budgets | as above | setup +21.1 ps, hold +6.5 ps at FF (extracted, `signoff` SIGNOFF FAIL on electrical, 7 slew pins at 393.4 ps against 320) | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| core clock at SS, top | as above | setup -37.2 ps (extracted, 1 endpoint, host_evt_ready to a clock gate's enable behind an ECO delay cell), `signoff` | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup -37.2 ps (the same endpoint), `make flat-timing` on the sixth build | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| tile port budgets | one constraint set kept in all four placements | sixth build: every group kept at FF (least +4.5 ps, `u_tile_nw` rx1) and at SS but `cfg_clearing` of `u_tile_nw`, 3.3 ps over, with that tile's registers clocked 42 to 65 ps after the other three's on the extracted tree | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
-| core clock at SS, top, trial | as above | setup +15.5 ps, hold +3.7 ps (trial top with the ECO's hold repair margin, on the fourth build's tile views; `signoff --only slack,clocks`) | runs/fifth_build.rst; flow of 4068f79 |
-| hold at FF | met, 10 ps uncertainty | tile +6.5 ps, top +0.5 ps (`signoff`); flat +0.5 ps | runs/sixth_build.rst; flow of b44709c, RTL of 35ac6c1 |
-| PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +60.8 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build.rst, flow of b44709c |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of 05a8f81 on the route of bc6f64c, RTL of 35ac6c1 |
+| core clock at SS, top | as above | setup +18.5 ps (extracted, `host_evt_ready` to a clock gate's enable), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of c4d8a02 on the route of b32865f, RTL of 35ac6c1 |
+| core clock at SS, flat | as above | setup +18.5 ps, `make flat-timing` (fails on one tile budget, below) | runs/sixth_build_third_eco.rst; flow of c4d8a02 |
+| tile port budgets | one constraint set kept in all four placements | every group kept at FF (least +1.1 ps, `u_tile_nw`) and at SS but `cfg_clearing` of `u_tile_nw`, 4.0 ps over (path slack +20.3 ps), with that tile's registers clocked 45 to 70 ps after the other three's on the extracted tree | `make flat-timing`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
+| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +0.9 ps (`signoff`); flat +0.9 ps | runs/sixth_build_third_eco.rst; flow of c4d8a02 |
+| PHY clock pin minus S1 | -35 to +550 ps | +94.9 ps at SS, +61.4 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
 | tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-utilization`; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
 | channel between north and south tiles | at most 8 um | 2.43 um (final top) | `make check-channel`; flow of e92b1fd, RTL of 35ac6c1 |
 | PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of e92b1fd, RTL of 35ac6c1 |
-| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells (final) | `make check-slvt`; runs/sixth_build.rst, flow of c59c56c, RTL of 35ac6c1 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.32% (VSS); top 0.77% (VDD), 0.74% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.06% (VDD) and 1.01% (VSS) | `signoff` ir at both levels, `make check-ir`; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC violations, LVS clean; top: 0 DRC violations, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/fourth_build.rst, flow of e92b1fd, RTL of 35ac6c1 |
-| setup and hold, top level | met | setup -37.2 ps at SS in func (1 endpoint); hold met at SS, TT and FF in both modes | `signoff` slack, top; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
+| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells (final) | `make check-slvt`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.40% (VSS); top 0.78% (VDD), 0.76% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.07% (VDD) and 1.10% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-ir`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
+| setup and hold, top level | met | setup +18.5 ps at SS, hold +0.9 ps at FF, in both modes | `signoff` slack; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
 | cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
 | continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 12 min 26 s from a fresh clone with an empty HOME | b8fbac0 |
 
