@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The views and figures below belong to the fourth build of both levels from a clean checkout (run: Fourth build). The tile is signed off. The top is not, and every open miss is listed in the sign-off pending list.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it. Flat timing misses one tile port budget by 4.0 ps, which the sign-off pending list gives. The hand-off views were last written from the fourth build.
 
 Chip integration
 ================
@@ -17,7 +17,7 @@ Clock
 
 ``clk`` is the one clock. It runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz (10 ns) in the mode ``shift``, with ``scan_en`` at 1. The port drives one root buffer beside it, which feeds the four tile chains and the register tree. The Liberty views of the hand-off give the block's arcs through its built tree.
 
-.. list-table:: Insertion delay at the host port registers (run: Fourth build, final top on extracted wires)
+.. list-table:: Insertion delay at the host port registers (final top on extracted wires, run: Third ECO of the sixth build)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -25,11 +25,11 @@ Clock
      - range (ps)
      - mean (ps)
    * - SS
-     - 531.1 to 618.0
-     - 580.0
+     - 533.1 to 619.3
+     - 574.1
    * - FF
-     - 317.7 to 395.3
-     - 367.4
+     - 318.8 to 396.6
+     - 362.6
 
 Reset
 -----
@@ -64,7 +64,7 @@ Delays are given from the mean clock arrival at the block's registers, with a mi
      - at most 1,176 ps to the synchronizer
      - at most 10,000 ps to the synchronizer
 
-The top's own sign-off meets these budgets at SS, TT and FF in both modes except one path: setup misses by 60.8 ps at SS on 10 endpoints from ``host_evt_ready``, through the merger's ready logic, to the enable of a clock gate that is clocked 196 ps before the budgets' reference register, with a 128 ps hold delay cell on the shared trunk (run: Fourth build). Flat timing gives the same figure. Until it is closed the chip must treat the 530 ps on ``host_evt_ready`` as not met.
+The top's own sign-off meets these budgets at SS, TT and FF in both modes. The tightest path runs from ``host_evt_ready`` through the merger's ready logic to the enable of a clock gate, with 18.5 ps of setup slack at SS (run: Third ECO of the sixth build). Flat timing gives the same figure.
 
 Pins and routing layers
 -----------------------
@@ -107,15 +107,15 @@ Static IR drop is limited to 3% of 0.63 V per rail, of which the tile takes 0.5%
      - measured (estimate)
    * - tile
      - 0.5% (3.2 mV)
-     - 0.29% on ``VDD``, 0.32% on ``VSS`` (run: Fourth build)
+     - 0.29% on ``VDD``, 0.40% on ``VSS`` (run: Third ECO of the sixth build)
    * - top
      - 2.5% (15.8 mV)
-     - 0.77% on ``VDD``, 0.74% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Fourth build)
+     - 0.78% on ``VDD``, 0.76% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Third ECO of the sixth build)
    * - both, at the tile pins
      - 3% (18.9 mV)
-     - 1.06% on ``VDD``, 1.01% on ``VSS`` (``make check-ir``, run: Fourth build)
+     - 1.07% on ``VDD``, 1.10% on ``VSS`` (``make check-ir``, run: Third ECO of the sixth build)
 
-No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 213.4 mW (run: Fourth build), an estimate on the same grounds.
+No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 214.5 mW, each tile counted at its own run's 25.2 mW (run: Third ECO of the sixth build), an estimate on the same grounds.
 
 The tile as a hardened block
 ============================
@@ -163,7 +163,7 @@ Within a group the pins follow the dictionary order of their names, with bit 0 o
 Supply pins
 -----------
 
-The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 25.0 mW on the bench workload (run: Fourth build, an estimate with each SRAM at 2.5 mW).
+The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 25.2 mW on the bench workload (run: Third ECO of the sixth build, an estimate with each SRAM at 2.5 mW).
 
 Instances
 ---------
@@ -207,7 +207,7 @@ Clock tree
 
 The tile's tree is built for its registers and clock gates. Its six SRAMs are taken off ``clk`` before the tree is built and each hangs afterwards on a buffer of its own, driven from the parent of the nearest ungated leaf.
 
-.. list-table:: Tile clock insertion delay, the tile's sign-off on extracted wires (ps, run: Fourth build)
+.. list-table:: Tile clock insertion delay, the tile's sign-off on extracted wires (ps, run: Third ECO of the sixth build)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -216,13 +216,13 @@ The tile's tree is built for its registers and clock gates. Its six SRAMs are ta
      - TT
      - FF
    * - mean register clock arrival
-     - 342.4
-     - 249.9
-     - 198.5
+     - 351.4
+     - 256.6
+     - 204.0
    * - port register skew (limit 58.8)
-     - 37.0
-     - 35.0
-     - 34.1
+     - 35.5
+     - 27.4
+     - 23.3
 
 The top's tree starts each tile early by the latency that the tile's timing view gives, so that the tile's port registers are clocked with the top registers that face them. ``top_cts.tcl`` does this in five steps:
 
@@ -232,7 +232,7 @@ The top's tree starts each tile early by the latency that the tile's timing view
 #. Where needed, the register tree is delayed by a buffer chain until the mean of the registers that face the tiles reaches the latest tile pin plus the tile's own latency plus 5 ps.
 #. Each tile chain is padded until its pin lies at the facing registers' mean less the tile's own latency, within half a buffer stage.
 
-The pins are aimed at SS on placement estimates, and FF follows. On the final top the tile pins are fed at 293.6 to 347.5 ps at SS, the tile's view adds 308.8 ps, and the tiles' registers come at 632.5 ps against 592.5 ps at the 3,424 registers that face them (174.3 to 220.3 ps, 197.2 ps, 395.5 ps and 369.0 ps at FF, run: Fourth build).
+The pins are aimed at SS on placement estimates, and FF follows. On the final top the tile pins are fed at 290.5 to 360.0 ps at SS, the tile's view adds 310.3 ps, and the tiles' registers come at 629.4 ps against 588.8 ps at the 3,424 registers that face them (172.1 to 229.7 ps, 194.7 ps, 391.5 ps and 366.5 ps at FF, run: Third ECO of the sixth build). The tree's placement estimate had put the four pins within 20.5 ps, so the extracted wires, not the aim, set the 69.5 ps spread.
 
 Port budgets
 ------------
@@ -282,11 +282,11 @@ The tile has one constraint set by mode for all four placements, with every dela
 
 In ``shift`` every port gets 5,000 ps each side, with a minimum of 0 ps. ``evt_ready`` has no port register and drives the output stage directly. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
 
-Against these budgets the fourth build's tile, which was closed to half the period, misses hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs (``signoff run --only timing``). The tile is being closed again to them (run: Fifth build, not finished).
+Against these budgets the fourth build's tile, which was closed to half the period, missed hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs. The tile was then closed again to them, and its sign-off passes with setup +24.2 ps at SS and hold +6.4 ps at FF (run: Third ECO of the sixth build).
 
 The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the period used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is the group's maximum delay less that figure for setup at SS, and that figure less the group's minimum delay for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
 
-.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps), fourth build layouts against these budgets
+.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps), third ECO of the sixth build
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -296,57 +296,57 @@ The budget says nothing about the margin that a given placement keeps. Flat timi
      - ``u_tile_sw``
      - ``u_tile_se``
    * - ``rx0_`` in
-     - +199.6 / +34.2
-     - +186.5 / +52.5
-     - +231.2 / +57.5
-     - +156.3 / +92.3
+     - +171.8 / +12.6
+     - +107.9 / +56.7
+     - +162.6 / +55.5
+     - +115.8 / +90.1
    * - ``rx1_`` in
-     - +157.8 / +16.7
-     - +182.9 / +69.8
-     - +120.3 / +89.9
-     - +93.3 / +145.1
+     - +213.0 / +1.1
+     - +146.3 / +85.9
+     - +166.9 / +82.4
+     - +104.3 / +136.4
    * - ``rst_n``, ``timestamp`` in
-     - +183.5 / +53.0
-     - +179.3 / +65.4
-     - +329.2 / +41.0
-     - +346.7 / +47.0
+     - +204.8 / +35.4
+     - +151.8 / +67.3
+     - +335.1 / +34.7
+     - +358.9 / +44.2
    * - ``cfg_`` in
-     - +64.8 / +50.9
-     - +64.3 / +47.8
-     - +240.6 / +13.9
-     - +208.3 / +19.9
+     - +76.0 / +37.6
+     - +23.7 / +62.3
+     - +243.1 / +10.3
+     - +216.9 / +18.0
    * - ``cfg_ready`` out
-     - +35.3 / +198.3
-     - +55.0 / +184.3
-     - +246.5 / +38.4
-     - +264.3 / +19.5
+     - +41.3 / +193.6
+     - +74.9 / +175.4
+     - +232.4 / +64.3
+     - +253.6 / +53.8
    * - ``cfg_clearing`` out
-     - +47.2 / +188.5
-     - +36.9 / +194.5
-     - +218.5 / +70.8
-     - +184.5 / +82.7
+     - -4.0 / +221.5
+     - +53.2 / +185.4
+     - +202.4 / +79.1
+     - +171.0 / +89.7
    * - ``evt_valid``, ``evt_data`` out
-     - +32.4 / +85.5
-     - +29.0 / +65.7
-     - +229.6 / +45.0
-     - +267.1 / +14.2
+     - +25.0 / +38.4
+     - +139.1 / +56.1
+     - +254.0 / +17.3
+     - +311.8 / +9.4
    * - ``evt_ready`` in
-     - +312.8 / +105.3
-     - +374.2 / +72.5
-     - +409.3 / +59.8
-     - +423.7 / +51.9
+     - +364.3 / +68.7
+     - +360.3 / +73.9
+     - +360.5 / +80.1
+     - +417.7 / +53.7
    * - ``scan_in`` in (not judged)
-     - +301.7 / +35.9
-     - +326.0 / +26.9
-     - +335.2 / -13.0
-     - +321.5 / -5.6
+     - +327.0 / +25.9
+     - +306.5 / +28.7
+     - +458.2 / -20.9
+     - +441.2 / -11.3
    * - ``scan_out`` out (not judged)
-     - -137.2 / +7.9
-     - -50.8 / +31.5
-     - -290.7 / -13.6
-     - -192.0 / -8.3
+     - -168.4 / +22.0
+     - -133.3 / +21.2
+     - -295.2 / -10.6
+     - -200.4 / -44.0
 
-These margins were measured on the fourth build's top and tile (``make flat-timing`` with the budgets above), whose tile was closed to half the period. Every judged group keeps its budget in every placement, the tightest being ``evt`` of ``u_tile_ne`` at SS (+29.0 ps) and ``cfg`` of ``u_tile_sw`` at FF (+13.9 ps). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
+These margins were measured on the third ECO of the sixth build (``make flat-timing``, flow of c4d8a02), whose tile was closed to these budgets. Every judged group keeps its budget in every placement but one: ``cfg_clearing`` of ``u_tile_nw`` takes 4.0 ps more than its budget at SS, with 20.3 ps of path slack. It ends at a clock gate of the decoder that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. The tightest hold margin is +1.1 ps (``rx1_`` of ``u_tile_nw``). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
 
 Note to the SerDes team
 =======================
@@ -373,7 +373,7 @@ Pin timing
 
 Your clock pin hangs on our register tree. With D the latency of your clock pin less the mean latency of the S1 flops that capture your channel outputs, setup at SS holds for D up to about +550 ps and hold at FF for D of at least -35 ps. D is aimed at +100 ps at SS, so hold keeps margin against the spread between corners.
 
-.. list-table:: D as closed, flat timing of both extracted levels (run: Fourth build)
+.. list-table:: D as closed, flat timing of both extracted levels (run: Third ECO of the sixth build)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -381,10 +381,10 @@ Your clock pin hangs on our register tree. With D the latency of your clock pin 
      - D
      - window
    * - SS
-     - +98.6 ps
+     - +94.9 ps
      - -35 to +550 ps
    * - FF
-     - +64.5 ps
+     - +61.4 ps
      - -35 to +550 ps
 
 These figures come from that run and will change with the next route. The ``reg_`` inputs are driven from registers in the station band.
@@ -416,7 +416,7 @@ On the routed top our keep-out check finds no cell in the halo and no signal sha
 Supplies
 --------
 
-Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Fourth build).
+Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Third ECO of the sixth build).
 
 .. list-table:: M9 straps (1.8 um wide) and bumps over the PHY, from the bump map of this build
    :header-rows: 1
