@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it. Flat timing misses one tile port budget by 4.0 ps, which the sign-off pending list gives. The hand-off views were last written from the fourth build.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it. Flat timing misses one tile port budget by 4.0 ps, which the sign-off pending list gives. The hand-off views of this note were written from it by ``make handoff``.
 
 Chip integration
 ================

@@ -16,7 +16,7 @@ The top gave SIGNOFF PASS with 29 checks, `levels` on the tile's passing run inc
 
 Flat timing of both extracted levels meets setup (+18.5 ps at SS) and hold (+0.9 ps at FF) in both modes, and the PHY clock pin lies 94.9 ps (SS) and 61.4 ps (FF) after the S1 flops. It fails because `cfg_clearing` of `u_tile_nw` takes 824.0 ps outside the tile against its 820 ps budget (path slack +20.3 ps). The path ends at a decoder clock gate that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. Mending it changes the top's tree stage and needs the top routed again.
 
-`make handoff` was run on the fourth build and wrote the 21 files that doc/integration.rst lists; it was not run on these layouts, and doc/integration.rst still gives the fourth build's figures.
+`make handoff` was run on these layouts and wrote the 21 files that doc/integration.rst lists, whose figures are those of this run.
 
 Every miss is listed in signoff/pending with its figure. No row there is now a fault of the command: the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
@@ -77,7 +77,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME.
 
 ## Tools
 
