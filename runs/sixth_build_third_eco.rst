@@ -20,7 +20,7 @@ Sign-off, which reads the wires first, gave -37.2 ps on that layout. The ECO had
 Changed nets judged without wires
 ---------------------------------
 
-After ``global_route -start_incremental`` the repair commands report ``EST-0027`` (no estimated parasitics, wire load models used). Unchanged nets keep their extracted parasitics, and a net that the repair changes is judged without any wire. ``net1370`` of the tile was not changed by the sixth build's ECO, yet kept its 390.8 ps (route) and 393.4 ps (ECO) on its extracted wires, since ``repair_design`` with a 10% margin did not reach it. Loads over 90% of the limit (288 ps) on the extracted wires are now found before the incremental global route, and each such net drives them through a ``BUFx4f`` placed halfway between its driver and their centre, so that neither half keeps the long wire. The first form of this change put the buffer at the loads' centre, which for a lone load (18 of the tile's 30 nets) leaves the long wire on the driver, and that run was stopped before routing.
+After ``global_route -start_incremental`` the repair commands report ``EST-0027`` (no estimated parasitics, wire load models used). Unchanged nets keep their extracted parasitics, and a net that the repair changes is judged without any wire. ``net1370`` of the tile was not changed by the sixth build's ECO and kept 390.8 ps (route) and 393.4 ps (ECO) on its extracted wires; why ``repair_design`` left it was not found. Loads over 90% of the limit (288 ps) on the extracted wires are now found before the incremental global route, and each such net drives them through a ``BUFx4f`` placed halfway between its driver and their centre, so that neither half keeps the long wire. The first form of this change put the buffer at the loads' centre, which for a lone load (18 of the tile's 30 nets) leaves the long wire on the driver, and that run was stopped early in its detailed route.
 
 Hold cells on setup paths
 -------------------------
@@ -50,7 +50,7 @@ The ECO (commit 05a8f81) ran on the fifth build's routed tile with the swaps of 
   [INFO DRT-0199]   Number of violations = 0.
   eco: after, setup WNS 26.5 ps TNS 0.0 ps at slow, hold WNS 6.4 ps TNS 0.0 ps at fast
 
-The route needed 3 hours 31 minutes at 12 threads, against 2 hours 13 minutes in the sixth build's run, with 24,363, 5,441, 4,511, 308, 23, 11 and 11 violations after iterations 0 to 6 and none after the seventh, a stubborn-tiles iteration of 30 minutes. Its peak memory was 24.9 GB (19.6 GB before).
+The route needed 3 hours 31 minutes at 12 threads, against 2 hours 13 minutes in the sixth build's run, with 24,363, 5,441, 4,511, 308, 23, 11 and 11 violations after iterations 0 to 6 and none after the seventh, a stubborn-tiles iteration of about 25 minutes. Its peak memory was 24.9 GB (19.6 GB before).
 
 Sign-off of this tile (``signoff run signoff/rcc_tile.toml --record -j 5``, flow of 05a8f81) first failed only because the pending row ``rcc_tile:electrical`` had nothing left under it. With that row removed it gave::
 
