@@ -4,11 +4,6 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# constraints on the built tree
-set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 # fill
 # plain fillers of each threshold flavour, since decap cells dropped in after routing can break spacing to the wires
 set fillers {}
@@ -31,6 +26,12 @@ set spef $::env(BUILD_DIR)/final.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# constraints on the built tree, read after the wires, as sign-off reads them, since the port delays' reference
+# register is chosen when they are read
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/scripts/read_constraints.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # slack, tree and size
 puts [format "final: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps TNS %.1f ps at fast" \
