@@ -105,7 +105,7 @@ Setup, clock slew, port register skew, electrical, LVS with ``VDDA`` and ``VSSA`
   eco: 1 hold swaps: _11333_ OAI21x1_ASAP7_75t_SL to OAI21x1_ASAP7_75t_L
   eco: after hold swaps, setup WNS 19.2 ps at slow, hold WNS 0.9 ps TNS 0.0 ps at fast
 
-The final stage's own report read its constraints before the extraction, so its line (setup +30.4 ps, hold -18.1 ps) rested on the ideal-wire reference. The final stages now read them after the extracted wires (commit after 72d8d45), and on this database the line reads setup +19.2 ps and hold +0.9 ps, with the DEF and netlist unchanged; on the tile +26.3 ps and +6.4 ps.
+The final stage's own report read its constraints before the extraction, so its line (setup +30.4 ps, hold -18.1 ps) rested on the ideal-wire reference. The final stages now read them after the extracted wires (commit 2a44d00), and on this database the line reads setup +19.2 ps and hold +0.9 ps, with the DEF and netlist unchanged; on the tile +26.3 ps and +6.4 ps.
 
 Sign-off of the top with the hold swap (``signoff run signoff/rcc_top.toml --record -j 10``, flow of c4d8a02, with the pending rows ``rcc_top:slack`` and ``rcc_top:clocks`` removed) ran every check, ``levels`` on this tile's passing run included::
 
