@@ -20,6 +20,12 @@ close $file
 
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
+# hardened blocks' clock pins, measured on the extracted wires
+set clock_moves 0
+if {[info exists ::env(TILE_CLOCKS)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_tile_clocks.tcl
+}
+
 # the routed database is kept when the swaps close setup and nothing else is open
 set setup [sta::worst_slack -corner slow -max]
 set hold [sta::worst_slack -corner fast -min]
@@ -27,7 +33,7 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 puts [format "eco: %d threshold swaps, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance violations" \
   $swaps $setup $hold $slews $caps]
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && !$clock_moves} {
   write_db $::env(STAGE_OUT)
   puts "eco: closed by threshold swaps alone, every wire kept"
   exit
@@ -66,6 +72,9 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$clock_moves} {
+  balance_tile_clocks
 }
 # each such net drives its slow loads through a buffer halfway between its driver and their centre
 # a buffer at a lone load would leave the long wire on the driver, and the repair below would then judge the

@@ -1,0 +1,126 @@
+# tile clock pins balanced on the extracted wires
+# the tree stage pads each tile's feed on estimated wires, and the sixth build's routed feeds came apart by 66 ps:
+# the four feed chains' long stages took 6 to 18 fF of routed wire each, where the estimate gave all of them
+# about 11, so u_tile_nw was clocked 46 ps after the others and its cfg_clearing budget was broken
+# (runs/sixth_build_third_eco.rst); pad buffers beside each tile pin are taken out or added here until every
+# pin lies within half a pad of one target
+source $::env(PROJECT_DIR)/flow/scripts/top_clock_report.tcl
+
+set tile_clock_tiles $::env(TILE_CLOCKS)
+set tile_clock_pad BUFx4_ASAP7_75t_L
+# a BUFx4 pad takes 22.6 to 23.4 ps at SS on the extracted sixth build
+set tile_clock_step 23.0
+
+proc tile_clock_latency {name} {
+  return [dict get [capture_latency [macro_inputs $name] slow] $name]
+}
+
+# pad buffers of one tile, from the chain's start to the tile pin
+proc tile_clock_pads {name} {
+  set block [ord::get_db_block]
+  set pads {}
+  set net [[[$block findInst $name] findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_${name}_pad_* [[$driver getInst] getName]]} break
+    set pads [linsert $pads 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $pads
+}
+
+# the first pad out of the chain: its loads go to its input net, whose wire is taken off
+proc tile_clock_remove {name} {
+  set pad [lindex [tile_clock_pads $name] 0]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+# one more pad ahead of the tile pin, beside the pin net's driver
+proc tile_clock_add {name} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $name] findITerm clk]
+  set net [$pin getNet]
+  set index 0
+  while {[$block findInst clkbuf_${name}_pad_$index] ne "NULL" || [$block findNet clknet_${name}_pad_$index] ne "NULL"} {
+    incr index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::tile_clock_pad] clkbuf_${name}_pad_$index]
+  set output [odb::dbNet_create $block clknet_${name}_pad_$index]
+  $output setSigType CLOCK
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $pad setLocation [expr {$x + 1000}] $y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# target: the facing registers' mean less the tile's own tree, as the tree stage aims, but no earlier than the
+# latest pin can reach with its pads taken out
+set pins [macro_inputs $tile_clock_tiles]
+set facing_registers [concat \
+  [register_inputs_after [get_pins -of_objects [get_cells $tile_clock_tiles] -filter "direction == output"]] \
+  [register_inputs_before $pins]]
+set facing [lindex [latency_summary [capture_latency $facing_registers slow]] 3]
+set own [macro_latency rcc_tile slow]
+set tile_clock_target [expr {$facing - $own}]
+set tile_clock_before [dict create]
+foreach name $tile_clock_tiles {
+  set latency [tile_clock_latency $name]
+  set pads [llength [tile_clock_pads $name]]
+  dict set tile_clock_before $name [list $latency $pads]
+  set tile_clock_target [expr {max($tile_clock_target, $latency - $pads * $tile_clock_step)}]
+}
+set clock_moves 0
+dict for {name entry} $tile_clock_before {
+  lassign $entry latency pads
+  puts [format "eco: %s clock pin at %.1f ps behind %d pads" $name $latency $pads]
+  if {abs($latency - $tile_clock_target) > $tile_clock_step / 2.0} {
+    incr clock_moves
+  }
+}
+puts [format "eco: tile clock pins aimed at %.1f ps (facing registers %.1f ps, tile's own tree %.1f ps), %d to move" \
+  $tile_clock_target $facing $own $clock_moves]
+
+proc balance_tile_clocks {} {
+  foreach name $::tile_clock_tiles {
+    set removed 0
+    set added 0
+    for {set round 0} {$round < 20} {incr round} {
+      set latency [tile_clock_latency $name]
+      if {abs($latency - $::tile_clock_target) <= $::tile_clock_step / 2.0} break
+      if {$latency > $::tile_clock_target} {
+        # a chain that has gained a pad here never loses one again, so the loop ends
+        if {$added || ![llength [tile_clock_pads $name]]} break
+        tile_clock_remove $name
+        incr removed
+      } else {
+        if {$removed} break
+        tile_clock_add $name
+        incr added
+      }
+    }
+    puts [format "eco: %s clock pin at %.1f ps after %d pads taken out and %d added" \
+      $name [tile_clock_latency $name] $removed $added]
+  }
+}
