@@ -27,30 +27,64 @@ orfs = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/build/
 
 .PHONY: synth-tile floorplan-tile place-tile synth-top floorplan-top check-floorplan check-floorplan-case model ci pictures
 
+# stages
+# a stage runs when a database that it reads is newer than its own, or when its key changes; the key is the
+# content of its commands and of the checkout files that they name (flow/scripts/stage_key.py), so a new
+# checkout of the same files starts no stage, and a stopped run goes on from the stage that it stopped in
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+stage_key = @python3 flow/scripts/stage_key.py $@ $(STAGE_INPUTS)
+
 # tile
-synth-tile:
-	$(call orfs,rcc_tile) synth
-	cp $(TILE)/results/asap7/rcc_tile/base/1_2_yosys.v $(TILE)/synth.v
+define tile_synth
+rm -rf $(TILE)/results/asap7/rcc_tile/base/1_* $(TILE)/logs/asap7/rcc_tile/base/1_*
+$(call orfs,rcc_tile) synth
+cp $(TILE)/results/asap7/rcc_tile/base/1_2_yosys.v $(TILE)/synth.v
+endef
+$(TILE)/keys/synth: export STAGE_COMMANDS = $(tile_synth)
+# the tile's sources are those of its design description, which the settings read too
+TILE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rcc_tile.json'))['files']))")
+$(TILE)/keys/synth: STAGE_INPUTS = designs/rcc_tile.json $(TILE_RTL) flow/scripts/synth.tcl flow/rcc_tile.func.sdc
+$(TILE)/keys/synth: FORCE
+	$(stage_key)
+$(TILE)/synth.v: $(TILE)/keys/synth
+	$(tile_synth)
+synth-tile: $(TILE)/synth.v
 
 TILE_MACRO_LIBS = MACRO_LIBS_SLOW=$(LIBS)/fakeregfile_128x64.lib MACRO_LIBS_FAST=$(LIBS)/fakeregfile_128x64.lib
 TILE_SDC = SDC=flow/rcc_tile.func.sdc
 
 # the shift mode is judged by signoff alone, since OpenSTA stops the clock at a gate whose SE is held at 1
-floorplan-tile: synth-tile
-	SYNTH_ODB=$(TILE)/results/asap7/rcc_tile/base/1_synth.odb STAGE_OUT=$(TILE)/floorplan.odb \
-		$(OPENROAD) flow/scripts/tile_floorplan.tcl
-	STAGE_IN=$(TILE)/floorplan.odb $(OPENROAD) flow/scripts/check_macros.tcl
-	STAGE_IN=$(TILE)/floorplan.odb STAGE_OUT=$(TILE)/pins.odb $(OPENROAD) flow/scripts/tile_pins.tcl
-	STAGE_IN=$(TILE)/pins.odb STAGE_OUT=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/tile_pdn.tcl
-	STAGE_IN=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/check_supplies.tcl
-	STAGE_IN=$(TILE)/pdn.odb STAGE_OUT=$(TILE)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
-	STAGE_IN=$(TILE)/scan.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/check_constraints.tcl
+define tile_floorplan
+SYNTH_ODB=$(TILE)/results/asap7/rcc_tile/base/1_synth.odb STAGE_OUT=$(TILE)/floorplan.odb \
+	$(OPENROAD) flow/scripts/tile_floorplan.tcl
+STAGE_IN=$(TILE)/floorplan.odb $(OPENROAD) flow/scripts/check_macros.tcl
+STAGE_IN=$(TILE)/floorplan.odb STAGE_OUT=$(TILE)/pins.odb $(OPENROAD) flow/scripts/tile_pins.tcl
+STAGE_IN=$(TILE)/pins.odb STAGE_OUT=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/tile_pdn.tcl
+STAGE_IN=$(TILE)/pdn.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+STAGE_IN=$(TILE)/pdn.odb STAGE_OUT=$(TILE)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
+STAGE_IN=$(TILE)/scan.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/check_constraints.tcl
+endef
+$(TILE)/keys/floorplan: export STAGE_COMMANDS = $(tile_floorplan)
+$(TILE)/keys/floorplan: FORCE
+	$(stage_key)
+$(TILE)/scan.odb: $(TILE)/synth.v $(TILE)/keys/floorplan
+	$(tile_floorplan)
+floorplan-tile: $(TILE)/scan.odb
 
-place-tile: floorplan-tile
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/scan.odb STAGE_OUT=$(TILE)/place.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_place.tcl
-	STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_macros.tcl
-	STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+define tile_place
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/scan.odb STAGE_OUT=$(TILE)/place.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+	$(OPENROAD) flow/scripts/tile_place.tcl
+STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_macros.tcl
+STAGE_IN=$(TILE)/place.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+endef
+$(TILE)/keys/place: export STAGE_COMMANDS = $(tile_place)
+$(TILE)/keys/place: FORCE
+	$(stage_key)
+$(TILE)/place.odb: $(TILE)/scan.odb $(TILE)/keys/place
+	$(tile_place)
+place-tile: $(TILE)/place.odb
 
 check-floorplan:
 	$(OPENROAD) -python flow/scripts/check_floorplan.py --settings flow/rcc_tile/config.mk \
@@ -60,43 +94,88 @@ check-floorplan:
 .PHONY: cts-tile route-tile eco-tile final-tile
 TILE_RESULTS = $(TILE)/results/asap7/rcc_tile/base
 
-cts-tile: $(TILE)/place.odb
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/place.odb STAGE_OUT=$(TILE)/cts.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_cts.tcl
+define tile_cts
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/place.odb STAGE_OUT=$(TILE)/cts.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+	$(OPENROAD) flow/scripts/tile_cts.tcl
+endef
+$(TILE)/keys/cts: export STAGE_COMMANDS = $(tile_cts)
+$(TILE)/keys/cts: FORCE
+	$(stage_key)
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/keys/cts
+	$(tile_cts)
+cts-tile: $(TILE)/cts.odb
 
-route-tile: $(TILE)/cts.odb
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD) flow/scripts/tile_global_route.tcl
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
-		$(OPENROAD_ROUTE) flow/scripts/tile_detail_route.tcl
+define tile_global_route
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+	$(OPENROAD) flow/scripts/tile_global_route.tcl
+endef
+$(TILE)/keys/global_route: export STAGE_COMMANDS = $(tile_global_route)
+$(TILE)/keys/global_route: FORCE
+	$(stage_key)
+$(TILE)/global_route.odb: $(TILE)/cts.odb $(TILE)/keys/global_route
+	$(tile_global_route)
+
+define tile_detail_route
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route.odb STAGE_OUT=$(TILE)/route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+	$(OPENROAD_ROUTE) flow/scripts/tile_detail_route.tcl
+endef
+$(TILE)/keys/route: export STAGE_COMMANDS = $(tile_detail_route)
+$(TILE)/keys/route: FORCE
+	$(stage_key)
+$(TILE)/route.odb: $(TILE)/global_route.odb $(TILE)/keys/route
+	$(tile_detail_route)
+route-tile: $(TILE)/route.odb
 
 # last violations on the routed wires
-$(TILE)/route.spef: $(TILE)/route.odb
-	STAGE_IN=$(TILE)/route.odb SPEF_OUT=$(TILE)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+define tile_extract
+STAGE_IN=$(TILE)/route.odb SPEF_OUT=$(TILE)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+endef
+$(TILE)/keys/extract: export STAGE_COMMANDS = $(tile_extract)
+$(TILE)/keys/extract: FORCE
+	$(stage_key)
+$(TILE)/route.spef: $(TILE)/route.odb $(TILE)/keys/extract
+	$(tile_extract)
 
 # the ECO swaps threshold voltages first and keeps every wire when that closes; only what swaps leave open is
 # placed and routed again (runs/tile_route.rst); TILE_ECO=no finishes the tile from its detailed route
 # its route works over the whole tile however few nets changed, so it runs on the route's thread count
 TILE_ECO = yes
-eco-tile: $(if $(filter yes,$(TILE_ECO)),$(TILE)/route.spef)
 ifeq ($(TILE_ECO),yes)
-	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_OUT=$(TILE)/eco_swaps.txt \
-		$(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
-	SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_IN=$(TILE)/eco_swaps.txt \
-		HOLD_SETUP_MARGIN=0 STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+define tile_eco
+SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_OUT=$(TILE)/eco_swaps.txt \
+	$(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
+SPEF_IN=$(TILE)/route.spef SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/route.odb SWAPS_IN=$(TILE)/eco_swaps.txt \
+	HOLD_SETUP_MARGIN=0 STAGE_OUT=$(TILE)/eco.odb $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+endef
+$(TILE)/eco.odb: $(TILE)/route.spef
 else
-	cp $(TILE)/route.odb $(TILE)/eco.odb
+define tile_eco
+cp $(TILE)/route.odb $(TILE)/eco.odb
+endef
 endif
+$(TILE)/keys/eco: export STAGE_COMMANDS = $(tile_eco)
+$(TILE)/keys/eco: FORCE
+	$(stage_key)
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/keys/eco
+	$(tile_eco)
+eco-tile: $(TILE)/eco.odb
 
 # the flow's merge finds the LEFs from the DEF's folder, so the DEF goes to its results
-final-tile: $(TILE)/eco.odb
-	mkdir -p $(TILE_RESULTS) $(TILE)/logs/asap7/rcc_tile/base
-	BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/eco.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
-		NETLIST_OUT=$(TILE)/final.v $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/tile_finish.tcl
-	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_macros.tcl
-	STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
-	$(call orfs,rcc_tile) do-gds
-	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+define tile_final
+mkdir -p $(TILE_RESULTS) $(TILE)/logs/asap7/rcc_tile/base
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/eco.odb STAGE_OUT=$(TILE)/final.odb DEF_OUT=$(TILE_RESULTS)/6_final.def \
+	NETLIST_OUT=$(TILE)/final.v $(TILE_SDC) $(TILE_MACRO_LIBS) $(OPENROAD) flow/scripts/tile_finish.tcl
+STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_macros.tcl
+STAGE_IN=$(TILE)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+$(call orfs,rcc_tile) do-gds
+cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+endef
+$(TILE)/keys/final: export STAGE_COMMANDS = $(tile_final)
+$(TILE)/keys/final: FORCE
+	$(stage_key)
+$(TILE)/final.gds: $(TILE)/eco.odb $(TILE)/keys/final
+	$(tile_final)
+final-tile: $(TILE)/final.gds
 
 # the SRAM's view for sign-off's power, without the kit's power groups
 SRAM_LIB = build/views/fakeregfile_128x64.lib
@@ -117,27 +196,59 @@ tile_view = STAGE_IN=$(TILE)/$(TILE_VIEW_STAGE).odb VIEW_SPEF=$(if $(filter fina
 	VIEW_CELL=rcc_tile VIEWS_DIR=$(TILE_VIEWS) VIEW_MACRO_LIBS=$(LIBS)/fakeregfile_128x64.lib VIEW_CORNER=$(1) \
 	$(OPENROAD) flow/scripts/block_views.tcl
 
-tile-views:
-	$(call tile_view,ss)
-	$(call tile_view,tt)
-	$(call tile_view,ff)
+define tile_views
+$(call tile_view,ss)
+$(call tile_view,tt)
+$(call tile_view,ff)
+endef
+$(TILE)/keys/views: export STAGE_COMMANDS = $(tile_views)
+$(TILE)/keys/views: FORCE
+	$(stage_key)
+$(TILE_VIEWS)/rcc_tile_ff.lib: $(TILE)/$(if $(filter final,$(TILE_VIEW_STAGE)),final.gds,$(TILE_VIEW_STAGE).odb) $(TILE)/keys/views
+	$(tile_views)
+tile-views: $(TILE_VIEWS)/rcc_tile_ff.lib
 
-synth-top: tile-views
-	$(call orfs,rcc_top) synth
-	cp $(TOP)/results/asap7/rcc_top/base/1_2_yosys.v $(TOP)/synth.v
+TOP_VIEWS = $(TILE_VIEWS)/rcc_tile_ff.lib
 
-floorplan-top: synth-top
-	SYNTH_ODB=$(TOP)/results/asap7/rcc_top/base/1_synth.odb STAGE_OUT=$(TOP)/floorplan.odb \
-		$(OPENROAD) flow/scripts/top_floorplan.tcl
-	STAGE_IN=$(TOP)/floorplan.odb STAGE_OUT=$(TOP)/pins.odb $(OPENROAD) flow/scripts/top_pins.tcl
-	STAGE_IN=$(TOP)/pins.odb STAGE_OUT=$(TOP)/pdn.odb $(OPENROAD) flow/scripts/top_pdn.tcl
-	STAGE_IN=$(TOP)/pdn.odb STAGE_OUT=$(TOP)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
+define top_synth
+rm -rf $(TOP)/results/asap7/rcc_top/base/1_* $(TOP)/logs/asap7/rcc_top/base/1_*
+$(call orfs,rcc_top) synth
+cp $(TOP)/results/asap7/rcc_top/base/1_2_yosys.v $(TOP)/synth.v
+endef
+$(TOP)/keys/synth: export STAGE_COMMANDS = $(top_synth)
+$(TOP)/keys/synth: STAGE_INPUTS = rtl flow/scripts/synth.tcl flow/rcc_top.func.sdc views
+$(TOP)/keys/synth: FORCE
+	$(stage_key)
+$(TOP)/synth.v: $(TOP_VIEWS) $(TOP)/keys/synth
+	$(top_synth)
+synth-top: $(TOP)/synth.v
 
-place-top: floorplan-top
-	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/scan.odb STAGE_OUT=$(TOP)/place.odb \
-		MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
-		MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
-		$(OPENROAD) flow/scripts/top_place.tcl
+define top_floorplan
+SYNTH_ODB=$(TOP)/results/asap7/rcc_top/base/1_synth.odb STAGE_OUT=$(TOP)/floorplan.odb \
+	$(OPENROAD) flow/scripts/top_floorplan.tcl
+STAGE_IN=$(TOP)/floorplan.odb STAGE_OUT=$(TOP)/pins.odb $(OPENROAD) flow/scripts/top_pins.tcl
+STAGE_IN=$(TOP)/pins.odb STAGE_OUT=$(TOP)/pdn.odb $(OPENROAD) flow/scripts/top_pdn.tcl
+STAGE_IN=$(TOP)/pdn.odb STAGE_OUT=$(TOP)/scan.odb $(OPENROAD) flow/scripts/scan_swap.tcl
+endef
+$(TOP)/keys/floorplan: export STAGE_COMMANDS = $(top_floorplan)
+$(TOP)/keys/floorplan: FORCE
+	$(stage_key)
+$(TOP)/scan.odb: $(TOP)/synth.v $(TOP)/keys/floorplan
+	$(top_floorplan)
+floorplan-top: $(TOP)/scan.odb
+
+define top_place
+BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/scan.odb STAGE_OUT=$(TOP)/place.odb \
+	MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
+	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
+	$(OPENROAD) flow/scripts/top_place.tcl
+endef
+$(TOP)/keys/place: export STAGE_COMMANDS = $(top_place)
+$(TOP)/keys/place: FORCE
+	$(stage_key)
+$(TOP)/place.odb: $(TOP)/scan.odb $(TOP)/keys/place
+	$(top_place)
+place-top: $(TOP)/place.odb
 
 check-top-floorplan:
 	$(OPENROAD) -python flow/scripts/check_top_floorplan.py --odb $(TOP)/place.odb

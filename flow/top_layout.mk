@@ -9,13 +9,30 @@ PHY_GDS ?= build/views/hdr_rx_phy.gds
 top_stage = BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/$(1).odb STAGE_OUT=$(TOP)/$(2).odb $(TOP_SDC) $(TOP_MACRO_LIBS) \
 	$(if $(4),$(4),$(OPENROAD)) flow/scripts/top_$(3).tcl
 
-cts-top: $(TOP)/place.odb
-	$(call top_stage,place,cts,cts)
+top_cts = $(call top_stage,place,cts,cts)
+$(TOP)/keys/cts: export STAGE_COMMANDS = $(top_cts)
+$(TOP)/keys/cts: FORCE
+	$(stage_key)
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/keys/cts
+	$(top_cts)
+cts-top: $(TOP)/cts.odb
+
+top_global_route = $(call top_stage,cts,global_route,global_route)
+$(TOP)/keys/global_route: export STAGE_COMMANDS = $(top_global_route)
+$(TOP)/keys/global_route: FORCE
+	$(stage_key)
+$(TOP)/global_route.odb: $(TOP)/cts.odb $(TOP)/keys/global_route
+	$(top_global_route)
+
+top_detail_route = $(call top_stage,global_route,route,detail_route,$(OPENROAD_ROUTE))
+$(TOP)/keys/route: export STAGE_COMMANDS = $(top_detail_route)
+$(TOP)/keys/route: FORCE
+	$(stage_key)
+$(TOP)/route.odb: $(TOP)/global_route.odb $(TOP)/keys/route
+	$(top_detail_route)
 
 # no top signal may cross the phy below M8, read from the routed wires
-route-top: $(TOP)/cts.odb
-	$(call top_stage,cts,global_route,global_route)
-	$(call top_stage,global_route,route,detail_route,$(OPENROAD_ROUTE))
+route-top: $(TOP)/route.odb
 	$(MAKE) check-phy-keepout TARGETS_TOP_ODB=$(TOP)/route.odb
 
 # last violations on the extracted wires, threshold swaps first as in the tile; TOP_ECO=no finishes the top
@@ -25,35 +42,61 @@ route-top: $(TOP)/cts.odb
 # the ECO's route runs on the route's thread count, and hold misses that its route leaves are mended by slower
 # flavours of cells on their paths, which keep every wire
 TOP_ECO = yes
-$(TOP)/route.spef: $(TOP)/route.odb
-	STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+top_extract = STAGE_IN=$(TOP)/route.odb SPEF_OUT=$(TOP)/route.spef $(OPENROAD) flow/scripts/extract.tcl
+$(TOP)/keys/extract: export STAGE_COMMANDS = $(top_extract)
+$(TOP)/keys/extract: FORCE
+	$(stage_key)
+$(TOP)/route.spef: $(TOP)/route.odb $(TOP)/keys/extract
+	$(top_extract)
 
-eco-top: $(if $(filter yes,$(TOP_ECO)),$(TOP)/route.spef)
 ifeq ($(TOP_ECO),yes)
-	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_OUT=$(TOP)/eco_swaps.txt \
-		$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
-	SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
-		HOLD_SETUP_MARGIN=100 TILE_CLOCKS="u_tile_nw u_tile_ne u_tile_sw u_tile_se" STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
-	SPEF_IN=$(TOP)/eco_after.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb \
-		STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
+define top_eco
+SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_OUT=$(TOP)/eco_swaps.txt \
+	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
+SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
+	HOLD_SETUP_MARGIN=100 BLOCK_CLOCKS=flow/scripts/eco_tile_clocks.tcl STAGE_OUT=$(TOP)/eco_route.odb \
+	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+SPEF_IN=$(TOP)/eco_after.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco_route.odb \
+	STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
+endef
+$(TOP)/eco.odb: $(TOP)/route.spef
 else
-	cp $(TOP)/route.odb $(TOP)/eco.odb
+define top_eco
+cp $(TOP)/route.odb $(TOP)/eco.odb
+endef
 endif
+$(TOP)/keys/eco: export STAGE_COMMANDS = $(top_eco)
+$(TOP)/keys/eco: FORCE
+	$(stage_key)
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/keys/eco
+	$(top_eco)
+eco-top: $(TOP)/eco.odb
 
 # pins and outline of the phy, for the merge
-$(PHY_GDS): views/gen_phy_views.py
-	$(PYTHON_EXE) views/gen_phy_views.py $(dir $(PHY_GDS))
+phy_gds = $(PYTHON_EXE) views/gen_phy_views.py $(dir $(PHY_GDS))
+$(PHY_GDS).key: export STAGE_COMMANDS = $(phy_gds)
+$(PHY_GDS).key: FORCE
+	$(stage_key)
+$(PHY_GDS): $(PHY_GDS).key
+	$(phy_gds)
 
 # the merge finds the LEFs from the DEF's folder, so the DEF goes to the flow's results
-final-top: $(TOP)/eco.odb $(PHY_GDS)
-	mkdir -p $(TOP_RESULTS) $(TOP)/logs/asap7/rcc_top/base
-	BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
-		NETLIST_OUT=$(TOP)/final.v $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/top_finish.tcl
-	STAGE_IN=$(TOP)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
-	$(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(abspath $(TOP)) \
-		DESIGN_CONFIG=$(CURDIR)/flow/rcc_top/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-		TILE_RESULTS=$(abspath $(TILE_VIEWS)) ADDITIONAL_GDS="$(abspath $(TILE_GDS)) $(abspath $(PHY_GDS))" do-gds
-	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+define top_final
+mkdir -p $(TOP_RESULTS) $(TOP)/logs/asap7/rcc_top/base
+BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
+	NETLIST_OUT=$(TOP)/final.v $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/top_finish.tcl
+STAGE_IN=$(TOP)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
+$(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(abspath $(TOP)) \
+	DESIGN_CONFIG=$(CURDIR)/flow/rcc_top/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	TILE_RESULTS=$(abspath $(TILE_VIEWS)) ADDITIONAL_GDS="$(abspath $(TILE_GDS)) $(abspath $(PHY_GDS))" do-gds
+cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+endef
+$(TOP)/keys/final: export STAGE_COMMANDS = $(top_final)
+$(TOP)/keys/final: FORCE
+	$(stage_key)
+$(TOP)/final.gds: $(TOP)/eco.odb $(TILE_GDS) $(PHY_GDS) $(TOP)/keys/final
+	$(top_final)
+final-top: $(TOP)/final.gds
 
 # bump centres as sign-off feed points, from the grid of the placed top
 bumps: $(TOP)/pdn.odb

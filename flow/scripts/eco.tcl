@@ -20,10 +20,10 @@ close $file
 
 source $::env(PROJECT_DIR)/flow/scripts/eco_load.tcl
 
-# hardened blocks' clock pins, measured on the extracted wires
+# hardened blocks' clock pins, measured on the extracted wires by the level's own script
 set clock_moves 0
-if {[info exists ::env(TILE_CLOCKS)]} {
-  source $::env(PROJECT_DIR)/flow/scripts/eco_tile_clocks.tcl
+if {[info exists ::env(BLOCK_CLOCKS)]} {
+  source $::env(BLOCK_CLOCKS)
 }
 
 # the routed database is kept when the swaps close setup and nothing else is open
@@ -35,6 +35,8 @@ puts [format "eco: %d threshold swaps, setup WNS %.1f ps at slow, hold WNS %.1f 
   $swaps $setup $hold $slews $caps]
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && !$clock_moves} {
   write_db $::env(STAGE_OUT)
+  # a swap keeps its footprint, so the route's parasitics stand for the later steps
+  file copy -force $::env(SPEF_IN) $::env(BUILD_DIR)/eco_after.spef
   puts "eco: closed by threshold swaps alone, every wire kept"
   exit
 }

@@ -6,7 +6,15 @@
 # pin lies within half a pad of one target
 source $::env(PROJECT_DIR)/flow/scripts/top_clock_report.tcl
 
-set tile_clock_tiles $::env(TILE_CLOCKS)
+set tile_clock_tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rcc_tile"} {
+    lappend tile_clock_tiles [$inst getName]
+  }
+}
+if {![llength $tile_clock_tiles]} {
+  error "eco: no rcc_tile instance to balance"
+}
 set tile_clock_pad BUFx4_ASAP7_75t_L
 # a BUFx4 pad takes 22.6 to 23.4 ps at SS on the extracted sixth build
 set tile_clock_step 23.0
