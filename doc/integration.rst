@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it. Flat timing misses one tile port budget by 4.0 ps, which the sign-off pending list gives. The hand-off views of this note were written from it by ``make handoff``.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it, and flat timing misses one tile port budget by 4.0 ps. The fourth ECO of the top pads the tile clock pins to one target on the extracted wires, and flat timing then keeps every budget, but that top has no sign-off verdict yet (run: Fourth ECO of the sixth build). The hand-off views of this note were written from it by ``make handoff``.
 
 Chip integration
 ================
@@ -232,7 +232,7 @@ The top's tree starts each tile early by the latency that the tile's timing view
 #. Where needed, the register tree is delayed by a buffer chain until the mean of the registers that face the tiles reaches the latest tile pin plus the tile's own latency plus 5 ps.
 #. Each tile chain is padded until its pin lies at the facing registers' mean less the tile's own latency, within half a buffer stage.
 
-The pins are aimed at SS on placement estimates, and FF follows. On the final top the tile pins are fed at 290.5 to 360.0 ps at SS, the tile's view adds 310.3 ps, and the tiles' registers come at 629.4 ps against 588.8 ps at the 3,424 registers that face them (172.1 to 229.7 ps, 194.7 ps, 391.5 ps and 366.5 ps at FF, run: Third ECO of the sixth build). The tree's placement estimate had put the four pins within 20.5 ps, so the extracted wires, not the aim, set the 69.5 ps spread.
+The pins are aimed at SS on placement estimates, and FF follows. The routed feed chains differ from the estimate by up to 70% in wire load, which spread the four pins over 69.5 ps in the third ECO of the sixth build. The top's ECO therefore measures the pins again on the extracted wires (``eco_tile_clocks.tcl``) and takes pads out of a chain or adds them beside its pin until every pin lies within half a pad of one target: the facing registers' mean less the tile's own latency, or the latest pin with its pads taken out where that is later. On the final top the tile pins are fed at 306.5 to 315.6 ps at SS, the tile's view adds 310.3 ps, and the tiles' registers come at 621.8 ps against 586.7 ps at the 3,424 registers that face them (181.1 to 203.1 ps, 194.7 ps, 386.8 ps and 364.7 ps at FF, run: Fourth ECO of the sixth build). ``u_tile_ne`` has no pad and sets the target, so the tiles are clocked about 35 ps after the registers that face them.
 
 Port budgets
 ------------
@@ -346,7 +346,7 @@ The budget says nothing about the margin that a given placement keeps. Flat timi
      - -295.2 / -10.6
      - -200.4 / -44.0
 
-These margins were measured on the third ECO of the sixth build (``make flat-timing``, flow of c4d8a02), whose tile was closed to these budgets. Every judged group keeps its budget in every placement but one: ``cfg_clearing`` of ``u_tile_nw`` takes 4.0 ps more than its budget at SS, with 20.3 ps of path slack. It ends at a clock gate of the decoder that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. The tightest hold margin is +1.1 ps (``rx1_`` of ``u_tile_nw``). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
+These margins were measured on the third ECO of the sixth build (``make flat-timing``, flow of c4d8a02), whose tile was closed to these budgets. Every judged group keeps its budget in every placement but one: ``cfg_clearing`` of ``u_tile_nw`` takes 4.0 ps more than its budget at SS, with 20.3 ps of path slack. It ends at a clock gate of the decoder that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. The tightest hold margin is +1.1 ps (``rx1_`` of ``u_tile_nw``). On the fourth ECO (flow of f40c27f) every group keeps its budget in every placement. The least margin at SS is +25.3, +25.1, +166.4 and +131.0 ps in ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw`` and ``u_tile_se``, ``cfg_clearing`` of ``u_tile_nw`` keeps 53.5 ps, and the least at FF is +1.9 ps (``cfg`` of ``u_tile_se``). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
 
 Note to the SerDes team
 =======================

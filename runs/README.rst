@@ -247,3 +247,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route
      - 4,638 um2 of cells
+   * - Fourth ECO of the sixth build, top: tile clock pins padded to one target on the extracted wires (runs/sixth_build_fourth_eco.rst)
+     - GDS, flat timing PASS; signoff stopped in DRC by the machine's shutdown, no verdict
+     - +33.0 (flat, extracted)
+     - 0
+     - +0.5 (flat)
+     - 0
+     - 0 after the ECO route
+     - not recorded

@@ -8,26 +8,26 @@ The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictu
 
 ## Status
 
-Both levels are signed off by `signoff`, and the design as a whole is not, because flat timing, one of the project's own checks, still fails on one tile port budget. The layouts are the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1): the tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's (flow of c4d8a02) on the sixth build's route (flow of b32865f) and that tile's views. They were not rebuilt by one `make signoff` from a clean checkout, and release 1.0 is not made.
+The design is not yet signed off as a whole: no one layout has passed `signoff` at both levels together with every own check. The tile and the top were each signed off on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1), where flat timing failed one tile port budget by 4.0 ps. The fourth ECO of the top (runs/sixth_build_fourth_eco.rst, flow of f40c27f) balances the tile clock pins on the extracted wires, and flat timing then passes in every mode and corner, but its `signoff` run was stopped in DRC by a machine shutdown and gave no verdict. The tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's on the sixth build's route (flow of b32865f) and that tile's views. None of these layouts was built by one `make signoff` from a clean checkout, and release 1.0 is not made.
 
 The tile gave SIGNOFF PASS with 28 checks: setup +24.2 ps at SS and hold +6.4 ps at FF against the port-group budgets (doc/spec.rst, Timing budget), worst data slew 288.2 ps against 320, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.29% (VDD) and 0.40% (VSS) against its 0.5%, and DRC, LVS, routing, equivalence, crossings, gate-level simulation, coverage and mutants pass. The ECO now finds loads over 90% of the slew limit on the extracted wires before its incremental global route and buffers them halfway between driver and loads, since its repair judges a changed net without any wire.
 
 The top gave SIGNOFF PASS with 29 checks, `levels` on the tile's passing run included: setup +18.5 ps at SS (`host_evt_ready` to a clock gate's enable) and hold +0.9 ps at FF, clock slew 58.5 ps at TT, port register skew 44.3 ps, IR drop 0.78% (VDD) and 0.76% (VSS) against its 2.5%, and DRC, LVS with VDDA and VSSA on their own nets and pins, equivalence, gate-level simulation, coverage and mutants pass. Three faults of the ECO stage were mended for it: it read its constraints before the extracted wires, so the port delays' reference register was chosen on ideal wires and the port paths were judged about 24 ps too well; its hold repair put delay cells on paths that then missed setup at SS, and such cells are now removed and their nets held; and one hold miss of 0.9 ps that its route left is mended by a slower flavour of one cell, which keeps every wire.
 
-Flat timing of both extracted levels meets setup (+18.5 ps at SS) and hold (+0.9 ps at FF) in both modes, and the PHY clock pin lies 94.9 ps (SS) and 61.4 ps (FF) after the S1 flops. It fails because `cfg_clearing` of `u_tile_nw` takes 824.0 ps outside the tile against its 820 ps budget (path slack +20.3 ps). The path ends at a decoder clock gate that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. Mending it changes the top's tree stage and needs the top routed again.
+Flat timing of both extracted levels of the third ECO met setup (+18.5 ps at SS) and hold (+0.9 ps at FF), but `cfg_clearing` of `u_tile_nw` took 824.0 ps outside the tile against its 820 ps budget, because that tile was clocked 45 to 70 ps after the other three on the extracted tree. The top's ECO now measures the four tile clock pins on the extracted wires and pads them to one target. On the fourth ECO the pins lie within 9.1 ps at SS, and flat timing passes: setup +33.0 ps at SS and hold +0.5 ps at FF in func, the least tile budget margin +25.1 ps at SS and +1.9 ps at FF, and the PHY clock pin 94.2 ps (SS) and 61.0 ps (FF) after the S1 flops.
 
 `make handoff` was run on these layouts and wrote the 21 files that doc/integration.rst lists, whose figures are those of this run.
 
-Every miss is listed in signoff/pending with its figure. No row there is now a fault of the command: the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+signoff/pending is empty. Its last row, flat timing, was removed when the fourth ECO passed it, and the release run decides whether anything must stand there again. No row has been a fault of the command since the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of 05a8f81 on the route of bc6f64c, RTL of 35ac6c1 |
 | core clock at SS, top | as above | setup +18.5 ps (extracted, `host_evt_ready` to a clock gate's enable), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of c4d8a02 on the route of b32865f, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup +18.5 ps, `make flat-timing` (fails on one tile budget, below) | runs/sixth_build_third_eco.rst; flow of c4d8a02 |
-| tile port budgets | one constraint set kept in all four placements | every group kept at FF (least +1.1 ps, `u_tile_nw`) and at SS but `cfg_clearing` of `u_tile_nw`, 4.0 ps over (path slack +20.3 ps), with that tile's registers clocked 45 to 70 ps after the other three's on the extracted tree | `make flat-timing`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
-| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +0.9 ps (`signoff`); flat +0.9 ps | runs/sixth_build_third_eco.rst; flow of c4d8a02 |
-| PHY clock pin minus S1 | -35 to +550 ps | +94.9 ps at SS, +61.4 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
+| core clock at SS, flat | as above | setup +33.0 ps, `make flat-timing` PASS (top not signed off, above) | runs/sixth_build_fourth_eco.rst; flow of f40c27f |
+| tile port budgets | one constraint set kept in all four placements | every group kept in every placement, least margin +25.1 ps at SS (`cfg` of `u_tile_ne`) and +1.9 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
+| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +0.9 ps (`signoff`, third ECO); flat +0.5 ps (fourth ECO) | runs/sixth_build_third_eco.rst, flow of c4d8a02; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
+| PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +61.0 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
 | tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-utilization`; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
@@ -71,7 +71,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 ## Make targets
 
-`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
+`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`. Each stage writes its database and runs again only when a database that it reads is newer, or when the content of its commands or of the checkout files that they name has changed (flow/scripts/stage_key.py). A new checkout of the same files over the same build folder therefore rebuilds nothing, and a stopped `make signoff` that is started again goes on from the stage in which it stopped. The sign-off runs and own checks run every time. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
 
 ## Test command
 
