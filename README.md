@@ -38,7 +38,7 @@ signoff/pending is empty. Its last row, flat timing, was removed when the fourth
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
 | setup and hold, top level | met | setup +18.5 ps at SS, hold +0.9 ps at FF, in both modes | `signoff` slack; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
 | cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
-| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 14 min 1 s from a fresh clone with an empty HOME | 25b9f32 |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 13 min 52 s from a fresh clone with an empty HOME | e0b4de5 |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 39,887 after the tree, hold repair and routing repair; with the top's 26,248 the two levels place about 185,800, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
 
