@@ -1,0 +1,52 @@
+===========
+Release run
+===========
+
+The release run is one ``make signoff`` from a clean clone with an empty build folder. It builds the tile and the top to GDS with their ECOs, signs off each level with ``signoff run``, runs the project's own checks and writes the hand-off views. Detailed routing and the ECO routes run at 12 threads, every other stage at 4. The run spans more than one working session, so a stopped run is started again with ``make signoff`` in the same clone, and the stage keys (flow/scripts/stage_key.py) keep every finished stage.
+
+First attempt
+=============
+
+The first attempt, on commit e0b4de5, was started at 23:50 UTC and stopped about 110 minutes later, in the second iteration of the tile's detailed route, when its machine was shut down. Its build folder was lost with the machine, so nothing of it carries over. Up to that point it had repeated the fifth build exactly (global-route repair ending at -130.0 ps, then 23,732 and 4,644 router violations after the first two iterations).
+
+Second attempt
+==============
+
+The second attempt runs on commit e0b4de5 from a new clone, started at 01:31 UTC. The tile's stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures from the log
+   * - synthesis, scan, floorplan, power grid
+     - 01:34
+     -
+   * - placement
+     - 01:37
+     -
+   * - clock tree
+     - 01:41
+     -
+   * - global route
+     - 02:02
+     -
+   * - detailed route
+     - 04:30
+     - 23,732, 4,644, 4,414, 432, 39, 15 and 5 violations after iterations 0 to 6, none after the seventh (the fifth build gave the same first four counts)
+   * - ECO
+     - running
+     - every line equal to the third ECO of the sixth build
+
+The tile's ECO so far prints exactly what the third ECO of the sixth build printed (runs/sixth_build_third_eco.rst)::
+
+  eco: before, setup WNS -121.6 ps TNS -506.4 ps at slow, hold WNS 6.8 ps TNS 0.0 ps at fast
+  eco: 4 threshold swaps, setup WNS 6.0 ps at slow, hold WNS 6.8 ps at fast, 49 slew and 0 capacitance violations
+  eco: 30 buffers among slow loads
+  eco: 45 cells changed, 78 nets with new guides
+  eco: wires of 38868 nets taken off
+  [INFO DRT-0199]   Number of violations = 24363.
+  [INFO DRT-0199]   Number of violations = 5441.
+
+That ECO route took 3 hours 31 minutes before, so the tile's ECO alone is about a third of the run. The verdicts, flat timing, own checks and wall time are added here when the run ends.
