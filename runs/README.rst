@@ -256,10 +256,10 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 after the ECO route
      - not recorded
    * - Release run, second attempt, tile (runs/release_run.rst; in progress)
-     - ECO route of the tile
-     - -121.6 (extracted route), +6.0 after four threshold swaps
-     - -506.4 (extracted route), 0 after the swaps
-     - +6.8
+     - tile ECO routed
+     - +26.5 (after the ECO route, flow's extraction)
+     - 0
+     - +6.4
      - 0
      - 0 after the detailed route
      - not recorded

@@ -36,8 +36,8 @@ The second attempt runs on commit e0b4de5 from a new clone, started at 01:31 UTC
      - 04:30
      - 23,732, 4,644, 4,414, 432, 39, 15 and 5 violations after iterations 0 to 6, none after the seventh (the fifth build gave the same first four counts)
    * - ECO
-     - running
-     - every line equal to the third ECO of the sixth build
+     - 07:43
+     - every line equal to the third ECO of the sixth build, route 3 h 5 min, setup +26.5 ps at SS and hold +6.4 ps at FF after it
 
 The tile's ECO so far prints exactly what the third ECO of the sixth build printed (runs/sixth_build_third_eco.rst)::
 
@@ -48,5 +48,7 @@ The tile's ECO so far prints exactly what the third ECO of the sixth build print
   eco: wires of 38868 nets taken off
   [INFO DRT-0199]   Number of violations = 24363.
   [INFO DRT-0199]   Number of violations = 5441.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: after, setup WNS 26.5 ps TNS 0.0 ps at slow, hold WNS 6.4 ps TNS 0.0 ps at fast
 
-That ECO route took 3 hours 31 minutes before, so the tile's ECO alone is about a third of the run. The verdicts, flat timing, own checks and wall time are added here when the run ends.
+The ECO route took 3 hours 5 minutes (3 hours 31 minutes in the third ECO), so the tile's ECO alone is about a third of the run. The verdicts, flat timing, own checks and wall time are added here when the run ends.
