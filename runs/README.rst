@@ -255,9 +255,9 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route
      - not recorded
-   * - Release run, second attempt, tile (runs/release_run.rst; in progress)
-     - tile ECO routed
-     - +26.5 (after the ECO route, flow's extraction)
+   * - Release run, second attempt, tile (runs/release_run.rst; top in progress)
+     - GDS, signoff (SIGNOFF PASS, 28 checks)
+     - +24.2 (extracted, sign-off)
      - 0
      - +6.4
      - 0

@@ -38,6 +38,12 @@ The second attempt runs on commit e0b4de5 from a new clone, started at 01:31 UTC
    * - ECO
      - 07:43
      - every line equal to the third ECO of the sixth build, route 3 h 5 min, setup +26.5 ps at SS and hold +6.4 ps at FF after it
+   * - extraction, final, views
+     - 07:45
+     -
+   * - ``signoff run signoff/rcc_tile.toml``
+     - 07:51
+     - SIGNOFF PASS, 28 checks
 
 The tile's ECO so far prints exactly what the third ECO of the sixth build printed (runs/sixth_build_third_eco.rst)::
 
@@ -51,4 +57,10 @@ The tile's ECO so far prints exactly what the third ECO of the sixth build print
   [INFO DRT-0199]   Number of violations = 0.
   eco: after, setup WNS 26.5 ps TNS 0.0 ps at slow, hold WNS 6.4 ps TNS 0.0 ps at fast
 
-The ECO route took 3 hours 5 minutes (3 hours 31 minutes in the third ECO), so the tile's ECO alone is about a third of the run. The verdicts, flat timing, own checks and wall time are added here when the run ends.
+The ECO route took 3 hours 5 minutes (3 hours 31 minutes in the third ECO), so the tile's ECO alone is about a third of the run. The tile's sign-off, in about 6 minutes, gave::
+
+  SIGNOFF PASS rcc_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the third ECO's sign-off: setup +24.2 ps at SS, hold +6.4 ps at FF, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.40% on the worse rail, 25.2 mW, 0 DRC markers, and 40,758 placed cells at 75.5% utilization. The lock check is not applicable because the clone stands apart from the locked limits' folder, as in CI.
+
+The run then went on to the top's stages. Its verdict at the top, flat timing, own checks and wall time are added here when the run ends.

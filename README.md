@@ -8,7 +8,7 @@ The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictu
 
 ## Status
 
-The design is not yet signed off as a whole: no one layout has passed `signoff` at both levels together with every own check. The tile and the top were each signed off on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1), where flat timing failed one tile port budget by 4.0 ps. The fourth ECO of the top (runs/sixth_build_fourth_eco.rst, flow of f40c27f) balances the tile clock pins on the extracted wires, and flat timing then passes in every mode and corner, but its `signoff` run was stopped in DRC by a machine shutdown and gave no verdict. The tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's on the sixth build's route (flow of b32865f) and that tile's views. None of these layouts was built by one `make signoff` from a clean checkout, and release 1.0 is not made. The release run, one `make signoff` from a clean clone of e0b4de5, is under way, and its tile has so far repeated the third ECO's tile line for line (runs/release_run.rst).
+The design is not yet signed off as a whole: no one layout has passed `signoff` at both levels together with every own check. The tile and the top were each signed off on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1), where flat timing failed one tile port budget by 4.0 ps. The fourth ECO of the top (runs/sixth_build_fourth_eco.rst, flow of f40c27f) balances the tile clock pins on the extracted wires, and flat timing then passes in every mode and corner, but its `signoff` run was stopped in DRC by a machine shutdown and gave no verdict. The tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's on the sixth build's route (flow of b32865f) and that tile's views. None of these layouts was built by one `make signoff` from a clean checkout, and release 1.0 is not made. The release run, one `make signoff` from a clean clone of e0b4de5, is under way. Its tile repeated the third ECO's tile line for line and gave SIGNOFF PASS with the same figures, and its top was still being built (runs/release_run.rst).
 
 The tile gave SIGNOFF PASS with 28 checks: setup +24.2 ps at SS and hold +6.4 ps at FF against the port-group budgets (doc/spec.rst, Timing budget), worst data slew 288.2 ps against 320, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.29% (VDD) and 0.40% (VSS) against its 0.5%, and DRC, LVS, routing, equivalence, crossings, gate-level simulation, coverage and mutants pass. The ECO now finds loads over 90% of the slew limit on the extracted wires before its incremental global route and buffers them halfway between driver and loads, since its repair judges a changed net without any wire.
 
