@@ -63,4 +63,9 @@ The ECO route took 3 hours 5 minutes (3 hours 31 minutes in the third ECO), so t
 
 Its figures equal those of the third ECO's sign-off: setup +24.2 ps at SS, hold +6.4 ps at FF, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.40% on the worse rail, 25.2 mW, 0 DRC markers, and 40,758 placed cells at 75.5% utilization. The lock check is not applicable because the clone stands apart from the locked limits' folder, as in CI.
 
-The run then went on to the top's stages. Its verdict at the top, flat timing, own checks and wall time are added here when the run ends.
+The run then went on to the top's stages. It was stopped in the top's detailed route when its working session ended, and was started again with ``make signoff`` in the same clone. The stage keys kept every finished stage: the tile's stages and the top's up to global route ran no command, and the tile's sign-off ran again and passed again with the same figures. The top's detailed route started over and was in its first iteration (8,284 violations after iteration 0) when the machine was shut down. Its build folder was lost with the machine, so nothing of the top's route carries over and the top of this attempt gave no verdict.
+
+Third attempt
+=============
+
+The third attempt runs on commit 7326ad7 from a new clone on a new machine, started at 09:00 UTC with an empty build folder. Its flow, RTL, settings and limits are those of e0b4de5: the commits between them add run records and README text and take the flat timing row out of signoff/pending. The locked limits' folder was linked beside the clone, so that ``signoff`` compares the lock (``signoff lock`` in the clone: LOCK PASS). Its stages and figures are added here as they end.
