@@ -69,3 +69,30 @@ Third attempt
 =============
 
 The third attempt runs on commit 7326ad7 from a new clone on a new machine, started at 09:00 UTC with an empty build folder. Its flow, RTL, settings and limits are those of e0b4de5: the commits between them add run records and README text and take the flat timing row out of signoff/pending. The locked limits' folder was linked beside the clone, so that ``signoff`` compares the lock (``signoff lock`` in the clone: LOCK PASS). Its stages and figures are added here as they end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures from the log
+   * - synthesis, scan, floorplan, power grid
+     - 09:01
+     -
+   * - placement
+     - 09:05
+     - setup +90.7 ps at SS, hold -72.6 ps at FF (ideal clock)
+   * - clock tree
+     - 09:08
+     - setup +32.9 ps, hold +4.1 ps; port registers 304.8 to 360.1 ps at SS (skew 55.3 ps), 170.4 to 204.2 ps at FF
+   * - global route
+     - 09:26
+     - setup +4.4, -18.5 and -130.0 ps at SS before and after the two repair rounds, hold +14.4 ps at FF after them
+   * - detailed route
+     - 11:50
+     - 23,732, 4,644, 4,414, 432, 39, 15 and 5 violations after iterations 0 to 6, none after the seventh, as in the second attempt; 2 h 24 min at 12 threads
+   * - ECO, swaps and repair
+     - 11:55
+     - every line as in the second attempt: setup -121.6 ps before and +6.0 ps after 4 threshold swaps, 49 slew violations, 30 buffers among slow loads, 45 cells changed, wires of 38,868 nets taken off
+
+The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
