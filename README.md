@@ -8,21 +8,20 @@ The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictu
 
 ## Status
 
-The design is not yet signed off as a whole: no one layout has passed `signoff` at both levels together with every own check. The tile and the top were each signed off on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, RTL of 35ac6c1), where flat timing failed one tile port budget by 4.0 ps. The fourth ECO of the top (runs/sixth_build_fourth_eco.rst, flow of f40c27f) balances the tile clock pins on the extracted wires, and flat timing then passes in every mode and corner, but its `signoff` run was stopped in DRC by a machine shutdown and gave no verdict. The tile's ECO (flow of 05a8f81) ran on the fifth build's detailed route (flow of bc6f64c), and the top's on the sixth build's route (flow of b32865f) and that tile's views. None of these layouts was built by one `make signoff` from a clean checkout, and release 1.0 is not made. The release run, one `make signoff` from a clean clone of e0b4de5, is under way. Its tile repeated the third ECO's tile line for line and gave SIGNOFF PASS with the same figures, and its top was still being built (runs/release_run.rst).
+Release 1.0 is not yet made. It is the commit of one `make signoff` from a clean clone with an empty build folder in which both levels give SIGNOFF PASS and every own check passes (runs/release_run.rst). Two attempts of that run, on the flow of e0b4de5, were lost with their machines; the third is under way on 7326ad7, which carries the same flow. Each attempt has repeated the tile line for line.
 
-The tile gave SIGNOFF PASS with 28 checks: setup +24.2 ps at SS and hold +6.4 ps at FF against the port-group budgets (doc/spec.rst, Timing budget), worst data slew 288.2 ps against 320, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.29% (VDD) and 0.40% (VSS) against its 0.5%, and DRC, LVS, routing, equivalence, crossings, gate-level simulation, coverage and mutants pass. The ECO now finds loads over 90% of the slew limit on the extracted wires before its incremental global route and buffers them halfway between driver and loads, since its repair judges a changed net without any wire.
+Signed off so far, each level on its own layout:
 
-The top gave SIGNOFF PASS with 29 checks, `levels` on the tile's passing run included: setup +18.5 ps at SS (`host_evt_ready` to a clock gate's enable) and hold +0.9 ps at FF, clock slew 58.5 ps at TT, port register skew 44.3 ps, IR drop 0.78% (VDD) and 0.76% (VSS) against its 2.5%, and DRC, LVS with VDDA and VSSA on their own nets and pins, equivalence, gate-level simulation, coverage and mutants pass. Three faults of the ECO stage were mended for it: it read its constraints before the extracted wires, so the port delays' reference register was chosen on ideal wires and the port paths were judged about 24 ps too well; its hold repair put delay cells on paths that then missed setup at SS, and such cells are now removed and their nets held; and one hold miss of 0.9 ps that its route left is mended by a slower flavour of one cell, which keeps every wire.
+- `rcc_tile`: SIGNOFF PASS, 28 checks, in the release run's second attempt (flow of e0b4de5, RTL of 35ac6c1), with the figures below.
+- `rcc_top`: SIGNOFF PASS, 29 checks, `levels` on its tile's passing run included, on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, flow of c4d8a02). Flat timing of that top missed one tile port budget by 4.0 ps. The fourth ECO (flow of f40c27f, the release flow's top) pads the tile clock pins to one target on the extracted wires and passes flat timing in every mode and corner, but its `signoff` run was stopped by a machine shutdown and gave no verdict.
 
-Flat timing of both extracted levels of the third ECO met setup (+18.5 ps at SS) and hold (+0.9 ps at FF), but `cfg_clearing` of `u_tile_nw` took 824.0 ps outside the tile against its 820 ps budget, because that tile was clocked 45 to 70 ps after the other three on the extracted tree. The top's ECO now measures the four tile clock pins on the extracted wires and pads them to one target. On the fourth ECO the pins lie within 9.1 ps at SS, and flat timing passes: setup +33.0 ps at SS and hold +0.5 ps at FF in func, the least tile budget margin +25.1 ps at SS and +1.9 ps at FF, and the PHY clock pin 94.2 ps (SS) and 61.0 ps (FF) after the S1 flops.
+Open: the top of the release run, its flat timing, scan flush, four-state reset simulation, target checks and hand-off views, and `signoff run --release` on both levels.
 
-`make handoff` was run on these layouts and wrote the 21 files that doc/integration.rst lists, whose figures are those of this run.
-
-signoff/pending is empty. Its last row, flat timing, was removed when the fourth ECO passed it, and the release run decides whether anything must stand there again. No row has been a fault of the command since the two `tool:` rows for the mutants check, which could fail to start a run script that it had just written ("Text file busy", seen once in CI), were dropped after signoff 1.6d reported nothing failing under them at both levels in the sixth build's runs. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of 05a8f81 on the route of bc6f64c, RTL of 35ac6c1 |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/release_run.rst, second attempt, flow of e0b4de5, RTL of 35ac6c1 (the third ECO of the sixth build gave the same figures) |
 | core clock at SS, top | as above | setup +18.5 ps (extracted, `host_evt_ready` to a clock gate's enable), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of c4d8a02 on the route of b32865f, RTL of 35ac6c1 |
 | core clock at SS, flat | as above | setup +33.0 ps, `make flat-timing` PASS (top not signed off, above) | runs/sixth_build_fourth_eco.rst; flow of f40c27f |
 | tile port budgets | one constraint set kept in all four placements | every group kept in every placement, least margin +25.1 ps at SS (`cfg` of `u_tile_ne`) and +1.9 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
