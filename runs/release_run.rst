@@ -96,3 +96,15 @@ The third attempt runs on commit 7326ad7 from a new clone on a new machine, star
      - every line as in the second attempt: setup -121.6 ps before and +6.0 ps after 4 threshold swaps, 49 slew violations, 30 buffers among slow loads, 45 cells changed, wires of 38,868 nets taken off
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
+
+Weakness: the tile's detailed route starts 130 ps short
+-------------------------------------------------------
+
+The release run takes about ten and a half hours, more than a working session, and a third of it is the tile's ECO route, which routes the whole tile a second time because of slew violations. Their cause was read on this attempt's saved databases, in sessions of their own beside the run (1 and 2 threads):
+
+- The global route stage ends at -130.0 ps at SS with 50 input pins over the 320 ps slew limit on its own global routes (``sta::max_slew_violation_count``), the worst 506.7 ps at ``_39855_/A2``. The worst path runs from ``u_extract0.word_sop`` through ``_39680_`` (``INVx1`` SLVT, 11 loads, 42.1 fF, 465.7 ps) and ``_39855_`` (``AO21x1``, 6 loads, 27.9 fF, 446.5 ps, 326.8 ps of delay) to ``u_extract0.count_drop_sop``.
+- Its second repair round ended at +10.2 ps of setup and +14.9 ps of hold on the global routes that it was given. The legalization after it moved cells by up to 12.2 um, and the incremental global route that follows routed their nets again; the stage then reads -130.0 ps and writes its database with no repair after them.
+- ``repair_design`` with the stage's margins, run once on that saved database, found 35 nets over the limit less its margin and cleared all 50 violations with 22 resized cells and 34 buffers.
+- The same 14 nets exceed 320 ps on the detailed route's extracted wires (40 pins), where the ECO counts 49 slew violations, puts buffers on 30 nets and then routes every signal net again (3 hours in the second attempt). Its four threshold swaps take setup from -121.6 to +6.0 ps.
+
+So the detailed route starts with the stage's last violations, which its own repair would clear, and against the rule that detailed routing starts only with timing nearly met. A repair on the last global routes (slew first, then threshold swaps, which keep every footprint) would let the ECO keep every wire, as it does when swaps alone close. The release run is left on the flow that it started with, and the change is listed as open.
