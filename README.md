@@ -15,7 +15,7 @@ Signed off so far, each level on its own layout:
 - `rcc_tile`: SIGNOFF PASS, 28 checks, in the release run's second attempt (flow of e0b4de5, RTL of 35ac6c1), with the figures below.
 - `rcc_top`: SIGNOFF PASS, 29 checks, `levels` on its tile's passing run included, on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, flow of c4d8a02). Flat timing of that top missed one tile port budget by 4.0 ps. The fourth ECO (flow of f40c27f, the release flow's top) pads the tile clock pins to one target on the extracted wires and passes flat timing in every mode and corner, but its `signoff` run was stopped by a machine shutdown and gave no verdict.
 
-Open: the top of the release run, its flat timing, scan flush, four-state reset simulation, target checks and hand-off views, and `signoff run --release` on both levels.
+Open: the top of the release run, its flat timing, scan flush, four-state reset simulation, target checks and hand-off views, and `signoff run --release` on both levels. The flow itself has one listed weakness: the tile's global route stage ends 130 ps short with 50 slew violations that its own repair would clear, so the ECO routes the whole tile a second time and the release run takes about ten and a half hours (runs/release_run.rst, Weakness).
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
