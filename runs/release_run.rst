@@ -107,4 +107,10 @@ The release run takes about ten and a half hours, more than a working session, a
 - ``repair_design`` with the stage's margins, run once on that saved database, found 35 nets over the limit less its margin and cleared all 50 violations with 22 resized cells and 34 buffers.
 - The same 14 nets exceed 320 ps on the detailed route's extracted wires (40 pins), where the ECO counts 49 slew violations, puts buffers on 30 nets and then routes every signal net again (3 hours in the second attempt). Its four threshold swaps take setup from -121.6 to +6.0 ps.
 
-So the detailed route starts with the stage's last violations, which its own repair would clear, and against the rule that detailed routing starts only with timing nearly met. A repair on the last global routes (slew first, then threshold swaps, which keep every footprint) would let the ECO keep every wire, as it does when swaps alone close. The release run is left on the flow that it started with, and the change is listed as open.
+So the detailed route starts with the stage's last violations, which its own repair would clear, and against the rule that detailed routing starts only with timing nearly met. A third round of the stage's own repair (``repair_round 3``, the same commands), run on that saved database at 3 threads, gave::
+
+  probe: saved, setup WNS -130.0 ps at slow, hold WNS 14.4 ps at fast, 50 slew violations
+  probe: before legalization, setup WNS 10.2 ps, hold WNS 15.0 ps, 0 slew violations
+  probe: global after repair 3, setup WNS 9.4 ps TNS 0.0 ps at slow, hold WNS 4.3 ps TNS 0.0 ps at fast, 0 slew violations
+
+After it the worst path is ``u_cfg.cfg_clearing`` to ``u_cfg.head_entry[45]`` through three placement buffers of 37 to 56 loads, with no slew over 160 ps. On such a start the ECO could close by threshold swaps and keep every wire, which would save about three hours of the run; whether it does is known only after a detailed route. The release run is left on the flow that it started with, since the release is the commit of that run's flow, and the third round is listed as open until that run ends.
