@@ -94,6 +94,21 @@ The third attempt runs on commit 7326ad7 from a new clone on a new machine, star
    * - ECO, swaps and repair
      - 11:55
      - every line as in the second attempt: setup -121.6 ps before and +6.0 ps after 4 threshold swaps, 49 slew violations, 30 buffers among slow loads, 45 cells changed, wires of 38,868 nets taken off
+   * - ECO route
+     - 14:54
+     - 24,363, 5,441, 4,511, 308, 23, 11 and 11 violations after iterations 0 to 6, none after the seventh; setup +26.5 ps at SS and hold +6.4 ps at FF after it, as in the second attempt; 2 h 59 min at 12 threads
+   * - extraction, final, views
+     - 15:00
+     - setup +26.3 ps, hold +6.4 ps; port registers 292.8 to 352.3 ps at SS (skew 59.5 ps), 168.3 to 209.2 ps at FF
+   * - ``signoff run signoff/rcc_tile.toml``
+     - 15:05
+     - SIGNOFF PASS, 29 checks, ``lock`` included
+
+The tile's sign-off gave::
+
+  SIGNOFF PASS rcc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of the second attempt: setup +24.2 ps at SS and hold +6.4 ps at FF, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.40% on the worse rail, 25.2 mW (an estimate, each SRAM at 2.5 mW), 0 DRC markers, no router violations, and 40,758 placed cells at 75.5% utilization. The top's stages started at 15:05.
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 
