@@ -255,7 +255,7 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route
      - not recorded
-   * - Release run, second attempt, tile (runs/release_run.rst; top in progress)
+   * - Release run, second attempt, tile (runs/release_run.rst; top lost with the machine)
      - GDS, signoff (SIGNOFF PASS, 28 checks)
      - +24.2 (extracted, sign-off)
      - 0
@@ -263,3 +263,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the detailed route
      - not recorded
+   * - Release run, third attempt, tile (runs/release_run.rst)
+     - GDS, signoff (SIGNOFF PASS, 29 checks with the lock)
+     - +24.2 (extracted, sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0 after the ECO route, 0 DRC markers
+     - 6,903 um2 of cells and 1,685 um2 of macros, 75.5%

@@ -12,7 +12,7 @@ Release 1.0 is not yet made. It is the commit of one `make signoff` from a clean
 
 Signed off so far, each level on its own layout:
 
-- `rcc_tile`: SIGNOFF PASS, 28 checks, in the release run's second attempt (flow of e0b4de5, RTL of 35ac6c1), with the figures below.
+- `rcc_tile`: SIGNOFF PASS, 29 checks with the lock, in the release run's third attempt (commit 7326ad7, flow of e0b4de5, RTL of 35ac6c1), with the figures below, which the second attempt gave too.
 - `rcc_top`: SIGNOFF PASS, 29 checks, `levels` on its tile's passing run included, on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, flow of c4d8a02). Flat timing of that top missed one tile port budget by 4.0 ps. The fourth ECO (flow of f40c27f, the release flow's top) pads the tile clock pins to one target on the extracted wires and passes flat timing in every mode and corner, but its `signoff` run was stopped by a machine shutdown and gave no verdict.
 
 Open: the top of the release run, its flat timing, scan flush, four-state reset simulation, target checks and hand-off views, and `signoff run --release` on both levels. The flow itself has one listed weakness: the tile's global route stage ends 130 ps short with 50 slew violations that its own repair would clear, so the ECO routes the whole tile a second time and the release run takes about ten and a half hours (runs/release_run.rst, Weakness).
@@ -21,7 +21,7 @@ signoff/pending is empty, and no row names a fault of the `signoff` command (`to
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/release_run.rst, second attempt, flow of e0b4de5, RTL of 35ac6c1 (the third ECO of the sixth build gave the same figures) |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/release_run.rst, third attempt, 7326ad7 (flow of e0b4de5, RTL of 35ac6c1); the second attempt and the third ECO of the sixth build gave the same figures |
 | core clock at SS, top | as above | setup +18.5 ps (extracted, `host_evt_ready` to a clock gate's enable), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of c4d8a02 on the route of b32865f, RTL of 35ac6c1 |
 | core clock at SS, flat | as above | setup +33.0 ps, `make flat-timing` PASS (top not signed off, above) | runs/sixth_build_fourth_eco.rst; flow of f40c27f |
 | tile port budgets | one constraint set kept in all four placements | every group kept in every placement, least margin +25.1 ps at SS (`cfg` of `u_tile_ne`) and +1.9 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
