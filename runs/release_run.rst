@@ -110,6 +110,30 @@ The tile's sign-off gave::
 
 with the figures of the second attempt: setup +24.2 ps at SS and hold +6.4 ps at FF, clock slew 43.7 ps at TT, port register skew 35.5 ps, IR drop 0.40% on the worse rail, 25.2 mW (an estimate, each SRAM at 2.5 mW), 0 DRC markers, no router violations, and 40,758 placed cells at 75.5% utilization. The top's stages started at 15:05.
 
+The top's stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures from the log
+   * - synthesis, scan, floorplan, power grid
+     - 15:06
+     - 6,142 flops swapped to SDFH
+   * - placement
+     - 15:07
+     - setup +89.5 ps at SS, hold -37.2 ps at FF (ideal clock)
+   * - clock tree
+     - 15:10
+     - setup +8.9 ps, hold +4.6 ps; tile clock pins 305.5 to 326.1 ps at SS (skew 20.5 ps) and 183.9 to 199.3 ps at FF; PHY clock pin 84.6 ps after the S1 registers' mean at SS, 54.4 ps at FF
+   * - global route
+     - 15:21
+     - setup +14.7 and +13.7 ps at SS before and after repair, hold +11.7 ps at FF after it
+   * - detailed route
+     - running
+     - 8,284 violations after iteration 0, as in the second attempt
+
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 
 Weakness: the tile's detailed route starts 130 ps short
