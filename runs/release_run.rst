@@ -131,8 +131,11 @@ The top's stages so far:
      - 15:21
      - setup +14.7 and +13.7 ps at SS before and after repair, hold +11.7 ps at FF after it
    * - detailed route
-     - running
-     - 8,284 violations after iteration 0, as in the second attempt
+     - 15:46
+     - 8,284, 1,419, 1,161, 48, 13, 11 and 11 violations after iterations 0 to 6, none after the seventh; 21 min at 12 threads
+   * - ECO, swaps and repair
+     - 15:55
+     - setup +27.9 ps at SS and hold -17.6 ps at FF before; 2 clock leaves to SLVT; tile clock pins 291.2 to 355.0 ps, aimed at 312.8 ps, ``u_tile_nw`` 2 pads out and ``u_tile_se`` 1 in, all four then 306.1 to 314.3 ps; 61 buffers among slow loads, 138 cells changed, wires of 27,589 nets taken off
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 
