@@ -136,6 +136,15 @@ The top's stages so far:
    * - ECO, swaps and repair
      - 15:55
      - setup +27.9 ps at SS and hold -17.6 ps at FF before; 2 clock leaves to SLVT; tile clock pins 291.2 to 355.0 ps, aimed at 312.8 ps, ``u_tile_nw`` 2 pads out and ``u_tile_se`` 1 in, all four then 306.1 to 314.3 ps; 61 buffers among slow loads, 138 cells changed, wires of 27,589 nets taken off
+   * - ECO route
+     - 16:18
+     - 8,291, 1,338, 885, 41, 17, 16 and 16 violations after iterations 0 to 6, none after the seventh; setup +32.6 ps at SS and hold +2.2 ps at FF after it; 23 min at 12 threads
+   * - hold swaps, final, bumps
+     - 16:22
+     - no hold swap needed; setup +32.3 ps, hold +2.2 ps; tile clock pins 308.9 to 315.4 ps at SS (skew 6.6 ps) and 181.1 to 202.1 ps at FF (21.0 ps); PHY clock pin 98.7 ps after the S1 registers' mean at SS, 65.2 ps at FF; bumps: 84 ``VDD``, 71 ``VSS``, 3 ``VDDA``, 3 ``VSSA``
+   * - ``signoff run signoff/rcc_top.toml``
+     - running
+     - lock, size, structure, design and bench passed first
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 
