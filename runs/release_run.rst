@@ -143,8 +143,10 @@ The top's stages so far:
      - 16:22
      - no hold swap needed; setup +32.3 ps, hold +2.2 ps; tile clock pins 308.9 to 315.4 ps at SS (skew 6.6 ps) and 181.1 to 202.1 ps at FF (21.0 ps); PHY clock pin 98.7 ps after the S1 registers' mean at SS, 65.2 ps at FF; bumps: 84 ``VDD``, 71 ``VSS``, 3 ``VDDA``, 3 ``VSSA``
    * - ``signoff run signoff/rcc_top.toml``
-     - running
-     - lock, size, structure, design and bench passed first
+     - running at 16:43
+     - ``electrical`` FAILS: 5 pins over the 320 ps slew limit at SS, worst ``gen_bus[5].u_s2.out_data[104]$_DFF_P_/D`` 329.3 ps and ``gen_bus[0].u_s2.out_data[180]$_DFF_P_/D`` 327.4 ps (S2 station inputs), in both modes; lock, size, structure, design, bench, coverage, equiv, gatesim, crossings, placement, rtl, parasitics, slack, corners, power, clocks, constrained, exceptions, sdc, grid, mutants, macros, lvs and ir passed; drc, routing and levels had not ended
+
+The top of this attempt therefore gives SIGNOFF FAIL. The ECO buffers loads over 90% of the limit on the extracted wires of the detailed route (61 nets here), and then routes every signal net again, so a net that it did not touch can come out of the new route with a longer wire. Nothing after the ECO route judges slew again: its hold swap stage judges hold alone. A stage after the ECO route that mends slew on the routed wires, as the hold swap stage mends hold (a stronger flavour of the driver, which keeps every wire), is the next change; the run is stopped here with the session.
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 

@@ -8,7 +8,7 @@ The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictu
 
 ## Status
 
-Release 1.0 is not yet made. It is the commit of one `make signoff` from a clean clone with an empty build folder in which both levels give SIGNOFF PASS and every own check passes (runs/release_run.rst). Two attempts of that run, on the flow of e0b4de5, were lost with their machines; the third is under way on 7326ad7, which carries the same flow. Each attempt has repeated the tile line for line. In the third, the tile gave SIGNOFF PASS and the top reached GDS through its ECO (setup +32.3 ps at SS and hold +2.2 ps at FF on its own extracted wires, tile clock pins within 6.6 ps), and its `signoff` run had begun (runs/release_run.rst).
+Release 1.0 is not yet made. It is the commit of one `make signoff` from a clean clone with an empty build folder in which both levels give SIGNOFF PASS and every own check passes (runs/release_run.rst). Two attempts of that run, on the flow of e0b4de5, were lost with their machines; the third is under way on 7326ad7, which carries the same flow. Each attempt has repeated the tile line for line. In the third, the tile gave SIGNOFF PASS and the top reached GDS through its ECO (setup +32.3 ps at SS and hold +2.2 ps at FF on its own extracted wires, tile clock pins within 6.6 ps), and its `signoff` run fails `electrical`: 5 S2 station inputs at 327 to 329 ps against the 320 ps slew limit at SS, on wires that the ECO's full route laid after its slew repair (runs/release_run.rst).
 
 Signed off so far, each level on its own layout:
 
