@@ -302,7 +302,7 @@ check-floorplan-case:
 .PHONY: layout signoff all handoff
 layout:
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views
-	$(MAKE) place-top cts-top route-top eco-top final-top
+	$(MAKE) place-top cts-top route-top eco-top slew-top final-top
 
 # release: every level from a clean checkout to GDS, the sign-off command and the own checks
 # each step runs even when one before it failed, and the target fails at the end if any did
@@ -313,7 +313,7 @@ signoff: sram-liberty
 	status=0; \
 	$(MAKE) place-tile cts-tile route-tile eco-tile final-tile tile-views || status=1; \
 	signoff run signoff/rcc_tile.toml --out $(SIGNOFF_OUT)/rcc_tile || status=1; \
-	$(MAKE) place-top cts-top route-top eco-top final-top bumps || status=1; \
+	$(MAKE) place-top cts-top route-top eco-top slew-top final-top bumps || status=1; \
 	signoff run signoff/rcc_top.toml --out $(SIGNOFF_OUT)/rcc_top || status=1; \
 	for check in scan-flush-tile scan-flush-top reset-x-tile reset-x-top flat-timing check-targets handoff; do \
 		$(MAKE) $$check || status=1; \

@@ -1,5 +1,5 @@
 # top, clock tree to layout
-.PHONY: cts-top route-top eco-top final-top bumps
+.PHONY: cts-top route-top eco-top slew-top eco-slew-case final-top bumps
 TOP_SDC = SDC=flow/rcc_top.func.sdc
 TOP_MACRO_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
 	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib"
@@ -60,10 +60,13 @@ SPEF_IN=$(TOP)/eco_after.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$
 	STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
 endef
 $(TOP)/eco.odb: $(TOP)/route.spef
+TOP_ECO_SPEF = $(TOP)/eco_after.spef
 else
 define top_eco
 cp $(TOP)/route.odb $(TOP)/eco.odb
 endef
+TOP_ECO_SPEF = $(TOP)/route.spef
+$(TOP)/slew.odb: $(TOP)/route.spef
 endif
 $(TOP)/keys/eco: export STAGE_COMMANDS = $(top_eco)
 $(TOP)/keys/eco: FORCE
@@ -71,6 +74,21 @@ $(TOP)/keys/eco: FORCE
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/keys/eco
 	$(top_eco)
 eco-top: $(TOP)/eco.odb
+
+# pins that the ECO route leaves over the slew limit, mended by faster flavours of their drivers, which keep
+# every wire; the release run's third attempt left 5 such pins at the top and none in the tile
+top_slew = SPEF_IN=$(TOP_ECO_SPEF) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/slew.odb \
+	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_slew_swaps.tcl
+$(TOP)/keys/slew: export STAGE_COMMANDS = $(top_slew)
+$(TOP)/keys/slew: FORCE
+	$(stage_key)
+$(TOP)/slew.odb: $(TOP)/eco.odb $(TOP)/keys/slew
+	$(top_slew)
+slew-top: $(TOP)/slew.odb
+
+# the slew swaps must refuse a limit that they cannot meet
+eco-slew-case:
+	OPENROAD="$(OPENROAD)" TOP=$(TOP) $(TOP_MACRO_LIBS) sh tests/cases/eco_slew_tight.sh
 
 # pins and outline of the phy, for the merge
 phy_gds = $(PYTHON_EXE) views/gen_phy_views.py $(dir $(PHY_GDS))
@@ -83,7 +101,7 @@ $(PHY_GDS): $(PHY_GDS).key
 # the merge finds the LEFs from the DEF's folder, so the DEF goes to the flow's results
 define top_final
 mkdir -p $(TOP_RESULTS) $(TOP)/logs/asap7/rcc_top/base
-BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
+BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/slew.odb STAGE_OUT=$(TOP)/final.odb DEF_OUT=$(TOP_RESULTS)/6_final.def \
 	NETLIST_OUT=$(TOP)/final.v $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/top_finish.tcl
 STAGE_IN=$(TOP)/final.odb $(OPENROAD) flow/scripts/check_supplies.tcl
 $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(abspath $(TOP)) \
@@ -94,7 +112,7 @@ endef
 $(TOP)/keys/final: export STAGE_COMMANDS = $(top_final)
 $(TOP)/keys/final: FORCE
 	$(stage_key)
-$(TOP)/final.gds: $(TOP)/eco.odb $(TILE_GDS) $(PHY_GDS) $(TOP)/keys/final
+$(TOP)/final.gds: $(TOP)/slew.odb $(TILE_GDS) $(PHY_GDS) $(TOP)/keys/final
 	$(top_final)
 final-top: $(TOP)/final.gds
 
