@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the third ECO of the sixth build unless a run is named with them (run: Third ECO of the sixth build). Both levels are signed off on it, and flat timing misses one tile port budget by 4.0 ps. The fourth ECO of the top pads the tile clock pins to one target on the extracted wires, and flat timing then keeps every budget, but that top has no sign-off verdict yet (run: Fourth ECO of the sixth build). The hand-off views of this note were written from it by ``make handoff``.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the release run of release 1.0 (run: Release run, commit 8c60689), in which both levels are signed off and flat timing keeps every tile port budget. The hand-off views of this note were written from it by ``make handoff``.
 
 Chip integration
 ================
@@ -17,7 +17,7 @@ Clock
 
 ``clk`` is the one clock. It runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz (10 ns) in the mode ``shift``, with ``scan_en`` at 1. The port drives one root buffer beside it, which feeds the four tile chains and the register tree. The Liberty views of the hand-off give the block's arcs through its built tree.
 
-.. list-table:: Insertion delay at the host port registers (final top on extracted wires, run: Third ECO of the sixth build)
+.. list-table:: Insertion delay at the host port registers (final top on extracted wires, run: Release run)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -25,11 +25,11 @@ Clock
      - range (ps)
      - mean (ps)
    * - SS
-     - 533.1 to 619.3
-     - 574.1
+     - 533.5 to 618.8
+     - 578.4
    * - FF
-     - 318.8 to 396.6
-     - 362.6
+     - 319.4 to 396.1
+     - 366.0
 
 Reset
 -----
@@ -64,7 +64,7 @@ Delays are given from the mean clock arrival at the block's registers, with a mi
      - at most 1,176 ps to the synchronizer
      - at most 10,000 ps to the synchronizer
 
-The top's own sign-off meets these budgets at SS, TT and FF in both modes. The tightest path runs from ``host_evt_ready`` through the merger's ready logic to the enable of a clock gate, with 18.5 ps of setup slack at SS (run: Third ECO of the sixth build). Flat timing gives the same figure.
+The top's own sign-off meets these budgets at SS, TT and FF in both modes. The tightest path runs from ``host_evt_ready`` through the merger's ready logic to the record register ``u_evt_merge.head_data[71]``, with 31.9 ps of setup slack at SS (run: Release run). Flat timing gives the same figure.
 
 Pins and routing layers
 -----------------------
@@ -107,15 +107,15 @@ Static IR drop is limited to 3% of 0.63 V per rail, of which the tile takes 0.5%
      - measured (estimate)
    * - tile
      - 0.5% (3.2 mV)
-     - 0.29% on ``VDD``, 0.40% on ``VSS`` (run: Third ECO of the sixth build)
+     - 0.29% on ``VDD``, 0.40% on ``VSS`` (run: Release run)
    * - top
      - 2.5% (15.8 mV)
-     - 0.78% on ``VDD``, 0.76% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Third ECO of the sixth build)
+     - 0.78% on ``VDD``, 0.76% on ``VSS``, 0.01% on ``VDDA`` and ``VSSA`` (run: Release run)
    * - both, at the tile pins
      - 3% (18.9 mV)
-     - 1.07% on ``VDD``, 1.10% on ``VSS`` (``make check-ir``, run: Third ECO of the sixth build)
+     - 1.07% on ``VDD``, 1.10% on ``VSS`` (``make check-targets``, run: Release run)
 
-No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 214.5 mW, each tile counted at its own run's 25.2 mW (run: Third ECO of the sixth build), an estimate on the same grounds.
+No current is stated for ``VDDA`` and ``VSSA``, so their figure does not judge those rails. The top's sign-off power is 214.5 mW, each tile counted at its own run's 25.2 mW (run: Release run), an estimate on the same grounds.
 
 The tile as a hardened block
 ============================
@@ -163,7 +163,7 @@ Within a group the pins follow the dictionary order of their names, with bit 0 o
 Supply pins
 -----------
 
-The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 25.2 mW on the bench workload (run: Third ECO of the sixth build, an estimate with each SRAM at 2.5 mW).
+The tile LEF gives ``VDD`` and ``VSS`` on M7 only: five straps of each rail, 0.544 um wide, one pair every 10.8 um. Each strap is given as 20 abutting segments, none longer than one M8 pitch of the top (10.8 um), because sign-off's solver loads a macro at the centre of each of its pin shapes and the segments spread the tile's current along the strap. The tile draws 25.2 mW on the bench workload (run: Release run, an estimate with each SRAM at 2.5 mW).
 
 Instances
 ---------
@@ -207,7 +207,7 @@ Clock tree
 
 The tile's tree is built for its registers and clock gates. Its six SRAMs are taken off ``clk`` before the tree is built and each hangs afterwards on a buffer of its own, driven from the parent of the nearest ungated leaf.
 
-.. list-table:: Tile clock insertion delay, the tile's sign-off on extracted wires (ps, run: Third ECO of the sixth build)
+.. list-table:: Tile clock insertion delay, the tile's sign-off on extracted wires (ps, run: Release run)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -232,7 +232,7 @@ The top's tree starts each tile early by the latency that the tile's timing view
 #. Where needed, the register tree is delayed by a buffer chain until the mean of the registers that face the tiles reaches the latest tile pin plus the tile's own latency plus 5 ps.
 #. Each tile chain is padded until its pin lies at the facing registers' mean less the tile's own latency, within half a buffer stage.
 
-The pins are aimed at SS on placement estimates, and FF follows. The routed feed chains differ from the estimate by up to 70% in wire load, which spread the four pins over 69.5 ps in the third ECO of the sixth build. The top's ECO therefore measures the pins again on the extracted wires (``eco_tile_clocks.tcl``) and takes pads out of a chain or adds them beside its pin until every pin lies within half a pad of one target: the facing registers' mean less the tile's own latency, or the latest pin with its pads taken out where that is later. On the final top the tile pins are fed at 306.5 to 315.6 ps at SS, the tile's view adds 310.3 ps, and the tiles' registers come at 621.8 ps against 586.7 ps at the 3,424 registers that face them (181.1 to 203.1 ps, 194.7 ps, 386.8 ps and 364.7 ps at FF, run: Fourth ECO of the sixth build). ``u_tile_ne`` has no pad and sets the target, so the tiles are clocked about 35 ps after the registers that face them.
+The pins are aimed at SS on placement estimates, and FF follows. The routed feed chains differ from the estimate by up to 70% in wire load, which spread the four pins over 69.5 ps in the third ECO of the sixth build. The top's ECO therefore measures the pins again on the extracted wires (``eco_tile_clocks.tcl``) and takes pads out of a chain or adds them beside its pin until every pin lies within half a pad of one target: the facing registers' mean less the tile's own latency, or the latest pin with its pads taken out where that is later. In the release run the ECO found the pins at 291.2 to 355.0 ps at SS, aimed them at 312.8 ps, took two pads out of the chain of ``u_tile_nw`` and added one beside the pin of ``u_tile_se``. On the final top the tile pins are fed at 308.9 to 315.4 ps at SS, the tile's view adds 310.3 ps, and the tiles' registers come at 622.6 ps against 593.2 ps at the 3,424 registers that face them (181.1 to 202.1 ps, 194.7 ps, 387.5 ps and 369.7 ps at FF, run: Release run). ``u_tile_ne`` has no pad and sets the target, so the tiles are clocked about 30 ps after the registers that face them.
 
 Port budgets
 ------------
@@ -282,11 +282,11 @@ The tile has one constraint set by mode for all four placements, with every dela
 
 In ``shift`` every port gets 5,000 ps each side, with a minimum of 0 ps. ``evt_ready`` has no port register and drives the output stage directly. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Derates are 5% on cells and nets and 10% on the SRAM, whose view is typical only.
 
-Against these budgets the fourth build's tile, which was closed to half the period, missed hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs. The tile was then closed again to them, and its sign-off passes with setup +24.2 ps at SS and hold +6.4 ps at FF (run: Third ECO of the sixth build).
+Against these budgets the fourth build's tile, which was closed to half the period, missed hold by up to 57.7 ps at FF on 454 receive inputs and by 11.9 ps on 49 ``evt_data`` outputs. The tile was then closed again to them, and its sign-off passes with setup +24.2 ps at SS and hold +6.4 ps at FF (run: Release run).
 
 The budget says nothing about the margin that a given placement keeps. Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and the tile's SPEF on each of the four instances, and the top's constraints with propagated clocks, and times every path through a tile port from register to register. For each placement and port group it also gives the part of the period used outside the tile: for an input, the data arrival at its loads inside the tile less the mean clock arrival of that tile's registers, and for an output, the output delay that the required time at its driver would give. The margin is the group's maximum delay less that figure for setup at SS, and that figure less the group's minimum delay for hold at FF. The scan groups are reported and not judged in ``func``, since the chains carry no data there.
 
-.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps), third ECO of the sixth build
+.. list-table:: Budget margin by placement, func, setup at SS and hold at FF (ps), release run
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -296,57 +296,57 @@ The budget says nothing about the margin that a given placement keeps. Flat timi
      - ``u_tile_sw``
      - ``u_tile_se``
    * - ``rx0_`` in
-     - +171.8 / +12.6
-     - +107.9 / +56.7
-     - +162.6 / +55.5
-     - +115.8 / +90.1
+     - +119.1 / +44.3
+     - +144.4 / +63.4
+     - +162.8 / +55.9
+     - +136.3 / +79.5
    * - ``rx1_`` in
-     - +213.0 / +1.1
-     - +146.3 / +85.9
-     - +166.9 / +82.4
-     - +104.3 / +136.4
+     - +165.6 / +28.6
+     - +131.7 / +93.5
+     - +166.4 / +83.9
+     - +119.1 / +128.3
    * - ``rst_n``, ``timestamp`` in
-     - +204.8 / +35.4
-     - +151.8 / +67.3
-     - +335.1 / +34.7
-     - +358.9 / +44.2
+     - +146.9 / +63.6
+     - +137.5 / +74.2
+     - +342.3 / +34.2
+     - +383.1 / +29.1
    * - ``cfg_`` in
-     - +76.0 / +37.6
-     - +23.7 / +62.3
-     - +243.1 / +10.3
-     - +216.9 / +18.0
+     - +25.5 / +64.8
+     - +17.0 / +64.7
+     - +243.7 / +10.6
+     - +244.3 / +3.8
    * - ``cfg_ready`` out
-     - +41.3 / +193.6
-     - +74.9 / +175.4
-     - +232.4 / +64.3
-     - +253.6 / +53.8
+     - +88.3 / +174.3
+     - +74.5 / +183.5
+     - +240.3 / +66.5
+     - +237.8 / +70.0
    * - ``cfg_clearing`` out
-     - -4.0 / +221.5
-     - +53.2 / +185.4
-     - +202.4 / +79.1
-     - +171.0 / +89.7
+     - +56.3 / +192.2
+     - +69.7 / +181.2
+     - +209.1 / +79.3
+     - +154.5 / +104.2
    * - ``evt_valid``, ``evt_data`` out
-     - +25.0 / +38.4
-     - +139.1 / +56.1
-     - +254.0 / +17.3
-     - +311.8 / +9.4
+     - +68.8 / +9.0
+     - +136.8 / +49.8
+     - +258.0 / +12.1
+     - +291.7 / +19.7
    * - ``evt_ready`` in
-     - +364.3 / +68.7
-     - +360.3 / +73.9
-     - +360.5 / +80.1
-     - +417.7 / +53.7
+     - +313.6 / +97.2
+     - +354.8 / +78.0
+     - +369.2 / +76.5
+     - +443.4 / +38.8
    * - ``scan_in`` in (not judged)
-     - +327.0 / +25.9
-     - +306.5 / +28.7
-     - +458.2 / -20.9
-     - +441.2 / -11.3
+     - +271.0 / +58.6
+     - +295.2 / +43.7
+     - +456.3 / -18.8
+     - +463.4 / -23.8
    * - ``scan_out`` out (not judged)
-     - -168.4 / +22.0
-     - -133.3 / +21.2
-     - -295.2 / -10.6
-     - -200.4 / -44.0
+     - -121.7 / -4.2
+     - -129.9 / +18.4
+     - -295.3 / -10.8
+     - -225.5 / -29.4
 
-These margins were measured on the third ECO of the sixth build (``make flat-timing``, flow of c4d8a02), whose tile was closed to these budgets. Every judged group keeps its budget in every placement but one: ``cfg_clearing`` of ``u_tile_nw`` takes 4.0 ps more than its budget at SS, with 20.3 ps of path slack. It ends at a clock gate of the decoder that the top's tree clocks about 200 ps before that tile's registers, and that tile is clocked 45 to 70 ps after the other three on the extracted tree. The tightest hold margin is +1.1 ps (``rx1_`` of ``u_tile_nw``). On the fourth ECO (flow of f40c27f) every group keeps its budget in every placement. The least margin at SS is +25.3, +25.1, +166.4 and +131.0 ps in ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw`` and ``u_tile_se``, ``cfg_clearing`` of ``u_tile_nw`` keeps 53.5 ps, and the least at FF is +1.9 ps (``cfg`` of ``u_tile_se``). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions.
+These margins were measured in the release run (``make flat-timing`` on both extracted levels), whose tile was closed to these budgets. Every judged group keeps its budget in every placement. The least margin at SS is +25.5, +17.0, +162.8 and +119.1 ps in ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw`` and ``u_tile_se``, and the least at FF is +3.8 ps (``cfg`` of ``u_tile_se``). The scan groups in ``func`` carry no data and are timed by the ``shift`` sessions, which pass with hold +2.2 ps at FF.
 
 Note to the SerDes team
 =======================
@@ -373,7 +373,7 @@ Pin timing
 
 Your clock pin hangs on our register tree. With D the latency of your clock pin less the mean latency of the S1 flops that capture your channel outputs, setup at SS holds for D up to about +550 ps and hold at FF for D of at least -35 ps. D is aimed at +100 ps at SS, so hold keeps margin against the spread between corners.
 
-.. list-table:: D as closed, flat timing of both extracted levels (run: Third ECO of the sixth build)
+.. list-table:: D as closed, flat timing of both extracted levels (run: Release run)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -381,10 +381,10 @@ Your clock pin hangs on our register tree. With D the latency of your clock pin 
      - D
      - window
    * - SS
-     - +94.9 ps
+     - +98.7 ps
      - -35 to +550 ps
    * - FF
-     - +61.4 ps
+     - +65.2 ps
      - -35 to +550 ps
 
 These figures come from that run and will change with the next route. The ``reg_`` inputs are driven from registers in the station band.
@@ -416,7 +416,7 @@ On the routed top our keep-out check finds no cell in the halo and no signal sha
 Supplies
 --------
 
-Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins (run: Third ECO of the sixth build).
+Your block draws 150 mA (94.5 mW) from core ``VDD``, taken as spread evenly over the footprint. Our sign-off counts it as the macro's power, so our Liberty views state no leakage. ``VDDA`` and ``VSSA`` are nets of their own, with their own M9 straps and bumps over the footprint, apart from the core grid. LVS is clean with them on their own nets and pins: 0 shorts, 0 opens, and each labelled on its own pin (run: Release run).
 
 .. list-table:: M9 straps (1.8 um wide) and bumps over the PHY, from the bump map of this build
    :header-rows: 1

@@ -271,3 +271,27 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the ECO route, 0 DRC markers
      - 6,903 um2 of cells and 1,685 um2 of macros, 75.5%
+   * - Release run, third attempt, top on 7326ad7 (runs/release_run.rst)
+     - GDS, signoff (SIGNOFF FAIL, ``electrical``: 5 pins at up to 329.3 ps against 320)
+     - +31.9 (extracted, sign-off)
+     - 0
+     - +2.2
+     - 0
+     - 0 after the ECO route, 0 DRC markers
+     - 4,644 um2 of cells, 61.9%
+   * - Release run, third attempt, top on 8c60689 with the slew stage (runs/release_run.rst)
+     - GDS, signoff (SIGNOFF PASS, 30 checks with the lock and levels), flat timing, scan flush, reset simulation and target checks PASS, hand-off views
+     - +31.9 (extracted, sign-off and flat)
+     - 0
+     - +2.2 (sign-off and flat)
+     - 0
+     - 0 after the ECO route, 0 DRC markers
+     - 4,644 um2 of cells, 61.9%
+   * - Tile global route with a third repair round, on a copy of the release run's clock tree (runs/release_run.rst, Weakness)
+     - global route, stopped before the detailed route
+     - -51.0 (global routes)
+     - -81.8
+     - +14.5
+     - 0
+     - not routed
+     - not recorded

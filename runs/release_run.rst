@@ -4,6 +4,8 @@ Release run
 
 The release run is one ``make signoff`` from a clean clone with an empty build folder. It builds the tile and the top to GDS with their ECOs, signs off each level with ``signoff run``, runs the project's own checks and writes the hand-off views. Detailed routing and the ECO routes run at 12 threads, every other stage at 4. The run spans more than one working session, so a stopped run is started again with ``make signoff`` in the same clone, and the stage keys (flow/scripts/stage_key.py) keep every finished stage.
 
+The third attempt, finished on 8c60689 after a slew stage was added to the top, gives SIGNOFF PASS at both levels, passes every own check and the release bars, and is release 1.0. The first two attempts were lost with their machines.
+
 First attempt
 =============
 
@@ -143,10 +145,60 @@ The top's stages so far:
      - 16:22
      - no hold swap needed; setup +32.3 ps, hold +2.2 ps; tile clock pins 308.9 to 315.4 ps at SS (skew 6.6 ps) and 181.1 to 202.1 ps at FF (21.0 ps); PHY clock pin 98.7 ps after the S1 registers' mean at SS, 65.2 ps at FF; bumps: 84 ``VDD``, 71 ``VSS``, 3 ``VDDA``, 3 ``VSSA``
    * - ``signoff run signoff/rcc_top.toml``
-     - running at 16:43
-     - ``electrical`` FAILS: 5 pins over the 320 ps slew limit at SS, worst ``gen_bus[5].u_s2.out_data[104]$_DFF_P_/D`` 329.3 ps and ``gen_bus[0].u_s2.out_data[180]$_DFF_P_/D`` 327.4 ps (S2 station inputs), in both modes; lock, size, structure, design, bench, coverage, equiv, gatesim, crossings, placement, rtl, parasitics, slack, corners, power, clocks, constrained, exceptions, sdc, grid, mutants, macros, lvs and ir passed; drc, routing and levels had not ended
+     - 16:43
+     - SIGNOFF FAIL: ``electrical`` fails with 5 pins over the 320 ps slew limit at SS, worst ``gen_bus[5].u_s2.out_data[104]$_DFF_P_/D`` 329.3 ps and ``gen_bus[0].u_s2.out_data[180]$_DFF_P_/D`` 327.4 ps (S2 station inputs), in both modes; the other 29 checks pass, ``levels``, ``drc`` and ``routing`` included
 
-The top of this attempt therefore gives SIGNOFF FAIL. The ECO buffers loads over 90% of the limit on the extracted wires of the detailed route (61 nets here), and then routes every signal net again, so a net that it did not touch can come out of the new route with a longer wire. Nothing after the ECO route judges slew again: its hold swap stage judges hold alone. A stage after the ECO route that mends slew on the routed wires, as the hold swap stage mends hold (a stronger flavour of the driver, which keeps every wire), is the next change; the run is stopped here with the session.
+The top of this attempt on 7326ad7 therefore gives SIGNOFF FAIL::
+
+  FAIL  electrical   11 of 13 items passed, 348 s
+          fail slew/func/SS: 5 pins over; worst gen_bus[5].u_s2.out_data[104]$_DFF_P_/D 0.3293 ns (at most 0.32), gen_bus[0].u_s2.out_data[180]$_DFF_P_/D 0.3274 ns (at most 0.32)
+  SIGNOFF FAIL rcc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO buffers loads over 90% of the limit on the extracted wires of the detailed route (61 nets here), and then routes every signal net again, so a net that it did not touch can come out of the new route with a longer wire. Nothing after the ECO route judged slew again: its hold swap stage judges hold alone. The 5 pins are the loads and outputs of three ``INVx1_ASAP7_75t_R`` cells (``_14676_``, ``_17150_`` and ``_17119_``) that drive S2 station inputs over the spine.
+
+Slew stage, and the run's end on 8c60689
+----------------------------------------
+
+Commit 8c60689 adds a stage after the top's ECO (``slew-top``, flow/scripts/eco_slew_swaps.tcl). It reads the ECO's database and its extracted wires, finds every pin over the limit that the timer applies, and gives the driver of each a faster threshold flavour of the same cell (RVT to LVT, LVT to SLVT), one step at a time, keeping a step only while hold at FF and setup at SS stay at or above zero. A swap keeps the cell's outline and pins, so every wire and the extraction stand. The stage stops the flow when any pin is still over the limit. The top's final stage reads its database in place of the ECO's. The tile has no such stage, because its ECO route left no pin over the limit.
+
+The stage was first run on this attempt's top in a scratch folder, and its refusal of a limit that it cannot meet was shown by tests/cases/eco_slew_tight.sh (``make eco-slew-case``), which runs it on the ECO's database once with the top's constraints and once with the limit cut to 200 ps::
+
+  ok: stage passed on the ECO route: eco: after slew swaps, setup WNS 32.3 ps at slow, hold WNS 2.2 ps at fast, 0 slew violations
+  ok: stage failed with the limit at 200 ps: Error: eco_slew_swaps.tcl, 63 eco: 356 pins remain over the slew limit
+
+The clone was then moved to 8c60689 and ``make signoff`` was started again at 17:14 UTC. The stage keys found no change in any of the tile's stages or in the top's stages up to its ECO, so none of them ran again. The tile's sign-off ran again and passed again with the same figures, and the top went on from the new stage::
+
+  eco: before, setup WNS 32.3 ps TNS 0.0 ps at slow, hold WNS 2.2 ps TNS 0.0 ps at fast
+  eco: 3 drivers with pins over 320.0 ps: _14676_, _17150_, _17119_
+  eco: 3 slew swaps: _14676_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L, _17150_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L, _17119_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L
+  eco: worst slew of those pins now 274.1 ps
+  eco: after slew swaps, setup WNS 32.3 ps at slow, hold WNS 2.2 ps at fast, 0 slew violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (8c60689)
+     - ended (UTC)
+     - figures from the log
+   * - ``signoff run signoff/rcc_tile.toml``
+     - 17:21
+     - SIGNOFF PASS, 29 checks, figures as before
+   * - slew swaps
+     - 17:22
+     - 3 drivers from RVT to LVT, 0 pins over 320 ps, setup +32.3 ps and hold +2.2 ps unchanged
+   * - final, bumps
+     - 17:26
+     - setup +32.3 ps at SS, hold +2.2 ps at FF, no slew, capacitance or fanout violator; tile clock pins, PHY clock pin and bumps as on 7326ad7
+   * - ``signoff run signoff/rcc_top.toml``
+     - 17:48
+     - SIGNOFF PASS, 30 checks with ``lock`` and ``levels``
+
+The top's sign-off gave::
+
+  PASS  electrical   13 of 13 items passed, 330 s
+  SIGNOFF PASS rcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +31.9 ps at SS and hold +2.2 ps at FF in both modes, clock slew 55.6 ps at TT, port register skew 46.7 ps, IR drop 0.78% on the worse rail, 214.5 mW (an estimate, each tile at its own run's 25.2 mW and the PHY at the specification's 150 mA), 0 DRC markers, no router violations, 25,808 placed cells at 61.9%, and a die of 93,645 um2 against the outline goal of 96,600 um2.
 
 The three attempts repeat each other line for line at 12 routing threads and 4 for every other stage, so the run is deterministic on this flow.
 
@@ -166,4 +218,61 @@ So the detailed route starts with the stage's last violations, which its own rep
   probe: before legalization, setup WNS 10.2 ps, hold WNS 15.0 ps, 0 slew violations
   probe: global after repair 3, setup WNS 9.4 ps TNS 0.0 ps at slow, hold WNS 4.3 ps TNS 0.0 ps at fast, 0 slew violations
 
-After it the worst path is ``u_cfg.cfg_clearing`` to ``u_cfg.head_entry[45]`` through three placement buffers of 37 to 56 loads, with no slew over 160 ps. On such a start the ECO could close by threshold swaps and keep every wire, which would save about three hours of the run; whether it does is known only after a detailed route. The release run is left on the flow that it started with, since the release is the commit of that run's flow, and the third round is listed as open until that run ends.
+After it the worst path is ``u_cfg.cfg_clearing`` to ``u_cfg.head_entry[45]`` through three placement buffers of 37 to 56 loads, with no slew over 160 ps. On such a start the ECO could close by threshold swaps and keep every wire, which would save about three hours of the run; whether it does is known only after a detailed route.
+
+The third round was then tried in the stage itself, in a worktree of 8c60689 with ``repair_round 3 $reports`` after the second round, on a copy of this attempt's clock tree database (4 threads, beside the release run). The stage's own session does not repeat the probe::
+
+  route: global after repair 2, setup WNS -130.0 ps TNS -758.9 ps at slow, hold WNS 14.4 ps TNS 0.0 ps at fast
+  [INFO RSZ-0034] Found 35 slew violations.
+  [INFO RSZ-0039] Resized 22 instances.
+  [INFO RSZ-0038] Inserted 34 buffers in 24 nets.
+  [INFO RSZ-0098] No setup violations found
+  route: global after repair 3, setup WNS -51.0 ps TNS -81.8 ps at slow, hold WNS 14.5 ps TNS 0.0 ps at fast
+
+The repair finds the same 35 nets and leaves no setup violation before legalization, as in the probe, but after legalization and the incremental route of the same session the worst path, ``u_map1.row_select[10]`` to ``u_pipe.r_index[0]``, is 51.0 ps short. On it ``_33946_`` (``AO21x1``, RVT) drives one load over 24.6 fF at 390.4 ps of slew, a long wire that the probe's fresh session did not give. The same happened to the second round's result, so the loss lies in the legalization and incremental route that close each round within one session, and a further round is no fix. The run was stopped before its detailed route, and the stage is unchanged. The weakness stays listed: its cause is the incremental route after a round, which is next to be read net by net.
+
+The own checks and the hand-off views followed in the same ``make signoff``, which ended at 18:06 UTC with exit status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (8c60689)
+   * - ``scan-flush-tile``
+     - PASS: 4 chains of 2,208, 2,208, 2,208 and 2,206 flops, 4,416 bits checked on each over 6,624 shift cycles at 10 ns
+   * - ``scan-flush-top``
+     - PASS: 16 chains of 2,590 to 2,592 flops through the tiles and the lockup latches, 5,184 bits checked on each over 7,776 shift cycles
+   * - ``reset-x-tile``
+     - PASS: no X or Z in 400 cycles after 8 reset cycles, ``cfg_clearing`` low from cycle 128
+   * - ``reset-x-top``
+     - PASS: no X or Z in 400 cycles after 8 reset cycles, ``host_cfg_ready`` high from cycle 3
+   * - ``flat-timing``
+     - PASS in both modes at SS and FF: func setup +31.9 ps at SS, hold +2.2 ps at FF; PHY clock pin minus S1 +98.7 ps at SS and +65.2 ps at FF; least tile budget margin +17.0 ps at SS (``cfg`` of ``u_tile_ne``) and +3.8 ps at FF (``cfg`` of ``u_tile_se``); shift setup +4,506.8 ps, hold +2.2 ps
+   * - ``check-targets``
+     - PASS: starting utilization 56.0%, final 75.5%; channels 2.430 um; SLVT 5.8% (tile) and 8.0% (top); IR drop summed at the tile pins 1.070% (``VDD``) and 1.098% (``VSS``); 0 cells in the PHY halo and 0 signal shapes over it on M1 to M7; header latency 9 cycles
+   * - ``handoff``
+     - 21 files in build/handoff: top and tile GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode, and the PHY's LEF, Liberty, Verilog stub and subcircuit
+
+The flat timing lines::
+
+  mode=func corner=slow ... wns_ps=31.9 ... phy_clock_ps=98.7 u_tile_nw_mean_ps=619.1 u_tile_nw_budget_margin_ps=25.5 u_tile_ne_mean_ps=617.5 u_tile_ne_budget_margin_ps=17.0 u_tile_sw_mean_ps=616.2 u_tile_sw_budget_margin_ps=162.8 u_tile_se_mean_ps=622.0 u_tile_se_budget_margin_ps=119.1 ... result=PASS
+  mode=func corner=fast ... wns_ps=2.2 ... phy_clock_ps=65.2 u_tile_nw_budget_margin_ps=9.0 u_tile_ne_budget_margin_ps=49.8 u_tile_sw_budget_margin_ps=10.6 u_tile_se_budget_margin_ps=3.8 ... result=PASS
+  mode=shift corner=slow ... wns_ps=4506.8 ... result=PASS
+  mode=shift corner=fast ... wns_ps=2.2 ... result=PASS
+
+The run's working time was 7 hours 57 minutes on 7326ad7 (09:00 to 16:57 UTC, stopped with the session in the top's scan flush) and 52 minutes on 8c60689 (17:14 to 18:06 UTC). ``.ci/run`` passed on 8c60689 in 659 s from a fresh clone with an empty HOME, beside the run.
+
+Release bars
+------------
+
+``signoff run --release`` was then run on each level in the same clone, each with its own output folder (build/signoff/release_tile and build/signoff/release_top, 7 and 8 cores, side by side)::
+
+  SIGNOFF PASS rcc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their notes name what the checks leave out, as in the runs before. DRC ran on 36 of the tile's 132 windows and 194 of the top's 969, drawn by the command's seed, and 27,700 and 176,014 markers in the rules that stock blocks also break were not judged. LVS traced the GDS's metal and vias to the cells' pins, with no device extraction, since the kit has no LVS deck. Equivalence compared with ``scan_en`` at 0. Power and IR drop rest on the specification's SRAM and PHY power and are estimates.
+
+Then ``make pictures`` drew runs/rcc_top_final.png and runs/rcc_tile_final.png from the final databases, and ``make eco-slew-case`` passed in the clone::
+
+  ok: stage passed on the ECO route: eco: after slew swaps, setup WNS 32.3 ps at slow, hold WNS 2.2 ps at fast, 0 slew violations
+  ok: stage failed with the limit at 200 ps: Error: eco_slew_swaps.tcl, 63 eco: 356 pins remain over the slew limit

@@ -4,44 +4,41 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the signed-off top of runs/sixth_build_third_eco.rst (`make pictures`, flow of c4d8a02): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the signed-off top of the release run (`make pictures`, 8c60689): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-Release 1.0 is not yet made. It is the commit of one `make signoff` from a clean clone with an empty build folder in which both levels give SIGNOFF PASS and every own check passes (runs/release_run.rst). Two attempts of that run, on the flow of e0b4de5, were lost with their machines; the third is under way on 7326ad7, which carries the same flow. Each attempt has repeated the tile line for line. In the third, the tile gave SIGNOFF PASS and the top reached GDS through its ECO (setup +32.3 ps at SS and hold +2.2 ps at FF on its own extracted wires, tile clock pins within 6.6 ps), and its `signoff` run fails `electrical`: 5 S2 station inputs at 327 to 329 ps against the 320 ps slew limit at SS, on wires that the ECO's full route laid after its slew repair (runs/release_run.rst).
+Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
 
-Signed off so far, each level on its own layout:
-
-- `rcc_tile`: SIGNOFF PASS, 29 checks with the lock, in the release run's third attempt (commit 7326ad7, flow of e0b4de5, RTL of 35ac6c1), with the figures below, which the second attempt gave too.
-- `rcc_top`: SIGNOFF PASS, 29 checks, `levels` on its tile's passing run included, on the third ECO of the sixth build (runs/sixth_build_third_eco.rst, flow of c4d8a02). Flat timing of that top missed one tile port budget by 4.0 ps. The fourth ECO (flow of f40c27f, the release flow's top) pads the tile clock pins to one target on the extracted wires and passes flat timing in every mode and corner, but its `signoff` run was stopped by a machine shutdown and gave no verdict.
-
-Open: the top of the release run, its flat timing, scan flush, four-state reset simulation, target checks and hand-off views, and `signoff run --release` on both levels. The flow itself has one listed weakness: the tile's global route stage ends 130 ps short with 50 slew violations that its own repair would clear, so the ECO routes the whole tile a second time and the release run takes about ten and a half hours (runs/release_run.rst, Weakness).
+`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC ran on a sample of windows (36 of the tile's 132, 194 of the top's 969), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
+The flow has one listed weakness. The tile's global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route after its last repair round undo that round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. A third repair round in the same stage ends 51 ps short for the same reason (runs/release_run.rst, Weakness).
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | runs/release_run.rst, third attempt, 7326ad7 (flow of e0b4de5, RTL of 35ac6c1); the second attempt and the third ECO of the sixth build gave the same figures |
-| core clock at SS, top | as above | setup +18.5 ps (extracted, `host_evt_ready` to a clock gate's enable), `signoff` SIGNOFF PASS | runs/sixth_build_third_eco.rst; ECO of c4d8a02 on the route of b32865f, RTL of 35ac6c1 |
-| core clock at SS, flat | as above | setup +33.0 ps, `make flat-timing` PASS (top not signed off, above) | runs/sixth_build_fourth_eco.rst; flow of f40c27f |
-| tile port budgets | one constraint set kept in all four placements | every group kept in every placement, least margin +25.1 ps at SS (`cfg` of `u_tile_ne`) and +1.9 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
-| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +0.9 ps (`signoff`, third ECO); flat +0.5 ps (fourth ECO) | runs/sixth_build_third_eco.rst, flow of c4d8a02; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
-| PHY clock pin minus S1 | -35 to +550 ps | +94.2 ps at SS, +61.0 ps at FF (flat, extracted) | `make flat-timing`; runs/sixth_build_fourth_eco.rst, flow of f40c27f |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff run --only bench`; 35ac6c1 |
-| header latency | at most 10 cycles | 9 (largest over the tile runs) | tile bench, `signoff` |
-| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-utilization`; runs/sixth_build.rst, flow of b44709c, RTL of 35ac6c1 |
-| channel between north and south tiles | at most 8 um | 2.43 um (final top) | `make check-channel`; flow of e92b1fd, RTL of 35ac6c1 |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes (routed top) | `make check-phy-keepout`; flow of e92b1fd, RTL of 35ac6c1 |
-| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells (final) | `make check-slvt`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.40% (VSS); top 0.78% (VDD), 0.76% (VSS), VDDA and VSSA 0.01%; summed at the tile pins 1.07% (VDD) and 1.10% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-ir`; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS clean with VDDA and VSSA on their own nets and pins | `signoff` drc, lvs; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
-| setup and hold, top level | met | setup +18.5 ps at SS, hold +0.9 ps at FF, in both modes | `signoff` slack; runs/sixth_build_third_eco.rst, flow of c4d8a02 |
-| cells | about 120,000 placed | tile 39,945 placed cells (with tree, repair and hold buffers), top 26,446, about 186,200 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size; runs/fourth_build.rst |
-| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 13 min 52 s from a fresh clone with an empty HOME | e0b4de5 |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | release run, 8c60689 |
+| core clock at SS, top | as above | setup +31.9 ps, hold +2.2 ps at FF (extracted), in both modes, `signoff` SIGNOFF PASS | release run, 8c60689 |
+| core clock at SS, flat | as above | setup +31.9 ps at SS, hold +2.2 ps at FF, both levels extracted, `make flat-timing` PASS in both modes | release run, 8c60689 |
+| tile port budgets | one constraint set kept in all four placements | every judged group kept in every placement, least margin +17.0 ps at SS (`cfg` of `u_tile_ne`) and +3.8 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`, release run, 8c60689 |
+| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +2.2 ps (`signoff`), flat +2.2 ps in both modes | release run, 8c60689 |
+| PHY clock pin minus S1 | -35 to +550 ps | +98.7 ps at SS, +65.2 ps at FF (flat, extracted) | `make flat-timing`, release run, 8c60689 |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, release run, 8c60689 |
+| header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, release run, 8c60689 |
+| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-targets`, release run, 8c60689 |
+| channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, release run, 8c60689 |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, release run, 8c60689 |
+| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells | `make check-targets`, release run, 8c60689 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.40% (VSS); top 0.78% (VDD), 0.76% (VSS); summed at the tile pins 1.07% (VDD) and 1.10% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, release run, 8c60689 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 opens, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, release run, 8c60689 |
+| top die | at most 96,600 um2 | 93,645 um2 (186.57 x 501.93 um) | `signoff` goals, release run, 8c60689 |
+| cells | about 120,000 placed | tile 40,758 placed cells (with tree, repair and hold buffers), top 25,808, 188,840 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, release run, 8c60689 |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min from a fresh clone with an empty HOME | 8c60689 |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 39,887 after the tree, hold repair and routing repair; with the top's 26,248 the two levels place about 185,800, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 40,758 after the tree, hold repair and routing repair in the release run; with the top's 25,808 the two levels place 188,840, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
 
-Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5% (35ac6c1); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels.
+Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5% (35ac6c1, and again in the release run); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels in the release run.
 
 ## RTL freeze
 
@@ -70,13 +67,13 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 ## Make targets
 
-`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`. Each stage writes its database and runs again only when a database that it reads is newer, or when the content of its commands or of the checkout files that they name has changed (flow/scripts/stage_key.py). A new checkout of the same files over the same build folder therefore rebuilds nothing, and a stopped `make signoff` that is started again goes on from the stage in which it stopped. The sign-off runs and own checks run every time. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
+`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `slew-top`, `final-top`. `slew-top` gives the driver of any pin that the top's ECO route leaves over the slew limit a faster flavour of the same cell, which keeps every wire, and `eco-slew-case` shows it refusing a limit that it cannot meet. Each stage writes its database and runs again only when a database that it reads is newer, or when the content of its commands or of the checkout files that they name has changed (flow/scripts/stage_key.py). A new checkout of the same files over the same build folder therefore rebuilds nothing, and a stopped `make signoff` that is started again goes on from the stage in which it stopped. The sign-off runs and own checks run every time. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
 
 ## Test command
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, and on 8c60689, the release's commit, in 10 minutes 59 seconds.
 
 ## Tools
 
