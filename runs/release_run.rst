@@ -276,3 +276,16 @@ Then ``make pictures`` drew runs/rcc_top_final.png and runs/rcc_tile_final.png f
 
   ok: stage passed on the ECO route: eco: after slew swaps, setup WNS 32.3 ps at slow, hold WNS 2.2 ps at fast, 0 slew violations
   ok: stage failed with the limit at 200 ps: Error: eco_slew_swaps.tcl, 63 eco: 356 pins remain over the slew limit
+
+After the release: the slew stage on the tile's detailed route
+--------------------------------------------------------------
+
+To learn whether the tile's ECO could keep its wires with the slew stage in place of its full route, the stage was run on a copy of this attempt's tile detailed route with the ECO's four threshold swaps applied (the ECO's state before its buffering). It cannot::
+
+  eco: before, setup WNS 6.0 ps TNS 0.0 ps at slow, hold WNS 6.8 ps TNS 0.0 ps at fast
+  eco: 13 drivers with pins over 320.0 ps: _28787_, hold4229, place1370, _39680_, _39840_, _39855_, _39931_, _46183_, hold12359, hold4910, hold4916, hold4926, hold4928
+  eco: worst slew of those pins now 484.6 ps
+  eco: after slew swaps, setup WNS 6.0 ps at slow, hold WNS 6.8 ps at fast, 31 slew violations
+  Error: eco_slew_swaps.tcl, 64 eco: 31 pins remain over the slew limit
+
+``_39680_`` and ``_39855_`` are SLVT already, and the faster flavours of five hold delay cells were refused because they cost hold, so the tile's slew needs the ECO's buffers and route. The first run of this probe also showed a fault of the stage: it took the driver of the tie net ``_27932_`` (385 SRAM write-mask pins at a constant 1, 7,011.9 ps of slew) as one to mend, though the timer does not judge a constant net. The stage now skips pins at a constant value, as the ECO's slow-load search does. On this attempt's top it makes the same 3 swaps with the same result, and ``eco_slew_tight.sh`` passes and refuses the 200 ps limit with 356 pins left, as before. The change follows release 1.0, so the next ``make signoff`` runs the top's slew stage again and every stage after it.

@@ -13,8 +13,9 @@ set setup_floor [expr {min(0.0, [sta::worst_slack -corner slow -max])}]
 set hold_floor [expr {min(0.0, [sta::worst_slack -corner fast -min])}]
 
 set drivers [dict create]
+# tie nets hold a constant, which the timer leaves unjudged
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin slew_max] <= $slew_limit} continue
+  if {[get_property $pin slew_max] <= $slew_limit || [sta::pin_sim_logic_value $pin] in {0 1}} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   set driver [[sta::sta_to_db_net $net] getFirstOutput]
