@@ -229,7 +229,7 @@ The third round was then tried in the stage itself, in a worktree of 8c60689 wit
   [INFO RSZ-0098] No setup violations found
   route: global after repair 3, setup WNS -51.0 ps TNS -81.8 ps at slow, hold WNS 14.5 ps TNS 0.0 ps at fast
 
-The repair finds the same 35 nets and leaves no setup violation before legalization, as in the probe, but after legalization and the incremental route of the same session the worst path, ``u_map1.row_select[10]`` to ``u_pipe.r_index[0]``, is 51.0 ps short. On it ``_33946_`` (``AO21x1``, RVT) drives one load over 24.6 fF at 390.4 ps of slew, a long wire that the probe's fresh session did not give. The same happened to the second round's result, so the loss lies in the legalization and incremental route that close each round within one session, and a further round is no fix. The run was stopped before its detailed route, and the stage is unchanged. The weakness stays listed: its cause is the incremental route after a round, which is next to be read net by net.
+The repair finds the same 35 nets and leaves no setup violation before legalization, as in the probe, but after legalization and the incremental route of the same session the worst path, ``u_map1.row_select[10]`` to ``u_pipe.r_index[0]``, is 51.0 ps short. On it ``_33946_`` (``AO21x1``, RVT, at x = 36.2, y = 107.2 um) drives its one load, ``_33960_`` at x = 24.6, y = 148.5 um, 53 um away, over 24.6 fF at 390.4 ps of slew, a long wire that the probe's fresh session did not give. The same happened to the second round's result, so the loss lies in the legalization and incremental route that close each round within one session, and a further round is no fix. The run was stopped before its detailed route, and the stage is unchanged. The weakness stays listed: its cause is the incremental route after a round, which is next to be read net by net.
 
 The own checks and the hand-off views followed in the same ``make signoff``, which ended at 18:06 UTC with exit status 0:
 
@@ -289,3 +289,5 @@ To learn whether the tile's ECO could keep its wires with the slew stage in plac
   Error: eco_slew_swaps.tcl, 64 eco: 31 pins remain over the slew limit
 
 ``_39680_`` and ``_39855_`` are SLVT already, and the faster flavours of five hold delay cells were refused because they cost hold, so the tile's slew needs the ECO's buffers and route. The first run of this probe also showed a fault of the stage: it took the driver of the tie net ``_27932_`` (385 SRAM write-mask pins at a constant 1, 7,011.9 ps of slew) as one to mend, though the timer does not judge a constant net. The stage now skips pins at a constant value, as the ECO's slow-load search does. On this attempt's top it makes the same 3 swaps with the same result, and ``eco_slew_tight.sh`` passes and refuses the 200 ps limit with 356 pins left, as before. The change follows release 1.0, so the next ``make signoff`` runs the top's slew stage again and every stage after it.
+
+``signoff run --record`` on each level (its own output folder) then wrote the release run's figures into runs/signoff.csv. The tile's 14 figures are unchanged. At the top the record moves from the third ECO of the sixth build to the release run: setup slack 18.5 to 31.9 ps, hold slack 0.9 to 2.2 ps, cell area 4,637.9 to 4,643.6 um2, power 214.53 to 214.54 mW and wire length 767,623 to 767,081 um.
