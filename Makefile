@@ -106,8 +106,10 @@ $(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/keys/cts
 cts-tile: $(TILE)/cts.odb
 
 define tile_global_route
-BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/cts.odb STAGE_OUT=$(TILE)/global_route_first.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
 	$(OPENROAD) flow/scripts/tile_global_route.tcl
+BUILD_DIR=$(TILE) STAGE_IN=$(TILE)/global_route_first.odb STAGE_OUT=$(TILE)/global_route.odb $(TILE_SDC) $(TILE_MACRO_LIBS) \
+	$(OPENROAD) flow/scripts/tile_global_repair.tcl
 endef
 $(TILE)/keys/global_route: export STAGE_COMMANDS = $(tile_global_route)
 $(TILE)/keys/global_route: FORCE
