@@ -229,7 +229,17 @@ The third round was then tried in the stage itself, in a worktree of 8c60689 wit
   [INFO RSZ-0098] No setup violations found
   route: global after repair 3, setup WNS -51.0 ps TNS -81.8 ps at slow, hold WNS 14.5 ps TNS 0.0 ps at fast
 
-The repair finds the same 35 nets and leaves no setup violation before legalization, as in the probe, but after legalization and the incremental route of the same session the worst path, ``u_map1.row_select[10]`` to ``u_pipe.r_index[0]``, is 51.0 ps short. On it ``_33946_`` (``AO21x1``, RVT, at x = 36.2, y = 107.2 um) drives its one load, ``_33960_`` at x = 24.6, y = 148.5 um, 53 um away, over 24.6 fF at 390.4 ps of slew, a long wire that the probe's fresh session did not give. The same happened to the second round's result, so the loss lies in the legalization and incremental route that close each round within one session, and a further round is no fix. The run was stopped before its detailed route, and the stage is unchanged. The weakness stays listed: its cause is the incremental route after a round, which is next to be read net by net.
+The repair finds the same 35 nets and leaves no setup violation before legalization, as in the probe, but after legalization and the incremental route of the same session the worst path, ``u_map1.row_select[10]`` to ``u_pipe.r_index[0]``, is 51.0 ps short. On it ``_33946_`` (``AO21x1``, RVT, at x = 36.2, y = 107.2 um) drives its one load, ``_33960_`` at x = 24.6, y = 148.5 um, 53 um away, over 24.6 fF at 390.4 ps of slew, a long wire that the probe's fresh session did not give. The same happened to the second round's result, so the loss lies in the legalization and incremental route that close each round within one session, and a further round is no fix. The run was stopped before its detailed route.
+
+The difference between the two lies in the session, not in the round. Commit 70ab246 therefore splits the stage in two sessions: the first routes and runs the first two rounds as before and writes its database, and the second reads it and runs the third round (flow/scripts/tile_global_repair.tcl, with the shared settings and the round in flow/scripts/tile_global_settings.tcl). On a copy of this attempt's clock tree database, in a worktree of that commit, the stage gave::
+
+  route: global, setup WNS 4.4 ps TNS 0.0 ps at slow, hold WNS -14.1 ps at fast
+  route: global after repair 1, setup WNS -18.5 ps TNS -66.0 ps at slow, hold WNS 8.9 ps TNS 0.0 ps at fast, 0 slew violations
+  route: global after repair 2, setup WNS -130.0 ps TNS -758.9 ps at slow, hold WNS 14.4 ps TNS 0.0 ps at fast, 50 slew violations
+  route: global saved, setup WNS -130.0 ps TNS -758.9 ps at slow, hold WNS 14.4 ps at fast, 50 slew violations
+  route: global after repair 3, setup WNS 9.4 ps TNS 0.0 ps at slow, hold WNS 4.3 ps TNS 0.0 ps at fast, 0 slew violations
+
+which is the probe's result, so the tile's detailed route now starts with setup met and no slew violation on the global routes. The change follows release 1.0, and the next ``make signoff`` rebuilds the tile from its global route and the top from its synthesis. Whether the tile's ECO then closes by threshold swaps alone is known only after the detailed route, which was started on the same copy at 12 threads.
 
 The own checks and the hand-off views followed in the same ``make signoff``, which ended at 18:06 UTC with exit status 0:
 

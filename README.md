@@ -16,7 +16,7 @@ After the release, commit 6d5f33a makes the slew stage skip pins at a constant v
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
-The flow has one listed weakness. The tile's global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route after its last repair round undo that round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. A third repair round in the same stage ends 51 ps short for the same reason (runs/release_run.rst, Weakness).
+The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Commit 70ab246, after the release, runs a third round in a session of its own, and the stage then ends at +9.4 ps with no slew violation on the release run's clock tree; its detailed route and ECO have not yet been run through a release run (runs/release_run.rst, Weakness).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
