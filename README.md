@@ -10,13 +10,13 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
 
-After the release, commit 6d5f33a makes the slew stage skip pins at a constant value, which the timer does not judge. On the release top it gives the same three swaps, so the figures below stand, but the next `make signoff` runs that stage and every later stage of the top again (runs/release_run.rst, After the release).
-
-`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC ran on a sample of windows (36 of the tile's 132, 194 of the top's 969), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
+`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and two on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Commit 70ab246, after the release, runs a third round in a session of its own, and the stage then ends at +9.4 ps with no slew violation on the release run's clock tree; its detailed route and ECO have not yet been run through a release run (runs/release_run.rst, Weakness).
+
+After the release, commit 6d5f33a makes the slew stage skip pins at a constant value, which the timer does not judge. On the release top it gives the same three swaps, so the figures below stand, but the next `make signoff` runs that stage and every later stage of the top again (runs/release_run.rst, After the release).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
