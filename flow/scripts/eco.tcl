@@ -33,11 +33,32 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 puts [format "eco: %d threshold swaps, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance violations" \
   $swaps $setup $hold $slews $caps]
+
+# where slew alone is open, faster flavours of the drivers may close it and keep every wire; the tile's detailed
+# route on the split global route stage was left with one net over the limit, which a BUFx5 in SLVT mends
+if {$setup >= 0 && $hold >= 0 && $slews && $caps == 0 && !$clock_moves} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_slew.tcl
+  set slew_swaps [slew_swaps]
+  set slews [sta::max_slew_violation_count]
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  puts [format "eco: after slew swaps, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew violations" $setup $hold $slews]
+  # the repair below starts from the threshold swaps alone when these do not close slew
+  if {$slews} {
+    foreach swap [lreverse $slew_swaps] {
+      lassign $swap name master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    set setup [sta::worst_slack -corner slow -max]
+    set hold [sta::worst_slack -corner fast -min]
+    set slews [sta::max_slew_violation_count]
+  }
+}
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && !$clock_moves} {
   write_db $::env(STAGE_OUT)
   # a swap keeps its footprint, so the route's parasitics stand for the later steps
   file copy -force $::env(SPEF_IN) $::env(BUILD_DIR)/eco_after.spef
-  puts "eco: closed by threshold swaps alone, every wire kept"
+  puts "eco: closed by threshold and slew swaps, every wire kept"
   exit
 }
 
