@@ -295,3 +295,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - not routed
      - not recorded
+   * - Tile on the split global route stage and the ECO's slew swaps, on a copy of the release run's clock tree (runs/release_run.rst, Weakness)
+     - GDS, signoff (SIGNOFF PASS, 29 checks with the lock); ECO closed by 2 threshold swaps and 1 slew swap, every wire kept
+     - +5.0 (extracted, sign-off)
+     - 0
+     - +2.0
+     - 0
+     - 0 after the detailed route, 0 DRC markers
+     - 75.6%

@@ -239,7 +239,28 @@ The difference between the two lies in the session, not in the round. Commit 70a
   route: global saved, setup WNS -130.0 ps TNS -758.9 ps at slow, hold WNS 14.4 ps at fast, 50 slew violations
   route: global after repair 3, setup WNS 9.4 ps TNS 0.0 ps at slow, hold WNS 4.3 ps TNS 0.0 ps at fast, 0 slew violations
 
-which is the probe's result, so the tile's detailed route now starts with setup met and no slew violation on the global routes. The change follows release 1.0, and the next ``make signoff`` rebuilds the tile from its global route and the top from its synthesis. Whether the tile's ECO then closes by threshold swaps alone is known only after the detailed route, which was started on the same copy at 12 threads.
+which is the probe's result, so the tile's detailed route now starts with setup met and no slew violation on the global routes. The change follows release 1.0, and the next ``make signoff`` rebuilds the tile from its global route and the top from its synthesis. The detailed route of that stage's database, on the same copy at 12 threads, took 2 hours 20 minutes and ended clean (25,507, 6,109, 5,161, 580, 40, 20 and 20 violations after iterations 0 to 6, none after the seventh). On its extracted wires the ECO read::
+
+  eco: before, setup WNS -37.7 ps TNS -109.1 ps at slow, hold WNS 2.1 ps TNS 0.0 ps at fast
+  eco: 2 threshold swaps found, setup WNS 5.0 ps at slow; refused: none
+  eco: 2 threshold swaps, setup WNS 5.0 ps at slow, hold WNS 2.1 ps at fast, 17 slew and 0 capacitance violations
+
+against -121.6 ps and 49 slew violations on the release run's route, and it went on to buffer 6 nets and route every signal net again. It was stopped there. The 17 pins hang on one net, and the slew stage, run on the swapped database, mended it with one swap (``place2511``, ``BUFx5_ASAP7_75t_L`` to SLVT, worst slew 318.0 ps). Commit e097835 therefore lets the ECO try the slew swaps (flow/scripts/eco_slew.tcl, shared with the top's slew stage) where slew alone is open after its threshold swaps, and keep every wire when they close it; otherwise it takes them back and repairs as before. On the same database it now ends in about a minute::
+
+  eco: 2 threshold swaps, setup WNS 5.0 ps at slow, hold WNS 2.1 ps at fast, 17 slew and 0 capacitance violations
+  eco: 1 drivers with pins over 320.0 ps: place2511
+  eco: 1 slew swaps: place2511 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL
+  eco: worst slew of those pins now 318.0 ps
+  eco: after slew swaps, setup WNS 5.0 ps at slow, hold WNS 2.1 ps at fast, 0 slew violations
+  eco: closed by threshold and slew swaps, every wire kept
+
+With both changes the tile's part of a release run would shrink from about 6 hours to about 3. The top's ECO takes the same path only where its setup and hold are met after the threshold swaps, which they were not in the release run (hold -17.6 ps), so its route is unchanged there.
+
+The tile of this copy was then finished (``make final-tile`` in the worktree of e097835) and signed off in its own build folder::
+
+  SIGNOFF PASS rcc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +5.0 ps at SS and hold +2.0 ps at FF, clock slew 43.0 ps, port register skew 35.7 ps, IR drop 0.40%, 0 DRC markers and 40,766 placed cells at 75.6%. Its margins are smaller than those of the release tile (+24.2 and +6.4 ps), which the ECO's full route had widened. Neither this tile nor a top built on it has been through a release run, so release 1.0 keeps the figures above.
 
 The own checks and the hand-off views followed in the same ``make signoff``, which ended at 18:06 UTC with exit status 0:
 

@@ -14,7 +14,7 @@ Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
-The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Commit 70ab246, after the release, runs a third round in a session of its own, and the stage then ends at +9.4 ps with no slew violation on the release run's clock tree; its detailed route and ECO have not yet been run through a release run (runs/release_run.rst, Weakness).
+The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Two commits after the release address it, and neither has been through a release run: 70ab246 runs a third round in a session of its own, after which the stage ends at +9.4 ps with no slew violation, and e097835 lets the ECO mend slew by faster flavours of the drivers before it buffers. On a copy of the release run's clock tree database the tile then closes in its ECO with every wire kept, about 3 hours sooner, and gives SIGNOFF PASS with setup +5.0 ps and hold +2.0 ps (runs/release_run.rst, Weakness).
 
 After the release, commit 6d5f33a makes the slew stage skip pins at a constant value, which the timer does not judge. On the release top it gives the same three swaps, so the figures below stand, but the next `make signoff` runs that stage and every later stage of the top again (runs/release_run.rst, After the release).
 
