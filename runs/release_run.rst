@@ -303,7 +303,7 @@ Release bars
 
 Their notes name what the checks leave out, as in the runs before. DRC ran on 36 of the tile's 132 windows and 194 of the top's 969, drawn by the command's seed, and 27,700 and 176,014 markers in the rules that stock blocks also break were not judged. LVS traced the GDS's metal and vias to the cells' pins, with no device extraction, since the kit has no LVS deck. Equivalence compared with ``scan_en`` at 0. Power and IR drop rest on the specification's SRAM and PHY power and are estimates.
 
-Because DRC judges a fifth of the windows, drawn by a seed, ``signoff run --only drc --seed N`` was run again on the release layouts, each run in its own output folder: seeds 1 to 4 on the tile and seeds 1 and 2 on the top passed, each on 36 of the tile's 132 windows or 194 of the top's 969. Further seeds of the top were left out for the cores' sake (each takes 30 to 50 minutes), so, if the draws are independent, about a fifth of the tile's windows and half of the top's were never checked.
+Because DRC judges a fifth of the windows, drawn by a seed, ``signoff run --only drc --seed N`` was run again on the release layouts, each run in its own output folder: seeds 1 to 4 on the tile and seeds 1 to 3 on the top passed, each on 36 of the tile's 132 windows or 194 of the top's 969. Further seeds of the top were left out for the cores' sake (each takes 30 to 50 minutes), so, if the draws are independent, about a fifth of the tile's windows and two fifths of the top's were never checked.
 
 Then ``make pictures`` drew runs/rcc_top_final.png and runs/rcc_tile_final.png from the final databases, and ``make eco-slew-case`` passed in the clone::
 

@@ -10,7 +10,7 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
 
-`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and two on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
+`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and three on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
@@ -36,7 +36,7 @@ After the release, commit 6d5f33a makes the slew stage skip pins at a constant v
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 opens, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, release run, 8c60689 |
 | top die | at most 96,600 um2 | 93,645 um2 (186.57 x 501.93 um) | `signoff` goals, release run, 8c60689 |
 | cells | about 120,000 placed | tile 40,758 placed cells (with tree, repair and hold buffers), top 25,808, 188,840 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, release run, 8c60689 |
-| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min from a fresh clone with an empty HOME | 8c60689 |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min from a fresh clone with an empty HOME, and in 10 min on 61ec90a | 8c60689 |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 40,758 after the tree, hold repair and routing repair in the release run; with the top's 25,808 the two levels place 188,840, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
 
@@ -75,7 +75,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, and on 8c60689, the release's commit, in 10 minutes 59 seconds.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds.
 
 ## Tools
 
