@@ -60,7 +60,8 @@
       "+test=ready_toggle",
       "+test=read_during_burst",
       "+test=back_to_back_reads",
-      "+test=map_read_behind_wait"
+      "+test=map_read_behind_wait",
+      "+test=reset_port_cycle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,7 +54,9 @@
       "+test=single_word_gaps",
       "+test=bad_packets",
       "+test=tile_checks",
-      "+test=wide_windows"
+      "+test=wide_windows",
+      "+test=reset_port_cycle",
+      "+test=bad_packet_behind_read"
     ]
   },
   "spec": "doc/spec.rst",

@@ -434,7 +434,7 @@ Host packets
      - [63:0]
      - write data (writes only)
 
-A read is one word and a write two. A packet with another op, target 6 or 7, or another length is discarded and counted in ``BAD_PACKET``. Packets are decoded in order. The decoder passes tile accesses to ``cfg_`` of the target tile. For the PHY, address bits [15:8] must be 0 and write data is ``[31:0]``. A top or PHY read occupies the decoder until it is answered: a PHY read not answered within 32 cycles of its ``reg_valid`` gives an error record, and a late ``reg_rvalid`` is ignored.
+A read is one word and a write two. A packet with another op, target 6 or 7, or another length is discarded and counted in ``BAD_PACKET``. Packets are decoded in order, and a bad packet is counted only once every packet before it has been performed. The decoder passes tile accesses to ``cfg_`` of the target tile. For the PHY, address bits [15:8] must be 0 and write data is ``[31:0]``. A top or PHY read occupies the decoder until it is answered: a PHY read not answered within 32 cycles of its ``reg_valid`` gives an error record, and a late ``reg_rvalid`` is ignored.
 
 Tile registers
 --------------
@@ -574,7 +574,7 @@ Ordering and collisions
    * - map or register access to a clearing tile (top)
      - passed to the tile and performed
    * - access to a tile in reset (tile level)
-     - not accepted, ``cfg_ready`` is low
+     - not accepted, ``cfg_ready`` is low in every reset cycle, the first one included
    * - context access during the clear (tile level)
      - accepted, waits at the head of the skid buffer until the clear ends, then performed, so it is never overwritten by the clear
    * - map or register access during the clear (tile level)

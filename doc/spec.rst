@@ -21,7 +21,7 @@ A scan input of an SDFH flop needs about 50 ps more hold than its neighbour's cl
 Reset
 =====
 
-``rst_n`` at the top is asynchronous. It enters the two-flop synchronizer ``rcc_sync`` (assertion and release both pass through it), so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4 cycles. The synchronized reset is pipelined to the tiles and to the PHY. Every register uses a synchronous reset because ASAP7 has no scan flop with an asynchronous reset. A tile is in reset while the top reset or its ``SOFT_RESET`` bit is set, except that a soft reset first waits for the answers to reads that the tile has already accepted. Its ``rst_n`` port is synchronous, active low and registered at the port.
+``rst_n`` at the top is asynchronous. It enters the two-flop synchronizer ``rcc_sync`` (assertion and release both pass through it), so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4 cycles. The synchronized reset is registered once more before it reaches the top's logic, so with ``rst_n`` low in cycles X to Y - 1, as sampled at the clock edges, the top is in reset in cycles X + 3 to Y + 2. The synchronized reset is pipelined to the tiles and to the PHY. Every register uses a synchronous reset because ASAP7 has no scan flop with an asynchronous reset. A tile is in reset while the top reset or its ``SOFT_RESET`` bit is set, except that a soft reset first waits for the answers to reads that the tile has already accepted. Its ``rst_n`` port is synchronous, active low and registered at the port.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -30,13 +30,13 @@ Reset
    * - reset
      - effect
    * - top ``rst_n``
-     - Resets every register of the top (decoder, ``SOFT_RESET`` to 0, ``TICK_DIV`` to 3482, top counters, time stamp to 0, merger and its skid buffers, spine station ``valid``, ``sop`` and ``eop``) and drives the reset of the PHY and of all four tiles. ``host_cfg_ready`` and ``host_evt_valid`` are low while the top is in reset. Records in flight are lost. After release the decoder treats every tile as clearing until it has seen that tile's ``cfg_clearing`` low.
+     - Resets every register of the top (decoder, ``SOFT_RESET`` to 0, ``TICK_DIV`` to 3482, top counters, time stamp to 0, merger and its skid buffers, spine station ``valid``, ``sop`` and ``eop``) and drives the reset of the PHY and of all four tiles. ``host_cfg_ready`` and ``host_evt_valid`` are low in every cycle in which the top is in reset, the first one included. Records in flight are lost. After release the decoder treats every tile as clearing until it has seen that tile's ``cfg_clearing`` low.
    * - tile soft reset (``SOFT_RESET[k]``)
      - Holds tile k alone in reset for as long as the bit is 1. The other tiles, the PHY and the top run on. If tile k has accepted reads whose answers the merger has not yet taken from it, the decoder asserts the reset only once every such answer has been taken, so those reads are answered as usual. A write that clears the bit before then cancels the reset, and the tile is never reset. Records still in tile k when the reset is asserted are discarded; records that have reached the merger are delivered. The decoder completes every access to tile k itself while the bit is set and every context access until the clear of tile k has ended.
    * - tile ``rst_n`` (tile level)
-     - Returns every tile register to its reset value (QPN bases, ``PARAM``, QP maps invalid, counters 0), empties the header queues, record FIFO, response buffer and skid buffers, and resets the slot phase and the scanner index to 0. In reset the tile ignores ``rx0_`` and ``rx1_``, holds ``cfg_ready`` and ``evt_valid`` low, holds ``cfg_clearing`` high and counts nothing. After release it clears all contexts to zero in 128 cycles through the macros' write ports (both banks, one row per cycle). During the clear, headers are dropped and counted (``drop_clear``), no configuration context slot or scanner slot is issued, and register and map accesses are performed.
+     - Returns every tile register to its reset value (QPN bases, ``PARAM``, QP maps invalid, counters 0), empties the header queues, record FIFO, response buffer and skid buffers, and resets the slot phase and the scanner index to 0. A low ``rst_n`` in cycle X puts the tile in reset in cycle X + 1. In reset the tile ignores ``rx0_`` and ``rx1_``, holds ``cfg_ready`` and ``evt_valid`` low and ``cfg_clearing`` high from its first reset cycle on, and counts nothing. After release it clears all contexts to zero in 128 cycles through the macros' write ports (both banks, one row per cycle). During the clear, headers are dropped and counted (``drop_clear``), no configuration context slot or scanner slot is issued, and register and map accesses are performed.
 
-For each tile the decoder counts the reads that the tile has accepted (``cfg_valid`` and ``cfg_ready`` with ``cfg_write`` at 0) less the answers that the merger has taken from it (``evt_valid`` and ``evt_ready`` on a record of kind 2 or 3). At most three reads are open at one tile, two in its ``cfg_`` skid buffer and one that holds its response buffer, so the count has two bits. A tile's reset is asserted while its ``SOFT_RESET`` bit is set and its count is 0, so a tile with no open read is reset as soon as the bit is written. The decoder presents no access to a tile in the cycle after it asserted that tile's reset. A held reset that is asserted in the cycle of the write that clears its bit lasts one cycle, and an access presented in the next cycle would reach the tile in its one reset cycle, be accepted on the ``cfg_ready`` still registered high, and be lost.
+For each tile the decoder counts the reads that the tile has accepted (``cfg_valid`` and ``cfg_ready`` with ``cfg_write`` at 0) less the answers that the merger has taken from it (``evt_valid`` and ``evt_ready`` on a record of kind 2 or 3). At most three reads are open at one tile, two in its ``cfg_`` skid buffer and one that holds its response buffer, so the count has two bits. A tile's reset is asserted while its ``SOFT_RESET`` bit is set and its count is 0, so a tile with no open read is reset as soon as the bit is written. A held reset that is asserted in the cycle of the write that clears its bit lasts one cycle. An access that the decoder presents to the tile in that cycle waits at ``cfg_ready`` low and is taken by the tile after its reset, or completed by the decoder if it is a context access, since ``cfg_clearing`` is then high.
 
 A packet whose SOP arrived during reset is ignored to its end. The outcome of every access that meets a reset or a clear is listed in the interface document (Ordering and collisions).
 

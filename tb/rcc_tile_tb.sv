@@ -790,6 +790,134 @@ module rcc_tile_tb;
     finish_checks();
   endtask
 
+  // port levels at each clock edge, by the cycle they close
+  typedef struct {
+    bit cfg_ready;
+    bit cfg_clearing;
+    bit evt_valid;
+    bit evt_ready;
+  } port_sample_t;
+  port_sample_t port_samples [longint unsigned];
+  bit sample_ports = 0;
+
+  always @(posedge clk)
+    if (sample_ports) port_samples[cycle] = '{cfg_ready, cfg_clearing, evt_valid, evt_ready};
+
+  task automatic pulse_reset(int length);
+    rst_n <= 0;
+    repeat (length) @(negedge clk);
+    rst_n <= 1;
+  endtask
+
+  // rst_n low in cycles X to X + length - 1 puts the tile in reset in cycles X + 1 to X + length
+  task automatic check_reset_cycles(string what, longint unsigned fall, int length);
+    for (int n = 1; n <= length; n++) begin
+      port_sample_t s;
+      if (!port_samples.exists(fall + n)) begin
+        fail($sformatf("%s: no port sample for reset cycle %0d of %0d", what, n, length));
+        continue;
+      end
+      s = port_samples[fall + n];
+      if (s.cfg_ready) fail($sformatf("%s: cfg_ready high in reset cycle %0d of %0d", what, n, length));
+      if (!s.cfg_clearing) fail($sformatf("%s: cfg_clearing low in reset cycle %0d of %0d", what, n, length));
+      if (s.evt_valid) fail($sformatf("%s: evt_valid high in reset cycle %0d of %0d", what, n, length));
+      if (s.evt_valid && s.evt_ready) fail($sformatf("%s: record transferred in reset cycle %0d of %0d", what, n, length));
+    end
+  endtask
+
+  task automatic wait_clear_end(string what);
+    int n;
+    n = 0;
+    while (cfg_clearing !== 1'b0 && n < 300) begin
+      @(negedge clk);
+      n++;
+    end
+    if (n >= 300) fail($sformatf("%s: clear never ends", what));
+  endtask
+
+  task automatic run_reset_port_cycle();
+    int lengths [3] = '{1, 2, 4};
+    longint unsigned fall;
+    longint unsigned taken;
+    bit accepted;
+    string what;
+    start();
+    sample_ports = 1;
+
+    // a map write presented from the first reset cycle and held until taken
+    foreach (lengths[i]) begin
+      what = $sformatf("write behind a %0d-cycle reset", lengths[i]);
+      idle(4);
+      fall = cycle;
+      model.reset();
+      fork
+        pulse_reset(lengths[i]);
+        begin
+          @(negedge clk);
+          cfg_valid <= 1;
+          cfg_write <= 1;
+          cfg_addr <= 16'h0107;
+          cfg_wdata <= 64'h142;
+          do @(posedge clk); while (!cfg_ready && cycle < fall + 40);
+          accepted = cfg_ready;
+          taken = cycle;
+          @(negedge clk);
+          cfg_valid <= 0;
+        end
+      join
+      idle(2);
+      if (!port_samples[fall].cfg_ready || port_samples[fall].cfg_clearing)
+        fail($sformatf("%s: tile not idle when rst_n fell", what));
+      check_reset_cycles(what, fall, lengths[i]);
+      if (!accepted) begin
+        fail($sformatf("%s: write of 0107 never taken", what));
+      end else if (taken <= fall + longint'(lengths[i])) begin
+        fail($sformatf("%s: write of 0107 taken in cycle X + %0d, inside the reset", what, taken - fall));
+      end else begin
+        model.write_register(16'h0107, 64'h142);
+      end
+      wait_clear_end(what);
+      read_expect(16'h0107, 64'h142);
+      wait_reads();
+    end
+
+    // read answers held by evt_ready low when rst_n falls, with evt_ready raised in the first reset cycle
+    foreach (lengths[i]) begin
+      what = $sformatf("answers held over a %0d-cycle reset", lengths[i]);
+      evt_ready <= 0;
+      read_reg(16'h0001);
+      read_reg(16'h0107);
+      idle(30);
+      fall = cycle;
+      ignore_records = 1;
+      model.reset();
+      fork
+        pulse_reset(lengths[i]);
+        begin
+          @(negedge clk);
+          evt_ready <= 1;
+        end
+      join
+      idle(2);
+      if (!port_samples[fall].evt_valid || port_samples[fall].evt_ready)
+        fail($sformatf("%s: no record waiting when rst_n fell", what));
+      if (!port_samples[fall + 1].evt_ready) fail($sformatf("%s: evt_ready low in reset cycle 1", what));
+      check_reset_cycles(what, fall, lengths[i]);
+
+      // answers in flight are lost, so any later one is reported as unasked
+      reads.delete();
+      ignore_records = 0;
+      wait_clear_end(what);
+      read_reg(16'h0001);
+      read_reg(16'h0107);
+      configure_basic();
+      read_reg(16'h0001);
+      wait_reads();
+    end
+    sample_ports = 0;
+    finish_checks();
+  endtask
+
   task automatic run_connections();
     start();
     setup_pair(0, 8'h12, 8'h37);
@@ -1681,6 +1809,7 @@ module rcc_tile_tb;
       "read_during_burst": run_read_during_burst();
       "back_to_back_reads": run_back_to_back_reads();
       "map_read_behind_wait": run_map_read_behind_wait();
+      "reset_port_cycle": run_reset_port_cycle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_valid && min_latency <= max_latency) begin

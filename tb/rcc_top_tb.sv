@@ -479,6 +479,33 @@ module rcc_top_tb;
     check_top_counters(0, int'(r.data), 0);
   endtask
 
+  // a bad packet behind a read of BAD_PACKET that waits in the decoder for host_evt_ready
+  task automatic run_bad_packet_behind_read();
+    response_t r;
+    bring_up();
+    cfg_write(TOP, 16'h0004, 64'd0);
+    cfg_drain();
+    ready_mode = 3;
+    idle(2);
+    repeat (4)
+      cfg_fifo.push_back({1'b1, 4'd2, 3'(TOP), 41'd0, 16'h0000});
+    cfg_fifo.push_back({1'b1, 4'd2, 3'(TOP), 41'd0, 16'h0004});
+    cfg_fifo.push_back({1'b0, 4'd2, 3'd0, 41'd0, 16'h0001});
+    cfg_fifo.push_back({1'b1, 64'd0});
+    idle(60);
+    ready_mode = 0;
+    for (int n = 0; n < 4; n++) begin
+      await_answer(TOP, 16'h0000, r);
+      if (r.kind != 4'd2 || r.data != 64'(TOP_ID))
+        check_fail($sformatf("read %0d of ID gave kind %0d data %h", n, r.kind, r.data));
+    end
+    await_answer(TOP, 16'h0004, r);
+    if (r.kind != 4'd2 || r.data != 64'd0)
+      check_fail($sformatf("read of BAD_PACKET ahead of a bad packet gave kind %0d data %h, expected 0", r.kind, r.data));
+    check_top_counters(1, 0, 0);
+    no_stray_answers("bad packet behind a read");
+  endtask
+
   task automatic run_reset_mid_traffic();
     response_t r;
     bring_up();
@@ -590,6 +617,96 @@ module rcc_top_tb;
     idle(500);
     stop_traffic();
     check_headers(0);
+  endtask
+
+  // host port levels at each clock edge, by the cycle they close
+  typedef struct {
+    bit rst_n;
+    bit cfg_ready;
+    bit evt_valid;
+    bit evt_ready;
+  } host_sample_t;
+  host_sample_t host_samples [longint];
+  bit sampling = 0;
+
+  always @(posedge clk)
+    if (sampling) host_samples[cycle] = '{rst_n, host_cfg_ready, host_evt_valid, host_evt_ready};
+
+  // rst_n low in cycles X to Y - 1 puts the top in reset in cycles X + 3 to Y + 2
+  task automatic run_reset_port_cycle();
+    int lengths [2] = '{4, 7};
+    bring_up();
+    sampling = 1;
+    foreach (lengths[i]) begin
+      string what;
+      longint mark;
+      longint fall;
+      longint rise;
+      what = $sformatf("%0d-cycle top reset", lengths[i]);
+
+      // one top read answer held at host_evt_valid and one in the merger, with the decoder free again
+      ready_mode = 3;
+      idle(2);
+      cfg_fifo.push_back({1'b1, 4'd2, 3'(TOP), 41'd0, 16'h0000});
+      cfg_fifo.push_back({1'b1, 4'd2, 3'(TOP), 41'd0, 16'h0002});
+      cfg_drain();
+      idle(20);
+
+      // both set at a rising edge, so that the falling-edge drivers take them in the next cycle without a race
+      @(posedge clk);
+      mark = cycle;
+      rst_n_next = 1'b0;
+      repeat (3) @(posedge clk);
+      ready_mode = 0;
+      repeat (lengths[i] - 3) @(posedge clk);
+      rst_n_next = 1'b1;
+      idle(lengths[i] + 10);
+
+      fall = -1;
+      rise = -1;
+      for (longint c = mark; c < mark + 40; c++)
+        if (host_samples.exists(c)) begin
+          if (fall < 0 && !host_samples[c].rst_n) fall = c;
+          if (fall >= 0 && rise < 0 && host_samples[c].rst_n) rise = c;
+        end
+      if (fall < 0 || rise < 0 || rise - fall != longint'(lengths[i])) begin
+        check_fail($sformatf("%s: rst_n seen low from cycle %0d to %0d", what, fall, rise));
+      end else begin
+        if (!host_samples[fall + 2].evt_valid || host_samples[fall + 2].evt_ready)
+          check_fail($sformatf("%s: no answer waiting at host_evt_valid in cycle X + 2", what));
+        if (!host_samples[fall + 2].cfg_ready)
+          check_fail($sformatf("%s: host_cfg_ready low in cycle X + 2", what));
+        if (!host_samples[fall + 3].evt_ready)
+          check_fail($sformatf("%s: host_evt_ready low in cycle X + 3", what));
+        for (longint c = fall + 3; c <= rise + 2; c++) begin
+          if (!host_samples.exists(c)) begin
+            check_fail($sformatf("%s: no host port sample for cycle X + %0d", what, c - fall));
+            continue;
+          end
+          if (host_samples[c].cfg_ready)
+            check_fail($sformatf("%s: host_cfg_ready high in cycle X + %0d, in reset", what, c - fall));
+          if (host_samples[c].evt_valid)
+            check_fail($sformatf("%s: host_evt_valid high in cycle X + %0d, in reset", what, c - fall));
+          if (host_samples[c].evt_valid && host_samples[c].evt_ready)
+            check_fail($sformatf("%s: record transferred in cycle X + %0d, in reset", what, c - fall));
+        end
+      end
+
+      // the held answers are lost, and the top and every tile work again
+      no_stray_answers(what);
+      expect_read(TOP, 16'h0000, 64'(TOP_ID));
+      expect_read(TOP, 16'h0002, 64'd3482);
+      for (int tile = 0; tile < 4; tile++)
+        configure_tile(tile);
+      no_stray_answers(what);
+    end
+    sampling = 0;
+    for (int tile = 0; tile < 4; tile++)
+      feed_tile(tile, 1, 5);
+    idle(400);
+    stop_traffic();
+    check_headers(0);
+    check_top_counters(0, 0, 0);
   endtask
 
   task automatic run_soft_reset();
@@ -1315,6 +1432,8 @@ module rcc_top_tb;
       "ready_toggle": run_ready_toggle();
       "tile_checks": run_tile_checks();
       "wide_windows": run_wide_windows();
+      "reset_port_cycle": run_reset_port_cycle();
+      "bad_packet_behind_read": run_bad_packet_behind_read();
       default: check_fail({"unknown test ", test});
     endcase
 
