@@ -59,11 +59,15 @@ module rcc_cfg_decode #(
   logic [64:0] head_entry;
   logic        spare_valid;
   logic [64:0] spare_entry;
+  logic        skid_ready;
   logic        skid_push;
   logic        skid_pop;
   logic        head_valid_next;
   logic        spare_valid_next;
 
+  // each registered ready or valid output is taken low by the reset too, since it still holds its last
+  // value in the first reset cycle
+  assign host_cfg_ready = skid_ready & rst_n;
   assign skid_push = host_cfg_valid & host_cfg_ready;
 
   always_comb begin
@@ -82,11 +86,11 @@ module rcc_cfg_decode #(
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      host_cfg_ready <= 1'b0;
+      skid_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      host_cfg_ready <= !(head_valid_next & spare_valid_next);
+      skid_ready <= !(head_valid_next & spare_valid_next);
     end
   end
 
@@ -169,7 +173,9 @@ module rcc_cfg_decode #(
     endcase
   end
 
-  assign skid_pop = head_valid & (!access_formed | command_free);
+  // a word that forms an access or ends a packet as bad waits for the command ahead of it, so that a bad
+  // packet is counted only after every earlier packet has been performed
+  assign skid_pop = head_valid & (!(access_formed | bad_packet) | command_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +254,9 @@ module rcc_cfg_decode #(
   logic [31:0] error_count;
   logic [31:0] top_read_data;
   logic [3:0]  soft_reset;
-  logic [3:0]  tile_reset_last;
+  logic [3:0]  tile_request;
+  logic        phy_request;
+  logic        record_stored;
 
   logic        present_tile;
   logic        withdraw_tile;
@@ -311,10 +319,7 @@ module rcc_cfg_decode #(
             record_load = 1'b1;
             command_done = 1'b1;
           end
-        end else if (tile_cfg_valid == 4'b0000 && !tile_reset_last[tile_index]) begin
-          // an access waits out the cycle after its tile's reset was asserted, because a held reset asserted
-          // in the cycle of the write that clears it lasts one cycle, and the tile would accept an access
-          // presented now on its still high cfg_ready and then lose it
+        end else if (tile_cfg_valid == 4'b0000) begin
           present_tile = 1'b1;
         end
       end else if (command_target == TARGET_TOP) begin
@@ -366,13 +371,15 @@ module rcc_cfg_decode #(
   // tile request registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_cfg_valid <= 4'b0000;
+      tile_request <= 4'b0000;
     end else if (tile_accepted || withdraw_tile) begin
-      tile_cfg_valid <= 4'b0000;
+      tile_request <= 4'b0000;
     end else if (present_tile) begin
-      tile_cfg_valid <= 4'b0001 << tile_index;
+      tile_request <= 4'b0001 << tile_index;
     end
   end
+
+  assign tile_cfg_valid = tile_request & {4{rst_n}};
 
   always_ff @(posedge clk) begin
     if (present_tile) begin
@@ -385,11 +392,13 @@ module rcc_cfg_decode #(
   // phy request registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phy_reg_valid <= 1'b0;
+      phy_request <= 1'b0;
     end else begin
-      phy_reg_valid <= phy_issue;
+      phy_request <= phy_issue;
     end
   end
+
+  assign phy_reg_valid = phy_request & rst_n;
 
   always_ff @(posedge clk) begin
     if (phy_issue) begin
@@ -451,14 +460,6 @@ module rcc_cfg_decode #(
     assign tile_reset[tile] = soft_reset[tile] & (reads_open[tile] == 2'd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_reset_last <= 4'b0000;
-    end else begin
-      tile_reset_last <= tile_reset;
-    end
-  end
-
   // top counters
   logic bad_packet_event;
   logic error_event;
@@ -510,13 +511,15 @@ module rcc_cfg_decode #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_valid <= 1'b0;
+      record_stored <= 1'b0;
     end else if (record_load) begin
-      record_valid <= 1'b1;
+      record_stored <= 1'b1;
     end else if (record_ready) begin
-      record_valid <= 1'b0;
+      record_stored <= 1'b0;
     end
   end
+
+  assign record_valid = record_stored & rst_n;
 
   // the kind field is reset as in the merger, because its bit 125 is 1 in every record made here
   always_ff @(posedge clk) begin

@@ -132,6 +132,7 @@ module rcc_event
   end
 
   // output stage, records ahead of a response until it has waited 16 cycles
+  logic                  out_valid;
   logic                  response_first;
   logic                  record_first;
   logic                  advance;
@@ -150,6 +151,9 @@ module rcc_event
   assign answer_address = response_held ? held_address : response_address;
   assign answer_data = response_held ? held_data : response_data;
 
+  // the registered valid is taken low by the reset too, since it still holds its last value in the first reset cycle
+  assign evt_valid = out_valid & !reset;
+
   // evt_ready drives the output stage directly
   assign advance = !evt_valid | evt_ready;
   assign fifo_read = advance & record_first;
@@ -159,10 +163,10 @@ module rcc_event
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      evt_valid <= 1'b0;
+      out_valid <= 1'b0;
       out_response <= 1'b0;
     end else if (advance) begin
-      evt_valid <= response_first | record_first | response_bypass;
+      out_valid <= response_first | record_first | response_bypass;
       out_response <= response_first | response_bypass;
     end
   end

@@ -18,6 +18,13 @@ module rcc_evt_merge #(
   logic [SOURCES-1:0]        head_valid;
   logic [SOURCES-1:0][127:0] head_data;
   logic [SOURCES-1:0]        head_pop;
+  logic [SOURCES-1:0]        skid_ready;
+  logic                      out_valid;
+
+  // each registered ready or valid output is taken low by the reset too, since it still holds its last
+  // value in the first reset cycle
+  assign source_ready = skid_ready & {SOURCES{rst_n}};
+  assign host_evt_valid = out_valid & rst_n;
 
   // receive skid buffers
   for (genvar source = 0; source < SOURCES; source++) begin : gen_skid
@@ -45,11 +52,11 @@ module rcc_evt_merge #(
       if (!rst_n) begin
         head_valid[source] <= 1'b0;
         spare_valid <= 1'b0;
-        source_ready[source] <= 1'b0;
+        skid_ready[source] <= 1'b0;
       end else begin
         head_valid[source] <= head_valid_next;
         spare_valid <= spare_valid_next;
-        source_ready[source] <= !(head_valid_next & spare_valid_next);
+        skid_ready[source] <= !(head_valid_next & spare_valid_next);
       end
     end
 
@@ -110,10 +117,10 @@ module rcc_evt_merge #(
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_evt_valid <= 1'b0;
+      out_valid <= 1'b0;
       last_grant <= INDEX_BITS'(SOURCES - 1);
     end else if (advance) begin
-      host_evt_valid <= grant_found;
+      out_valid <= grant_found;
       if (grant_found) begin
         last_grant <= grant;
       end

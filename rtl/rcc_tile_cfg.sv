@@ -60,6 +60,7 @@ module rcc_tile_cfg #(
   logic [80:0] head_entry;
   logic        spare_valid;
   logic [80:0] spare_entry;
+  logic        skid_ready;
   logic        skid_push;
   logic        skid_pop;
   logic        head_valid_next;
@@ -67,6 +68,8 @@ module rcc_tile_cfg #(
   logic [80:0] head_entry_next;
   logic [80:0] spare_entry_next;
 
+  // the registered ready is taken low by the reset too, since it still holds its last value in the first reset cycle
+  assign cfg_ready = skid_ready & !reset;
   assign skid_push = cfg_valid & cfg_ready;
 
   // the entries take the port through the same next-state logic as the valid bits, so that a simulator
@@ -98,11 +101,11 @@ module rcc_tile_cfg #(
     if (reset) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      cfg_ready <= 1'b0;
+      skid_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      cfg_ready <= !(head_valid_next & spare_valid_next);
+      skid_ready <= !(head_valid_next & spare_valid_next);
     end
   end
 
@@ -236,7 +239,8 @@ module rcc_tile_cfg #(
   end
 
   assign clear_write = clearing & !reset;
-  assign cfg_clearing = clearing;
+  // high in the first reset cycle as well, before the reset has set the sequencer
+  assign cfg_clearing = clearing | reset;
 
   // responses
   logic [15:0] read_address;
