@@ -455,11 +455,11 @@ Behaviour at the ports
    * - item
      - assumed
    * - SOP rule
-     - At most one SOP in any two consecutive cycles on each channel. An SOP in the cycle after an accepted SOP is dropped and counted. It ends the open packet, and its words are ignored until the next accepted SOP.
+     - At most one SOP in any two consecutive cycles on each channel. An SOP in the cycle after an accepted SOP is dropped and counted. It ends the open packet, whose header, if incomplete, is cut short, and its words are ignored until the next accepted SOP.
    * - reset
      - ``rst_n`` comes from our reset pipeline, synchronous to ``clk``, and is low while our block is in reset, with ``clk`` running. ``chN_valid`` and ``reg_rvalid`` are low while it is low.
    * - register port
-     - ``reg_valid`` is a one-cycle pulse per access, with ``reg_write``, ``reg_addr`` and ``reg_wdata``. One read is open at a time. ``reg_rvalid`` is high for one cycle, 1 to 8 cycles after a read's ``reg_valid``, with ``reg_rdata``. A read not answered within 32 cycles is ended with an error record, and a later ``reg_rvalid`` is ignored.
+     - ``reg_valid`` is a one-cycle pulse per access, with ``reg_write``, ``reg_addr`` and ``reg_wdata``. One read is open at a time. ``reg_rvalid`` is high for one cycle, 1 to 8 cycles after a read's ``reg_valid``, with ``reg_rdata``. A read not answered within 28 cycles of the PHY's ``reg_valid`` is ended with an error record, and a later ``reg_rvalid`` is ignored.
 
 Open questions
 --------------

@@ -184,7 +184,7 @@ Pin timing: outputs valid 420 ps after ``clk`` at SS and held 80 ps at FF; input
 Receive streams
 ===============
 
-A word is taken when ``valid`` is high. A packet starts at a word with ``sop`` and ends at a word with ``eop`` (one word may carry both). Word w holds bytes 32w to 32w + 31. An SOP in the cycle after an accepted SOP on the same channel is dropped and counted (``drop_sop``). It ends the open packet, and its own words are ignored until the next accepted SOP. Words outside a packet are ignored.
+A word is taken when ``valid`` is high. A packet starts at a word with ``sop`` and ends at a word with ``eop`` (one word may carry both). Word w holds bytes 32w to 32w + 31. An SOP in the cycle after an accepted SOP on the same channel is dropped and counted (``drop_sop``). It ends the open packet, whose header, if incomplete, is cut short, and its own words are ignored until the next accepted SOP. Words outside a packet are ignored.
 
 Header layout
 -------------
@@ -199,7 +199,7 @@ A header is complete at the word holding its last header byte, or at EOP if that
 #. DestQP[23:8] differs from the direction's QPN base, or the map entry of DestQP[7:0] is invalid: untracked.
 #. Otherwise tracked, with index = map entry. A request (0x00 to 0x0C, 0x13, 0x14, 0x16, 0x17) is checked by the responder rules on context (index XOR 1), a response (0x0D to 0x12) by the requester rules on context (index).
 
-A MALFORMED record carries the fields the header holds, 0 for those it lacks, and the map index only when the entry is valid and the base matches (else 0). Its ``npsn`` field is 0, and the header is counted in neither ``hdr_checked`` nor ``untracked``. It takes a slot like any header.
+A MALFORMED record carries the fields the header holds, 0 for those it lacks, and the map index only when the header holds its DestQP, the entry is valid and the base matches (else 0). Its ``npsn`` field is 0, and the header is counted in neither ``hdr_checked`` nor ``untracked``. It takes a slot like any header.
 
 QP map and connections
 ----------------------
@@ -276,7 +276,7 @@ Reserved bits are written as 0 by the host. They are stored as written and never
 Checking rules
 ==============
 
-PSNs compare mod 2^24: a is ahead of b when (a - b) mod 2^24 lies in [1, 2^23). Each slot updates at most one context and gives at most one record. A context with ``en`` = 0 is neither checked nor updated, and the header is counted as untracked. Otherwise the header is counted in ``hdr_checked0`` or ``hdr_checked1`` by its direction.
+PSNs compare mod 2^24: a is ahead of b when (a - b) mod 2^24 lies in [1, 2^23), and behind b when b is ahead of a. Each slot updates at most one context and gives at most one record. A context with ``en`` = 0 is neither checked nor updated, and the header is counted as untracked. Otherwise the header is counted in ``hdr_checked0`` or ``hdr_checked1`` by its direction.
 
 Requests (responder rules)
 --------------------------
@@ -285,7 +285,7 @@ A request with PSN p consumes N PSNs: 1, or for a READ request (0x0C) max(1, cei
 
 * p == ``npsn`` (new): ``npsn`` := p + N, ``goback`` := 0. The opcode order is checked: First (0x00, 0x06) needs ``!in_msg``, Middle and Last (0x01 to 0x03, 0x07 to 0x09, 0x16) need ``in_msg``, Only (0x04, 0x05, 0x0A, 0x0B, 0x17), READ (0x0C) and atomics (0x13, 0x14) need ``!in_msg``; a miss gives OPSEQ. ``in_msg`` := 1 after First or Middle, else 0. ``msn`` += 1 on Last, Only, READ and atomics. If ``una`` == ``npsn`` before the update, ``sent_tick`` := timestamp and ``tmo_flagged`` := 0. A READ with ``!rd_pend`` sets ``rd_pend`` := 1 and ``rd_psn`` := p.
 * p ahead of ``npsn``: REQ_GAP, then the same updates as a new request from p. The opcode order is not checked, because the lost packets make it meaningless.
-* p behind ``npsn`` (duplicate): counted in ``dup_req``, no record unless below, ``goback`` := 1. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, p ahead of ``rtx_psn`` clears ``rtx_pend`` and gives RTX_BAD unless ``nak_goback`` (the requester was already going back when the NAK passed, so its retransmission need not restart at the NAKed PSN), and p behind ``rtx_psn`` is an older copy that changes neither. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
+* any other p (duplicate): counted in ``dup_req``, no record unless below, ``goback`` := 1. If ``rtx_pend``, p == ``rtx_psn`` clears ``rtx_pend``, p ahead of ``rtx_psn`` clears ``rtx_pend`` and gives RTX_BAD unless ``nak_goback`` (the requester was already going back when the NAK passed, so its retransmission need not restart at the NAKed PSN), and any other p is an older copy that changes neither. Every duplicate sets ``sent_tick`` := timestamp and ``tmo_flagged`` := 0.
 
 Responses (requester rules)
 ---------------------------
@@ -309,7 +309,7 @@ For a response with PSN p, let d = (p - ``una``) mod 2^24 and n = (``npsn`` - ``
 Timeouts
 --------
 
-A scanner slot on context j (j from 0 to 255, cyclic, bank j[7]) gives TIMEOUT and sets ``tmo_flagged`` when ``en``, ``una`` != ``npsn``, ``tmo_code`` c != 0, ``!tmo_flagged``, c + ``TMO_SHIFT`` < 32 and (timestamp - ``sent_tick``) mod 2^32 >= 2^(c + ``TMO_SHIFT``). The timestamp a slot uses is the value at the ``timestamp`` port in its R cycle.
+A scanner slot on context j (j from 0 to 255, cyclic, bank j[7]) gives TIMEOUT and sets ``tmo_flagged`` when ``en``, ``una`` != ``npsn``, ``tmo_code`` c != 0, ``!tmo_flagged``, c + ``TMO_SHIFT`` < 32 and (timestamp - ``sent_tick``) mod 2^32 >= 2^(c + ``TMO_SHIFT``). The timestamp a slot uses is the value at the ``timestamp`` port in its I cycle.
 
 Event record
 ============
@@ -434,7 +434,7 @@ Host packets
      - [63:0]
      - write data (writes only)
 
-A read is one word and a write two. A packet with another op, target 6 or 7, or another length is discarded and counted in ``BAD_PACKET``. Packets are decoded in order, and a bad packet is counted only once every packet before it has been performed. The decoder passes tile accesses to ``cfg_`` of the target tile. For the PHY, address bits [15:8] must be 0 and write data is ``[31:0]``. A top or PHY read occupies the decoder until it is answered: a PHY read not answered within 32 cycles of its ``reg_valid`` gives an error record, and a late ``reg_rvalid`` is ignored.
+A read is one word and a write two. A packet with another op, target 6 or 7, or another length is discarded and counted in ``BAD_PACKET``. Packets are decoded in order, and a bad packet is counted only once every packet before it has been performed. The decoder passes tile accesses to ``cfg_`` of the target tile. For the PHY, address bits [15:8] must be 0 and write data is ``[31:0]``. A top or PHY read occupies the decoder until it is answered: a PHY read not answered within 28 cycles of the PHY's ``reg_valid`` gives an error record, and a late ``reg_rvalid`` is ignored.
 
 Tile registers
 --------------
@@ -496,6 +496,8 @@ Counters are 32 bits in [31:0], saturate at 2^32 - 1, and are cleared by any wri
 Top registers (target 4)
 ------------------------
 
+Registers are 64 bits, unused bits read 0 and writes to them are ignored.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 66
@@ -508,10 +510,10 @@ Top registers (target 4)
      - [7:0] tile count (4), [25:16] QP count per tile (256)
    * - 0x0001 SOFT_RESET
      - RW
-     - [3:0], 1 holds that tile in reset; reset 0; a read returns the value written
+     - [3:0], 1 holds that tile in reset; reset 0; a read returns [3:0] as written
    * - 0x0002 TICK_DIV
      - RW
-     - [15:0], a tick every N cycles, 0 acts as 1; reset 3482; a write restarts the divider
+     - [15:0], a tick every N cycles, 0 acts as 1; reset 3482; a write keeps the divider's count, so the next tick comes N cycles after the previous one, or in the next cycle if N cycles have already passed, and every later tick N cycles after the one before
    * - 0x0003 TIME
      - RO
      - [31:0] time stamp
@@ -552,13 +554,13 @@ Ordering and collisions
    * - configuration access and scanner for an idle slot
      - the configuration access goes first
    * - map or register write and headers in flight
-     - a write taken at ``cfg_`` in cycle T into an empty skid buffer is performed in cycle T + 1, later behind queued accesses, and holds for every header whose I stage is in cycle T + 2 or later; a header whose I stage comes earlier sees the old entry. A header's record leaves at ``evt_`` 5 cycles after its I stage while ``evt_ready`` is high.
+     - a write taken at ``cfg_`` in cycle T into an empty skid buffer is performed in cycle P = T + 1, later behind queued accesses. A map or ``QPN_BASE`` write holds for every header whose I stage is in P + 1 or later, a ``PARAM`` write for every header whose I stage is in P or later and every scanner slot whose I stage is in P - 1 or later; earlier headers and slots see the old value. A header's record leaves at ``evt_`` 5 cycles after its I stage while ``evt_ready`` is high.
    * - read response and violation record at ``evt_``
      - records first; a response that has waited 16 cycles goes next; with an empty FIFO it goes at once
    * - two reads at one tile's response buffer
      - the buffer is reserved when a read is accepted and released when its response transfers on ``evt_``; a second read waits at the head of the ``cfg_`` skid buffer, with accesses behind it, so both are answered in order
-   * - record FIFO full
-     - the new record is dropped and counted in ``lost_records`` and its class counter; the next record written has lost = 1
+   * - record FIFO full (eight records at the start of the cycle)
+     - the new record is dropped, even if one leaves the FIFO in that cycle, and counted in ``lost_records`` and its class counter; the next record written has lost = 1. The tile holds at most nine records with its output stage.
    * - two or more sources at the merger
      - round-robin over tiles 0 to 3 and the decoder, the priority starting after the last source served; each source's records stay in order, order between sources is free
    * - two top or PHY reads
@@ -570,7 +572,7 @@ Ordering and collisions
    * - any access to a tile whose ``SOFT_RESET`` bit is set (top)
      - completed by the decoder: a write discarded and counted in ``DISCARDED``, a read answered with an error record (kind 3, source 0, that tile's id) and counted in ``ERRORS``
    * - context access to a clearing tile (top)
-     - completed by the decoder in the same way; the decoder treats a tile as clearing from a write that sets its ``SOFT_RESET`` bit (and from top reset) until it has seen ``cfg_clearing`` high and then low, or until a write clears the bit of a held reset that was never asserted
+     - completed by the decoder in the same way. This holds for every access at 0x8000 to 0xFFFF, the unmapped addresses among them, which then give the decoder's error record, counted in ``ERRORS``, rather than the tile's. The decoder treats a tile as clearing from a write that sets its ``SOFT_RESET`` bit (and from top reset) until it has seen ``cfg_clearing`` high and then low, or until a write clears the bit of a held reset that was never asserted
    * - map or register access to a clearing tile (top)
      - passed to the tile and performed
    * - access to a tile in reset (tile level)
@@ -582,7 +584,7 @@ Ordering and collisions
    * - header during reset
      - ignored, not counted
    * - header during the clear
-     - dropped and counted in ``drop_clear``, when its record leaves the extractor while ``cfg_clearing`` is high
+     - dropped and counted in ``drop_clear`` when ``cfg_clearing`` is high in the cycle after its last header word is at the rx port
    * - records and responses at a tile reset
      - those still in the tile are discarded, those in the merger are delivered, so the host sees a prefix of the tile's records
    * - read accepted by a tile before a write that sets its ``SOFT_RESET`` bit (top)
