@@ -11,11 +11,11 @@ puts [format "route: global saved, setup WNS %.1f ps TNS %.1f ps at slow, hold W
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
 
-# last round in a session of its own
-# the second round's legalization and incremental route, in the session of the first, left the release run's
-# tile at -130 ps with 50 pins over the slew limit, and a third round in that session at -51 ps; the same round
-# on the saved database, in a new session, ended at +9.4 ps with none
-repair_round 3 $reports
+# second round in a session of its own
+# a second round in the session of the first lost its gain in the legalization and incremental route that close
+# it (-130 ps, 50 pins over the slew limit), and on another netlist its incremental route stopped at GRT-0232;
+# a round on the saved database, in a new session, took the release run's stage to +9.4 ps with no slew violation
+repair_round 2 $reports
 report_design_area
 write_db $::env(STAGE_OUT)
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \

@@ -18,5 +18,4 @@ puts [format "route: global, setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1
   [sta::worst_slack -corner fast -min]]
 
 repair_round 1 $reports
-repair_round 2 $reports
 write_db $::env(STAGE_OUT)
