@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements for ordinary operation, limits and mode changes, and budgets. A second review added R14 to R16, and a review of the soft reset after RTL freeze added R17.
+The plan was reviewed against the requirements for ordinary operation, limits and mode changes, and budgets. A second review added R14 to R16, a review of the soft reset after RTL freeze added R17, and R18 and R19 were found in the released RTL.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,16 @@ The plan was reviewed against the requirements for ordinary operation, limits an
      - high
      - the decoder counts each tile's open reads and asserts a set soft reset only once every answer has left the tile; a clearing write before then cancels it
      - top ``test=soft_reset_read`` (read then reset in the next host cycle, an answer held in the tile by header load, a cancel, ``host_evt_ready`` held low)
+   * - R18
+     - A tile's ``cfg_ready`` and ``evt_valid`` are registers that its reset clears, so in its first reset cycle they still show their last value. A configuration write presented then is taken and lost, and a waiting record transfers while the tile is in reset. The top's ``host_cfg_ready`` and ``host_evt_valid`` do the same in the top's first reset cycle.
+     - high
+     - every registered ready or valid output is also taken low by the reset of the logic behind it, and ``cfg_clearing`` is high from the first reset cycle
+     - tile ``test=reset_port_cycle`` (resets of 1, 2 and 4 cycles), top ``test=reset_port_cycle``
+   * - R19
+     - With ``host_evt_ready`` low, a read of ``BAD_PACKET`` waits in the command register for the holding register while the parser goes on, so a bad packet sent after the read is counted first and the read answers 1 for 0.
+     - medium
+     - a word that ends a packet as bad waits for the command ahead of it, as a word that forms an access does
+     - top ``test=bad_packet_behind_read``
 
 Test plan
 =========
@@ -132,6 +142,8 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
      - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
    * - ``test=map_read_behind_wait``
      - for each map, in the clear after a reset, a map read behind a context write that waits at the head of the skid buffer, with a register read held at the port whose address names another map entry; the map read is answered with its own entry once the clear ends, and the context write is read back; then map writes swept from 6 cycles before to 2 cycles after a header's lookup (rows 0, 92 and 255 of both maps, indexes 0 and 255, valid and invalid entries, queue waits 0 to 2, both directions on one row, neighbouring rows and a read of the other map in the lookup cycle), each record 5 cycles after its lookup; random map reads and writes under traffic; ``cfg_addr`` and data at random while ``cfg_valid`` is low
+   * - ``test=reset_port_cycle``
+     - resets of 1, 2 and 4 cycles, each with a map write presented from the first reset cycle and held until taken, then with two read answers held by ``evt_ready`` low and ``evt_ready`` raised in the first reset cycle; ``cfg_ready`` and ``evt_valid`` low and ``cfg_clearing`` high in every reset cycle, the write taken after the reset and read back, no record transferred in reset and no held answer delivered later
    * - ``test=workload``
      - one-word headers on both directions at one SOP every two cycles on contexts 104 to 151 (both banks), ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
@@ -163,6 +175,10 @@ The top bench (``rcc_top``) runs:
      - a tile read followed in the next host cycle by the write of that tile's ``SOFT_RESET`` bit, answered once; a read held in the tile by header load while the bit is set, with accesses in that window completed by the decoder; a cancel before the answer, with the tile's state and counters kept; ``host_evt_ready`` held low while the answer waits
    * - ``test=wide_windows``
      - on all four tiles, one response each (ACK, READ First and Middle) that moves una by 2^23 - 1, 2^23 - 256, 2^23 or 2^24 - 2 on contexts with a flagged timeout, records, counters and ``sent_tick`` against the model
+   * - ``test=reset_port_cycle``
+     - top resets of 4 and 7 cycles with an answer waiting at ``host_evt_valid``, one in the merger and ``host_cfg_ready`` high, ``host_evt_ready`` raised in the first reset cycle; both ports low and no record transferred in every cycle in which the top is in reset, the held answers lost, registers, tile set-up, traffic and counters correct after it
+   * - ``test=bad_packet_behind_read``
+     - four ID reads and a ``BAD_PACKET`` read held by ``host_evt_ready`` low, then a bad packet; the read answers 0 and a later read 1
    * - ``test=tile_checks``
      - every map entry of every tile from reset, then after all ones, valid with index 0, a pattern written upwards and downwards, and every entry valid with its own row and with the complement of its row as index; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
 
