@@ -60,8 +60,7 @@
       "+test=ready_toggle",
       "+test=read_during_burst",
       "+test=back_to_back_reads",
-      "+test=map_read_behind_wait",
-      "+test=reset_port_cycle"
+      "+test=map_read_behind_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,8 +55,7 @@
       "+test=bad_packets",
       "+test=tile_checks",
       "+test=wide_windows",
-      "+test=reset_port_cycle",
-      "+test=bad_packet_behind_read"
+      "+test=reset_port_cycle"
     ]
   },
   "spec": "doc/spec.rst",

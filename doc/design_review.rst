@@ -102,12 +102,12 @@ The plan was reviewed against the requirements for ordinary operation, limits an
      - A tile's ``cfg_ready`` and ``evt_valid`` are registers that its reset clears, so in its first reset cycle they still show their last value. A configuration write presented then is taken and lost, and a waiting record transfers while the tile is in reset. The top's ``host_cfg_ready`` and ``host_evt_valid`` do the same in the top's first reset cycle.
      - high
      - every registered ready or valid output is also taken low by the reset of the logic behind it, and ``cfg_clearing`` is high from the first reset cycle
-     - tile ``test=reset_port_cycle`` (resets of 1, 2 and 4 cycles), top ``test=reset_port_cycle``
+     - tile ``test=first_cycle_after_reset`` (resets of 1, 2 and 4 cycles), top ``test=reset_port_cycle``
    * - R19
      - With ``host_evt_ready`` low, a read of ``BAD_PACKET`` waits in the command register for the holding register while the parser goes on, so a bad packet sent after the read is counted first and the read answers 1 for 0.
      - medium
      - a word that ends a packet as bad waits for the command ahead of it, as a word that forms an access does
-     - top ``test=bad_packet_behind_read``
+     - top ``test=bad_packets``
 
 Test plan
 =========
@@ -131,7 +131,7 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
    * - ``test=reset_mid_traffic``
      - tile ``rst_n`` during marked traffic on both directions and configuration; every register at its reset value, and all 512 map entries read from reset, then after writing all ones, valid with index 0, a pattern upwards and downwards, and every entry valid with its own row and with the complement of its row as index
    * - ``test=first_cycle_after_reset``
-     - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before; then every lane of all 256 contexts written with an open window, an untracked ACK inside every window as the last header, a second reset, and all 768 lanes read back as 0
+     - context write and read, map write and header in the first cycle after reset ends; ``cfg_clearing`` falls 129 cycles after ``rst_n`` (port register and 128 rows) and no context read is answered before; then every lane of all 256 contexts written with an open window, an untracked ACK inside every window as the last header, a second reset, and all 768 lanes read back as 0; then resets of 1, 2 and 4 cycles, each with a map write presented from the first reset cycle and held until taken, then with two read answers held by ``evt_ready`` low and ``evt_ready`` raised in the first reset cycle; ``cfg_ready`` and ``evt_valid`` low and ``cfg_clearing`` high in every reset cycle, the write taken after the reset and read back, no record transferred in reset and no held answer delivered later
    * - ``test=evt_backpressure``
      - ``evt_ready`` low through a violation burst, lost flag and counter, a read answered
    * - ``test=ready_toggle``
@@ -142,8 +142,6 @@ The tile bench (``rcc_tile``) runs the following. Random traffic on a connection
      - two context reads accepted in consecutive cycles while six records hold the output, a write taken behind them and the next access refused; after release the order is record, answer, five records, answer
    * - ``test=map_read_behind_wait``
      - for each map, in the clear after a reset, a map read behind a context write that waits at the head of the skid buffer, with a register read held at the port whose address names another map entry; the map read is answered with its own entry once the clear ends, and the context write is read back; then map writes swept from 6 cycles before to 2 cycles after a header's lookup (rows 0, 92 and 255 of both maps, indexes 0 and 255, valid and invalid entries, queue waits 0 to 2, both directions on one row, neighbouring rows and a read of the other map in the lookup cycle), each record 5 cycles after its lookup; random map reads and writes under traffic; ``cfg_addr`` and data at random while ``cfg_valid`` is low
-   * - ``test=reset_port_cycle``
-     - resets of 1, 2 and 4 cycles, each with a map write presented from the first reset cycle and held until taken, then with two read answers held by ``evt_ready`` low and ``evt_ready`` raised in the first reset cycle; ``cfg_ready`` and ``evt_valid`` low and ``cfg_clearing`` high in every reset cycle, the write taken after the reset and read back, no record transferred in reset and no held answer delivered later
    * - ``test=workload``
      - one-word headers on both directions at one SOP every two cycles on contexts 104 to 151 (both banks), ``FIGURE header_rate_mps`` and ``FIGURE header_latency_cycles``
 
@@ -168,7 +166,7 @@ The top bench (``rcc_top``) runs:
    * - ``test=single_word_gaps``
      - one-word packets with idle gaps on every channel
    * - ``test=bad_packets``
-     - bad op, target and length, bad top and PHY addresses, ``BAD_PACKET`` and ``ERRORS``
+     - bad op, target and length, bad top and PHY addresses, ``BAD_PACKET`` and ``ERRORS``; then four ID reads and a ``BAD_PACKET`` read held by ``host_evt_ready`` low, followed by a bad packet, the read answering 0 and a later read 1
    * - ``test=workload``
      - sustained traffic on all links, ``FIGURE header_rate_mps`` from the tiles' counters, activity for power
    * - ``test=soft_reset_read``
@@ -177,8 +175,6 @@ The top bench (``rcc_top``) runs:
      - on all four tiles, one response each (ACK, READ First and Middle) that moves una by 2^23 - 1, 2^23 - 256, 2^23 or 2^24 - 2 on contexts with a flagged timeout, records, counters and ``sent_tick`` against the model
    * - ``test=reset_port_cycle``
      - top resets of 4 and 7 cycles with an answer waiting at ``host_evt_valid``, one in the merger and ``host_cfg_ready`` high, ``host_evt_ready`` raised in the first reset cycle; both ports low and no record transferred in every cycle in which the top is in reset, the held answers lost, registers, tile set-up, traffic and counters correct after it
-   * - ``test=bad_packet_behind_read``
-     - four ID reads and a ``BAD_PACKET`` read held by ``host_evt_ready`` low, then a bad packet; the read answers 0 and a later read 1
    * - ``test=tile_checks``
      - every map entry of every tile from reset, then after all ones, valid with index 0, a pattern written upwards and downwards, and every entry valid with its own row and with the complement of its row as index; all counters from reset; then marked traffic from one reference model per tile on all eight channels, with SOPs dropped by the SOP rule, every record checked but for its time stamp; timeouts of outstanding contexts at a short and a long code with ``TICK_DIV`` 1; counters and context lanes read against the models, ``sent_tick`` at a common distance from the model's within 3 ticks
 

@@ -1803,13 +1803,15 @@ module rcc_tile_tb;
       "checks": run_checks();
       "timeout_wrap": run_timeout_wrap();
       "reset_mid_traffic": run_reset_mid_traffic();
-      "first_cycle_after_reset": run_first_cycle_after_reset();
+      "first_cycle_after_reset": begin
+        run_first_cycle_after_reset();
+        run_reset_port_cycle();
+      end
       "evt_backpressure": run_backpressure();
       "ready_toggle": run_ready_toggle();
       "read_during_burst": run_read_during_burst();
       "back_to_back_reads": run_back_to_back_reads();
       "map_read_behind_wait": run_map_read_behind_wait();
-      "reset_port_cycle": run_reset_port_cycle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (latency_valid && min_latency <= max_latency) begin

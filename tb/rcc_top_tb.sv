@@ -1423,7 +1423,10 @@ module rcc_top_tb;
     case (test)
       "workload": run_workload();
       "single_word_gaps": run_single_word_gaps();
-      "bad_packets": run_bad_packets();
+      "bad_packets": begin
+        run_bad_packets();
+        run_bad_packet_behind_read();
+      end
       "reset_mid_traffic": run_reset_mid_traffic();
       "first_cycle_after_reset": run_first_cycle_after_reset();
       "soft_reset": run_soft_reset();
@@ -1433,7 +1436,6 @@ module rcc_top_tb;
       "tile_checks": run_tile_checks();
       "wide_windows": run_wide_windows();
       "reset_port_cycle": run_reset_port_cycle();
-      "bad_packet_behind_read": run_bad_packet_behind_read();
       default: check_fail({"unknown test ", test});
     endcase
 
