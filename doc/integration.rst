@@ -34,12 +34,12 @@ Clock
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It enters the two-flop synchronizer, which passes both assertion and release, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least 4 cycles. Its constraint is a maximum delay of one period from the pin to the synchronizer's first stage, with no hold check.
+``rst_n`` is asynchronous and active low. It enters the two-flop synchronizer, which passes both assertion and release, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least 4 cycles. With ``rst_n`` low in cycles X to Y - 1, as sampled at the clock edges, the block is in reset in cycles X + 3 to Y + 2, and ``host_cfg_ready`` and ``host_evt_valid`` are low in each of them. Its constraint is a maximum delay of one period from the pin to the synchronizer's first stage, with no hold check.
 
 Host port budgets
 -----------------
 
-Delays are given from the mean clock arrival at the block's registers, with a minimum of 0 ps on every port. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF. ``host_cfg_ready`` is registered. ``host_evt_ready`` drives the output stage directly.
+Delays are given from the mean clock arrival at the block's registers, with a minimum of 0 ps on every port. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF. ``host_cfg_ready`` and ``host_evt_valid`` are registers, each taken low by the registered reset through one gate. ``host_evt_ready`` drives the output stage directly.
 
 .. list-table::
    :header-rows: 1

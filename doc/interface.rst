@@ -33,7 +33,7 @@ All ports are on the south edge at the spine.
    * - ``host_cfg_ready``
      - out
      - 1
-     - registered, two-entry skid buffer behind it
+     - a register taken low by the reset, two-entry skid buffer behind it
    * - ``host_cfg_data``
      - in
      - 64
@@ -107,7 +107,7 @@ All ports are on the spine-facing edge, in the order of the specification's floo
    * - ``cfg_ready``
      - out
      - 1
-     - registered, two-entry skid buffer behind it
+     - a register taken low by the reset, two-entry skid buffer behind it
    * - ``cfg_addr``, ``cfg_wdata``
      - in
      - 16, 64
@@ -115,7 +115,7 @@ All ports are on the spine-facing edge, in the order of the specification's floo
    * - ``cfg_clearing``
      - out
      - 1
-     - registered, 1 in reset and until the context clear ends
+     - 1 in reset and until the context clear ends
    * - ``evt_valid``, ``evt_data``
      - out
      - 1, 128

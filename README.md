@@ -44,13 +44,14 @@ Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of 
 
 ## RTL freeze
 
-The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. Three such changes have been made:
+The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason from a report, a review or a failing test in its commit message. Four such changes have been made:
 
 | commit | change | reason |
 |---|---|---|
 | 8c24613 | QP map read address registered a cycle ahead, decoded one-hot | the tile's sign-off slack report showed the map read path 63 ps short at SS (runs/tile_map_read.rst); the tile stays cycle-exact at its ports (sequential equivalence against the frozen RTL, every bench run) |
 | 6588b0f | kind field of the records held in the decoder and the merger reset | `signoff` rtl:registers of the top reported `u_evt_merge.host_evt_data[125]`, whose source bit is constant and which synthesis had replaced by that constant |
 | 35ac6c1 | a tile's soft reset waits for the answers to the reads the tile has accepted | a read accepted by a tile in the cycle before its soft reset was never answered (design review R17, top `test=soft_reset_read`) |
+| d45166e | every registered ready or valid output (tile `cfg_ready`, `evt_valid`; top `host_cfg_ready`, `host_evt_valid`, the decoder's and merger's internal ones) is also taken low by the reset of the logic behind it, and `cfg_clearing` is high from the tile's first reset cycle; a word that ends a host packet as bad waits for the command ahead of it | in the first reset cycle a tile took a configuration write and lost it, and gave a record, and the top's ports did the same; a bad packet behind a waiting read of `BAD_PACKET` was counted before the read took its value (design review R18 and R19; tile `test=first_cycle_after_reset`, top `test=reset_port_cycle` and `test=bad_packets` fail on the RTL before it) |
 
 ## Layout of the repository
 
