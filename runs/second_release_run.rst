@@ -1,0 +1,38 @@
+===================
+Second release run
+===================
+
+The second release run builds the RTL of d45166e, which mends R18 and R19 of the design review, with one ``make signoff`` from a clean clone and an empty build folder, as the first release run did. Detailed routing and the ECO routes run at 12 threads, every other stage at 4.
+
+First attempt
+=============
+
+The first attempt was started on 4c090f7, whose RTL and design descriptions are those of d45166e, at 04:20 UTC. Synthesis gave 30,101 cells (30,096 for the release), and the floorplan a core of 54.49 x 210.87 um at 56.0%. Placement ended at +75.1 ps of setup and the clock tree at +34.8 ps of setup and +3.3 ps of hold after repair. The global route stage then stopped at 05:41 in its second repair round::
+
+  route: global, setup WNS 11.4 ps TNS 0.0 ps at slow, hold WNS -22.2 ps at fast
+  route: global after repair 1, setup WNS -59.4 ps TNS -131.9 ps at slow, hold WNS 3.3 ps TNS 0.0 ps at fast, 70 slew violations
+  [INFO RSZ-0034] Found 50 slew violations.
+  [INFO RSZ-0039] Resized 21 instances.
+  [INFO RSZ-0038] Inserted 65 buffers in 40 nets.
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  Error: tile_global_route.tcl, 21 GRT-0232
+
+The first global route had needed four extra iterations to end without overflow, at 43.8% of the resources (M3 77.5%, M6 3.3%). The first round's hold repair, on 3,951 endpoints that were at most 22.2 ps short, grew the cell area by 4.8%, and its legalization moved cells by 18,399 um in all and raised the wire length by 7%. The incremental route that closes the second round then left 62 gcells with horizontal overflow of 1 or 2 tracks (68 in all), every one of them between x = 44 and 54 um and y = 200 and 211 um, the north end of the east edge, where the 259 ``rx0_`` pins enter on M4 and their port registers sit. The stage wrote no database, so ``make signoff`` went on to the tile's sign-off without a layout and was stopped.
+
+A second round in the session of the first had already been seen to lose its gain in the legalization and incremental route that close it, while the same round run on the saved database in a session of its own kept it (runs/release_run.rst, Weakness). Commit aacc131 therefore ends the first session after one round and runs the second round in the second session. The same change was run beside the attempt, in a scratch folder on a copy of its clock tree database, with ``-allow_congestion`` on the incremental routes so that the overflow could be read if it stayed; it gave the same lines as the attempt below, with no overflow.
+
+Second attempt
+==============
+
+The second attempt went on in the same clone at 05:43 UTC on aacc131. The stage keys kept synthesis, floorplan, placement and the clock tree, and ran the global route again::
+
+  route: global after repair 1, setup WNS -59.4 ps TNS -131.9 ps at slow, hold WNS 3.3 ps TNS 0.0 ps at fast, 70 slew violations
+  route: global saved, setup WNS -59.4 ps TNS -131.9 ps at slow, hold WNS 3.3 ps at fast, 70 slew violations
+  [INFO RSZ-0034] Found 50 slew violations.
+  [INFO RSZ-0039] Resized 21 instances.
+  [INFO RSZ-0038] Inserted 65 buffers in 40 nets.
+  route: global after repair 2, setup WNS 15.9 ps TNS 0.0 ps at slow, hold WNS -1.2 ps TNS -1.2 ps at fast, 0 slew violations
+
+The second round makes the same repairs as in the first attempt, and its legalization and incremental route in a new session end without overflow, at +15.9 ps of setup and no slew violation. The first session took 31 minutes and the second 2, where the first attempt's second round had run 45 minutes before it stopped.
+
+While the tile was routed, CI on ba03fc1 failed in ``signoff``'s design check of both levels (``bench/runs: 13 runs (at most 12)``), because each of the new bench runs had been given a run of its own. Commit 36ee48e puts the tile's new checks into the run ``first_cycle_after_reset`` and the top's ``BAD_PACKET`` check into ``bad_packets``, which gives 12 runs at each level. The clone was moved to 36ee48e at 06:44 UTC, during the tile's detailed route. That commit changes only the bench, the bench lists of the design descriptions and the documents. The tile's synthesis key had been taken with the longer bench list, but synthesis reads only the description's file list, which is the same, and a synthesis of the tile from the checkout of 36ee48e in a scratch folder gave a netlist identical byte for byte to the build's (SHA-1 66f14951).

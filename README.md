@@ -8,13 +8,15 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 ## Status
 
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). Every layout figure in this section and in the table is of release 1.0, whose RTL is that before d45166e. The second release run rebuilds both levels from the new RTL and is in progress (runs/second_release_run.rst), so the RTL at the head of this repository is not yet signed off. CI (`make ci`, with the bench, coverage and mutants at both levels) passes on it.
+
 Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
 
 `signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and three on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
 signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
-The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Two commits after the release address it, and neither has been through a release run: 70ab246 runs a third round in a session of its own, after which the stage ends at +9.4 ps with no slew violation, and e097835 lets the ECO mend slew by faster flavours of the drivers before it buffers. On a copy of the release run's clock tree database the tile then closes in its ECO with every wire kept, about 3 hours sooner, and gives SIGNOFF PASS with setup +5.0 ps and hold +2.0 ps (runs/release_run.rst, Weakness).
+The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Two commits after the release address it, and neither has been through a release run: 70ab246 runs a third round in a session of its own, after which the stage ends at +9.4 ps with no slew violation, and e097835 lets the ECO mend slew by faster flavours of the drivers before it buffers. On a copy of the release run's clock tree database the tile then closes in its ECO with every wire kept, about 3 hours sooner, and gives SIGNOFF PASS with setup +5.0 ps and hold +2.0 ps (runs/release_run.rst, Weakness). On the new RTL the second round, still in the session of the first, stopped at a routing overflow, and commit aacc131 moves it into the second session, so the stage now runs one round in each (runs/second_release_run.rst).
 
 After the release, commit 6d5f33a makes the slew stage skip pins at a constant value, which the timer does not judge. On the release top it gives the same three swaps, so the figures below stand, but the next `make signoff` runs that stage and every later stage of the top again (runs/release_run.rst, After the release).
 
@@ -76,7 +78,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds.
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds. On ba03fc1 it failed in `signoff`'s design check, which allows 12 bench runs a level, after two runs had been added; on 36ee48e, with the new checks inside existing runs, it passed in 18 minutes 52 seconds, at low priority beside a detailed route (coverage: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8%; mutants: 30 of 30 caught at each level, 20 of 20 in control logic).
 
 ## Tools
 
