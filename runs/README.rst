@@ -303,3 +303,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 after the detailed route, 0 DRC markers
      - 75.6%
+   * - Second release run, first attempt, tile on 4c090f7 (runs/second_release_run.rst)
+     - global route, stopped at ``GRT-0232`` in the second repair round's incremental route (68 tracks of overflow at the north end of the east edge)
+     - -59.4 (global routes, after the first round)
+     - -131.9
+     - +3.3
+     - 68 (incremental route)
+     - not routed
+     - 30,101 cells after synthesis, 56.0% at the floorplan
+   * - Second release run, second attempt, tile on aacc131 and 36ee48e (runs/second_release_run.rst)
+     - detailed route, 1,129 violations after the sixth iteration, still running
+     - +15.9 (global routes, after the second round)
+     - 0
+     - -1.2 (global routes)
+     - 0
+     - 1,129 router violations
+     - 75% after the global route's repair

@@ -36,3 +36,35 @@ The second attempt went on in the same clone at 05:43 UTC on aacc131. The stage 
 The second round makes the same repairs as in the first attempt, and its legalization and incremental route in a new session end without overflow, at +15.9 ps of setup and no slew violation. The first session took 31 minutes and the second 2, where the first attempt's second round had run 45 minutes before it stopped.
 
 While the tile was routed, CI on ba03fc1 failed in ``signoff``'s design check of both levels (``bench/runs: 13 runs (at most 12)``), because each of the new bench runs had been given a run of its own. Commit 36ee48e puts the tile's new checks into the run ``first_cycle_after_reset`` and the top's ``BAD_PACKET`` check into ``bad_packets``, which gives 12 runs at each level. The clone was moved to 36ee48e at 06:44 UTC, during the tile's detailed route. That commit changes only the bench, the bench lists of the design descriptions and the documents. The tile's synthesis key had been taken with the longer bench list, but synthesis reads only the description's file list, which is the same, and a synthesis of the tile from the checkout of 36ee48e in a scratch folder gave a netlist identical byte for byte to the build's (SHA-1 66f14951).
+
+The detailed route of the second attempt started at 06:24 UTC at 12 threads and converges more slowly than the release run's, which ended clean after the seventh iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations, this run
+     - 27,495
+     - 7,621
+     - 6,858
+     - 1,885
+     - 1,362
+     - 1,312
+     - 1,129
+   * - violations, release run's tile on the split global route
+     - 25,507
+     - 6,109
+     - 5,161
+     - 580
+     - 40
+     - 20
+     - 20
+
+The sixth iteration ended at 09:33 UTC, 3 hours 9 minutes after the start. The router writes where its violations lie only when it ends, so their place is not yet known. The global route database gives a likely place: counted in bins of 5 um, the cells of the north end of the east edge (x from 40 to 54 um, y from 190 to 211 um) fill 90 to 102% of the bins' area, and that region holds 661 of the tile's 8,896 hold and delay cells. Traced back through buffers and delay cells, 343 of them are driven from ``rx0_data`` pins (259 ``rx0_`` pins lie from y = 140.8 to 210.9 um on M4, with a minimum input delay of -70 ps) and 318 from other cells. The same corner held every overflowed gcell of the first attempt.
