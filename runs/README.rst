@@ -312,10 +312,10 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not routed
      - 30,101 cells after synthesis, 56.0% at the floorplan
    * - Second release run, second attempt, tile on aacc131 and 36ee48e (runs/second_release_run.rst)
-     - detailed route, 1,129 violations after the sixth iteration, still running
+     - detailed route, stopped after the eighth iteration (not converging)
      - +15.9 (global routes, after the second round)
      - 0
      - -1.2 (global routes)
-     - 0
-     - 1,129 router violations
+     - 0 on the stage's incremental routes, 6 gcells on a full global route of its database
+     - 1,005 router violations
      - 75% after the global route's repair

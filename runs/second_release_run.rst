@@ -50,6 +50,8 @@ The detailed route of the second attempt started at 06:24 UTC at 12 threads and 
      - 4
      - 5
      - 6
+     - 7
+     - 8
    * - violations, this run
      - 27,495
      - 7,621
@@ -58,6 +60,8 @@ The detailed route of the second attempt started at 06:24 UTC at 12 threads and 
      - 1,362
      - 1,312
      - 1,129
+     - 1,101
+     - 1,005
    * - violations, release run's tile on the split global route
      - 25,507
      - 6,109
@@ -66,5 +70,15 @@ The detailed route of the second attempt started at 06:24 UTC at 12 threads and 
      - 40
      - 20
      - 20
+     - 0
+     -
 
-The sixth iteration ended at 09:33 UTC, 3 hours 9 minutes after the start. The router writes where its violations lie only when it ends, so their place is not yet known. The global route database gives a likely place: counted in bins of 5 um, the cells of the north end of the east edge (x from 40 to 54 um, y from 190 to 211 um) fill 90 to 102% of the bins' area, and that region holds 661 of the tile's 8,896 hold and delay cells. Traced back through buffers and delay cells, 343 of them are driven from ``rx0_data`` pins (259 ``rx0_`` pins lie from y = 140.8 to 210.9 um on M4, with a minimum input delay of -70 ps) and 318 from other cells. The same corner held every overflowed gcell of the first attempt.
+The sixth iteration ended at 09:33 UTC, 3 hours 9 minutes after the start. The router writes where its violations lie only when it ends, so their place is not known. The global route database gives a likely place: counted in bins of 5 um, the cells of the north end of the east edge (x from 40 to 54 um, y from 190 to 211 um) fill 90 to 102% of the bins' area, and that region holds 661 of the tile's 8,896 hold and delay cells. Traced back through buffers and delay cells, 343 of them are driven from ``rx0_data`` pins (259 ``rx0_`` pins lie from y = 140.8 to 210.9 um on M4, with a minimum input delay of -70 ps) and 318 from other cells. The same corner held every overflowed gcell of the first attempt.
+
+The route was stopped at 10:03 UTC, 3 hours 39 minutes after its start, after the eighth iteration, because from the fourth iteration on it lost only 2 to 14% of its violations an iteration, about 10 minutes each. It wrote no database and no violation report, so the make ended there and neither level was built further.
+
+A full global route of the detailed route's input database, in a session of its own with the stage's layer adjustments, ends with overflow where the stage's incremental routes had reported none::
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its six overflowed gcells, of one track each, lie between x = 46.7 and 53.6 um and y = 204.1 and 208.6 um, on nets of the ``rx0_data`` pins and of the buffers and port logic beside them. The detailed route's violations are therefore most likely in that corner as well.
