@@ -319,3 +319,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 on the stage's incremental routes, 6 gcells on a full global route of its database
      - 1,005 router violations
      - 75% after the global route's repair
+   * - Second release run, trials of a limited-density blockage at the tile's north-east corner (runs/second_release_run.rst)
+     - global route, stopped in the first repair round (two trials) or at ``GRT-0183`` (one)
+     - +24.1, -185.8 and -102.4 (global routes, before repair)
+     - 0, -350.2 and -293.1
+     - -16.7, -14.3 and -58.6
+     - not recorded (stopped)
+     - not routed
+     - 56.0% at the floorplan

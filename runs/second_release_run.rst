@@ -82,3 +82,34 @@ A full global route of the detailed route's input database, in a session of its 
   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 Its six overflowed gcells, of one track each, lie between x = 46.7 and 53.6 um and y = 204.1 and 208.6 um, on nets of the ``rx0_data`` pins and of the buffers and port logic beside them. The detailed route's violations are therefore most likely in that corner as well.
+
+Trials at the north-east corner
+-------------------------------
+
+Three trials of a placement blockage of limited density over the corner were run from the floorplan in scratch folders, beside each other at 4 threads, and judged at placement and global route. A first version that reached the east edge stopped placement at ``DPL-0033``, because the check of the placement counts the row-end cells under a blockage as off their rows, so the blockage stops 0.54 um short of the edge. Global placement treats the limited density as nearly a full blockage and piles the cells against its sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - corner bins after placement (cell area)
+     - bins beside it
+     - global route
+   * - none (this run)
+     - 41 to 67%
+     - 55 to 60%
+     - +11.4 ps before repair, stage ended at +15.9 ps
+   * - 10.8 um square, density 40%
+     - 6 to 10%
+     - up to 88%
+     - +24.1 ps before repair; the first round's incremental route was still dropping the clock nets' spacing rules for congestion after 40 minutes, and was stopped
+   * - 16.2 um square, density 30%
+     - 6%
+     - up to 91%
+     - -185.8 ps before repair, then as above
+   * - 10.8 um square, density 80%
+     - 5 to 11%
+     - up to 98%
+     - -102.4 ps before repair, then ``GRT-0183`` (heap underflow on a clock net)
+
+None is better than the run without a blockage, and none was kept. The corner's load is the hold chains that repair adds after placement, so the next trial is to leave room for them where they are needed, at the ``rx0_`` port registers, rather than to move cells out of the corner.
