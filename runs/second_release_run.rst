@@ -97,12 +97,12 @@ Three trials of a placement blockage of limited density over the corner were run
      - global route
    * - none (this run)
      - 41 to 67%
-     - 55 to 60%
+     - 53 to 66%
      - +11.4 ps before repair, stage ended at +15.9 ps
    * - 10.8 um square, density 40%
      - 6 to 10%
      - up to 88%
-     - +24.1 ps before repair; the first round's incremental route was still dropping the clock nets' spacing rules for congestion after 40 minutes, and was stopped
+     - +24.1 ps before repair; the first round's incremental route was still dropping the clock nets' spacing rules for congestion when the stage was stopped, 44 minutes after its start
    * - 16.2 um square, density 30%
      - 6%
      - up to 91%
