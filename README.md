@@ -14,7 +14,7 @@ Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make
 
 `signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and three on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
-signoff/pending is empty, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+signoff/pending has one row of the project's own (`release_run`), for the missing layout of the new RTL, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Two commits after the release address it, and neither has been through a release run: 70ab246 runs a third round in a session of its own, after which the stage ends at +9.4 ps with no slew violation, and e097835 lets the ECO mend slew by faster flavours of the drivers before it buffers. On a copy of the release run's clock tree database the tile then closes in its ECO with every wire kept, about 3 hours sooner, and gives SIGNOFF PASS with setup +5.0 ps and hold +2.0 ps (runs/release_run.rst, Weakness). On the new RTL the second round, still in the session of the first, stopped at a routing overflow, and commit aacc131 moves it into the second session, so the stage now runs one round in each (runs/second_release_run.rst).
 
