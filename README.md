@@ -78,7 +78,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds. On ba03fc1 it failed in `signoff`'s design check, which allows 12 bench runs a level, after two runs had been added; on 36ee48e, with the new checks inside existing runs, it passed in 18 minutes 52 seconds, at low priority beside a detailed route (coverage: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8%; mutants: 30 of 30 caught at each level, 20 of 20 in control logic).
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds. On ba03fc1 it failed in `signoff`'s design check, which allows 12 bench runs a level, after two runs had been added; on 36ee48e, with the new checks inside existing runs, it passed in 18 minutes 52 seconds, at low priority beside a detailed route, and on 8d96f91 in 15 minutes 40 seconds (coverage: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8%; mutants: 30 of 30 caught at each level, 20 of 20 in control logic).
 
 ## Tools
 
