@@ -16,7 +16,7 @@ There is one clock, ``clk``, at 850 MHz (period 1.176 ns), with no asynchronous 
 
 The tile's tree is built for its registers and clock gates alone. Its six SRAM clock pins are taken off ``clk`` before the tree is built and hung afterwards on one buffer each, driven from the parent of the nearest ungated leaf, so that no SRAM is clocked through a gate or ahead of the flops. At the top the four tile pins and the PHY pin are likewise taken off the net. The tree runs from ``clk`` on the south edge; each tile gets its own buffer chain up the spine, clocked early by the tile's insertion delay as its timing view gives it (332 ps at SS on the routed tile), so that the tile's port registers line up with the top registers that face them, and the PHY pin hangs on the register tree about 100 ps after the S1 stations.
 
-A scan input of an SDFH flop needs about 50 ps more hold than its neighbour's clock-to-output at FF, so nearly every short scan hop needs delay. Hold repair may use the HB delay cells, which give it with one cell a hop; they are barred elsewhere.
+A scan input of an SDFH flop needs about 50 ps more hold than its neighbour's clock-to-output at FF, so nearly every short scan hop needs delay. Hold repair may use the HB delay cells, which give it with one cell a hop; they are barred elsewhere. A receive port that drives a single register needs about 120 ps of hold delay at FF, from its -70 ps budget, the uncertainty, the derates and its register's late place in the tile's tree. The tile's placement script therefore puts four HB4 delay cells (about 150 ps at FF) ahead of each such register before global placement, so that the placer makes room for them.
 
 Reset
 =====
