@@ -113,3 +113,56 @@ Three trials of a placement blockage of limited density over the corner were run
      - -102.4 ps before repair, then ``GRT-0183`` (heap underflow on a clock net)
 
 None is better than the run without a blockage, and none was kept. The corner's load is the hold chains that repair adds after placement, so the next trial is to leave room for them where they are needed, at the ``rx0_`` port registers, rather than to move cells out of the corner.
+
+Hold chains at the receive ports
+--------------------------------
+
+A receive port's hold path at FF on the second attempt's clock tree database (``report_checks -path_delay min -corner fast``, fields trimmed)::
+
+                 169.5  169.5   clock network delay (propagated)
+                 -70.0   99.5 ^ input external delay
+                   1.5  100.9 ^ rx0_data[5] (in)
+                  34.9  135.8 ^ hold8534/Y (HB4xp67_ASAP7_75t_R)
+                  38.8  174.6 ^ hold4014/Y (HB4xp67_ASAP7_75t_R)
+                  11.9  186.6 ^ input2666/Y (BUFx2_ASAP7_75t_L)
+                  35.5  222.1 ^ hold4015/Y (HB4xp67_ASAP7_75t_R)
+  ...
+                 211.7  211.7   clock network delay (propagated)
+                  10.0  221.7   clock uncertainty
+                  -5.0  216.7   library hold time
+                          5.5   slack (MET)
+
+The input delay counts from the reference register's early arrival (169.5 ps) and the port register captures at its late arrival (211.7 ps), so with the -70 ps budget, the uncertainty and the hold time each receive bit needs about 120 ps of delay, three delay cells, which repair adds after the tree and the legalizer packs beside the registers. In the north-east corner 343 of the 661 delay cells came from ``rx0_data`` and 279 from scan hops that leave registers of the direction 0 QP map, which cannot be placed before the chains are stitched.
+
+Commit 78779e6 therefore puts a chain of HB4 delay cells ahead of each receive port register in the placement script, before global placement, so that the placer spreads them with the rest. Of the 518 receive inputs, 420 drive a single register; the others are unused data bits or fan out. Trials from the same netlist, in scratch folders at 4 threads, were judged at the global route and by a full global route of its database, whose overflow the stage's incremental routes had not shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup, hold after the tree
+     - global route (setup, hold)
+     - full global route of the database
+     - east corner bins at the global route
+   * - none (second attempt)
+     - +34.8, +3.3
+     - +15.9, -1.2
+     - 6 gcells overflowed
+     - 79 to 84%
+   * - three cells, not held
+     - +5.6, +3.5
+     - +17.6, +14.0
+     - no overflow after 11 extra iterations, 46.4% used
+     - 76 to 85%
+   * - three cells, untouched through global placement
+     - +17.6, +3.6
+     - +13.0, +14.4
+     - no overflow after 9 extra iterations, 44.7% used
+     - 77 to 85%
+   * - four cells, untouched through the whole flow
+     - +10.6, +1.9
+     - +12.1, +15.0
+     - no overflow after 3 extra iterations, 44.3% used
+     - 55 to 67%
+
+In the first trial the global placer's timing-driven repair removed two cells of each chain, since a buffer that drives a buffer is redundant to it, so the chains stay untouched through global placement. Kept untouched in the clock tree stage as well, a chain of three stopped hold repair at ``RSZ-3009`` (``insert_buffer failed on drvr_pin 'rx0_data[47]'``), because repair would buffer a port net whose only load it may not touch, and the engineering change order repairs hold on the routed tile in the same way. Commit 78779e6 holds the chains through global placement only and uses four cells, the trial with the least wire and the emptiest corner. The east bins are those from x = 50 um to the edge; the bins from x = 40 to 50 um stay between 80 and 100% full in every trial, with the map's scan hops.
