@@ -157,12 +157,17 @@ Commit 78779e6 therefore puts a chain of HB4 delay cells ahead of each receive p
    * - three cells, untouched through global placement
      - +17.6, +3.6
      - +13.0, +14.4
-     - no overflow after 9 extra iterations, 44.7% used
+     - no overflow after 8 extra iterations, 44.7% used
      - 77 to 85%
    * - four cells, untouched through the whole flow
      - +10.6, +1.9
      - +12.1, +15.0
      - no overflow after 3 extra iterations, 44.3% used
      - 55 to 67%
+   * - four cells, untouched through global placement (78779e6)
+     - +10.6, +1.9
+     - +12.1, +15.0
+     - no overflow after 3 extra iterations, 44.3% used
+     - 55 to 67%
 
-In the first trial the global placer's timing-driven repair removed two cells of each chain, since a buffer that drives a buffer is redundant to it, so the chains stay untouched through global placement. Kept untouched in the clock tree stage as well, a chain of three stopped hold repair at ``RSZ-3009`` (``insert_buffer failed on drvr_pin 'rx0_data[47]'``), because repair would buffer a port net whose only load it may not touch, and the engineering change order repairs hold on the routed tile in the same way. Commit 78779e6 holds the chains through global placement only and uses four cells, the trial with the least wire and the emptiest corner. The east bins are those from x = 50 um to the edge; the bins from x = 40 to 50 um stay between 80 and 100% full in every trial, with the map's scan hops.
+In the first trial the global placer's timing-driven repair removed two cells of each chain, since a buffer that drives a buffer is redundant to it, so the chains stay untouched through global placement. Kept untouched in the clock tree stage as well, a chain of three stopped hold repair at ``RSZ-3009`` (``insert_buffer failed on drvr_pin 'rx0_data[47]'``), because repair would buffer a port net whose only load it may not touch, and the engineering change order repairs hold on the routed tile in the same way. Commit 78779e6 holds the chains through global placement only and uses four cells, the trial with the least wire and the emptiest corner; run from its own checkout, it gave the same figures at every stage through the global route as the trial that held them throughout. The east bins are those from x = 50 um to the edge; the bins from x = 40 to 50 um stay between 80 and 100% full in every trial, with the map's scan hops.
