@@ -171,3 +171,46 @@ Commit 78779e6 therefore puts a chain of HB4 delay cells ahead of each receive p
      - 55 to 67%
 
 In the first trial the global placer's timing-driven repair removed two cells of each chain, since a buffer that drives a buffer is redundant to it, so the chains stay untouched through global placement. Kept untouched in the clock tree stage as well, a chain of three stopped hold repair at ``RSZ-3009`` (``insert_buffer failed on drvr_pin 'rx0_data[47]'``), because repair would buffer a port net whose only load it may not touch, and the engineering change order repairs hold on the routed tile in the same way. Commit 78779e6 holds the chains through global placement only and uses four cells, the trial with the least wire and the emptiest corner; run from its own checkout, it gave the same figures at every stage through the global route as the trial that held them throughout. The east bins are those from x = 50 um to the edge; the bins from x = 40 to 50 um stay between 80 and 100% full in every trial, with the map's scan hops.
+
+Third attempt
+=============
+
+The third attempt is one ``make signoff`` from a checkout of 78779e6 with an empty build folder, started at 13:07 UTC. Its tile gave the same figures as the trial through the global route. The detailed route, at 12 threads, ended clean after the seventh iteration in 2 hours 21 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations, third attempt
+     - 20,590
+     - 4,598
+     - 3,986
+     - 274
+     - 39
+     - 5
+     - 5
+     - 0
+   * - violations, second attempt
+     - 27,495
+     - 7,621
+     - 6,858
+     - 1,885
+     - 1,362
+     - 1,312
+     - 1,129
+     - 1,101
+
+The ECO on the extracted route closed with one threshold swap and kept every wire::
+
+  eco: before, setup WNS -10.5 ps TNS -10.5 ps at slow, hold WNS 9.7 ps TNS 0.0 ps at fast
+  eco: 1 threshold swaps, setup WNS 4.0 ps at slow, hold WNS 9.7 ps at fast, 0 slew and 0 capacitance violations
+  eco: closed by threshold and slew swaps, every wire kept
+  final: setup WNS 4.0 ps TNS 0.0 ps at slow, hold WNS 9.7 ps TNS 0.0 ps at fast
