@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
   set register [lindex $loads 0]
   set pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
   foreach cell $chain_cells {
-    lappend chain [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name rx_hold -net_name rx_hold]
+    lappend chain [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name rx_hold -net_name rx_hold_net]
   }
   incr chained
 }
