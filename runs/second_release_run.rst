@@ -214,3 +214,17 @@ The ECO on the extracted route closed with one threshold swap and kept every wir
   eco: 1 threshold swaps, setup WNS 4.0 ps at slow, hold WNS 9.7 ps at fast, 0 slew and 0 capacitance violations
   eco: closed by threshold and slew swaps, every wire kept
   final: setup WNS 4.0 ps TNS 0.0 ps at slow, hold WNS 9.7 ps TNS 0.0 ps at fast
+
+The tile's sign-off then ran on this layout. Fourteen checks passed, among them slack (36 of 36 items), electrical, DRC and LVS, but every check that reads the final netlist with Yosys stopped on it, and extraction left the chains' nets without parasitics::
+
+  FAIL  parasitics   0 of 3 items passed, 123 s
+          fail SS: 1642 of 41337 loaded nets have no or partial parasitics (unrouted or open?): rx_hold1, rx_hold2, rx_hold3, rx_hold4, rx_hold5 and 1637 more
+  ERROR rtl          0 of 1 items passed, 8 s
+          error run: yosys exited with 1: .../layout/final.v:138026: ERROR: Cannot add cell `\rx_hold1' because a signal with the same name was already created at .../layout/final.v:30398.7-30398.15!
+
+``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir`` and one ``gatesim`` item stopped in the same way. The placement script had given each chain cell and the net that it drives the same name (``insert_buffer -buffer_name rx_hold -net_name rx_hold`` numbers both alike). The slack figures of this run rest on incomplete parasitics and are not used. The run was stopped before its remaining checks reported, and before the top was started.
+
+Fourth attempt
+==============
+
+Commit 3974a58 names the chains' nets ``rx_hold_net1`` and so on. The fourth attempt went on at 16:20 UTC in the same folder from that commit, so the stage keys kept synthesis and the floorplan and ran the tile again from its placement.
