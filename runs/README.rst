@@ -327,3 +327,27 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - not recorded (stopped)
      - not routed
      - 56.0% at the floorplan
+   * - Second release run, hold chains at the receive ports, four trials from the same netlist (runs/second_release_run.rst)
+     - global route, with a full global route of each database
+     - +17.6, +13.0 and +12.1 (global routes, after the second round)
+     - 0
+     - +14.0, +14.4 and +15.0
+     - 0 on every full global route, after 11, 8 and 3 extra iterations
+     - not routed
+     - 75% after the global route's repair
+   * - Second release run, third attempt, tile on 78779e6 (runs/second_release_run.rst)
+     - tile sign-off, stopped on cells and nets named alike (7 checks in error, parasitics missing on 1,642 nets)
+     - +4.0 (flow's extraction, after the ECO)
+     - 0
+     - +9.7
+     - 0
+     - 0 router violations after the seventh iteration, sign-off's drc passed
+     - 8,644 um2 of standard cells, 75%
+   * - Second release run, fourth attempt, tile on 3974a58 (runs/second_release_run.rst)
+     - detailed route, started at 17:03 UTC; the same figures as the third attempt through the global route
+     - +12.1 (global routes)
+     - 0
+     - +15.0 (global routes)
+     - 0
+     - not finished when this record was written
+     - 75% after the global route's repair
