@@ -329,7 +329,7 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 56.0% at the floorplan
    * - Second release run, hold chains at the receive ports, four trials from the same netlist (runs/second_release_run.rst)
      - global route, with a full global route of each database
-     - +17.6, +13.0 and +12.1 (global routes, after the second round)
+     - +17.6, +13.0 and +12.1 (global routes after the second round; three cells not held, three held, four)
      - 0
      - +14.0, +14.4 and +15.0
      - 0 on every full global route, after 11, 8 and 3 extra iterations
