@@ -344,10 +344,10 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0 router violations after the seventh iteration, sign-off's drc passed
      - 8,644 um2 of standard cells, 75%
    * - Second release run, fourth attempt, tile on 3974a58 (runs/second_release_run.rst)
-     - detailed route, started at 17:03 UTC; the same figures as the third attempt through the global route
-     - +12.1 (global routes)
+     - ECO, started at 19:19 UTC; the same figures as the third attempt through the detailed route
+     - +4.0 (ECO swap search)
      - 0
-     - +15.0 (global routes)
+     - +9.7 (ECO, before its swaps)
      - 0
-     - not finished when this record was written
+     - 0 router violations after the seventh iteration
      - 75% after the global route's repair

@@ -228,3 +228,5 @@ Fourth attempt
 ==============
 
 Commit 3974a58 names the chains' nets ``rx_hold_net1`` and so on. The fourth attempt went on at 16:20 UTC in the same folder from that commit, so the stage keys kept synthesis and the floorplan and ran the tile again from its placement.
+
+Its placement, tree and global route gave exactly the third attempt's figures. The detailed route started at 17:03 UTC, gave the same violation counts after every iteration and ended clean at 19:18 UTC, and the ECO's threshold swap search again found one swap for setup +4.0 ps. The tile's sign-off and the top had not run when this record was written.
