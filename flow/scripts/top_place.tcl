@@ -168,7 +168,10 @@ foreach name {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
 }
 
 # global placement
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# timing-driven, because host_evt_ready reaches every skid buffer's head register through the grant with only
+# 530 ps of the period left; placed by wire length alone, the grant logic sat 210 um up the spine by the north
+# tiles' head registers, and that path missed by 77 ps after the tree
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach entry $stations {
   [lindex $entry 1] setPlacementStatus PLACED
 }
