@@ -1,18 +1,18 @@
 name,figure,value
 rcc_tile,bench_header_latency_cycles,8
 rcc_tile,bench_header_rate_mps,425.1
-rcc_tile,cell_area_um2,6902.54
-rcc_tile,core_area_um2,11443.9
-rcc_tile,die_area_um2,11473.2
+rcc_tile,cell_area_um2,6901.73
+rcc_tile,core_area_um2,11489.5
+rcc_tile,die_area_um2,11518.9
 rcc_tile,excepted_endpoints,0
 rcc_tile,exceptions,2
-rcc_tile,hold_slack_ns,0.006381
+rcc_tile,hold_slack_ns,0.009654
 rcc_tile,period_ns,1.176
-rcc_tile,power_mw,25.2339
-rcc_tile,setup_slack_ns,0.02417
-rcc_tile,synth_cells,30096
+rcc_tile,power_mw,24.896
+rcc_tile,setup_slack_ns,0.003986
+rcc_tile,synth_cells,30095
 rcc_tile,timed_endpoints,37634
-rcc_tile,wire_length_um,316618
+rcc_tile,wire_length_um,288956
 rcc_top,bench_header_rate_mps,425.2
 rcc_top,cell_area_um2,4643.6
 rcc_top,core_area_um2,93544.3
