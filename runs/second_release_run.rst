@@ -229,4 +229,84 @@ Fourth attempt
 
 Commit 3974a58 names the chains' nets ``rx_hold_net1`` and so on. The fourth attempt went on at 16:20 UTC in the same folder from that commit, so the stage keys kept synthesis and the floorplan and ran the tile again from its placement.
 
-Its placement, tree and global route gave exactly the third attempt's figures. The detailed route started at 17:03 UTC, gave the same violation counts after every iteration and ended clean at 19:18 UTC, and the ECO's threshold swap search again found one swap for setup +4.0 ps. The tile's sign-off and the top had not run when this record was written.
+Its placement, tree and global route gave exactly the third attempt's figures. The detailed route started at 17:03 UTC, gave the same violation counts after every iteration and ended clean at 19:18 UTC, and the ECO's threshold swap search again found one swap for setup +4.0 ps. The run was stopped with its session during the ECO and started again at 20:04 UTC with ``make signoff`` in the same folder, which ran the ECO, the final stage and the views, and then the tile's sign-off. Every check passed but ``record``, since the run's wire is 9% shorter than release 1.0's::
+
+  FAIL  record       15 of 16 items passed, 0 s
+          fail wire_length_um: 2.8896e+05, recorded as 3.1662e+05 (within 6.33e+03)
+  SIGNOFF FAIL rcc_tile (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rcc_tile.toml --record`` on the same layout then gave ``SIGNOFF PASS rcc_tile: 28 passed``, and e18494f commits its figures to runs/signoff.csv: setup +4.0 ps at SS, hold +9.7 ps at FF, 288,956 um of wire and 24.9 mW (an estimate, each SRAM at 2.5 mW). ``lock`` was not applicable in the first of these runs, because the folder had no copy of the locked limits beside it; one was put beside it for the runs that followed.
+
+Top placement
+-------------
+
+The same ``make signoff`` went on to the top, whose stages ran for the first time on the new RTL. Placement ended at -0.6 ps of setup with ideal clocks, where release 1.0's had +89.5 ps, and the clock tree stage ended far short::
+
+  place: setup WNS -0.6 ps TNS -0.6 ps at slow, hold WNS -31.1 ps at fast
+  cts: before repair setup WNS -184.6 ps TNS -18827.9 ps at slow, hold WNS -83.7 ps at fast
+  cts: setup WNS -76.8 ps TNS -12565.9 ps at slow, hold WNS 4.8 ps TNS 0.0 ps at fast
+  route: global, setup WNS -89.5 ps TNS -16450.6 ps at slow, hold WNS -50.7 ps at fast
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (184, 66) usage=65535 limit=3300
+  Error: top_global_route.tcl, 35 GRT-0228
+
+Every path short after the tree starts at ``host_evt_ready``, whose 530 ps of input delay leaves about 610 ps for the merger's grant, the pop of the granted skid buffer and the enables of its head registers and clock gates, which the tree clocks 84 to 176 ps ahead of the port registers. In this placement the grant logic sat at y = 212 um, beside the head registers of the north tiles' sources, which the placer had drawn up the spine toward their ``evt_`` pins at y = 224 um, while the port is at y = 0. The path therefore ran 175 um north and back again (``wire7504`` 35.3 fF, ``_10355_`` 115.5 ps, ``wire849`` 79.9 ps). The top was placed by wire length alone. Its netlist differs from release 1.0's by the new RTL's gates on ``source_ready`` and ``host_evt_valid``, and the tile's views differ too; which of them moved the placement was not looked into. Setup repair on the global routes then stopped the stage in the incremental router (``GRT-0228``, an edge usage of 65,535), so no database was written and the rest of ``make signoff`` had nothing to judge.
+
+Two changes of ``top_place.tcl`` were tried on the same netlist, each in a folder of its own at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - place, setup
+     - clock tree, setup and hold after repair
+     - global route, setup and hold after repair
+   * - by wire length (as run)
+     - -0.6
+     - -76.8, +4.8
+     - stopped at ``GRT-0228``
+   * - merger held in a fence at the spine's south end
+     - diverged (``GPL-0305``)
+     - not run
+     - not run
+   * - timing-driven (59d6592)
+     - +23.7
+     - +6.8, +4.9
+     - +0.4, +11.5, no overflow
+
+The fence diverged as the band's had, since the placer counts every fixed cell of the core in the region's area (8,540 um2 in a region of 1,777 um2). Commit 59d6592 makes the top's global placement timing-driven. The tree stage then repairs to +6.8 ps, against +8.9 ps in release 1.0, and the PHY clock pin comes 89.7 ps after the mean S1 register at SS and 58.0 ps at FF.
+
+Fifth attempt
+=============
+
+The fifth attempt went on at 21:14 UTC in the same folder from e18494f. The stage keys kept every stage of the tile, whose sign-off ran again and passed with the recorded figures (``SIGNOFF PASS rcc_tile: 29 passed``, ``lock`` and ``record`` among them), and ran the top from its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - setup WNS
+     - hold WNS
+     - PHY clock pin minus mean S1 register, SS and FF
+   * - placement, ideal clocks
+     - +23.7
+     - -31.1
+     - not built
+   * - clock tree, after repair
+     - +6.8
+     - +4.9
+     - 89.7, 58.0
+   * - global route, before repair
+     - -3.4
+     - not recorded
+     - not recorded
+   * - global route, after repair, no overflow
+     - +0.4
+     - +11.5
+     - 81.9, 52.1
+
+The tree clocks the four tiles' clock pins from 304.3 to 325.1 ps at SS, and the host port registers within 54.0 ps of each other. The top's detailed route started at 21:46 UTC and was cut off with the machine that ran it, before it ended, so no routed top, top sign-off, flat timing or gate-level own check came of this attempt.
+
+Sixth attempt
+=============
+
+The sixth attempt is one ``make signoff`` from a new checkout of e18494f with an empty build folder on a new machine, started at 21:55 UTC.
