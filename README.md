@@ -8,7 +8,7 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). Every layout figure in this section and in the table is of release 1.0, whose RTL is that before d45166e. The second release run rebuilds both levels from the new RTL (runs/second_release_run.rst). Its second attempt's tile detailed route did not converge on the crowded north end of the tile's east edge, where repair packed the receive ports' hold delay cells. Since 78779e6 the placement script puts those cells in ahead of global placement, and in the third attempt the tile routed clean after seven iterations and closed in its ECO with setup +4.0 ps and hold +9.7 ps. Its sign-off stopped, because the netlist gave the new cells and their nets the same names; 3974a58 names them apart, and the fourth attempt rebuilds the tile from its placement. Neither level of the new RTL is signed off, and the top has not been laid out on it. CI (`make ci`, with the bench, coverage and mutants at both levels) passes on it.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from the new RTL (runs/second_release_run.rst). In its fifth attempt, on e18494f, the tile routed clean, closed in its ECO with every wire kept and gave SIGNOFF PASS (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top, placed timing-driven since 59d6592, reached its detailed route at +0.4 ps of setup and +11.5 ps of hold after global route repair, with no overflow, where the attempt was cut off. The sixth attempt rebuilds both levels from an empty build folder. The top of the new RTL is not signed off, and every layout figure in this section and in the table is of release 1.0, whose RTL is that before d45166e. CI (`make ci`, with the bench, coverage and mutants at both levels) passes on the new RTL.
 
 Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
 
