@@ -131,4 +131,46 @@ proc balance_tile_clocks {} {
     puts [format "eco: %s clock pin at %.1f ps after %d pads taken out and %d added" \
       $name [tile_clock_latency $name] $removed $added]
   }
+  widen_clock_nets
+}
+
+# long clock leaves
+# sign-off bounds clock slew at 60 ps at TT; the tree stage's copies of port leaves stand beside their driver and
+# reach groups up to 72 um away, whose slew is set by the wire and is only 1.07 times higher at SS than at TT
+# (clknet_far_24, 83.5 against 78.4 ps in the second release run's sixth attempt), so the ECO's threshold swap
+# does not mend it; such a leaf is routed again at double width and spacing on M4 to M7, which keeps its cells
+set wide_clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isSequential]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 64.0} {
+    lappend wide_clock_nets [format "%s %.1f ps" [$net getName] $worst]
+  }
+}
+puts "eco: [llength $wide_clock_nets] clock leaves over 64 ps at SS routed wide: [join $wide_clock_nets {, }]"
+incr clock_moves [llength $wide_clock_nets]
+
+proc widen_clock_nets {} {
+  if {![llength $::wide_clock_nets]} return
+  set block [ord::get_db_block]
+  create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+  foreach entry $::wide_clock_nets {
+    set net [$block findNet [lindex $entry 0]]
+    assign_ndr -ndr clock_wide -net [$net getName]
+    # the incremental global route gives new guides only to a net whose connections change
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
