@@ -351,3 +351,35 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 router violations after the seventh iteration
      - 75% after the global route's repair
+   * - Second release run, fourth attempt continued, tile sign-off on e18494f (runs/second_release_run.rst)
+     - tile sign-off, SIGNOFF FAIL on ``record`` (wire 9% shorter than release 1.0's), then SIGNOFF PASS with ``--record`` (28 checks)
+     - +4.0 (extracted, sign-off)
+     - 0
+     - +9.7
+     - 0
+     - 0 DRC markers
+     - 6,902 um2 of standard cells, 75.2%
+   * - Second release run, top placement trials on e18494f's netlist (runs/second_release_run.rst)
+     - global route (wire-length placement stopped at ``GRT-0228``, fence diverged at ``GPL-0305``, timing-driven placement reached it)
+     - -0.6, not placed and +23.7 (placement, ideal clocks)
+     - -0.6 at placement (wire length)
+     - +4.8 and +4.9 after the tree; +11.5 after the timing-driven global route's repair
+     - 0 (timing-driven)
+     - not routed
+     - not recorded
+   * - Second release run, fifth attempt, e18494f (runs/second_release_run.rst)
+     - top detailed route, cut off with its machine; tile SIGNOFF PASS (29 checks)
+     - tile +4.0 (sign-off), top +0.4 (global routes, after repair)
+     - 0
+     - tile +9.7, top +11.5
+     - 0
+     - tile 0 DRC markers; top not routed
+     - tile 75.2%
+   * - Second release run, sixth attempt, e18494f on a new machine (runs/second_release_run.rst)
+     - both levels to GDS and sign-off: tile SIGNOFF PASS (29 checks); top SIGNOFF FAIL on clock slew at TT and ``record``; ``make flat-timing`` FAIL on tile port budgets; scan flush, reset and target checks PASS
+     - tile +4.0, top +0.6, flat +0.6 (extracted)
+     - 0
+     - tile +9.7, top +2.1, flat +2.1
+     - 0
+     - 0 DRC markers at both levels, 0 router violations
+     - tile 75.2%, top 3,974 um2 of standard cells, 61.2%

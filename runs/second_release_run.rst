@@ -310,3 +310,56 @@ Sixth attempt
 =============
 
 The sixth attempt is one ``make signoff`` from a new checkout of e18494f with an empty build folder on a new machine, started at 21:55 UTC.
+Every stage gave the same figures as on the earlier machine. The tile's detailed route ran from 22:16 to 00:24 UTC with the third attempt's violation count after every iteration, its ECO found the same threshold swap, and its sign-off passed with the recorded figures::
+
+  final: setup WNS 4.0 ps TNS 0.0 ps at slow, hold WNS 9.7 ps TNS 0.0 ps at fast
+  SIGNOFF PASS rcc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's placement, tree and global route repeated the fifth attempt's figures, and its detailed route ended clean after the seventh iteration. Its ECO then rebalanced the tile clock pins, buffered 22 nets with slow loads, repaired hold and routed every signal net again::
+
+  eco: before, setup WNS 11.0 ps TNS 0.0 ps at slow, hold WNS -21.6 ps TNS -83.5 ps at fast
+  eco: 3 clock leaves over 70 ps at SS take SLVT: clkbuf_far_23 70.6 ps, clkbuf_far_24 84.5 ps, clkbuf_far_22 78.0 ps
+  eco: after, setup WNS 0.6 ps TNS 0.0 ps at slow, hold WNS 2.1 ps TNS 0.0 ps at fast
+  final: phy clock at slow: pin 688.4 ps, 2072 S1 registers 561.8 to 629.7 ps (mean 589.1), difference 99.3 ps (58.7 to 126.6)
+  final: phy clock at fast: pin 429.0 ps, 2072 S1 registers 343.5 to 390.7 ps (mean 361.8), difference 67.2 ps (38.3 to 85.5)
+
+The top's sign-off failed two checks::
+
+  FAIL  clocks       8 of 10 items passed, 612 s
+          fail slew/func/TT: 78.369 ps (at most 60), u_cfg_decode.head_valid$_SDFF_PN0_/CLK; 9 of 6154 pins over
+  FAIL  record       14 of 16 items passed, 0 s
+          fail cell_area_um2: 3974.1, recorded as 4643.6 (within 92.9)
+          fail setup_slack_ns: 0.000574, recorded as 0.031851 (within 0.0235)
+  SIGNOFF FAIL rcc_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compares with release 1.0's figures, which runs/signoff.csv still held for the top. The nine clock pins over the limit are every sink of three leaves that the tree stage made as copies of port leaves beside their driver, 63 to 72 um from their sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - sinks
+     - distance from the driver
+     - wire
+     - worst sink slew at SS
+     - at TT
+   * - ``clknet_far_24``
+     - four decoder registers (``head_valid``, ``skid_ready``, ``spare_valid``, ``parse_state[1]``)
+     - 70 um
+     - 13.2 fF
+     - 83.5
+     - 78.4
+   * - ``clknet_far_22``
+     - scan lockup latches 8 to 11
+     - 63 um
+     - not read
+     - 77.4
+     - 72.0
+   * - ``clknet_far_23``
+     - the merger's ``head_valid[2]``
+     - 72 um
+     - not read
+     - 69.1
+     - 64.0
+
+Each driver, a BUFx8 already made SLVT by the ECO, switches in 17 to 23 ps at TT, so the slew at the sinks is the wire's. It is only 1.07 times higher at SS than at TT, where the ECO's swap rule assumes the 1.21 of a leaf set by its cell, so the swap left all three over the limit. A buffer at the sinks would add a stage, and the lockup latches behind ``clknet_far_22`` launch the top's worst setup path (to ``gen_bus[1].u_s2.out_valid``, +0.6 ps). Commit d3a7463 therefore has the top's ECO route a clock leaf again at double width and spacing on M4 to M7 when a sequential sink exceeds 64 ps at SS, which keeps its cells and stage count. The own checks of this pass ran on the layout before the fix.

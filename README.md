@@ -8,41 +8,37 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from the new RTL (runs/second_release_run.rst). In its fifth attempt, on e18494f, the tile routed clean, closed in its ECO with every wire kept and gave SIGNOFF PASS (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top, placed timing-driven since 59d6592, reached its detailed route at +0.4 ps of setup and +11.5 ps of hold after global route repair, with no overflow, where the attempt was cut off. The sixth attempt rebuilds both levels from an empty build folder. The top of the new RTL is not signed off, and every layout figure in this section and in the table is of release 1.0, whose RTL is that before d45166e. CI (`make ci`, with the bench, coverage and mutants at both levels) passes on the new RTL.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again at double width and spacing. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off. The table gives the sixth attempt's figures.
 
-Release 1.0 is the design and flow of commit 8c60689. Its release run, one `make signoff` from a clean clone with an empty build folder, gives SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks, `levels` on the tile's passing run included), and every own check passes: flat timing in both modes at SS and FF, the scan flush and the four-state reset simulation at both levels, and the target checks (runs/release_run.rst). The run was started on 7326ad7 and went on at 8c60689, which adds the top's slew stage after its ECO. The stage keys kept every stage whose commands and files were unchanged, so the tile and the top up to its ECO come from 7326ad7, whose flow is that of e0b4de5.
+Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
-`signoff run --release` then gave SIGNOFF PASS on both levels (tile 29 checks, top 30), with nothing open. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows (36 of the tile's 132, 194 of the top's 969; four more seeds on the tile and three on the top also pass), LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
+signoff/pending has two rows of the project's own: `release_run`, for the top's sign-off on the new RTL, and `flat_timing`, for the broken tile port budgets. Since d45166e a tile's `cfg_valid` is gated by the decoder's reset, which comes from the top's reset register through four buffers, and `cfg_clearing` reaches the decoder's head entry through eleven gates; the top's repair times the tiles by their Liberty views, which do not carry the budgets, so it does not shorten these paths. No row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
-signoff/pending has one row of the project's own (`release_run`), for the missing layout of the new RTL, and no row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
-
-The release flow has one listed weakness. Its tile global route stage ends 130 ps short with 50 slew violations, because the legalization and incremental route of the second repair round, in the session of the first, undo the round's gain, so the tile's ECO routes the whole tile a second time and the release run takes about ten and a half hours. Two commits after the release address it, and neither has been through a release run: 70ab246 runs a third round in a session of its own, after which the stage ends at +9.4 ps with no slew violation, and e097835 lets the ECO mend slew by faster flavours of the drivers before it buffers. On a copy of the release run's clock tree database the tile then closes in its ECO with every wire kept, about 3 hours sooner, and gives SIGNOFF PASS with setup +5.0 ps and hold +2.0 ps (runs/release_run.rst, Weakness). On the new RTL the second round, still in the session of the first, stopped at a routing overflow, and commit aacc131 moves it into the second session, so the stage now runs one round in each (runs/second_release_run.rst).
-
-After the release, commit 6d5f33a makes the slew stage skip pins at a constant value, which the timer does not judge. On the release top it gives the same three swaps, so the figures below stand, but the next `make signoff` runs that stage and every later stage of the top again (runs/release_run.rst, After the release).
+Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the whole tile a second time. Since 70ab246 the stage runs its second repair round in a session of its own, and since 78779e6 the placement script puts the receive ports' hold delay cells in ahead of global placement. In the sixth attempt the tile's global route ended at +12.1 ps with no slew violation, its detailed route ended clean after seven iterations, and its ECO closed by one threshold swap with every wire kept. The ECOs are stages of the flow, and no ECO script or patch outside it is left over from release 1.0.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +24.2 ps, hold +6.4 ps at FF (extracted), `signoff` SIGNOFF PASS | release run, 8c60689 |
-| core clock at SS, top | as above | setup +31.9 ps, hold +2.2 ps at FF (extracted), in both modes, `signoff` SIGNOFF PASS | release run, 8c60689 |
-| core clock at SS, flat | as above | setup +31.9 ps at SS, hold +2.2 ps at FF, both levels extracted, `make flat-timing` PASS in both modes | release run, 8c60689 |
-| tile port budgets | one constraint set kept in all four placements | every judged group kept in every placement, least margin +17.0 ps at SS (`cfg` of `u_tile_ne`) and +3.8 ps at FF (`cfg` of `u_tile_se`) | `make flat-timing`, release run, 8c60689 |
-| hold at FF | met, 10 ps uncertainty | tile +6.4 ps, top +2.2 ps (`signoff`), flat +2.2 ps in both modes | release run, 8c60689 |
-| PHY clock pin minus S1 | -35 to +550 ps | +98.7 ps at SS, +65.2 ps at FF (flat, extracted) | `make flat-timing`, release run, 8c60689 |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, release run, 8c60689 |
-| header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, release run, 8c60689 |
-| tile starting utilization | 56% | 56.0% (core 54.27 x 210.87 um, die 11,473 um2 against the outline goal of 12,100); final 75.5% | `make check-targets`, release run, 8c60689 |
-| channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, release run, 8c60689 |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, release run, 8c60689 |
-| SLVT share | at most 25% per level | tile 5.8%, top 8.0% of cells | `make check-targets`, release run, 8c60689 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD), 0.40% (VSS); top 0.78% (VDD), 0.76% (VSS); summed at the tile pins 1.07% (VDD) and 1.10% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, release run, 8c60689 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 opens, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, release run, 8c60689 |
-| top die | at most 96,600 um2 | 93,645 um2 (186.57 x 501.93 um) | `signoff` goals, release run, 8c60689 |
-| cells | about 120,000 placed | tile 40,758 placed cells (with tree, repair and hold buffers), top 25,808, 188,840 placed over both levels; 122,037 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, release run, 8c60689 |
-| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min from a fresh clone with an empty HOME, and in 10 min on 61ec90a | 8c60689 |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, sixth attempt, e18494f |
+| core clock at SS, top | as above | setup +0.6 ps, hold +2.1 ps at FF (extracted), in both modes; `signoff` SIGNOFF FAIL on clock slew at TT (78.4 ps against 60) and `record` | second release run, sixth attempt, e18494f |
+| core clock at SS, flat | as above | setup +0.6 ps at SS, hold +2.1 ps at FF, both levels extracted, in both modes; `make flat-timing` FAIL on the tile port budgets | second release run, sixth attempt, e18494f |
+| tile port budgets | one constraint set kept in all four placements | broken at SS: `cfg_clearing` of `u_tile_se` by 40.2 ps and of `u_tile_sw` by 12.3 ps, `cfg` of `u_tile_ne` by 14.2 ps and of `u_tile_se` by 4.8 ps; at FF `evt_ready` of `u_tile_nw` by 5.7 ps | `make flat-timing`, second release run, sixth attempt, e18494f |
+| hold at FF | met, 10 ps uncertainty | tile +9.7 ps, top +2.1 ps (`signoff`), flat +2.1 ps in both modes | second release run, sixth attempt, e18494f |
+| PHY clock pin minus S1 | -35 to +550 ps | +99.3 ps at SS, +67.2 ps at FF (flat, extracted) | `make flat-timing`, second release run, sixth attempt, e18494f |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, sixth attempt, e18494f |
+| header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, sixth attempt, e18494f |
+| tile starting utilization | 56% | 56.0% (core 54.49 x 210.87 um, die 11,519 um2 against the outline goal of 12,100); final 75.2% | `make check-targets`, second release run, sixth attempt, e18494f |
+| channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, second release run, sixth attempt, e18494f |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, sixth attempt, e18494f |
+| SLVT share | at most 25% per level | tile 6.2%, top 6.0% of cells | `make check-targets`, second release run, sixth attempt, e18494f |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.70% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, sixth attempt, e18494f |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 26,019 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt, e18494f |
+| top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, sixth attempt, e18494f |
+| cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 23,284, 184,912 placed over both levels; 121,619 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, second release run, sixth attempt, e18494f |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min 37 s from a fresh clone with an empty HOME | d7245ed |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. With the QP map read change the tile synthesizes to 30,096 cells and places 40,758 after the tree, hold repair and routing repair in the release run; with the top's 25,808 the two levels place 188,840, and sign-off counts 122,037 logic cells over both levels, buffers and ties aside.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. On the RTL of d45166e the tile synthesizes to 30,095 cells and places 40,407 after the tree, hold repair and routing repair, and the top places 23,284, so the two levels place 184,912 and sign-off counts 121,619 logic cells over both levels, buffers and ties aside.
 
-Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.5% (35ac6c1, and again in the release run); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels in the release run.
+Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8% (second release run, sixth attempt); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels in the sixth attempt.
 
 ## RTL freeze
 
