@@ -138,7 +138,8 @@ proc balance_tile_clocks {} {
 # sign-off bounds clock slew at 60 ps at TT; the tree stage's copies of port leaves stand beside their driver and
 # reach groups up to 72 um away, whose slew is set by the wire and is only 1.07 times higher at SS than at TT
 # (clknet_far_24, 83.5 against 78.4 ps in the second release run's sixth attempt), so the ECO's threshold swap
-# does not mend it; such a leaf is routed again at double width and spacing on M4 to M7, which keeps its cells
+# does not mend it; such a leaf is routed again at three times the width and twice the spacing on M4 to M7, which
+# keeps its cells; the kit forbids a width of an even multiple of the minimum on these layers (M4.W.3 to M7.W.3)
 set wide_clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -157,7 +158,7 @@ incr clock_moves [llength $wide_clock_nets]
 proc widen_clock_nets {} {
   if {![llength $::wide_clock_nets]} return
   set block [ord::get_db_block]
-  create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+  create_ndr -name clock_wide -width {M4:M7 *3} -spacing {M4:M7 *2}
   foreach entry $::wide_clock_nets {
     set net [$block findNet [lindex $entry 0]]
     assign_ndr -ndr clock_wide -net [$net getName]
