@@ -363,3 +363,32 @@ The top's sign-off failed two checks::
      - 64.0
 
 Each driver, a BUFx8 already made SLVT by the ECO, switches in 17 to 23 ps at TT, so the slew at the sinks is the wire's. It is only 1.07 times higher at SS than at TT, where the ECO's swap rule assumes the 1.21 of a leaf set by its cell, so the swap left all three over the limit. A buffer at the sinks would add a stage, and the lockup latches behind ``clknet_far_22`` launch the top's worst setup path (to ``gen_bus[1].u_s2.out_valid``, +0.6 ps). Commit d3a7463 therefore has the top's ECO route a clock leaf again at double width and spacing on M4 to M7 when a sequential sink exceeds 64 ps at SS, which keeps its cells and stage count. The own checks of this pass ran on the layout before the fix.
+
+The project's own checks then ran on the sixth attempt's layout. The scan flush (4 tile chains, 16 top chains), the four-state reset simulation and the target checks passed at both levels, and the hand-off views were written. Flat timing met setup (+0.6 ps at SS) and hold (+2.1 ps at FF) in both modes, with the PHY clock pin 99.3 ps after the mean S1 register at SS and 67.2 ps at FF, but it failed on the tile port budgets::
+
+  mode=func corner=slow ... result=FAIL reasons="u_tile_ne cfg input budget broken by 14.2 ps; u_tile_sw cfg_clearing output budget broken by 12.3 ps; u_tile_se cfg input budget broken by 4.8 ps; u_tile_se cfg_clearing output budget broken by 40.2 ps"
+  mode=func corner=fast ... result=FAIL reasons="u_tile_nw evt_ready input budget broken by 5.7 ps"
+
+Every one of these paths meets timing with the tile's real delays (slack 36.3 ps at SS through ``u_tile_se/cfg_clearing``, 342.9 ps to ``u_tile_ne/cfg_valid``, 37.2 ps at FF through ``u_tile_nw/evt_ready``), but the top's part of each takes more than the half of the period that the tile's constraints leave it. All three groups come from the gates that d45166e puts on valid and ready outputs:
+
+- ``cfg_valid`` of each tile is ``tile_request & rst_n`` in the decoder. The decoder's reset is the top's reset register ``u_ctrl.core_rst_n``, which reaches the four gates through four buffers of its fanout tree (701 to 921 ps at SS), so the pin of ``u_tile_ne`` is reached at 1,031 ps, 414 ps after the tile's mean register clock, against 400.
+- ``cfg_clearing`` of ``u_tile_se`` leaves the tile 245 ps after its mean register clock and passes eleven gates of the decoder (``tile_blocked`` and the command state) to the enables of its head entry, 860 ps of the period against 820.
+- ``evt_ready`` of ``u_tile_nw`` comes from the merger's ``skid_ready[0]`` through the new reset gate, and that register is clocked 41 ps before the top's mean at FF, so the pin's loads see it 5.7 ps before the tile's mean register clock.
+
+The top's repair and the sign-off time the tiles by their Liberty views, which carry the routed tile's own delays rather than the budgets, so they see these paths as met. A top that keeps the budgets must be repaired against them, from views or constraints that give each tile port its budget, and this has not been done.
+
+Seventh pass
+------------
+
+The seventh pass ran the top's ECO of d3a7463 on the sixth attempt's routed top (``make eco-top slew-top final-top bumps``), then ``signoff run signoff/rcc_top.toml --record`` and the top's own checks. The ECO found the same three leaves on its own wires and routed them wide::
+
+  eco: 3 clock leaves over 64 ps at SS routed wide: clknet_far_23 68.7 ps, clknet_far_24 82.0 ps, clknet_far_22 76.2 ps
+  eco: after, setup WNS 7.7 ps TNS 0.0 ps at slow, hold WNS 2.7 ps TNS 0.0 ps at fast
+
+The worst clock sink came to 57.4 ps at TT (``u_evt_merge.head_valid[2]``) and ``clocks`` passed, and setup gained 7.1 ps, since the lockup latches behind ``clknet_far_22`` are now clocked earlier. Sign-off failed on DRC alone::
+
+  FAIL  drc          3 of 4 items passed, 1489 s
+          fail rule/M4.W.3: 12 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (66.42, 33.47) in rcc_top, (66.28, 33.47) in rcc_top, (66.42, 46.76) in rcc_top and 9 more; stock blocks have none
+  SIGNOFF FAIL rcc_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The kit forbids a width that is an even multiple of the minimum on M4 to M7, and the markers lie on ``clknet_far_22``. Commit 7b0b25c takes three times the minimum width. Flat timing gave the sixth attempt's budget misses again (``u_tile_se`` ``cfg_clearing`` by 41.2 ps, ``u_tile_ne`` ``cfg`` by 14.3 ps, ``u_tile_sw`` ``cfg_clearing`` by 12.6 ps, ``u_tile_se`` ``cfg`` by 5.2 ps at SS, ``u_tile_nw`` ``evt_ready`` by 5.5 ps at FF), with setup +7.7 ps and hold +2.7 ps. The scan flush and the four-state reset simulation passed on the top's new netlist.

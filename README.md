@@ -8,7 +8,7 @@ The picture is the signed-off top of the release run (`make pictures`, 8c60689):
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again at double width and spacing. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off. The table gives the sixth attempt's figures.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. On the sixth attempt's routed top this passed the clock check (57.4 ps at TT) and gained 7.1 ps of setup, but the double width broke the kit's rule against widths of an even multiple of the minimum on M4 (12 DRC markers), and 7b0b25c takes three times the width; that pass is in progress. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off. The table gives the sixth attempt's figures.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
