@@ -392,3 +392,15 @@ The worst clock sink came to 57.4 ps at TT (``u_evt_merge.head_valid[2]``) and `
   SIGNOFF FAIL rcc_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
 The kit forbids a width that is an even multiple of the minimum on M4 to M7, and the markers lie on ``clknet_far_22``. Commit 7b0b25c takes three times the minimum width. Flat timing gave the sixth attempt's budget misses again (``u_tile_se`` ``cfg_clearing`` by 41.2 ps, ``u_tile_ne`` ``cfg`` by 14.3 ps, ``u_tile_sw`` ``cfg_clearing`` by 12.6 ps, ``u_tile_se`` ``cfg`` by 5.2 ps at SS, ``u_tile_nw`` ``evt_ready`` by 5.5 ps at FF), with setup +7.7 ps and hold +2.7 ps. The scan flush and the four-state reset simulation passed on the top's new netlist.
+
+Eighth pass
+-----------
+
+The eighth pass ran the top's ECO of 7b0b25c on the same routed top, in the same way. The three leaves took the wide rule again, the ECO route ended clean after its seventh iteration, and sign-off passed::
+
+  eco: after, setup WNS 8.8 ps TNS 0.0 ps at slow, hold WNS 2.7 ps TNS 0.0 ps at fast
+  PASS  clocks       10 of 10 items passed, 593 s
+  PASS  drc          3 of 3 items passed, 1378 s
+  SIGNOFF PASS rcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst clock sink is 57.4 ps at TT, the host port registers lie within 50.2 ps of their mean at SS, and ``--record`` wrote the top's figures to runs/signoff.csv (setup +8.8 ps, hold +2.7 ps, 3,974 um2 of standard cells). The target checks passed again. The tile port budgets are still broken, as above, so the new RTL is not signed off.

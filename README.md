@@ -4,11 +4,11 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the signed-off top of the release run (`make pictures`, 8c60689): macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the top of the second release run's eighth pass (`make pictures`, 7b0b25c), which gave SIGNOFF PASS but misses the tile port budgets in flat timing: macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. On the sixth attempt's routed top this passed the clock check (57.4 ps at TT) and gained 7.1 ps of setup, but the double width broke the kit's rule against widths of an even multiple of the minimum on M4 (12 DRC markers), and 7b0b25c takes three times the width; that pass is in progress. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off. The table gives the sixth attempt's figures.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. At double width the clock check passed but the kit's rule against widths of an even multiple of the minimum on M4 failed (12 DRC markers), and 7b0b25c takes three times the width. That ECO, run on the sixth attempt's routed top (the eighth pass), gave SIGNOFF PASS for `rcc_top` with `--record` (29 checks, `record` not applicable) at setup +8.8 ps and hold +2.7 ps, and its figures are in runs/signoff.csv. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the sixth attempt, and of its eighth pass where the row names it.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
@@ -19,10 +19,10 @@ Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, sixth attempt, e18494f |
-| core clock at SS, top | as above | setup +0.6 ps, hold +2.1 ps at FF (extracted), in both modes; `signoff` SIGNOFF FAIL on clock slew at TT (78.4 ps against 60) and `record` | second release run, sixth attempt, e18494f |
+| core clock at SS, top | as above | setup +8.8 ps, hold +2.7 ps at FF (extracted), in both modes, worst clock sink 57.4 ps at TT, `signoff --record` SIGNOFF PASS (the sixth attempt's own top: +0.6 ps, +2.1 ps, failed on clock slew at TT) | second release run, eighth pass, 7b0b25c |
 | core clock at SS, flat | as above | setup +0.6 ps at SS, hold +2.1 ps at FF, both levels extracted, in both modes; `make flat-timing` FAIL on the tile port budgets | second release run, sixth attempt, e18494f |
 | tile port budgets | one constraint set kept in all four placements | broken at SS: `cfg_clearing` of `u_tile_se` by 40.2 ps and of `u_tile_sw` by 12.3 ps, `cfg` of `u_tile_ne` by 14.2 ps and of `u_tile_se` by 4.8 ps; at FF `evt_ready` of `u_tile_nw` by 5.7 ps | `make flat-timing`, second release run, sixth attempt, e18494f |
-| hold at FF | met, 10 ps uncertainty | tile +9.7 ps, top +2.1 ps (`signoff`), flat +2.1 ps in both modes | second release run, sixth attempt, e18494f |
+| hold at FF | met, 10 ps uncertainty | tile +9.7 ps, top +2.7 ps (`signoff`, eighth pass), flat +2.1 ps in both modes (sixth attempt) | second release run, e18494f and 7b0b25c |
 | PHY clock pin minus S1 | -35 to +550 ps | +99.3 ps at SS, +67.2 ps at FF (flat, extracted) | `make flat-timing`, second release run, sixth attempt, e18494f |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, sixth attempt, e18494f |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, sixth attempt, e18494f |
@@ -31,7 +31,7 @@ Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the 
 | PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, sixth attempt, e18494f |
 | SLVT share | at most 25% per level | tile 6.2%, top 6.0% of cells | `make check-targets`, second release run, sixth attempt, e18494f |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.70% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, sixth attempt, e18494f |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 26,019 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt, e18494f |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 26,019 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt (tile) and eighth pass (top) |
 | top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, sixth attempt, e18494f |
 | cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 23,284, 184,912 placed over both levels; 121,619 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, second release run, sixth attempt, e18494f |
 | continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min 37 s from a fresh clone with an empty HOME | d7245ed |
