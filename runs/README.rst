@@ -383,3 +383,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 DRC markers at both levels, 0 router violations
      - tile 75.2%, top 3,974 um2 of standard cells, 61.2%
+   * - Second release run, seventh pass, top ECO of d3a7463 on the sixth attempt's routed top (runs/second_release_run.rst)
+     - top sign-off, SIGNOFF FAIL on DRC (12 markers of M4.W.3 on a double-width clock leaf); clocks passed
+     - +7.7 (extracted)
+     - 0
+     - +2.7
+     - 0
+     - 12 DRC markers
+     - top 61.2%
+   * - Second release run, eighth pass, top ECO of 7b0b25c on the sixth attempt's routed top (runs/second_release_run.rst)
+     - top sign-off, SIGNOFF PASS with ``--record`` (29 checks); flat timing breaks the tile port budgets
+     - +8.8 (extracted)
+     - 0
+     - +2.7
+     - 0
+     - 0 DRC markers, 0 router violations
+     - top 3,974 um2 of standard cells, 61.2%
