@@ -403,4 +403,4 @@ The eighth pass ran the top's ECO of 7b0b25c on the same routed top, in the same
   PASS  drc          3 of 3 items passed, 1378 s
   SIGNOFF PASS rcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The worst clock sink is 57.4 ps at TT, the host port registers lie within 50.2 ps of their mean at SS, and ``--record`` wrote the top's figures to runs/signoff.csv (setup +8.8 ps, hold +2.7 ps, 3,974 um2 of standard cells). The target checks passed again. The tile port budgets are still broken, as above, so the new RTL is not signed off.
+The worst clock sink is 57.4 ps at TT, the host port registers lie within 50.2 ps of their mean at SS, and ``--record`` wrote the top's figures to runs/signoff.csv (setup +8.8 ps, hold +2.7 ps, 3,974 um2 of standard cells). The target checks passed again. Flat timing gave setup +8.8 ps and hold +2.7 ps in both modes, with the PHY clock pin 98.9 ps after the mean S1 register at SS and 67.0 ps at FF, and the seventh pass's budget misses, so the new RTL is not signed off.

@@ -8,7 +8,7 @@ The picture is the top of the second release run's eighth pass (`make pictures`,
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. At double width the clock check passed but the kit's rule against widths of an even multiple of the minimum on M4 failed (12 DRC markers), and 7b0b25c takes three times the width. That ECO, run on the sixth attempt's routed top (the eighth pass), gave SIGNOFF PASS for `rcc_top` with `--record` (29 checks, `record` not applicable) at setup +8.8 ps and hold +2.7 ps, and its figures are in runs/signoff.csv. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps, so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the sixth attempt, and of its eighth pass where the row names it.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. At double width the clock check passed but the kit's rule against widths of an even multiple of the minimum on M4 failed (12 DRC markers), and 7b0b25c takes three times the width. That ECO, run on the sixth attempt's routed top (the eighth pass), gave SIGNOFF PASS for `rcc_top` with `--record` (29 checks, `record` not applicable) at setup +8.8 ps and hold +2.7 ps, and its figures are in runs/signoff.csv. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps (41.2 and 5.5 ps after the eighth pass), so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the sixth attempt, and of its eighth pass where the row names it.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
@@ -20,10 +20,10 @@ Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the 
 |---|---|---|---|
 | core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, sixth attempt, e18494f |
 | core clock at SS, top | as above | setup +8.8 ps, hold +2.7 ps at FF (extracted), in both modes, worst clock sink 57.4 ps at TT, `signoff --record` SIGNOFF PASS (the sixth attempt's own top: +0.6 ps, +2.1 ps, failed on clock slew at TT) | second release run, eighth pass, 7b0b25c |
-| core clock at SS, flat | as above | setup +0.6 ps at SS, hold +2.1 ps at FF, both levels extracted, in both modes; `make flat-timing` FAIL on the tile port budgets | second release run, sixth attempt, e18494f |
-| tile port budgets | one constraint set kept in all four placements | broken at SS: `cfg_clearing` of `u_tile_se` by 40.2 ps and of `u_tile_sw` by 12.3 ps, `cfg` of `u_tile_ne` by 14.2 ps and of `u_tile_se` by 4.8 ps; at FF `evt_ready` of `u_tile_nw` by 5.7 ps | `make flat-timing`, second release run, sixth attempt, e18494f |
-| hold at FF | met, 10 ps uncertainty | tile +9.7 ps, top +2.7 ps (`signoff`, eighth pass), flat +2.1 ps in both modes (sixth attempt) | second release run, e18494f and 7b0b25c |
-| PHY clock pin minus S1 | -35 to +550 ps | +99.3 ps at SS, +67.2 ps at FF (flat, extracted) | `make flat-timing`, second release run, sixth attempt, e18494f |
+| core clock at SS, flat | as above | setup +8.8 ps at SS, hold +2.7 ps at FF, both levels extracted, in both modes; `make flat-timing` FAIL on the tile port budgets | second release run, eighth pass, 7b0b25c |
+| tile port budgets | one constraint set kept in all four placements | broken at SS: `cfg_clearing` of `u_tile_se` by 41.2 ps and of `u_tile_sw` by 12.6 ps, `cfg` of `u_tile_ne` by 14.3 ps and of `u_tile_se` by 5.2 ps; at FF `evt_ready` of `u_tile_nw` by 5.5 ps | `make flat-timing`, second release run, eighth pass, 7b0b25c |
+| hold at FF | met, 10 ps uncertainty | tile +9.7 ps (sixth attempt), top +2.7 ps (`signoff`, eighth pass), flat +2.7 ps in both modes (eighth pass) | second release run, e18494f and 7b0b25c |
+| PHY clock pin minus S1 | -35 to +550 ps | +98.9 ps at SS, +67.0 ps at FF (flat, extracted) | `make flat-timing`, second release run, eighth pass, 7b0b25c |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, sixth attempt, e18494f |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, sixth attempt, e18494f |
 | tile starting utilization | 56% | 56.0% (core 54.49 x 210.87 um, die 11,519 um2 against the outline goal of 12,100); final 75.2% | `make check-targets`, second release run, sixth attempt, e18494f |
