@@ -196,7 +196,7 @@ TILE_VIEWS = $(TILE)/views
 TILE_VIEW_STAGE = final
 tile_view = STAGE_IN=$(TILE)/$(TILE_VIEW_STAGE).odb VIEW_SPEF=$(if $(filter final,$(TILE_VIEW_STAGE)),$(TILE)/final.spef) \
 	VIEW_CELL=rcc_tile VIEWS_DIR=$(TILE_VIEWS) VIEW_MACRO_LIBS=$(LIBS)/fakeregfile_128x64.lib VIEW_CORNER=$(1) \
-	$(OPENROAD) flow/scripts/block_views.tcl
+	VIEW_BUDGETS=flow/scripts/tile_budgets.tcl $(OPENROAD) flow/scripts/block_views.tcl
 
 define tile_views
 $(call tile_view,ss)
@@ -211,6 +211,11 @@ $(TILE_VIEWS)/rcc_tile_ff.lib: $(TILE)/$(if $(filter final,$(TILE_VIEW_STAGE)),f
 tile-views: $(TILE_VIEWS)/rcc_tile_ff.lib
 
 TOP_VIEWS = $(TILE_VIEWS)/rcc_tile_ff.lib
+
+# the top is placed, routed and repaired on the tiles' budget views, so that it keeps every tile port budget;
+# its final report, sign-off and flat timing read the tiles' own views
+TOP_BUDGET_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_budget_ss.lib views/hdr_rx_phy_ss.lib" \
+	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_budget_ff.lib views/hdr_rx_phy_ff.lib"
 
 define top_synth
 rm -rf $(TOP)/results/asap7/rcc_top/base/1_* $(TOP)/logs/asap7/rcc_top/base/1_*
@@ -240,9 +245,7 @@ $(TOP)/scan.odb: $(TOP)/synth.v $(TOP)/keys/floorplan
 floorplan-top: $(TOP)/scan.odb
 
 define top_place
-BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/scan.odb STAGE_OUT=$(TOP)/place.odb \
-	MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy_ss.lib" \
-	MACRO_LIBS_FAST="$(TILE_VIEWS)/rcc_tile_ff.lib views/hdr_rx_phy_ff.lib" \
+BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/scan.odb STAGE_OUT=$(TOP)/place.odb $(TOP_BUDGET_LIBS) \
 	$(OPENROAD) flow/scripts/top_place.tcl
 endef
 $(TOP)/keys/place: export STAGE_COMMANDS = $(top_place)
@@ -350,6 +353,7 @@ handoff:
 	cp $(TILE)/final.v $(HANDOFF)/rcc_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/rcc_tile.spef
 	cp $(TILE_VIEWS)/rcc_tile.lef $(TILE_VIEWS)/rcc_tile_ss.lib $(TILE_VIEWS)/rcc_tile_ff.lib $(HANDOFF)/
+	cp $(TILE_VIEWS)/rcc_tile_budget_ss.lib $(TILE_VIEWS)/rcc_tile_budget_ff.lib $(HANDOFF)/
 	cp views/hdr_rx_phy.lef views/hdr_rx_phy_ss.lib views/hdr_rx_phy_ff.lib views/hdr_rx_phy.v views/hdr_rx_phy.cdl $(HANDOFF)/
 
 all:

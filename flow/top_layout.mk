@@ -6,7 +6,7 @@ TOP_MACRO_LIBS = MACRO_LIBS_SLOW="$(TILE_VIEWS)/rcc_tile_ss.lib views/hdr_rx_phy
 TOP_RESULTS = $(TOP)/results/asap7/rcc_top/base
 TILE_GDS ?= $(TILE)/final.gds
 PHY_GDS ?= build/views/hdr_rx_phy.gds
-top_stage = BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/$(1).odb STAGE_OUT=$(TOP)/$(2).odb $(TOP_SDC) $(TOP_MACRO_LIBS) \
+top_stage = BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/$(1).odb STAGE_OUT=$(TOP)/$(2).odb $(TOP_SDC) $(TOP_BUDGET_LIBS) \
 	$(if $(4),$(4),$(OPENROAD)) flow/scripts/top_$(3).tcl
 
 top_cts = $(call top_stage,place,cts,cts)
@@ -52,12 +52,12 @@ $(TOP)/route.spef: $(TOP)/route.odb $(TOP)/keys/extract
 ifeq ($(TOP_ECO),yes)
 define top_eco
 SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_OUT=$(TOP)/eco_swaps.txt \
-	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
+	$(TOP_SDC) $(TOP_BUDGET_LIBS) $(OPENROAD) flow/scripts/eco_swaps.tcl
 SPEF_IN=$(TOP)/route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/route.odb SWAPS_IN=$(TOP)/eco_swaps.txt \
 	HOLD_SETUP_MARGIN=100 BLOCK_CLOCKS=flow/scripts/eco_tile_clocks.tcl STAGE_OUT=$(TOP)/eco_route.odb \
-	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
+	$(TOP_SDC) $(TOP_BUDGET_LIBS) $(OPENROAD_ROUTE) flow/scripts/eco.tcl
 SPEF_IN=$(TOP)/eco_after.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 BUILD_DIR=$(TOP) STAGE_IN=$(TOP)/eco_route.odb \
-	STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
+	STAGE_OUT=$(TOP)/eco.odb $(TOP_SDC) $(TOP_BUDGET_LIBS) $(OPENROAD) flow/scripts/eco_hold_swaps.tcl
 endef
 $(TOP)/eco.odb: $(TOP)/route.spef
 TOP_ECO_SPEF = $(TOP)/eco_after.spef
@@ -78,7 +78,7 @@ eco-top: $(TOP)/eco.odb
 # pins that the ECO route leaves over the slew limit, mended by faster flavours of their drivers, which keep
 # every wire; the release run's third attempt left 5 such pins at the top and none in the tile
 top_slew = SPEF_IN=$(TOP_ECO_SPEF) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 STAGE_IN=$(TOP)/eco.odb STAGE_OUT=$(TOP)/slew.odb \
-	$(TOP_SDC) $(TOP_MACRO_LIBS) $(OPENROAD) flow/scripts/eco_slew_swaps.tcl
+	$(TOP_SDC) $(TOP_BUDGET_LIBS) $(OPENROAD) flow/scripts/eco_slew_swaps.tcl
 $(TOP)/keys/slew: export STAGE_COMMANDS = $(top_slew)
 $(TOP)/keys/slew: FORCE
 	$(stage_key)
