@@ -524,6 +524,10 @@ Hand-off views
      - timing model of the tile through its built tree and extracted wires
      - SS, FF
      - ``make tile-views`` (``block_views.tcl``), copied
+   * - ``rcc_tile_budget_ss.lib``, ``rcc_tile_budget_ff.lib``
+     - budget view of the tile, in which each budgeted arc is moved to its port budget where that is tighter (see Port budgets), read by the top's implementation
+     - SS, FF
+     - ``make tile-views`` (``block_views.tcl``), copied
    * - ``rcc_tile.v``
      - gate netlist of the tile
      -

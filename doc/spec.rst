@@ -326,6 +326,8 @@ A port group's budget is the time that the worst of the four placements takes ou
 
 ``cfg_ready``, ``cfg_clearing`` and the event records of a north tile run the spine's length, about 300 um, to the decoder and the merger at its south end, and the north tiles' registers are clocked about 60 ps after the top's mean at SS. These outputs therefore take most of the period outside and leave the tile 291, 321 and 441 ps for clock-to-output and its own wire, after uncertainty. The S2 stations stand beside the receive pins, and at FF some of them, like some of the decoder's configuration registers, are clocked far enough ahead of the tile's registers that new data reaches a tile pin up to 53 ps before the tile's mean edge. The tile holds its port registers' inputs for that long. The merger's skid registers that capture ``evt_data`` are clocked after the south tiles' mean edge at FF, so the tile holds ``evt_data`` for up to 50 ps after it.
 
+The tile's own timing view gives the top the tile's real arcs, so a top repaired against it may use up the slack that the tile keeps at a pin and still meet flat setup and hold. The top's placement, clock tree, routes, ECO and slew repair therefore read a budget view of the tile instead, written with the own views from the routed tile. In it each budgeted arc is moved to its budget wherever that is tighter, counted from the tile's mean register clock latency at that corner and with 10 ps to spare: the setup constraints and the latest output delays at SS, the hold constraints and the earliest output delays at FF. The scan ports keep their own arcs. The top's final report, its sign-off and flat timing read the tile's own views.
+
 In ``shift`` each side of every port gets half the period, 5,000 ps. The scan ports carry no data in ``func``, so their budget there is half the period and flat timing reports it without judging it.
 
 PHY clock window

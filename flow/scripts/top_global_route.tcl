@@ -37,9 +37,10 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 # the hold repair never ends once one endpoint cannot reach its margin: it went on for an hour on
 # u_evt_merge.head_data[509] at -3.5 ps, and once that was mended, on an S2 scan input at +12.2 ps against
-# 25 ps, inserting and removing buffers (-max_iterations did not stop it); the margin is therefore 12 ps
-# and the ECO stage takes what extraction leaves
-repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
+# 25 ps, inserting and removing buffers (-max_iterations did not stop it). At 12 ps it did the same for 20
+# minutes on a merger scan input at +6.0 ps, and the incremental route after it ended congested (GRT-0116).
+# The margin is therefore 5 ps, and the ECO stage takes what extraction leaves.
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
