@@ -45,6 +45,9 @@ proc flavour_swaps {check} {
     foreach name $path_pins {
       set pin [get_pins -quiet $name]
       if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+      # a clock buffer would move every register behind it
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master - stem flavour] || ![dict exists $next $flavour]} continue
@@ -53,8 +56,12 @@ proc flavour_swaps {check} {
       # the other check through the cell must have room for the swap
       if {$check eq "hold" && [get_property $pin slack_max] < 30.0} continue
       if {$check eq "setup" && [get_property $pin slack_min] < 10.0} continue
+      # no other endpoint of either check may fall below where it stood
+      set worst [sta::worst_slack -corner $corner -$side]
+      set other_failing [sta::endpoint_violation_count $other_side]
       $inst swapMaster $swapped
-      if {[sta::worst_slack -corner $other_corner -$other_side] < $floor} {
+      if {[sta::worst_slack -corner $other_corner -$other_side] < $floor || [sta::worst_slack -corner $corner -$side] < $worst ||
+          [sta::endpoint_violation_count $other_side] > $other_failing} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         continue
       }
