@@ -404,3 +404,36 @@ The eighth pass ran the top's ECO of 7b0b25c on the same routed top, in the same
   SIGNOFF PASS rcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The worst clock sink is 57.4 ps at TT, the host port registers lie within 50.2 ps of their mean at SS, and ``--record`` wrote the top's figures to runs/signoff.csv (setup +8.8 ps, hold +2.7 ps, 3,974 um2 of standard cells). The target checks passed again. Flat timing gave setup +8.8 ps and hold +2.7 ps in both modes, with the PHY clock pin 98.9 ps after the mean S1 register at SS and 67.0 ps at FF, and the seventh pass's budget misses, so the new RTL is not signed off.
+
+Seventh attempt
+===============
+
+The budget misses come from the top's repair, which timed each tile by its own view and so could use the slack that the tile keeps behind a pin. Commit 35d05fe writes a budget view of the tile beside its own views (``rcc_tile_budget_ss.lib`` and ``rcc_tile_budget_ff.lib``). Each budgeted arc is moved to its budget where that is tighter, counted from the tile's mean register clock latency (294.4 ps at SS, 182.1 ps at FF on the routed tile) with 10 ps to spare: setup and the latest output delay at SS, hold and the earliest output delay at FF. ``cfg_valid`` thus needs 456.6 ps of setup at SS where the tile's own view asks 57.5 ps, and ``cfg_clearing`` leaves the tile at 625.4 ps rather than 501.9 ps. The top's placement, tree, routes, ECO and slew repair read the budget views; its final report, sign-off and flat timing read the tile's own views. The tile is unchanged, so the stage keys kept every tile stage of the sixth attempt, and the tile's own views came out byte for byte as before.
+
+The top ran again from synthesis in the sixth attempt's folder, at 4 threads and 12 for the routes, from 05:37 UTC::
+
+  place: setup WNS -0.0 ps TNS -0.0 ps at slow, hold WNS -46.2 ps at fast
+  cts: setup WNS 1.7 ps TNS 0.0 ps at slow, hold WNS 4.9 ps TNS 0.0 ps at fast
+  route: global, setup WNS -28.5 ps TNS -102.7 ps at slow, hold WNS -25.0 ps at fast
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The global route itself had no overflow (23.5% of the resources). Its hold repair, with a margin of 12 ps, then inserted and removed buffers for about 20 minutes on ``u_evt_merge.head_data[101]/SI``, which stayed at +6.0 ps, the same endless repair that had set the margin to 12 ps before, and the incremental route that closes the stage ended congested. Where that congestion lay was not found, since the stage writes no database and a copy of it with ``-allow_congestion`` was stopped to free the cores for the route. Commit 3854f10 sets the margin to 5 ps and leaves the rest to the ECO. The stage then ended clean with 172 hold buffers, and the detailed route ended clean after its sixth iteration::
+
+  route: global after repair, setup WNS 8.3 ps TNS 0.0 ps at slow, hold WNS 5.1 ps TNS 0.0 ps at fast
+  route: detailed, 0 violations left
+
+On the extracted route the ECO started at setup +12.0 ps and hold -24.2 ps (2,010 ps in all) against the budget views, and its hold repair stopped at ``u_tile_sw/cfg_wdata[19]``::
+
+  eco: before, setup WNS 12.0 ps TNS 0.0 ps at slow, hold WNS -24.2 ps TNS -2010.0 ps at fast
+  0 |       0 |       0 |            0 |    +0.0% | -20.421 | -1341.270 | u_tile_sw/cfg_wdata[34]
+  final |       0 |     212 |            0 |    +0.0% | -16.719 | -191.217 | u_tile_sw/cfg_wdata[19]
+  eco: after, setup WNS -6.6 ps TNS -9.9 ps at slow, hold WNS -19.4 ps TNS -222.8 ps at fast
+
+Every hold miss left after the ECO route is a ``cfg_wdata`` pin of a south tile against its budget (eighteen pins, 5.0 to 19.4 ps short). The decoder's ``tile_cfg_wdata`` registers drive all four tiles through one inverter, the repair keeps 100 ps of setup at every driver of a path, and the north tiles' branch of that net has less, so the repair cannot delay the south branch. The check includes the budget view's 10 ps of margin and the 10 ps of extra hold uncertainty that the top's repair keeps at the tile clock pins. The setup misses were ``_19113_/ENA``, a clock gate of the decoder reached from ``u_tile_sw/cfg_clearing`` (-6.6 ps against the budget), and ``u_evt_merge.host_evt_data[18]`` (-3.2 ps).
+
+The ECO's last step, which gives cells on the paths still short of hold a slower flavour, then stopped with a segmentation fault in ``sta::Path::vertex``, since it kept the path ends that it had found before its first swap. Commit 78c4f19 finds each endpoint's path again after the swaps before it and adds a pass that gives cells on paths short of setup a faster flavour. Tried on the ECO route's database, it slowed the buffers of the decoder's gated clock, which mended the tile pins but took the registers behind that clock 3.5 ps short of hold with the tiles' own views. Commit 05ee593 therefore leaves every cell that drives a clock net alone, and takes a swap back when the worst slack of its check falls or the other check gains a failing endpoint. On the same database it made nine hold and two setup swaps::
+
+  eco: after swaps, setup WNS -1.5 ps at slow, hold WNS -11.1 ps TNS -73.4 ps at fast
+
+With the tiles' own views that database gives setup +10.2 ps and hold +2.0 ps, with the extra 10 ps of hold uncertainty at the tile clock pins still applied. The ECO stage was then run again from the detailed route on 05ee593.

@@ -35,6 +35,8 @@ for {set chain 0} {$chain < [llength $tiles] * $tile_chains} {incr chain} {
     lassign $entry x y flop
     if {[dict exists $ends_used [$flop getName]] || [[$flop getBBox] yMin] >= $band_bottom} continue
     if {[[$flop findITerm CLK] getNet] ne $clock} continue
+    # a synchronizer's first stage may drive its second stage alone
+    if {[string match *first_stage* [$flop getName]]} continue
     set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $flop
