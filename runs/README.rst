@@ -399,3 +399,19 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 DRC markers, 0 router violations
      - top 3,974 um2 of standard cells, 61.2%
+   * - Second release run, seventh attempt, top on the tiles' budget views, 35d05fe to 78c4f19 (runs/second_release_run.rst)
+     - top global route stopped at ``GRT-0116`` after a hold repair that did not end; with a 5 ps margin (3854f10) routed clean; the ECO's swap step stopped at a segmentation fault
+     - top +8.3 (global routes), -6.6 against the budget views after the ECO route
+     - -9.9
+     - top +5.1 (global routes), -19.4 against the budget views after the ECO route
+     - 0
+     - 0 router violations
+     - not written
+   * - Second release run, seventh attempt, top ECO of 05ee593 (runs/second_release_run.rst)
+     - top to GDS and sign-off: SIGNOFF FAIL on ``crossings`` (scan chain end on the reset synchronizer) and ``clocks`` (host port skew 86.1 ps at SS against 58.8); ``make flat-timing`` PASS with every tile port budget kept; scan flush and reset PASS
+     - top +10.1, flat +10.1 (extracted)
+     - 0
+     - top +2.0, flat +2.0
+     - 0
+     - 0 DRC markers, 0 router violations
+     - top 3,900 um2 of standard cells

@@ -437,3 +437,78 @@ The ECO's last step, which gives cells on the paths still short of hold a slower
   eco: after swaps, setup WNS -1.5 ps at slow, hold WNS -11.1 ps TNS -73.4 ps at fast
 
 With the tiles' own views that database gives setup +10.2 ps and hold +2.0 ps, with the extra 10 ps of hold uncertainty at the tile clock pins still applied. The ECO stage was then run again from the detailed route on 05ee593.
+
+That run gave the same lines at every step, then::
+
+  eco: after swaps, setup WNS -1.5 ps at slow, hold WNS -11.1 ps TNS -73.4 ps at fast
+  eco: 2 slew swaps: hold18538 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L, hold18533 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L
+  final: setup WNS 10.2 ps TNS 0.0 ps at slow, hold WNS 2.0 ps TNS 0.0 ps at fast
+
+The final report reads the tiles' own views. Flat timing then passed in all four sessions, and every tile port budget is kept with room:
+
+.. list-table:: Flat timing of the seventh attempt (``make flat-timing``, ps)
+   :header-rows: 1
+
+   * - figure
+     - sixth attempt, eighth pass
+     - seventh attempt
+   * - setup at SS, func
+     - +8.8
+     - +10.1
+   * - hold at FF, func and shift
+     - +2.7
+     - +2.0
+   * - least budget margin at SS, NW, NE, SW, SE
+     - +11.3, -14.3, -12.6, -41.2
+     - +41.0, +42.6, +43.9, +77.8
+   * - least budget margin at FF, NW, NE, SW, SE
+     - -5.5, +1.9, +21.4, +28.0
+     - +39.1, +30.7, +16.3, +24.1
+   * - PHY clock pin after the mean S1 register, SS and FF
+     - +98.9, +67.0
+     - +79.4, +52.2
+
+The top's scan flush (16 chains of 2,590 to 2,592 flops) and four-state reset simulation passed on the new netlist, and so did ``make check-targets`` with the top's figures from the sign-off run below (SLVT 6.2% at the top, IR drop summed over both levels 1.05% on ``VDD`` and 0.96% on ``VSS``, no cell or top signal in the PHY's keep-out). ``signoff run signoff/rcc_top.toml --record`` failed on two checks, and 27 passed, DRC, LVS, slack (setup +10.1 ps at SS, hold +2.0 ps at FF) and IR drop (0.76% on ``VDD``, 0.69% on ``VSS``) among them::
+
+  FAIL  crossings    2 of 3 items passed, 78 s
+          fail reset/rst_n: rst_n to u_ctrl.u_rst_sync.first_stage: stage 1 of 2 (u_ctrl.u_rst_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[0], u_ctrl.u_rst_sync.sync_out
+  FAIL  clocks       8 of 10 items passed, 458 s
+          fail port_skew/func/SS/clk: 0.086095 ns (at most 0.0588), u_evt_merge.host_evt_data[76]$_DFFE_PP_/CLK at 0.4719, mean 0.558; 361 of 867 port registers over
+          fail port_skew/func/TT/clk: 0.065569 ns (at most 0.0588), u_evt_merge.host_evt_data[76]$_DFFE_PP_/CLK at 0.3567, mean 0.4222; 180 of 867 port registers over
+  SIGNOFF FAIL rcc_top (not signed off): 27 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures that ``--record`` wrote lie within 2% of the eighth pass's (3,900 against 3,974 um2 of cells, 761,200 against 758,983 um of wire, 210.8 against 210.8 mW), so runs/signoff.csv keeps the eighth pass's, which a passing run recorded.
+
+The scan stitch ends each top chain on the ungated flop nearest its ``scan_out`` port, and in this placement that was the reset synchronizer's first stage for chain 0. Commit 2dd5c63 passes over every first stage when it picks a chain's end. It has not been run, since the stitch is part of the top's placement stage.
+
+All but 61 of the 867 host port registers lie behind the merger's and the decoder's clock gates, and the gated trees end at different depths. Read at SS on the final top with the tiles' own views (late arrival, ps):
+
+.. list-table:: Clock arrival at the host port registers by branch, SS
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - arrival
+   * - gate ``_10293_``, ``host_evt_data``
+     - 128
+     - 506 to 514
+   * - gate ``_10291_``, merger head registers
+     - 124
+     - 507 to 522
+   * - gates ``_10283_`` and ``_10282_``, decoder head and spare entries
+     - 130
+     - 527 to 536
+   * - gate ``_10289_``, merger head registers
+     - 124
+     - 540 to 547
+   * - gates ``_10287_`` and ``_10285_``, merger head registers
+     - 248
+     - 590 to 601
+   * - gate ``_10276_``, merger head registers
+     - 52
+     - 602 to 607
+   * - ungated leaves, valid, ready and skid registers, ``core_rst_n``
+     - 61
+     - 559 to 622
+
+The eighth pass's tree, on the placement of the real views, kept them within 52.8 ps of their mean. The tree stage keeps each gated branch's stage count but not its latency, and the ECO balances the tile clock pins but not these gates. The next step is an ECO step that measures each such gate's port registers on the extracted wires and pads the gate's clock input, as it does for the tile clock pins, then a new run of the top from placement with the scan stitch of 2dd5c63. The tile of the sixth attempt stands, and no single ``make signoff`` has yet passed at every level.

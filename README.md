@@ -4,34 +4,36 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the top of the second release run's eighth pass (`make pictures`, 7b0b25c), which gave SIGNOFF PASS but misses the tile port budgets in flat timing: macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the top of the second release run's seventh attempt (`make pictures`, 05ee593), which keeps every tile port budget in flat timing but failed two sign-off checks: macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. The top routed clean and closed in its ECO at setup +0.6 ps and hold +2.1 ps, but its sign-off failed two checks: the clock slew at TT, where nine sinks of three long clock leaves reached 64.0 to 78.4 ps against 60, and `record`, which still held release 1.0's figures for the top. Commit d3a7463 has the top's ECO route such leaves again on wide wires. At double width the clock check passed but the kit's rule against widths of an even multiple of the minimum on M4 failed (12 DRC markers), and 7b0b25c takes three times the width. That ECO, run on the sixth attempt's routed top (the eighth pass), gave SIGNOFF PASS for `rcc_top` with `--record` (29 checks, `record` not applicable) at setup +8.8 ps and hold +2.7 ps, and its figures are in runs/signoff.csv. Flat timing met setup and hold in both modes, but it broke four of the tile port budgets at SS, by up to 40.2 ps, and one at FF, by 5.7 ps (41.2 and 5.5 ps after the eighth pass), so `make flat-timing` failed. The scan flush, the four-state reset simulation and the target checks passed at both levels. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the sixth attempt, and of its eighth pass where the row names it.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. Its top met setup and hold, but flat timing found five tile port budgets broken, by up to 41.2 ps, because the top's repair timed the tiles by their own views and used the slack that a tile keeps behind its pins.
+
+Since 35d05fe the top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget). The seventh attempt ran the top again on them, on the sixth attempt's tile (05ee593). Flat timing passed in both modes at both corners, with setup +10.1 ps, hold +2.0 ps and every tile port budget kept by at least 16.3 ps, and the top's scan flush and four-state reset simulation passed. The top's sign-off passed 27 checks, DRC, LVS, slack and IR drop among them, and failed two. In `crossings`, scan chain 0 ended on the reset synchronizer's first stage, which 2dd5c63 mends in the scan stitch (not yet run). In `clocks`, the host port registers lie behind clock gates whose trees end at different depths, and were clocked up to 86.1 ps from their mean at SS, against 58.8 ps. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the seventh attempt where the row names it, and of the sixth attempt elsewhere.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
-signoff/pending has two rows of the project's own: `release_run`, for the top's sign-off on the new RTL, and `flat_timing`, for the broken tile port budgets. Since d45166e a tile's `cfg_valid` is gated by the decoder's reset, which comes from the top's reset register through four buffers, and `cfg_clearing` reaches the decoder's head entry through eleven gates; the top's repair times the tiles by their Liberty views, which do not carry the budgets, so it does not shorten these paths. No row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+signoff/pending has one row of the project's own, `release_run`, for the top's sign-off on the new RTL. No row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the whole tile a second time. Since 70ab246 the stage runs its second repair round in a session of its own, and since 78779e6 the placement script puts the receive ports' hold delay cells in ahead of global placement. In the sixth attempt the tile's global route ended at +12.1 ps with no slew violation, its detailed route ended clean after seven iterations, and its ECO closed by one threshold swap with every wire kept. The ECOs are stages of the flow, and no ECO script or patch outside it is left over from release 1.0.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, sixth attempt, e18494f |
-| core clock at SS, top | as above | setup +8.8 ps, hold +2.7 ps at FF (extracted), in both modes, worst clock sink 57.4 ps at TT, `signoff --record` SIGNOFF PASS (the sixth attempt's own top: +0.6 ps, +2.1 ps, failed on clock slew at TT) | second release run, eighth pass, 7b0b25c |
-| core clock at SS, flat | as above | setup +8.8 ps at SS, hold +2.7 ps at FF, both levels extracted, in both modes; `make flat-timing` FAIL on the tile port budgets | second release run, eighth pass, 7b0b25c |
-| tile port budgets | one constraint set kept in all four placements | broken at SS: `cfg_clearing` of `u_tile_se` by 41.2 ps and of `u_tile_sw` by 12.6 ps, `cfg` of `u_tile_ne` by 14.3 ps and of `u_tile_se` by 5.2 ps; at FF `evt_ready` of `u_tile_nw` by 5.5 ps | `make flat-timing`, second release run, eighth pass, 7b0b25c |
-| hold at FF | met, 10 ps uncertainty | tile +9.7 ps (sixth attempt), top +2.7 ps (`signoff`, eighth pass), flat +2.7 ps in both modes (eighth pass) | second release run, e18494f and 7b0b25c |
-| PHY clock pin minus S1 | -35 to +550 ps | +98.9 ps at SS, +67.0 ps at FF (flat, extracted) | `make flat-timing`, second release run, eighth pass, 7b0b25c |
+| core clock at SS, top | as above | setup +10.1 ps, hold +2.0 ps at FF (extracted), in both modes, worst clock sink 46.6 ps at TT; `signoff` SIGNOFF FAIL on `crossings` (scan chain end on the reset synchronizer) and `clocks` (host port registers up to 86.1 ps from their mean at SS, against 58.8). The sixth attempt's top with the ECO of 7b0b25c gave SIGNOFF PASS at +8.8 ps and +2.7 ps, with five tile port budgets broken | second release run, seventh attempt, 05ee593 |
+| core clock at SS, flat | as above | setup +10.1 ps at SS, hold +2.0 ps at FF, both levels extracted, in both modes; `make flat-timing` PASS | second release run, seventh attempt, 05ee593 |
+| tile port budgets | one constraint set kept in all four placements | kept: least margin at SS +41.0 ps (NW), +42.6 (NE), +43.9 (SW), +77.8 (SE), at FF +39.1, +30.7, +16.3, +24.1 | `make flat-timing`, second release run, seventh attempt, 05ee593 |
+| hold at FF | met, 10 ps uncertainty | tile +9.7 ps (sixth attempt), top +2.0 ps (`signoff`), flat +2.0 ps in both modes (seventh attempt) | second release run, e18494f and 05ee593 |
+| PHY clock pin minus S1 | -35 to +550 ps | +79.4 ps at SS, +52.2 ps at FF (flat, extracted) | `make flat-timing`, second release run, seventh attempt, 05ee593 |
 | header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, sixth attempt, e18494f |
 | header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, sixth attempt, e18494f |
 | tile starting utilization | 56% | 56.0% (core 54.49 x 210.87 um, die 11,519 um2 against the outline goal of 12,100); final 75.2% | `make check-targets`, second release run, sixth attempt, e18494f |
 | channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, second release run, sixth attempt, e18494f |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, sixth attempt, e18494f |
-| SLVT share | at most 25% per level | tile 6.2%, top 6.0% of cells | `make check-targets`, second release run, sixth attempt, e18494f |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.70% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, sixth attempt, e18494f |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 26,019 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt (tile) and eighth pass (top) |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, seventh attempt, 05ee593 |
+| SLVT share | at most 25% per level | tile 6.2%, top 6.2% of cells | `make check-targets`, second release run, seventh attempt, 05ee593 (tile of the sixth attempt) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.69% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, sixth attempt (tile) and seventh attempt (top), 05ee593 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 25,460 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt (tile) and seventh attempt (top) |
 | top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, sixth attempt, e18494f |
 | cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 23,284, 184,912 placed over both levels; 121,619 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, second release run, sixth attempt, e18494f |
 | continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min 37 s from a fresh clone with an empty HOME | d7245ed |
@@ -68,7 +70,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 ## Make targets
 
-`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `slew-top`, `final-top`. `slew-top` gives the driver of any pin that the top's ECO route leaves over the slew limit a faster flavour of the same cell, which keeps every wire, and `eco-slew-case` shows it refusing a limit that it cannot meet. Each stage writes its database and runs again only when a database that it reads is newer, or when the content of its commands or of the checkout files that they name has changed (flow/scripts/stage_key.py). A new checkout of the same files over the same build folder therefore rebuilds nothing, and a stopped `make signoff` that is started again goes on from the stage in which it stopped. The sign-off runs and own checks run every time. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
+`make` (or `make all`) builds both levels to GDS and the hand-off views in build/handoff (top GDS with its four tile instances, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, tile and PHY views). `make signoff` rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the project's own checks: `scan-flush-tile`, `scan-flush-top`, `reset-x-tile`, `reset-x-top` (flow/gatesim.mk), `flat-timing` (flow/flat.mk), and `check-targets` (utilization, channel, SLVT share, IR drop summed over both levels, PHY halo and keep-out, header latency; flow/targets.mk). Each own check is run on damaged inputs by `gatesim-cases`, `flat-timing-cases` and `targets-cases`, and must refuse them. Stages can be run one by one: `place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `final-tile`, `tile-views`, `place-top`, `cts-top`, `route-top`, `eco-top`, `slew-top`, `final-top`. `tile-views` writes the tile's own views and the budget views that the top's stages read. `slew-top` gives the driver of any pin that the top's ECO route leaves over the slew limit a faster flavour of the same cell, which keeps every wire, and `eco-slew-case` shows it refusing a limit that it cannot meet. Each stage writes its database and runs again only when a database that it reads is newer, or when the content of its commands or of the checkout files that they name has changed (flow/scripts/stage_key.py). A new checkout of the same files over the same build folder therefore rebuilds nothing, and a stopped `make signoff` that is started again goes on from the stage in which it stopped. The sign-off runs and own checks run every time. `make model` runs the Murphi models, `make pictures` draws the layout pictures.
 
 ## Test command
 
