@@ -111,6 +111,7 @@ puts [format "eco: tile clock pins aimed at %.1f ps (facing registers %.1f ps, t
   $tile_clock_target $facing $own $clock_moves]
 
 proc balance_tile_clocks {} {
+  balance_port_gates
   foreach name $::tile_clock_tiles {
     set removed 0
     set added 0
@@ -172,6 +173,130 @@ proc widen_clock_nets {} {
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# host port registers against the mean clock arrival
+# sign-off holds every register on a host port path within 5% of the period (58.8 ps) of the mean clock arrival
+# of all registers at SS; all but a few of them lie behind the merger's and the decoder's clock gates, whose
+# trees the tree stage balances by stage count only, and in the second release run's seventh attempt the gates
+# of host_evt_data and of one merger source clocked their registers up to 86 ps ahead of that mean; pads ahead of
+# such a gate's clock pin move its whole tree, as at the tile clock pins
+# arrivals are the late ones at SS, taken back by the 5% late derate to the midway figure that sign-off reads
+set port_gate_guard 10.0
+set port_gate_limit [expr {0.05 * 1176.0 - $port_gate_guard}]
+
+proc register_arrival {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk]] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {!(abs($arrival) < 1e15)} continue
+    set sum [expr {$sum + $arrival / 1.05}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# the clock gate whose tree clocks a register, or the empty string
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![string match BUF* $master] || [[$cell findITerm A] getNet] eq "NULL"} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# {gate {clock pins}} of the host port registers behind clock gates
+proc port_gate_groups {} {
+  set groups [dict create]
+  set seen [dict create]
+  foreach pin [concat [register_inputs_after [get_ports -filter "direction == input" host_*]] \
+                 [register_inputs_before [get_ports -filter "direction == output" host_*]]] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set gate [clock_gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend groups $gate [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    }
+  }
+  return $groups
+}
+
+proc port_gate_range {pins} {
+  set arrivals [lmap pin $pins {register_arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set port_gate_mean [mean_register_arrival]
+set port_gates_early 0
+dict for {gate pins} [port_gate_groups] {
+  lassign [port_gate_range $pins] low high
+  if {$low < $port_gate_mean - $port_gate_limit} {
+    puts [format "eco: clock gate %s, %d host port registers at %.1f to %.1f ps against a mean of %.1f ps" \
+      $gate [llength $pins] $low $high $port_gate_mean]
+    incr port_gates_early
+  }
+}
+puts "eco: $port_gates_early clock gates of host port registers too early"
+incr clock_moves $port_gates_early
+
+# one pad ahead of a gate's clock pin, beside the gate
+proc port_gate_add {gate} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $gate] findITerm CLK]
+  set net [$pin getNet]
+  set index 0
+  while {[$block findInst clkbuf_${gate}_pad_$index] ne "NULL" || [$block findNet clknet_${gate}_pad_$index] ne "NULL"} {
+    incr index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::tile_clock_pad] clkbuf_${gate}_pad_$index]
+  set output [odb::dbNet_create $block clknet_${gate}_pad_$index]
+  $output setSigType CLOCK
+  lassign [[$block findInst $gate] getLocation] x y
+  $pad setLocation [expr {$x - 1000}] $y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc balance_port_gates {} {
+  set low_bound [expr {$::port_gate_mean - $::port_gate_limit}]
+  set high_bound [expr {$::port_gate_mean + $::port_gate_limit}]
+  dict for {gate pins} [port_gate_groups] {
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+      lassign [port_gate_range $pins] low high
+      if {$low >= $low_bound || $high + $::tile_clock_step > $high_bound} break
+      port_gate_add $gate
+      incr added
+    }
+    if {$added} {
+      lassign [port_gate_range $pins] low high
+      puts [format "eco: clock gate %s, %d pads added, host port registers at %.1f to %.1f ps" $gate $added $low $high]
     }
   }
 }
