@@ -36,7 +36,7 @@ Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the 
 | DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 25,460 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt (tile) and seventh attempt (top) |
 | top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, sixth attempt, e18494f |
 | cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 23,284, 184,912 placed over both levels; 121,619 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, second release run, sixth attempt, e18494f |
-| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 11 min 37 s from a fresh clone with an empty HOME | d7245ed |
+| continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 20 min 13 s from a fresh clone with an empty HOME, at low priority beside a sign-off run and flat timing | 2dd5c63 |
 
 The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. On the RTL of d45166e the tile synthesizes to 30,095 cells and places 40,407 after the tree, hold repair and routing repair, and the top places 23,284, so the two levels place 184,912 and sign-off counts 121,619 logic cells over both levels, buffers and ties aside.
 
@@ -76,7 +76,7 @@ The RTL of commit 5881e34 is frozen. A later change to rtl/ must give its reason
 
 `make ci`
 
-It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds. On ba03fc1 it failed in `signoff`'s design check, which allows 12 bench runs a level, after two runs had been added; on 36ee48e, with the new checks inside existing runs, it passed in 18 minutes 52 seconds, at low priority beside a detailed route, and on 8d96f91 in 15 minutes 40 seconds (coverage: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8%; mutants: 30 of 30 caught at each level, 20 of 20 in control logic).
+It places the tile and the top, holds both to their floorplan and scan targets (each check is also run on damaged inputs, which it must refuse), and runs `signoff run --early` on each level. Beside the flow it runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, each with 3 cores (`-j 3`). `.ci/run` installs what it needs and calls it with 8 threads. One CI run on 766dcb7 failed in the mutants check of the top: a run script that signoff had just written could not be started ("Text file busy"), while runs were being started side by side by other threads of the same process and the flow ran beside it. It was listed as a fault of the command until signoff 1.6d found nothing failing under those rows, and the fixed share of cores is kept. On commit b8fbac0, `.ci/run` (`make ci` with 8 threads) passed in 12 minutes 26 seconds from a fresh clone with an empty HOME. On b32865f, after the scan stitching gave every segment an even share of its tile's flops, it passed again from a fresh clone with an empty HOME (top segments of 383 to 384 flops), and again on 8443913 with the ECO changes of the sixth build. On 25b9f32, with the signed-off layouts' flow, it passed in 14 minutes 1 second from a fresh clone with an empty HOME, on 8c60689, the release's commit, in 10 minutes 59 seconds, and on 61ec90a in 10 minutes 7 seconds. On ba03fc1 it failed in `signoff`'s design check, which allows 12 bench runs a level, after two runs had been added; on 36ee48e, with the new checks inside existing runs, it passed in 18 minutes 52 seconds, at low priority beside a detailed route, and on 8d96f91 in 15 minutes 40 seconds (coverage: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8%; mutants: 30 of 30 caught at each level, 20 of 20 in control logic). On 2dd5c63, whose top is placed on the tiles' budget views, it passed in 20 minutes 13 seconds, at low priority beside a sign-off run.
 
 ## Tools
 
