@@ -511,4 +511,12 @@ All but 61 of the 867 host port registers lie behind the merger's and the decode
      - 61
      - 559 to 622
 
-The eighth pass's tree, on the placement of the real views, kept them within 52.8 ps of their mean. The tree stage keeps each gated branch's stage count but not its latency, and the ECO balances the tile clock pins but not these gates. The next step is an ECO step that measures each such gate's port registers on the extracted wires and pads the gate's clock input, as it does for the tile clock pins, then a new run of the top from placement with the scan stitch of 2dd5c63. The tile of the sixth attempt stands, and no single ``make signoff`` has yet passed at every level.
+The eighth pass's tree, on the placement of the real views, kept them within 52.8 ps of their mean. The tree stage keeps each gated branch's stage count but not its latency, and the ECO balances the tile clock pins but not these gates. Commit 40fbc17 adds such a step to the top's ECO: it measures each clock gate's host port registers on the extracted wires against the mean clock arrival of all registers, and puts BUFx4 pads ahead of the gate's clock pin until they lie within 48.8 ps of it. In a scratch session on the seventh attempt's detailed route, up to the ECO's repair, it gave::
+
+  eco: clock gate _19126_, 124 host port registers at 483.2 to 498.0 ps against a mean of 567.3 ps
+  eco: clock gate _19128_, 128 host port registers at 481.4 to 490.2 ps against a mean of 567.3 ps
+  eco: 5 clock gates of host port registers too early
+  eco: clock gate _19126_, 2 pads added, host port registers at 521.7 to 536.6 ps
+  eco: clock gate _19128_, 2 pads added, host port registers at 518.9 to 527.7 ps
+
+The mean then came to 569.4 ps, so every gated host port register lay within 50.5 ps of it. The step has not been run through a whole ECO, and the next run of the top from placement takes it with the scan stitch of 2dd5c63. The tile of the sixth attempt stands, and no single ``make signoff`` has yet passed at every level.

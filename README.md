@@ -10,7 +10,7 @@ The picture is the top of the second release run's seventh attempt (`make pictur
 
 The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. Its top met setup and hold, but flat timing found five tile port budgets broken, by up to 41.2 ps, because the top's repair timed the tiles by their own views and used the slack that a tile keeps behind its pins.
 
-Since 35d05fe the top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget). The seventh attempt ran the top again on them, on the sixth attempt's tile (05ee593). Flat timing passed in both modes at both corners, with setup +10.1 ps, hold +2.0 ps and every tile port budget kept by at least 16.3 ps, and the top's scan flush and four-state reset simulation passed. The top's sign-off passed 27 checks, DRC, LVS, slack and IR drop among them, and failed two. In `crossings`, scan chain 0 ended on the reset synchronizer's first stage, which 2dd5c63 mends in the scan stitch (not yet run). In `clocks`, the host port registers lie behind clock gates whose trees end at different depths, and were clocked up to 86.1 ps from their mean at SS, against 58.8 ps. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the seventh attempt where the row names it, and of the sixth attempt elsewhere.
+Since 35d05fe the top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget). The seventh attempt ran the top again on them, on the sixth attempt's tile (05ee593). Flat timing passed in both modes at both corners, with setup +10.1 ps, hold +2.0 ps and every tile port budget kept by at least 16.3 ps, and the top's scan flush and four-state reset simulation passed. The top's sign-off passed 27 checks, DRC, LVS, slack and IR drop among them, and failed two. In `crossings`, scan chain 0 ended on the reset synchronizer's first stage, which 2dd5c63 mends in the scan stitch (not yet run). In `clocks`, the host port registers lie behind clock gates whose trees end at different depths, and were clocked up to 86.1 ps from their mean at SS, against 58.8 ps. Commit 40fbc17 has the top's ECO pad the clock input of each gate whose host port registers run early; on the seventh attempt's routed top, in a scratch session up to the ECO's repair, it brought them within 50.5 ps of the mean, and it has not been run through a whole ECO. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the seventh attempt where the row names it, and of the sixth attempt elsewhere.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
