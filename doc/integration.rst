@@ -31,6 +31,8 @@ Clock
      - 319.4 to 396.1
      - 366.0
 
+All but a few of the host port registers lie behind the merger's and the decoder's clock gates. The top's ECO measures each such gate's port registers on the extracted wires and puts pad buffers ahead of the gate's clock pin until they lie within 48.8 ps of the mean clock arrival of all registers at SS, since sign-off allows 58.8 ps.
+
 Reset
 -----
 
