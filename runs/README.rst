@@ -415,3 +415,11 @@ Each run that decided something has a record in this folder. Timing is at the sl
      - 0
      - 0 DRC markers, 0 router violations
      - top 3,900 um2 of standard cells
+   * - Second release run, eighth attempt, ``make signoff`` on 40fbc17 (runs/second_release_run.rst)
+     - both levels to GDS and sign-off: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); flat timing, scan flush, reset, target checks and hand-off PASS
+     - tile +4.0, top +2.3, flat +2.3 (extracted)
+     - 0
+     - tile +9.7, top +0.05, flat +0.0
+     - 0
+     - 0 DRC markers at both levels, 0 router violations
+     - tile 75.2%, top 3,907 um2 of standard cells

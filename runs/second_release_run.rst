@@ -520,3 +520,57 @@ The eighth pass's tree, on the placement of the real views, kept them within 52.
   eco: clock gate _19128_, 2 pads added, host port registers at 518.9 to 527.7 ps
 
 The mean then came to 569.4 ps, so every gated host port register lay within 50.5 ps of it. The step has not been run through a whole ECO, and the next run of the top from placement takes it with the scan stitch of 2dd5c63. The tile of the sixth attempt stands, and no single ``make signoff`` has yet passed at every level.
+
+Eighth attempt
+==============
+
+The eighth attempt is one ``make signoff`` on 40fbc17 in the same folder, started at 09:17 UTC. The stage keys kept every tile stage, and the tile's sign-off passed again (29 checks). The top ran again from its placement, since the scan stitch of 2dd5c63 is part of it, and chain 0 now ends on a flop of the top's own segment. Placement and the tree gave the seventh attempt's figures, and the global route stage ended at +11.1 ps of setup and +5.0 ps of hold. The detailed route ended clean, and the ECO padded the five early clock gates as in the trial above::
+
+  eco: before, setup WNS 8.5 ps TNS 0.0 ps at slow, hold WNS -20.1 ps TNS -955.5 ps at fast
+  eco: clock gate _19126_, 2 pads added, host port registers at 523.4 to 538.2 ps
+  eco: clock gate _19128_, 2 pads added, host port registers at 520.7 to 529.0 ps
+  eco: after, setup WNS 6.5 ps TNS 0.0 ps at slow, hold WNS -18.0 ps TNS -213.7 ps at fast
+  eco: after swaps, setup WNS 3.8 ps at slow, hold WNS -9.7 ps TNS -55.9 ps at fast
+  final: setup WNS 3.8 ps TNS 0.0 ps at slow, hold WNS 0.0 ps TNS 0.0 ps at fast
+  final: host port registers at slow: 865, insertion delay 519.4 to 586.7 ps, mean 544.6, skew 67.3 ps
+
+The ECO's figures are against the budget views, and the hold still short after the swaps lies on south tile ``cfg_wdata`` pins, whose check carries 20 ps of margin. The final report reads the tiles' own views. The top's sign-off then passed::
+
+  PASS  crossings    3 of 3 items passed, 421 s
+  PASS  clocks       10 of 10 items passed, 589 s
+  PASS  slack        30 of 30 items passed, 420 s
+  PASS  drc          3 of 3 items passed, 1750 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS rcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +2.3 ps at SS (``host_evt_ready`` to the clock gate ``_19120_``) and hold +0.05 ps at FF (a merger skid register to the scan input of ``u_evt_merge.head_data[448]``). The host port registers lie within 45.7 ps of the mean clock arrival at SS (0 of 866 over), the worst clock sink is 51.9 ps at TT, LVS has 0 shorts and 0 of 25,484 nets open, and the figures lie within 2% of the recorded ones (3,907 um2 of cells, 760,707 um of wire, 210.8 mW).
+
+The own checks then passed on this layout: the scan flush (4 tile chains of 2,206 to 2,208 flops, 16 top chains of 2,590 to 2,592), the four-state reset simulation at both levels, flat timing in all four sessions (setup +2.3 ps at SS, hold +0.0 ps at FF with no failing endpoint, the PHY clock pin 83.9 ps after the mean S1 register at SS and 55.4 ps at FF, least budget margins +31.6 ps at SS and +17.8 ps at FF), the target checks (utilization 56.0% at the start and 75.2% at the end, channel 2.43 um, SLVT 6.2% and 6.1%, IR drop summed 1.05% on ``VDD`` and 0.96% on ``VSS``, PHY keep-out clean, latency 9 cycles) and the hand-off views. The ``make signoff`` ended without a failed step at 11:53 UTC, 4 hours 36 minutes after its start, so the RTL of d45166e is signed off on 40fbc17.
+
+.. list-table:: Before and after the budget views and the clock gate pads (top, extracted)
+   :header-rows: 1
+
+   * - figure
+     - sixth attempt, eighth pass
+     - seventh attempt
+     - eighth attempt
+   * - sign-off
+     - PASS
+     - FAIL (crossings, clocks)
+     - PASS
+   * - setup at SS, hold at FF (ps)
+     - +8.8, +2.7
+     - +10.1, +2.0
+     - +2.3, +0.05
+   * - host port registers from the mean at SS (ps)
+     - within 58.8
+     - 86.1
+     - 45.7
+   * - least tile port budget margin, SS and FF (ps)
+     - -41.2, -5.5
+     - +41.0, +16.3
+     - +31.6, +17.8
+   * - ``make flat-timing``
+     - FAIL
+     - PASS
+     - PASS

@@ -4,43 +4,43 @@ bisbeeite-rcc is the reliable-connection retransmission checker of an InfiniBand
 
 ![routed top: PHY (north), station band, four tiles, spine](runs/rcc_top_final.png)
 
-The picture is the top of the second release run's seventh attempt (`make pictures`, 05ee593), which keeps every tile port budget in flat timing but failed two sign-off checks: macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
+The picture is the top of the second release run's eighth attempt (`make pictures`, 40fbc17), which is signed off: macros in blue, flops in orange, logic in green, buffers in grey, fillers left out. The S2 stations stand in columns beside each tile's receive pins. runs/rcc_tile_final.png shows the routed tile.
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below). The second release run rebuilds both levels from it (runs/second_release_run.rst). Its sixth attempt, one `make signoff` on e18494f from an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) with setup +4.0 ps at SS and hold +9.7 ps at FF. Its top met setup and hold, but flat timing found five tile port budgets broken, by up to 41.2 ps, because the top's repair timed the tiles by their own views and used the slack that a tile keeps behind its pins.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below), and the second release run rebuilds both levels from it (runs/second_release_run.rst). Its eighth attempt, one `make signoff` on 40fbc17, gave SIGNOFF PASS for `rcc_tile` (29 checks, setup +4.0 ps at SS, hold +9.7 ps at FF) and for `rcc_top` (30 checks, setup +2.3 ps, hold +0.05 ps), and every own check passed: the scan flush and the four-state reset simulation at both levels, flat timing in both modes with every tile port budget kept, and the target checks. The tile's stages were kept by their keys from the sixth attempt (e18494f, from an empty build folder), whose inputs are unchanged. The new RTL is signed off on this run.
 
-Since 35d05fe the top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget). The seventh attempt ran the top again on them, on the sixth attempt's tile (05ee593). Flat timing passed in both modes at both corners, with setup +10.1 ps, hold +2.0 ps and every tile port budget kept by at least 16.3 ps, and the top's scan flush and four-state reset simulation passed. The top's sign-off passed 27 checks, DRC, LVS, slack and IR drop among them, and failed two. In `crossings`, scan chain 0 ended on the reset synchronizer's first stage, which 2dd5c63 mends in the scan stitch (not yet run). In `clocks`, the host port registers lie behind clock gates whose trees end at different depths, and were clocked up to 86.1 ps from their mean at SS, against 58.8 ps. Commit 40fbc17 has the top's ECO pad the clock input of each gate whose host port registers run early; on the seventh attempt's routed top, in a scratch session up to the ECO's repair, it brought them within 50.5 ps of the mean, and it has not been run through a whole ECO. The new RTL is therefore not signed off, since no single `make signoff` has passed at every level with every own check. The table gives the figures of the seventh attempt where the row names it, and of the sixth attempt elsewhere.
+Two changes of the top's flow got it there. The top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget), since a top repaired on the tile's own views had used the slack behind its pins and broken five budgets by up to 41.2 ps in flat timing. The top's ECO puts pad buffers ahead of each clock gate whose host port registers run early, since the gated trees had clocked them up to 86.1 ps from the mean clock arrival against sign-off's 58.8 ps.
 
 Release 1.0 is the design and flow of commit 8c60689, on the RTL before d45166e. Its release run, one `make signoff` from a clean clone with an empty build folder, gave SIGNOFF PASS for `rcc_tile` (29 checks) and `rcc_top` (30 checks), and every own check passed (runs/release_run.rst). `signoff run --release` then gave SIGNOFF PASS on both levels. Sign-off's notes say what its checks leave out: DRC runs on a sample of windows, LVS traces the GDS's metal to the cells' pins with no device extraction (the kit has no LVS deck), equivalence compares with `scan_en` at 0, power comes from a run without cell delays, paths through the SRAM rest on its typical-only view, and the tiles and the PHY are timed at the top by their Liberty views, which flat timing covers.
 
-signoff/pending has one row of the project's own, `release_run`, for the top's sign-off on the new RTL. No row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
+signoff/pending is empty. No row names a fault of the `signoff` command (`tool:`), so no own check stands in for any of its checks. Figures that rest on the SRAM's typical-only view with a 10% derate, or on the SRAM and PHY power given in the specification rather than a model of theirs, are estimates.
 
 Release 1.0's tile global route stage ended 130 ps short, so its ECO routed the whole tile a second time. Since 70ab246 the stage runs its second repair round in a session of its own, and since 78779e6 the placement script puts the receive ports' hold delay cells in ahead of global placement. In the sixth attempt the tile's global route ended at +12.1 ps with no slew violation, its detailed route ended clean after seven iterations, and its ECO closed by one threshold swap with every wire kept. The ECOs are stages of the flow, and no ECO script or patch outside it is left over from release 1.0.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, sixth attempt, e18494f |
-| core clock at SS, top | as above | setup +10.1 ps, hold +2.0 ps at FF (extracted), in both modes, worst clock sink 46.6 ps at TT; `signoff` SIGNOFF FAIL on `crossings` (scan chain end on the reset synchronizer) and `clocks` (host port registers up to 86.1 ps from their mean at SS, against 58.8). The sixth attempt's top with the ECO of 7b0b25c gave SIGNOFF PASS at +8.8 ps and +2.7 ps, with five tile port budgets broken | second release run, seventh attempt, 05ee593 |
-| core clock at SS, flat | as above | setup +10.1 ps at SS, hold +2.0 ps at FF, both levels extracted, in both modes; `make flat-timing` PASS | second release run, seventh attempt, 05ee593 |
-| tile port budgets | one constraint set kept in all four placements | kept: least margin at SS +41.0 ps (NW), +42.6 (NE), +43.9 (SW), +77.8 (SE), at FF +39.1, +30.7, +16.3, +24.1 | `make flat-timing`, second release run, seventh attempt, 05ee593 |
-| hold at FF | met, 10 ps uncertainty | tile +9.7 ps (sixth attempt), top +2.0 ps (`signoff`), flat +2.0 ps in both modes (seventh attempt) | second release run, e18494f and 05ee593 |
-| PHY clock pin minus S1 | -35 to +550 ps | +79.4 ps at SS, +52.2 ps at FF (flat, extracted) | `make flat-timing`, second release run, seventh attempt, 05ee593 |
-| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, sixth attempt, e18494f |
-| header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, sixth attempt, e18494f |
-| tile starting utilization | 56% | 56.0% (core 54.49 x 210.87 um, die 11,519 um2 against the outline goal of 12,100); final 75.2% | `make check-targets`, second release run, sixth attempt, e18494f |
-| channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, second release run, sixth attempt, e18494f |
-| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, seventh attempt, 05ee593 |
-| SLVT share | at most 25% per level | tile 6.2%, top 6.2% of cells | `make check-targets`, second release run, seventh attempt, 05ee593 (tile of the sixth attempt) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.69% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, sixth attempt (tile) and seventh attempt (top), 05ee593 |
-| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 25,460 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, sixth attempt (tile) and seventh attempt (top) |
-| top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, sixth attempt, e18494f |
-| cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 23,284, 184,912 placed over both levels; 121,619 logic cells over both levels (buffers and ties aside) | `signoff` placement and size, second release run, sixth attempt, e18494f |
+| core clock at SS, tile, port-group budgets | 1.176 ns, setup met with 35 ps uncertainty and 5% derates | setup +4.0 ps, hold +9.7 ps at FF (extracted), `signoff` SIGNOFF PASS | second release run, eighth attempt, 40fbc17 (tile stages of the sixth attempt, e18494f) |
+| core clock at SS, top | as above | setup +2.3 ps, hold +0.05 ps at FF (extracted), in both modes; host port registers within 45.7 ps of the mean clock arrival at SS; worst clock sink 51.9 ps at TT; `signoff` SIGNOFF PASS | second release run, eighth attempt, 40fbc17 |
+| core clock at SS, flat | as above | setup +2.3 ps at SS, hold +0.0 ps at FF (no failing endpoint), both levels extracted, in both modes; `make flat-timing` PASS | second release run, eighth attempt, 40fbc17 |
+| tile port budgets | one constraint set kept in all four placements | kept: least margin at SS +42.9 ps (NW), +31.6 (NE), +61.0 (SW), +83.8 (SE), at FF +41.2, +32.9, +17.8, +25.7 | `make flat-timing`, second release run, eighth attempt, 40fbc17 |
+| hold at FF | met, 10 ps uncertainty | tile +9.7 ps, top +0.05 ps (`signoff`), flat +0.0 ps with no failing endpoint in both modes | second release run, eighth attempt, 40fbc17 |
+| PHY clock pin minus S1 | -35 to +550 ps | +83.9 ps at SS, +55.4 ps at FF (flat, extracted) | `make flat-timing`, second release run, eighth attempt, 40fbc17 |
+| header rate per direction | at least 417 M/s | 425.1 M/s (tile bench), 425.2 M/s (top bench) | `signoff` bench, second release run, eighth attempt, 40fbc17 |
+| header latency | at most 10 cycles | 9 (largest over the tile runs) | `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| tile starting utilization | 56% | 56.0% (core 54.49 x 210.87 um, die 11,519 um2 against the outline goal of 12,100); final 75.2% | `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| channel between north and south tiles | at most 8 um | 2.43 um | `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| PHY halo and keep-out | 5 um without cells, no top signal on M1 to M7 over it | 0 cells, 0 signal shapes | `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| SLVT share | at most 25% per level | tile 6.2%, top 6.1% of cells | `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29% (VDD and VSS); top 0.76% (VDD), 0.69% (VSS); summed at the tile pins 1.05% (VDD) and 0.96% (VSS); estimates, on the SRAM and PHY power of the specification | `signoff` ir at both levels, `make check-targets`, second release run, eighth attempt, 40fbc17 |
+| DRC, LVS | clean, VDDA and VSSA apart | tile: 0 DRC markers, LVS clean; top: 0 DRC markers, LVS with 0 shorts and 0 of 25,484 nets open, every one of its 236 ports (`VDDA` and `VSSA` among them) labelled on its own pin | `signoff` drc, lvs, second release run, eighth attempt, 40fbc17 |
+| top die | at most 96,600 um2 | 93,862 um2 (187.00 x 501.93 um) | `signoff` goals, second release run, eighth attempt, 40fbc17 |
+| cells | about 120,000 placed | tile 40,407 placed cells (with tree, repair and hold buffers), top 22,749, 184,377 placed over both levels; top 14,483 logic cells (buffers and ties aside) | `signoff` placement and size, `make check-targets`, second release run, eighth attempt, 40fbc17 |
 | continuous integration | about 20 minutes | `make ci` (through `.ci/run`) passed in 20 min 13 s from a fresh clone with an empty HOME, at low priority beside a sign-off run and flat timing | 2dd5c63 |
 
-The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. On the RTL of d45166e the tile synthesizes to 30,095 cells and places 40,407 after the tree, hold repair and routing repair, and the top places 23,284, so the two levels place 184,912 and sign-off counts 121,619 logic cells over both levels, buffers and ties aside.
+The size estimate was 26,000 cells per tile plus the QP maps and 16,000 at the top. The first synthesis gave 34,902 standard cells per tile (the QP maps are about 14,600 of them) and 14,742 at the top, so the planned size was corrected to about 156,000 placed standard cells with 24 SRAMs. On the RTL of d45166e the tile synthesizes to 30,095 cells and places 40,407 after the tree, hold repair and routing repair, and the top places 22,749 in the second release run's eighth attempt, so the two levels place 184,377 and sign-off counts 121,619 logic cells over both levels, buffers and ties aside.
 
-Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8% (second release run, sixth attempt); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels in the sixth attempt.
+Coverage and mutants run in CI at both levels: tile 99.6% of lines and 99.3% of branches, top 99.1% and 97.8% (second release run, eighth attempt); both levels catch 30 of 30 drawn mutants and 20 of 20 in control logic. The project's own scan flush (every chain at 10 ns) and four-state reset simulation pass on the final netlists of both levels in the eighth attempt.
 
 ## RTL freeze
 
