@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the release run of release 1.0 (run: Release run, commit 8c60689), in which both levels are signed off and flat timing keeps every tile port budget. The hand-off views of this note were written from it by ``make handoff``.
+``rcc_top`` is a hard block that holds the receive PHY ``hdr_rx_phy`` on its north edge, four placements of the hardened checker tile ``rcc_tile`` as two mirrored pairs, and the spine between them. The figures below belong to the release run of release 1.0 (run: Release run, commit 8c60689), in which both levels are signed off and flat timing keeps every tile port budget. The RTL after it is signed off in the eighth attempt of the second release run (run: Second release run, commit 40fbc17), whose top is repaired on the tile's budget views and keeps every budget with at least 31.6 ps at SS and 17.8 ps at FF. ``make handoff`` writes the hand-off views from the build that ``make signoff`` made.
 
 Chip integration
 ================
