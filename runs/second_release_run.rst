@@ -545,7 +545,7 @@ The ECO's figures are against the budget views, and the hold still short after t
 
 Setup is +2.3 ps at SS (``host_evt_ready`` to the clock gate ``_19120_``) and hold +0.05 ps at FF (a merger skid register to the scan input of ``u_evt_merge.head_data[448]``). The host port registers lie within 45.7 ps of the mean clock arrival at SS (0 of 866 over), the worst clock sink is 51.9 ps at TT, LVS has 0 shorts and 0 of 25,484 nets open, and the figures lie within 2% of the recorded ones (3,907 um2 of cells, 760,707 um of wire, 210.8 mW).
 
-The own checks then passed on this layout: the scan flush (4 tile chains of 2,206 to 2,208 flops, 16 top chains of 2,590 to 2,592), the four-state reset simulation at both levels, flat timing in all four sessions (setup +2.3 ps at SS, hold +0.0 ps at FF with no failing endpoint, the PHY clock pin 83.9 ps after the mean S1 register at SS and 55.4 ps at FF, least budget margins +31.6 ps at SS and +17.8 ps at FF), the target checks (utilization 56.0% at the start and 75.2% at the end, channel 2.43 um, SLVT 6.2% and 6.1%, IR drop summed 1.05% on ``VDD`` and 0.96% on ``VSS``, PHY keep-out clean, latency 9 cycles) and the hand-off views. The ``make signoff`` ended without a failed step at 11:53 UTC, 2 hours 36 minutes after its start, so the RTL of d45166e is signed off on 40fbc17.
+The own checks then passed on this layout: the scan flush (4 tile chains of 2,206 to 2,208 flops, 16 top chains of 2,590 to 2,592), the four-state reset simulation at both levels, flat timing in all four sessions (setup +2.3 ps at SS, hold +0.0 ps at FF with no failing endpoint, the PHY clock pin 83.9 ps after the mean S1 register at SS and 55.4 ps at FF, least budget margins +31.6 ps at SS and +17.8 ps at FF), the target checks (utilization 56.0% at the start and 75.2% at the end, channel 2.43 um, SLVT 6.2% and 6.1%, IR drop summed 1.05% on ``VDD`` and 0.96% on ``VSS``, PHY keep-out clean, latency 9 cycles) and the hand-off views. The ``make signoff`` ended without a failed step at 11:53 UTC, 2 hours 36 minutes after its start, so the RTL of d45166e is signed off on 40fbc17. ``signoff run --release`` then ran on each level in the same clone on 3b66708, which differs from 40fbc17 in documents and the now empty pending list alone, each with its own output folder (build/signoff/release_tile and build/signoff/release_top, side by side), and gave SIGNOFF PASS on both (29 and 30 checks).
 
 .. list-table:: Before and after the budget views and the clock gate pads (top, extracted)
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture is the top of the second release run's eighth attempt (`make picture
 
 ## Status
 
-The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below), and the second release run rebuilds both levels from it (runs/second_release_run.rst). Its eighth attempt, one `make signoff` on 40fbc17, gave SIGNOFF PASS for `rcc_tile` (29 checks, setup +4.0 ps at SS, hold +9.7 ps at FF) and for `rcc_top` (30 checks, setup +2.3 ps, hold +0.05 ps), and every own check passed: the scan flush and the four-state reset simulation at both levels, flat timing in both modes with every tile port budget kept, and the target checks. The tile's stages were kept by their keys from the sixth attempt (e18494f, from an empty build folder), whose inputs are unchanged. The new RTL is signed off on this run.
+The RTL of d45166e mends two faults found in release 1.0 (design review R18 and R19, and the RTL change table below), and the second release run rebuilds both levels from it (runs/second_release_run.rst). Its eighth attempt, one `make signoff` on 40fbc17, gave SIGNOFF PASS for `rcc_tile` (29 checks, setup +4.0 ps at SS, hold +9.7 ps at FF) and for `rcc_top` (30 checks, setup +2.3 ps, hold +0.05 ps), and every own check passed: the scan flush and the four-state reset simulation at both levels, flat timing in both modes with every tile port budget kept, and the target checks. The tile's stages were kept by their keys from the sixth attempt (e18494f, from an empty build folder), whose inputs are unchanged. `signoff run --release` then gave SIGNOFF PASS on both levels, each in its own output folder. The new RTL is signed off on this run.
 
 Two changes of the top's flow got it there. The top is placed, routed and repaired on budget views of the tile, in which each budgeted arc is moved to its budget from the tile's mean register clock latency (doc/spec.rst, Timing budget), since a top repaired on the tile's own views had used the slack behind its pins and broken five budgets by up to 41.2 ps in flat timing. The top's ECO puts pad buffers ahead of each clock gate whose host port registers run early, since the gated trees had clocked them up to 86.1 ps from the mean clock arrival against sign-off's 58.8 ps.
 
